@@ -1,0 +1,441 @@
+.. ============================================================================
+.. interface.rst : ports, protocols and registers of the slice
+.. ============================================================================
+
+================================
+Ulexite-XBAR slice: interface
+================================
+
+1 Design
+========
+
+The slice ``xbar_slice`` joins four host pseudo-channel ports on its south
+edge to four core-die groups on its north edge. A host request is steered by
+its port's mapping table to one die group and one remapped bank, switched by
+the write crossbar into that group's queues and sent to the die at half rate.
+Read data returns through a queue per group and the read crossbar, which
+routes on the port field of the tag. This document gives everything that is
+seen at the pins, with the outcome wherever requests can meet. Times are in
+ck_core cycles (0.9412 ns) unless stated otherwise.
+
+2 Ports
+=======
+
+2.1 Host ports
+--------------
+
+Each of the four host ports (p = 0 to 3) has a request channel and a response
+channel, both on ck_core, as listed in the following table.
+
+=========================  =====  ======  ===============================================
+Port                       Dir    Width   Function
+=========================  =====  ======  ===============================================
+host{p}_req_valid          in     1       request beat valid
+host{p}_req_ready          out    1       slice takes the beat (registered)
+host{p}_req_cmd            in     40      command, read on the first beat of a request
+host{p}_req_data           in     128     write data beat, or configuration write data
+host{p}_req_last           in     1       last beat of a request
+host{p}_rsp_valid          out    1       response beat valid (registered)
+host{p}_rsp_ready          in     1       host takes the beat
+host{p}_rsp_data           out    128     read data beat, or response code and value
+host{p}_rsp_tag            out    8       tag of the request answered
+host{p}_rsp_last           out    1       last beat of a response
+=========================  =====  ======  ===============================================
+
+2.2 Die-group ports
+-------------------
+
+Each die group (g = 0 to 3) has the ports in the following table. All except
+ck_tsv_out{g} are timed against ck_tsv, and the die side samples and launches
+them on ck_tsv_out{g}, which is the group's own ck_tsv.
+
+=========================  =====  ======  ===============================================
+Port                       Dir    Width   Function
+=========================  =====  ======  ===============================================
+dg{g}_cmd_valid            out    1       die command valid, one ck_tsv cycle a command
+dg{g}_cmd                  out    64      die command
+dg{g}_cmd_credit           in     1       one command credit a ck_tsv cycle
+dg{g}_wdata_valid          out    1       write data valid, in the cycle of its command
+dg{g}_wdata                out    256     write data burst
+dg{g}_rdata_valid          in     1       read data valid
+dg{g}_rdata                in     256     read data burst
+dg{g}_rdata_tag            in     8       tag of the read answered
+dg{g}_rdata_credit         out    1       one read data credit a ck_tsv cycle
+dg{g}_link_ready           out    1       slice side of the link is out of reset
+dg{g}_die_ready            in     1       die side of the link is out of reset
+ck_tsv_out{g}              out    1       forwarded ck_tsv, 531.25 MHz
+=========================  =====  ======  ===============================================
+
+2.3 Pass-through, clocks, resets and test
+-----------------------------------------
+
+The remaining ports are listed in the following table. N is the number of
+scan chains (20).
+
+=========================  =====  ======  ===============================================
+Port                       Dir    Width   Function
+=========================  =====  ======  ===============================================
+pass_west                  in     288     neighbour's read-return bus, from the west
+pass_east                  out    288     the same bus, exactly 2 ck_core cycles later
+ck_core                    in     1       core clock, 1.0625 GHz
+scan_clk                   in     1       scan shift clock, 250 MHz, shift mode only
+rst_n                      in     1       slice reset, asynchronous, active low
+rst_tsv_n                  in     1       die link reset, asynchronous, active low
+rst_mgt_n                  in     1       management reset, asynchronous, active low
+scan_mode                  in     1       1 selects scan_clk and opens every clock gate
+scan_en                    in     1       1 shifts the scan chains
+scan_in                    in     N       scan chain inputs
+scan_out                   out    N       scan chain outputs
+=========================  =====  ======  ===============================================
+
+3 Host requests
+===============
+
+3.1 Handshake and framing
+-------------------------
+
+A beat is taken at a rising edge of ck_core at which host{p}_req_valid and
+host{p}_req_ready are both high. Once valid is raised it must stay high, with
+command, data and last unchanged, until the beat is taken. Ready is a
+registered output and does not depend on valid in the same cycle.
+
+Requests are framed by their opcode: a write is two beats and every other
+request is one beat. The command is read on the first beat only. The host must
+drive req_last high on the last beat of each request and low on the others.
+A beat whose req_last disagrees with the framing sets the port's bit in
+STATUS.FRAME_ERR, and the slice still frames by opcode.
+
+3.2 Command format
+------------------
+
+The 40-bit command is laid out as in the following table.
+
+=======  ==========  ===========================================================
+Bits     Field       Meaning
+=======  ==========  ===========================================================
+39:36    opcode      1 read, 2 write, 15 configuration, all others reserved
+35:28    tag         tag[7:6] is the port field, tag[5:0] is the host's own tag
+27:22    bank        bank address, indexes the mapping table
+21:0     location    row and column, passed to the die unchanged
+=======  ==========  ===========================================================
+
+The slice replaces the port field tag[7:6] with the number of the port that
+took the request, so every response on port p carries rsp_tag[7:6] = p. Among
+a port's outstanding reads, tag[5:0] must be unique. A read is outstanding
+from the beat that carries it until its response has been taken.
+
+Write data of a write burst is req_data of beat 0 in bits 127:0 and of beat 1
+in bits 255:128 of the die's 256-bit burst.
+
+3.3 Steering
+------------
+
+Each port has a mapping table of MAP_DEPTH entries (64). The table is indexed
+by the low log2(MAP_DEPTH) bits of the bank field. An entry holds a die group
+(bits 7:6) and a remapped bank (bits 5:0), which replaces the whole bank field
+in the die command. After rst_n entry i holds group i mod 4 and bank i, so the
+reset mapping spreads consecutive banks over the four groups.
+
+3.4 Opcodes by port
+-------------------
+
+The opcodes are handled as in the following table.
+
+================  ==========  =================================================
+Opcode            Port        Handling
+================  ==========  =================================================
+1 read            any         steered to a die group, answered with read data
+2 write           any         steered to a die group, not answered
+15 configuration  0           register access, answered on port 0
+15 configuration  1 to 3      never forwarded, answered with ERROR
+reserved          any         never forwarded, answered with ERROR
+================  ==========  =================================================
+
+Writes are posted. A host learns that a write has reached the die group's
+order by a later read to the same address from the same port.
+
+4 Host responses
+================
+
+4.1 Read data
+-------------
+
+A read is answered with a two-beat response: rsp_data of beat 0 is bits 127:0
+of the die's burst and beat 1 bits 255:128, rsp_tag is the request's tag on
+both beats, and rsp_last is high on beat 1 only. The two beats of a response
+are never separated by a beat of another response, although rsp_valid may
+drop between them while the slice waits for rsp_ready.
+
+4.2 One-beat responses
+----------------------
+
+Every other response is one beat with rsp_last high. rsp_data[127:120] holds
+the response code, rsp_data[31:0] a register value where the code has one, and
+all other bits are zero. The codes are given in the following table.
+
+======  ===========  ==========================================================
+Code    Name         Sent for
+======  ===========  ==========================================================
+0x01    CFG_OK       configuration packet done; bits 31:0 hold the register
+0x02    ERROR        configuration opcode on ports 1 to 3, or a reserved opcode
+0x03    ABORT        configuration packet cut by rst_mgt_n
+0x04    LINK_ABORT   read sent to a die group whose link went down
+0x05    BAD_ADDRESS  configuration packet to an unmapped register
+======  ===========  ==========================================================
+
+A host tells a read data response from a one-beat response by rsp_last on
+the first beat.
+
+5 Die-group link
+================
+
+5.1 Die command and write data
+------------------------------
+
+A command is sent as dg{g}_cmd_valid high for one ck_tsv cycle with the
+command on dg{g}_cmd. A write's data is sent in the same ck_tsv cycle, with
+dg{g}_wdata_valid high. The die command is laid out as in the following table.
+
+=======  ==========  ===========================================================
+Bits     Field       Meaning
+=======  ==========  ===========================================================
+63:60    opcode      1 read, 2 write
+59:52    tag         port field and host tag
+51:46    bank        remapped bank from the mapping table
+45:24    location    row and column from the host command
+23:0     reserved    zero
+=======  ==========  ===========================================================
+
+Commands of one group leave in the order in which the write crossbar took them.
+The die must perform a group's commands to one address in that order.
+
+5.2 Read data
+-------------
+
+The die answers a read with dg{g}_rdata_valid high for one ck_tsv cycle, with
+the burst on dg{g}_rdata and the command's tag on dg{g}_rdata_tag. The die may
+answer reads in any order. The slice delivers a group's read data to the host
+ports in the order in which it arrived.
+
+5.3 Credits
+-----------
+
+Both directions are credit-controlled, one credit for each burst.
+
+* Command credits. The die grants one credit for each ck_tsv cycle in which
+  dg{g}_cmd_credit is high. The slice sends a command, with its write data
+  where it has one, only against a credit. The die must not hold more than 127
+  unused credits at the slice.
+* Read data credits. The slice grants one credit for each ck_tsv cycle in
+  which dg{g}_rdata_credit is high. The die sends read data only against a
+  credit. The slice grants 64 credits after the link comes up, at most one a
+  ck_tsv cycle, and one more for each entry that leaves its read return queue.
+
+5.4 Link state
+--------------
+
+dg{g}_link_ready is high while the slice's side of the link is out of reset,
+and dg{g}_die_ready is driven high by the die while its side is out of reset.
+The link is up while both are high at a ck_tsv edge. The rules are:
+
+* While the link is down, the slice sends no command, grants no credit and
+  takes no read data, and both of its credit counts are zero.
+* When the link comes up, the die grants its command credits afresh and the
+  slice grants its free read queue space (5.3).
+* When the link goes down, every read sent on it and not answered is lost.
+  The slice answers each such read on its host port with LINK_ABORT, before
+  the group sends a new command. A write sent before the link went down may
+  or may not have been performed.
+* Commands still queued in the slice when the link goes down are kept, and are
+  sent once the link is up again.
+
+dg{g}_link_ready is low during rst_n and rst_tsv_n, during scan_mode and after
+it until an rst_n sequence has ended. The die side must drop dg{g}_die_ready
+whenever it resets its end of the link, including its credit counts.
+
+5.5 Forwarded clock
+-------------------
+
+ck_tsv_out{g} is the ck_tsv of group g. Its rising edges coincide with
+ck_core rising edges, its high time is one ck_core high phase, and no period is
+shorter than 1.8824 ns, including during and after rst_n. The die side launches
+and samples every dg{g} port on the rising edge of ck_tsv_out{g}. In shift
+mode it carries scan_clk.
+
+6 Configuration
+===============
+
+6.1 Packet
+----------
+
+A configuration packet is one beat on port 0 with opcode 15. Bit 27 of the
+command is 1 for a write and 0 for a read, bits 11:0 hold the register address
+and req_data[31:0] the write data. The packet is answered on port 0 with
+CFG_OK and the register's value after the access, or with BAD_ADDRESS. Port 0
+takes one configuration packet at a time: a second one waits at the port, with
+all requests behind it, until the first is answered.
+
+6.2 Register map
+----------------
+
+The registers are 32 bits wide and listed in the following table. Bits not
+listed read as zero and ignore writes.
+
+=============================  =========  ======  ============  ===============================================
+Address                        Name       Access  Reset         Content
+=============================  =========  ======  ============  ===============================================
+0x000                          ID         RO      0x58420140    [31:16] 0x5842, [15:8] version 1, [7:0] MAP_DEPTH
+0x001                          STATUS     mixed   0             [3:0] FRAME_ERR by port, write 1 to clear; [7:4] link up by group, RO
+0x002                          WINDOW     RW      256           [15:0] meter window in ck_mgt cycles, at least 16
+0x004 + g                      SHARE{g}   RW      0xFFFF        [15:0] bursts a window for group g, at least 1
+0x008 + g                      COUNT{g}   RO      0             [15:0] bursts sent to group g in the last whole window
+0x100 + 0x40 p + i             MAP{p}[i]  RW      see 3.3       [7:6] group, [5:0] bank, for i < MAP_DEPTH
+=============================  =========  ======  ============  ===============================================
+
+A write of WINDOW below 16 stores 16, and a write of SHARE{g} of zero stores
+1, because a zero share would block port 0 and with it the packet that could
+raise the share. Any address not in the table answers BAD_ADDRESS.
+
+6.3 Balance
+-----------
+
+The slice counts the bursts (reads and writes alike) that the write crossbar
+sends to each group in each window of WINDOW ck_mgt cycles. Once group g's
+count in a window reaches SHARE{g}, the crossbar sends no further burst to
+group g in that window. Counts are carried to the ck_mgt domain once a ck_mgt
+cycle, so a group can receive up to 4 bursts beyond its share in a window. At
+full load a group takes 2 bursts a ck_mgt cycle, so a share of WINDOW/2 is
+25% of the group's bandwidth.
+
+A throttled group holds up every port whose oldest request goes to it, since
+each port keeps its own order. A configuration packet behind such a request
+waits for the next window, and is then answered.
+
+7 Resets and scan
+=================
+
+7.1 Resets
+----------
+
+Each reset pin is asserted asynchronously and must stay low for at least 4
+ck_core cycles. The slice runs its own reset sequence from the pin, holding
+each domain in reset for at least two of that domain's edges, and releases it
+a fixed number of cycles after the pin rises. ck_core must run throughout. The
+effects are listed in the following table.
+
+==========  ===================================================  ====================================
+Reset       Clears                                               Keeps
+==========  ===================================================  ====================================
+rst_n       every queue, credit, meter and register, the mapping  ck_tsv_out running at its nominal
+            tables (to 3.3), STATUS, the divider phase            period, pass-through bus
+rst_tsv_n   the die port registers and link state of every        queued commands and write data,
+            group; credits restart (5.4); outstanding reads       read data already in the slice,
+            answered with LINK_ABORT                              host ports, configuration
+rst_mgt_n   configuration, WINDOW, SHARE, COUNT, meters, STATUS   mapping tables, queues, link
+==========  ===================================================  ====================================
+
+The outputs during each reset are given in the following table. A dash means
+that the output works as usual.
+
+=====================  ==========  ==========  ===========
+Output                 rst_n       rst_tsv_n   rst_mgt_n
+=====================  ==========  ==========  ===========
+host{p}_req_ready      low         \-          low
+host{p}_rsp_valid      low         \-          \-
+dg{g}_cmd_valid        low         low         \-
+dg{g}_wdata_valid      low         low         \-
+dg{g}_rdata_credit     low         low         \-
+dg{g}_link_ready       low         low         \-
+ck_tsv_out{g}          running     running     running
+pass_east              \-          \-          \-
+=====================  ==========  ==========  ===========
+
+The sequence of each reset, counted from the ck_core edge after the pin rises,
+is given in the following table. "First access" is the first edge at which
+host{p}_req_ready is high again.
+
+===========  =====================  ============================================
+Reset        Ready again            Notes
+===========  =====================  ============================================
+rst_n        within 24 cycles       release waits for the divider phase
+rst_tsv_n    link_ready within 12   die then brings the link up (5.4)
+rst_mgt_n    within 16 cycles       configuration packet in flight gets ABORT
+===========  =====================  ============================================
+
+With rst_tsv_n the host ports keep taking requests until the queues are full.
+With rst_mgt_n a configuration packet that was taken and not yet answered is
+answered exactly once, with CFG_OK if it finished before the domain reset and
+with ABORT otherwise. rst_n answers nothing: every request that the slice had
+taken is lost, and the host must reset its own state.
+
+7.2 Scan
+--------
+
+While scan_mode is high, every register is clocked by scan_clk and shifts from
+scan_in to scan_out while scan_en is high. scan_mode changes only while
+scan_clk is low. host{p}_req_ready, host{p}_rsp_valid, dg{g}_cmd_valid,
+dg{g}_wdata_valid, dg{g}_rdata_credit and dg{g}_link_ready are low while
+scan_mode is high, and stay low after it falls until an rst_n sequence has
+ended, because the scanned state is arbitrary.
+
+8 Latency and bandwidth
+=======================
+
+8.1 Latency
+-----------
+
+Latency is counted in ck_core cycles from the edge at which the source
+launches an item onto the input pins to the edge at which the slice launches
+the result onto the output pins, with every queue empty and credits
+available. The figures are given in the following table.
+
+==============================================  ==========  ==================================
+Path                                            Cycles      Depends on
+==============================================  ==========  ==================================
+first request beat to dg{g}_cmd_valid            7 or 8      ck_tsv phase of the first beat
+dg{g}_rdata_valid to first host{p}_rsp_valid     5           none
+==============================================  ==========  ==================================
+
+The specification's limits are 10 and 8 cycles.
+
+8.2 Bandwidth
+-------------
+
+Each group carries one burst (256 bits) of either kind a ck_tsv cycle, 136
+Gb/s. With traffic spread evenly and without conflict over the groups, so that
+in each burst slot the four ports reach four different groups, the slice
+carries 544 Gb/s of writes or 544 Gb/s of reads. Mixed reads and writes share
+the same 544 Gb/s. Random traffic loses bandwidth to conflicts at the
+crossbars, and its figure is the testbench's measurement.
+
+9 Ordering and conflicts
+========================
+
+The outcome wherever requests can meet is given in the following table.
+
+==================================================  ==============================================================
+Case                                                Outcome
+==================================================  ==============================================================
+two requests of one port to one group               kept in port order to the die
+requests of one port to different groups            order free
+requests of two ports to one address                order free; each port's own order kept
+reads of one group to one port                      answered in the order the die returned them
+responses of two groups to one port                 order free, two-beat responses never interleaved
+mapping change with traffic to the remapped bank    requests taken after the CFG_OK use the new entry; requests
+                                                    taken before it may use either, and if the group changes
+                                                    their order against later requests is free
+configuration packet and traffic on port 0          requests behind the packet are not held once it is taken
+rst_tsv_n with transfers in flight                  5.4 and 7.1: reads answered with LINK_ABORT, queue kept
+rst_mgt_n with a configuration packet in flight     answered once, CFG_OK or ABORT
+rst_n with transfers in flight                      all lost, no response
+==================================================  ==============================================================
+
+To move a bank between groups without a hazard, software must stop traffic to
+that bank and wait for its responses before it writes the mapping entry.
+
+10 Pass-through
+===============
+
+pass_east equals pass_west of exactly two ck_core cycles earlier. The two
+registers have no reset, so the neighbour's bus runs through every reset of
+this slice.
