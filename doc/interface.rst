@@ -250,8 +250,19 @@ The link is up while both are high at a ck_tsv edge. The rules are:
   sent once the link is up again.
 
 dg{g}_link_ready is low during rst_n and rst_tsv_n, during scan_mode and after
-it until an rst_n sequence has ended. The die side must drop dg{g}_die_ready
-whenever it resets its end of the link, including its credit counts.
+it until an rst_n sequence has ended, and each time for at least two ck_tsv
+cycles. The die side must hold these rules of its own:
+
+* It drops dg{g}_die_ready whenever it resets its end of the link, for at
+  least two ck_tsv cycles, and clears its credit counts.
+* When it sees the link down, it discards every command that it has not yet
+  performed, and later grants credits for its whole command buffer.
+
+Each side judges the link from its own level and the other side's level as
+taken at the previous ck_tsv edge. A command already in the slice's output
+registers when the link goes down is not sent: a read there is answered with
+LINK_ABORT, and a write there is lost, like any write whose performance the
+link down leaves open.
 
 5.5 Forwarded clock
 -------------------

@@ -139,7 +139,7 @@ following table in the order of the data flow.
 Unit               Copies  Clock    Function
 =================  ======  =======  ======================================================
 host_port          4       ck_core  request input registers, opcode check, framing check,
-                                    response registers with a 2-entry skid
+                                    response registers with a 3-entry skid
 steer              4       ck_core  registered mapping lookup, tag port field, request
                                     held whole (both beats) for the crossbar
 map_table          4       ck_mgt   MAP_DEPTH entries, local ck_mgt gate
@@ -241,12 +241,21 @@ The die's read tag is kept in a 64x8 register array beside it, written and read
 in the same slots, because the macro holds exactly the 256 data bits.
 
 The read crossbar grants one queue entry to each host port at a time. It
-forms the grant one cycle ahead from the tag at each queue head, so an entry is
-read from the SRAM only once its port has granted it, and each host response
-register has a 2-entry skid that covers the grant delay. A group delivers one
-entry (two beats) every two ck_core cycles, which is its full bandwidth. The
-host port's own one-beat responses (configuration, error) enter the same
-arbitration as a fifth source.
+forms the grant from the tag at each queue head, so an entry is read from the
+SRAM only once its port has granted it: a queued entry is granted on a B edge
+and read from the SRAM on the same edge, and a bypassed entry is granted on an
+A edge from the crossing register. Beat 0 goes to the host response register
+straight from the SRAM output or the crossing register, and only beat 1 is held
+in the ingress output register, because the SRAM output is valid for one
+cycle only. A group delivers one entry (two beats) every two ck_core cycles,
+which is its full bandwidth.
+
+The grant does not look at host{p}_rsp_ready, to keep the pin off the path to
+the SRAM read enable. Each host response register therefore has a 3-entry skid
+behind it, which covers the beats already granted when the host stops. The
+host port's own one-beat responses (configuration, error) wait for a free
+response slot. On port 0 an ERROR response also waits while a configuration
+packet is pending, so that its CFG_OK or ABORT always has a slot.
 
 3.5 Transfers between clocks
 ----------------------------
@@ -291,10 +300,18 @@ ck_tsv cycle.
 
 Each ingress keeps a 256-bit vector of outstanding read tags, set when its
 egress pops a read command and cleared when read data with that tag arrives.
-When the link goes down, the ingress answers every tag still set with a
-LINK_ABORT response through the read crossbar, after the read data already in
-its queue, and its egress pops nothing until the vector is empty. The vector
-needs no ordering from the die and no limit on outstanding reads.
+When the link goes down, the ingress waits until the read data already in its
+queue has left, then steps a counter over the 256 tags, one a cycle, and
+answers every tag still set with a one-beat LINK_ABORT response through the
+read crossbar. Its egress pops nothing until the vector is empty, which takes
+at most about 256 cycles plus the answers. The vector needs no ordering from
+the die and no limit on outstanding reads.
+
+The die port registers the die_ready pin on ck_tsv, and the link is up at a
+ck_tsv edge when its own link_ready register and the die_ready register are
+both high. The reset controller holds link_ready low for at least two ck_tsv
+cycles on every reset of the link, because a single low cycle lets a credit
+granted before the reset survive it.
 
 3.7 Balance and configuration
 -----------------------------

@@ -1,0 +1,14 @@
+// ============================================================================
+// clock_mux.sv : root clock select between two clocks
+// ============================================================================
+
+module clock_mux (
+    input  logic clk0,
+    input  logic clk1,
+    input  logic select,
+    output logic clk
+);
+
+    assign clk = select ? clk1 : clk0;
+
+endmodule
