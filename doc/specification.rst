@@ -501,3 +501,27 @@ The project's own simulations add the divider phase simulation (both dividers
 in phase with ck_core after reset and after scan exit, every divided period
 measured) and a four-state simulation in which no control output is unknown
 after reset.
+
+9.1 Link model
+--------------
+
+The die link protocol of section 3.6 and the interface document's section 5 is
+model-checked in Murphi (``make model``, outside CI) at the smallest size at
+which requests collide: one group, two host ports with three tags between
+them, a command queue of two entries, and two credits each way. Resets may hit
+either side in any ck_tsv cycle. The model checks that every read taken from a
+host is answered exactly once unless rst_n discards it, that no credit count
+exceeds the other side's free space, that no message arrives that its receiver
+does not expect, that data travels with its own tag, and that queued commands
+drain once resets end. It found three rules that are now in the interface
+document's section 5.4: link_ready and die_ready each stay low for at least two
+ck_tsv cycles, and the die discards its unperformed commands when it sees the
+link down. Its run took 644,449 states and 39 s.
+
+The model leaves out the ck_core pipeline (crossing and link-state registers
+are folded into a one-cycle channel), the full queue sizes and the 127-credit
+limit, write data and addresses, the other groups, the crossbars, throttle,
+configuration and scan. Its drain check follows one eager schedule rather than
+a full liveness proof. A fourth tag was checked for safety only, because the
+full check then runs past five minutes. The egress slots and bypass are not
+modelled; the testbench covers them.
