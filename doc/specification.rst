@@ -101,12 +101,14 @@ forwarded clock ck_tsv_out{g}.
 The divider runs through rst_n, so the die side never receives a period
 shorter than nominal. The phase is realigned once, on the first root edge after
 the synchronized rst_n is released and after the synchronized scan_mode falls:
-the counter is then loaded with 1, as if the edge before had been a
-coincident ck_tsv and ck_mgt edge. The realigning edge is never a divided edge.
-From any phase this load only lengthens the current ck_tsv and ck_mgt periods,
-by 0 to 3 ck_core cycles, and never shortens one. The first ck_tsv edge comes
-1 ck_core edge after the realigning edge and the first ck_mgt edge 3 edges
-after it, the same after reset and after scan. The reset controller releases every domain
+the counter, which runs two edges ahead of the gates, is then loaded so that
+the gates act as if the edge before the new phase had been a coincident ck_tsv
+and ck_mgt edge. The realigning edge is never a divided edge. From any phase
+this load only lengthens the current ck_tsv and ck_mgt periods, by 0 to 3
+ck_core cycles, and never shortens one. Counting the first ck_core edge after
+the pin rises (or after scan_mode falls) as edge 1, the new phase starts at
+edge 5, the first ck_tsv edge is edge 6 and the first ck_mgt edge is edge 8,
+the same after reset and after scan. The reset controller releases every domain
 on a fixed phase (4.2), so the slice's behaviour after reset is the same from
 any start state.
 
