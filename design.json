@@ -23,25 +23,75 @@
     "rtl/xbar_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "ck_core", "period_ns": 0.9412, "target_ns": 0.9412}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "ck_core",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_tsv_n", "active": "low", "sync": false},
-    {"port": "rst_mgt_n", "active": "low", "sync": false}
+    {
+      "port": "rst_tsv_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mgt_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "xbar_slice_tb",
-    "files": ["tb/xbar_slice_tb.sv"],
+    "files": [
+      "tb/xbar_tb_pkg.sv",
+      "tb/host_agent.sv",
+      "tb/die_agent.sv",
+      "tb/xbar_slice_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 1,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=group",
+      "+test=mixed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_tsv",
+      "+test=reset_mgt",
+      "+test=reset_all",
+      "+test=link",
+      "+test=scan"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/xbar_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -283,8 +283,10 @@ A configuration packet is one beat on port 0 with opcode 15. Bit 27 of the
 command is 1 for a write and 0 for a read, bits 11:0 hold the register address
 and req_data[31:0] the write data. The packet is answered on port 0 with
 CFG_OK and the register's value after the access, or with BAD_ADDRESS. Port 0
-takes one configuration packet at a time: a second one waits at the port, with
-all requests behind it, until the first is answered.
+performs one configuration packet at a time. Packets behind it are taken into
+the port's two input registers while these have room, and wait there, with
+all requests behind them, until the packet before them is answered. The
+answers come in the order in which the packets were taken.
 
 6.2 Register map
 ----------------
@@ -374,9 +376,12 @@ rst_mgt_n    within 16 cycles       configuration packet in flight gets ABORT
 ===========  =====================  ============================================
 
 With rst_tsv_n the host ports keep taking requests until the queues are full.
-With rst_mgt_n a configuration packet that was taken and not yet answered is
-answered exactly once, with CFG_OK if it finished before the domain reset and
-with ABORT otherwise. rst_n answers nothing: every request that the slice had
+With rst_mgt_n a configuration packet that had reached the configuration unit
+and was not yet answered is answered exactly once, with CFG_OK if it finished
+before the domain reset and with ABORT otherwise. A packet still waiting in
+port 0's input registers is performed after the reset. The handshake outputs
+of the table above are low from the second ck_core edge after the pin falls
+until the reset's own sequence has ended, which can be after the pin rises. rst_n answers nothing: every request that the slice had
 taken is lost, and the host must reset its own state.
 
 7.2 Scan

@@ -1,0 +1,787 @@
+// ============================================================================
+// xbar_slice_tb.sv : self-checking top-level testbench of the slice
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module xbar_slice_tb;
+
+  import xbar_tb_pkg::*;
+
+  localparam int SCAN_CHAINS = 20;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  logic         ck_core   = 0;
+  logic         scan_clk  = 0;
+  logic         rst_n     = 0;
+  logic         rst_tsv_n = 0;
+  logic         rst_mgt_n = 0;
+  logic         scan_mode = 0;
+  logic         scan_en   = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [287:0] pass_west = '0;
+  logic [287:0] pass_east;
+
+  logic         host_req_valid [PORTS];
+  logic         host_req_ready [PORTS];
+  logic [39:0]  host_req_cmd   [PORTS];
+  logic [127:0] host_req_data  [PORTS];
+  logic         host_req_last  [PORTS];
+  logic         host_rsp_valid [PORTS];
+  logic         host_rsp_ready [PORTS];
+  logic [127:0] host_rsp_data  [PORTS];
+  logic [7:0]   host_rsp_tag   [PORTS];
+  logic         host_rsp_last  [PORTS];
+
+  logic         dg_cmd_valid    [GROUPS];
+  logic [63:0]  dg_cmd          [GROUPS];
+  logic         dg_cmd_credit   [GROUPS];
+  logic         dg_wdata_valid  [GROUPS];
+  logic [255:0] dg_wdata        [GROUPS];
+  logic         dg_rdata_valid  [GROUPS];
+  logic [255:0] dg_rdata        [GROUPS];
+  logic [7:0]   dg_rdata_tag    [GROUPS];
+  logic         dg_rdata_credit [GROUPS];
+  logic         dg_link_ready   [GROUPS];
+  logic         dg_die_ready    [GROUPS];
+  logic         ck_tsv_out      [GROUPS];
+
+  // ==========================================================================
+  // Slice
+  // ==========================================================================
+
+  xbar_slice dut (
+    .host0_req_valid    (host_req_valid[0]),
+    .host0_req_ready    (host_req_ready[0]),
+    .host0_req_cmd      (host_req_cmd[0]),
+    .host0_req_data     (host_req_data[0]),
+    .host0_req_last     (host_req_last[0]),
+    .host0_rsp_valid    (host_rsp_valid[0]),
+    .host0_rsp_ready    (host_rsp_ready[0]),
+    .host0_rsp_data     (host_rsp_data[0]),
+    .host0_rsp_tag      (host_rsp_tag[0]),
+    .host0_rsp_last     (host_rsp_last[0]),
+    .host1_req_valid    (host_req_valid[1]),
+    .host1_req_ready    (host_req_ready[1]),
+    .host1_req_cmd      (host_req_cmd[1]),
+    .host1_req_data     (host_req_data[1]),
+    .host1_req_last     (host_req_last[1]),
+    .host1_rsp_valid    (host_rsp_valid[1]),
+    .host1_rsp_ready    (host_rsp_ready[1]),
+    .host1_rsp_data     (host_rsp_data[1]),
+    .host1_rsp_tag      (host_rsp_tag[1]),
+    .host1_rsp_last     (host_rsp_last[1]),
+    .host2_req_valid    (host_req_valid[2]),
+    .host2_req_ready    (host_req_ready[2]),
+    .host2_req_cmd      (host_req_cmd[2]),
+    .host2_req_data     (host_req_data[2]),
+    .host2_req_last     (host_req_last[2]),
+    .host2_rsp_valid    (host_rsp_valid[2]),
+    .host2_rsp_ready    (host_rsp_ready[2]),
+    .host2_rsp_data     (host_rsp_data[2]),
+    .host2_rsp_tag      (host_rsp_tag[2]),
+    .host2_rsp_last     (host_rsp_last[2]),
+    .host3_req_valid    (host_req_valid[3]),
+    .host3_req_ready    (host_req_ready[3]),
+    .host3_req_cmd      (host_req_cmd[3]),
+    .host3_req_data     (host_req_data[3]),
+    .host3_req_last     (host_req_last[3]),
+    .host3_rsp_valid    (host_rsp_valid[3]),
+    .host3_rsp_ready    (host_rsp_ready[3]),
+    .host3_rsp_data     (host_rsp_data[3]),
+    .host3_rsp_tag      (host_rsp_tag[3]),
+    .host3_rsp_last     (host_rsp_last[3]),
+    .dg0_cmd_valid      (dg_cmd_valid[0]),
+    .dg0_cmd            (dg_cmd[0]),
+    .dg0_cmd_credit     (dg_cmd_credit[0]),
+    .dg0_wdata_valid    (dg_wdata_valid[0]),
+    .dg0_wdata          (dg_wdata[0]),
+    .dg0_rdata_valid    (dg_rdata_valid[0]),
+    .dg0_rdata          (dg_rdata[0]),
+    .dg0_rdata_tag      (dg_rdata_tag[0]),
+    .dg0_rdata_credit   (dg_rdata_credit[0]),
+    .dg0_link_ready     (dg_link_ready[0]),
+    .dg0_die_ready      (dg_die_ready[0]),
+    .dg1_cmd_valid      (dg_cmd_valid[1]),
+    .dg1_cmd            (dg_cmd[1]),
+    .dg1_cmd_credit     (dg_cmd_credit[1]),
+    .dg1_wdata_valid    (dg_wdata_valid[1]),
+    .dg1_wdata          (dg_wdata[1]),
+    .dg1_rdata_valid    (dg_rdata_valid[1]),
+    .dg1_rdata          (dg_rdata[1]),
+    .dg1_rdata_tag      (dg_rdata_tag[1]),
+    .dg1_rdata_credit   (dg_rdata_credit[1]),
+    .dg1_link_ready     (dg_link_ready[1]),
+    .dg1_die_ready      (dg_die_ready[1]),
+    .dg2_cmd_valid      (dg_cmd_valid[2]),
+    .dg2_cmd            (dg_cmd[2]),
+    .dg2_cmd_credit     (dg_cmd_credit[2]),
+    .dg2_wdata_valid    (dg_wdata_valid[2]),
+    .dg2_wdata          (dg_wdata[2]),
+    .dg2_rdata_valid    (dg_rdata_valid[2]),
+    .dg2_rdata          (dg_rdata[2]),
+    .dg2_rdata_tag      (dg_rdata_tag[2]),
+    .dg2_rdata_credit   (dg_rdata_credit[2]),
+    .dg2_link_ready     (dg_link_ready[2]),
+    .dg2_die_ready      (dg_die_ready[2]),
+    .dg3_cmd_valid      (dg_cmd_valid[3]),
+    .dg3_cmd            (dg_cmd[3]),
+    .dg3_cmd_credit     (dg_cmd_credit[3]),
+    .dg3_wdata_valid    (dg_wdata_valid[3]),
+    .dg3_wdata          (dg_wdata[3]),
+    .dg3_rdata_valid    (dg_rdata_valid[3]),
+    .dg3_rdata          (dg_rdata[3]),
+    .dg3_rdata_tag      (dg_rdata_tag[3]),
+    .dg3_rdata_credit   (dg_rdata_credit[3]),
+    .dg3_link_ready     (dg_link_ready[3]),
+    .dg3_die_ready      (dg_die_ready[3]),
+    .ck_tsv_out0        (ck_tsv_out[0]),
+    .ck_tsv_out1        (ck_tsv_out[1]),
+    .ck_tsv_out2        (ck_tsv_out[2]),
+    .ck_tsv_out3        (ck_tsv_out[3]),
+    .pass_west          (pass_west),
+    .pass_east          (pass_east),
+    .ck_core            (ck_core),
+    .scan_clk           (scan_clk),
+    .rst_n              (rst_n),
+    .rst_tsv_n          (rst_tsv_n),
+    .rst_mgt_n          (rst_mgt_n),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // ==========================================================================
+  // Host ports and die groups
+  // ==========================================================================
+
+  for (genvar p = 0; p < PORTS; p++) begin : host
+    host_agent #(.PORT(p)) agent (
+      .ck_core   (ck_core),
+      .req_valid (host_req_valid[p]),
+      .req_ready (host_req_ready[p]),
+      .req_cmd   (host_req_cmd[p]),
+      .req_data  (host_req_data[p]),
+      .req_last  (host_req_last[p]),
+      .rsp_valid (host_rsp_valid[p]),
+      .rsp_ready (host_rsp_ready[p]),
+      .rsp_data  (host_rsp_data[p]),
+      .rsp_tag   (host_rsp_tag[p]),
+      .rsp_last  (host_rsp_last[p])
+    );
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : die
+    die_agent #(.GROUP(g)) agent (
+      .ck_core      (ck_core),
+      .ck_tsv_out   (ck_tsv_out[g]),
+      .cmd_valid    (dg_cmd_valid[g]),
+      .cmd          (dg_cmd[g]),
+      .cmd_credit   (dg_cmd_credit[g]),
+      .wdata_valid  (dg_wdata_valid[g]),
+      .wdata        (dg_wdata[g]),
+      .rdata_valid  (dg_rdata_valid[g]),
+      .rdata        (dg_rdata[g]),
+      .rdata_tag    (dg_rdata_tag[g]),
+      .rdata_credit (dg_rdata_credit[g]),
+      .link_ready   (dg_link_ready[g]),
+      .die_ready    (dg_die_ready[g])
+    );
+  end
+
+  // ==========================================================================
+  // Clock and run settings
+  // ==========================================================================
+
+  string test_name;
+  string vector_file;
+  int    seed;
+
+  initial begin
+    real period;
+    int  half_ps;
+    initialize();
+    period = 0.9412;
+    void'($value$plusargs("period_ns=%f", period));
+    period_ns = period;
+    half_ps   = $rtoi(period * 500.0 + 0.5);
+    edge_ns   = 2.0 * half_ps / 1000.0;
+    origin_ns = half_ps / 1000.0;
+    drive_ns  = edge_ns / 8.0;
+    forever begin
+      #(half_ps * 1ps) ck_core = 1;
+      #(half_ps * 1ps) ck_core = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Pass-through bus
+  // ==========================================================================
+
+  logic [287:0] pass_history [4];
+  int           pass_from = 1 << 30;
+
+  always @(posedge ck_core) begin : pass_through
+    logic [287:0] seen;
+    int           at;
+    seen = pass_east;
+    at   = edge_now();
+    if (scan_mode || scan_hold) pass_from = at + 4;
+    else if (at - 3 >= pass_from && seen !== pass_history[(at - 3) % 4])
+      fail($sformatf("pass_east %072h, expected pass_west of two cycles earlier %072h", seen,
+                     pass_history[(at - 3) % 4]));
+    #(drive_ns);
+    for (int word = 0; word < 9; word++) pass_west[32*word +: 32] = $urandom();
+    pass_history[at % 4] = pass_west;
+    if (pass_from == 1 << 30) pass_from = at + 1;
+  end
+
+  // ==========================================================================
+  // Outputs during resets and after scan
+  // ==========================================================================
+
+  int  rst_low;
+  int  tsv_low;
+  int  mgt_low;
+  bit  hold_check;
+
+  always @(posedge ck_core) begin : reset_outputs
+    bit host_busy;
+    bit die_busy;
+    rst_low = rst_n     ? 0 : rst_low + 1;
+    tsv_low = rst_tsv_n ? 0 : tsv_low + 1;
+    mgt_low = rst_mgt_n ? 0 : mgt_low + 1;
+    host_busy = 0;
+    die_busy  = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!host_req_ready[p]) ready_low_seen[p] = 1;
+      if (rst_low >= 6 || mgt_low >= 6 || hold_check) host_busy |= host_req_ready[p];
+      if (rst_low >= 6 || hold_check) host_busy |= host_rsp_valid[p];
+    end
+    for (int g = 0; g < GROUPS; g++) if (!dg_link_ready[g]) link_low_seen[g] = 1;
+    for (int g = 0; g < GROUPS; g++)
+      if (rst_low >= 8 || tsv_low >= 8 || hold_check)
+        die_busy |= dg_cmd_valid[g] | dg_wdata_valid[g] | dg_rdata_credit[g] | dg_link_ready[g];
+    if (host_busy)
+      fail($sformatf("host ready or response valid high during %s", hold_check ? "scan hold" : "a reset"));
+    if (die_busy)
+      fail($sformatf("die command, data, credit or link_ready high during %s", hold_check ? "scan hold" : "a reset"));
+  end
+
+  // ==========================================================================
+  // Pin trace, +trace=first:last
+  // ==========================================================================
+
+  int trace_first = -1;
+  int trace_last  = -1;
+
+  initial begin
+    string window;
+    if ($value$plusargs("trace=%s", window)) void'($sscanf(window, "%d:%d", trace_first, trace_last));
+  end
+
+  always @(posedge ck_core) begin : trace
+    int at;
+    at = edge_now();
+    if (at >= trace_first && at <= trace_last) begin
+      $write("TRACE %0d pins %b%b%b tsv %b%b%b%b", at, rst_n, rst_tsv_n, rst_mgt_n, ck_tsv_out[0], ck_tsv_out[1],
+             ck_tsv_out[2], ck_tsv_out[3]);
+      for (int p = 0; p < PORTS; p++)
+        $write(" | h%0d %b%b %b%b %02h", p, host_req_valid[p], host_req_ready[p], host_rsp_valid[p],
+               host_rsp_ready[p], host_rsp_tag[p]);
+      for (int g = 0; g < GROUPS; g++)
+        $write(" | d%0d c%b%b w%b r%b%b l%b%b %04h", g, dg_cmd_valid[g], dg_cmd_credit[g], dg_wdata_valid[g],
+               dg_rdata_valid[g], dg_rdata_credit[g], dg_link_ready[g], dg_die_ready[g], dg_cmd[g][63:48]);
+      $write("\n");
+    end
+  end
+
+  always @(posedge ck_core) begin : forwarded_clocks
+    #(edge_ns / 4);
+    if (checking && (ck_tsv_out[1] != ck_tsv_out[0] || ck_tsv_out[2] != ck_tsv_out[0] ||
+                     ck_tsv_out[3] != ck_tsv_out[0]))
+      fail("the four forwarded clocks are not in phase");
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge ck_core);
+  endtask
+
+  function automatic bit all_ports_done();
+    for (int p = 0; p < PORTS; p++) if (!port_done[p]) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit any_die_reset();
+    for (int g = 0; g < GROUPS; g++) if (die_reset_busy[g] || die_reset_request[g]) return 1;
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  logic [RECORD_BITS-1:0] raw [MAX_RECORDS];
+  int settings_of [256];
+  int event_of    [256];
+
+  task automatic load_vectors();
+    foreach (raw[n]) raw[n] = '0;
+    foreach (settings_of[i]) settings_of[i] = -1;
+    foreach (event_of[i]) event_of[i] = -1;
+    $readmemh(vector_file, raw);
+    for (int n = 0; n < MAX_RECORDS; n++) begin
+      logic [RECORD_BITS-1:0] word;
+      word = raw[n];
+      if (word[671:668] == 0) break;
+      record_kind[n]   = int'(word[671:668]);
+      record_phase[n]  = int'(word[667:660]);
+      record_port[n]   = int'(word[659:656]);
+      record_flags[n]  = int'(word[655:640]);
+      record_gap[n]    = int'(word[639:624]);
+      record_cmd[n]    = word[623:584];
+      record_data0[n]  = word[583:456];
+      record_data1[n]  = word[455:328];
+      record_group[n]  = int'(word[327:320]);
+      record_die[n]    = word[319:256];
+      record_expect[n] = word[255:0];
+      record_count     = n + 1;
+      if (record_phase[n] > last_phase) last_phase = record_phase[n];
+      case (record_kind[n])
+        REQUEST:  port_records[record_port[n]].push_back(n);
+        EVENT:    event_of[record_phase[n]] = n;
+        SETTINGS: settings_of[record_phase[n]] = n;
+        default:  fail($sformatf("record %0d has kind %0d", n, record_kind[n]));
+      endcase
+    end
+    if (record_count == 0) fail($sformatf("no records in %s", vector_file));
+    $display("NOTE: %0d records in %0d phases from %s", record_count, last_phase, vector_file);
+  endtask
+
+  // ==========================================================================
+  // Resets and scan
+  // ==========================================================================
+
+  int worst_ready_cycles = -1;
+  int worst_link_cycles  = -1;
+  int worst_mgt_cycles   = -1;
+
+  task automatic scan_session();
+    scan_hold  = 1;
+    host_abort = 1;
+    #(1ns);
+    scan_mode = 1;
+    #(0.1ns);
+    hold_check = 1;
+    #(2ns);
+    scan_en = 1;
+    repeat (24) begin
+      #(2ns);
+      scan_in  = $urandom();
+      scan_clk = 1;
+      #(2ns);
+      scan_clk = 0;
+    end
+    #(1ns);
+    scan_en = 0;
+    #(1ns);
+    scan_mode = 0;
+    recover_edge = edge_now();
+    note("scan_mode low again; outputs must stay low until the next rst_n sequence ends");
+    cycles(40);
+    @(posedge ck_core);
+    #(edge_ns * 0.3);
+  endtask
+
+  // Wait until every port takes requests and every link is up again
+  task automatic recover(int flags, int released, bit record);
+    int  limit_ready;
+    int  limit_link;
+    bit  ready_done [PORTS];
+    bit  link_done  [GROUPS];
+    bit  want_ready;
+    bit  want_link;
+    int  at;
+    int  remaining;
+    int  first_access;
+    want_ready  = (flags & (RESET_SLICE | SCAN_SESSION | RESET_MANAGEMENT)) != 0;
+    want_link   = (flags & (RESET_SLICE | SCAN_SESSION | RESET_LINK)) != 0;
+    limit_ready = (flags & (RESET_SLICE | SCAN_SESSION)) ? 24 : 16;
+    limit_link  = (flags & (RESET_SLICE | SCAN_SESSION)) ? 24 : 12;
+    first_access = 0;
+    foreach (ready_done[p]) ready_done[p] = !want_ready;
+    foreach (link_done[g]) link_done[g] = !want_link;
+    remaining = 64;
+    while (remaining > 0) begin
+      @(posedge ck_core);
+      at = edge_now() - released;
+      remaining--;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ready_done[p] && ready_low_seen[p] && host_req_ready[p]) begin
+          ready_done[p] = 1;
+          if (host_req_valid[p]) first_access++;
+          if (record && at > worst_ready_cycles && (flags & (RESET_SLICE | SCAN_SESSION))) worst_ready_cycles = at;
+          if (record && at > worst_mgt_cycles && !(flags & (RESET_SLICE | SCAN_SESSION))) worst_mgt_cycles = at;
+          if (at > limit_ready)
+            fail($sformatf("port %0d ready again %0d cycles after the reset pin, limit %0d", p, at, limit_ready));
+        end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!link_done[g] && link_low_seen[g] && dg_link_ready[g]) begin
+          link_done[g] = 1;
+          if (record && at > worst_link_cycles) worst_link_cycles = at;
+          if (at > limit_link)
+            fail($sformatf("link_ready of group %0d high %0d cycles after the reset pin, limit %0d", g, at,
+                           limit_link));
+        end
+      end
+    end
+    if (want_ready && record && first_access == 0)
+      fail("no port had a request waiting when ready rose after the reset");
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ready_done[p]) fail($sformatf("port %0d not ready 64 cycles after the reset pin", p));
+      if (want_ready && !ready_low_seen[p]) fail($sformatf("port %0d kept ready high through the reset", p));
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!link_done[g]) fail($sformatf("link_ready of group %0d low 64 cycles after the reset pin", g));
+      if (want_link && !(flags & SCAN_SESSION) && link_low_best[g] < 2)
+        fail($sformatf("link_ready of group %0d low at %0d die edges only, the reset needs two", g,
+                       link_low_best[g]));
+    end
+  endtask
+
+  task automatic reset_event(int number);
+    int  flags;
+    int  reference;
+    int  delay;
+    int  length;
+    int  count;
+    int  waited;
+    int  released;
+    string what;
+    flags     = record_flags[number];
+    length    = int'(record_cmd[number][15:0]);
+    reference = int'(record_cmd[number][19:16]);
+    delay     = int'(record_cmd[number][35:20]);
+    cycles(delay);
+
+    // reference transfer
+    case (reference)
+      FROM_CONFIG_TAKEN:  count = config_taken_count;
+      FROM_CONFIG_OFFER:  count = config_offer_count;
+      FROM_DIE_READ_DATA: count = die_data_count;
+      FROM_WRITE_TAKEN:   count = write_taken_count;
+      default:           count = 0;
+    endcase
+    waited = 0;
+    while (reference != FROM_START && waited < 800) begin
+      if (reference == FROM_CONFIG_TAKEN && config_taken_count != count) break;
+      if (reference == FROM_CONFIG_OFFER && config_offer_count != count) break;
+      if (reference == FROM_DIE_READ_DATA && die_data_count != count) break;
+      if (reference == FROM_WRITE_TAKEN && write_taken_count != count) break;
+      @(posedge ck_core);
+      waited++;
+    end
+    if (waited >= 800) fail($sformatf("phase %0d: the reset's reference transfer never came", current_phase));
+    cycles(record_gap[number]);
+    #(edge_ns * 0.3);
+
+    // assert
+    what = "";
+    if (flags & RESET_SLICE)     what = {what, " rst_n"};
+    if (flags & RESET_LINK) what = {what, " rst_tsv_n"};
+    if (flags & RESET_MANAGEMENT) what = {what, " rst_mgt_n"};
+    if (flags & SCAN_SESSION)    what = {what, " scan"};
+    if (flags >> DIE_RESET_SHIFT) what = {what, $sformatf(" die side of groups %04b", (flags >> DIE_RESET_SHIFT) & 15)};
+    note($sformatf("phase %0d:%s for %0d cycles, %0d cycles after the reference", current_phase, what, length,
+                   record_gap[number]));
+    for (int p = 0; p < PORTS; p++) ready_low_seen[p] = 0;
+    for (int g = 0; g < GROUPS; g++) link_low_best[g] = 0;
+    for (int g = 0; g < GROUPS; g++) link_low_seen[g] = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if ((flags >> (DIE_RESET_SHIFT + g)) & 1) begin
+        die_reset_length[g]  = int'(record_data0[number][15:0]);
+        die_reset_request[g] = 1;
+      end
+    end
+    if (flags & SCAN_SESSION) scan_session();
+    if (flags & (RESET_SLICE | SCAN_SESSION)) begin
+      host_abort = 1;
+      rst_n = 0;
+    end
+    if (flags & RESET_LINK) rst_tsv_n = 0;
+    if (flags & RESET_MANAGEMENT) begin
+      rst_mgt_n = 0;
+      mgt_fall_count++;
+      mgt_fall_edge = edge_now();
+    end
+    if (flags & (RESET_SLICE | SCAN_SESSION | RESET_LINK | RESET_MANAGEMENT)) begin
+      #(length * edge_ns);
+      rst_n     = 1;
+      rst_tsv_n = 1;
+      rst_mgt_n = 1;
+      released  = edge_now() + 1;
+      if (flags & (RESET_SLICE | SCAN_SESSION)) begin
+        flush();
+        host_abort   = 0;
+        hold_check   = 0;
+        scan_hold    = 0;
+        recover_edge = released;
+      end
+      recover(flags, released, 1);
+    end
+    while (any_die_reset()) @(posedge ck_core);
+  endtask
+
+  // ==========================================================================
+  // Phases
+  // ==========================================================================
+
+  int phase_start;
+
+  task automatic apply_settings(int phase);
+    int          number;
+    logic [63:0] word;
+    number = settings_of[phase];
+    word   = number >= 0 ? record_data0[number][63:0] : 64'h0000_0000_2000_0002;
+    die_latency      = int'(word[7:0]);
+    die_jitter       = int'(word[15:8]);
+    die_shuffle      = word[16];
+    die_credit_limit = word[31:24] == 0 ? 32 : int'(word[31:24]);
+    ready_mode       = int'(word[39:32]);
+    die_withhold     = int'(word[47:40]);
+  endtask
+
+  task automatic measure(int number);
+    int    start;
+    int    length;
+    int    figure;
+    real   gbps;
+    string name;
+    start  = record_gap[number];
+    length = int'(record_cmd[number][15:0]);
+    figure = int'(record_cmd[number][23:16]);
+    cycles(start);
+    #(drive_ns);
+    measured_beats = 0;
+    measure_flags  = record_flags[number];
+    measuring      = 1;
+    cycles(length);
+    #(drive_ns);
+    measuring = 0;
+    if (all_ports_done() && pending_count() == 0)
+      fail("the measurement window outlasted the traffic");
+    gbps = measured_beats * 128.0 / (length * period_ns);
+    case (figure)
+      1:       name = "write_gbps";
+      2:       name = "read_gbps";
+      3:       name = "group_gbps";
+      4:       name = "mixed_gbps";
+      5:       name = "random_gbps";
+      default: name = "gbps";
+    endcase
+    $display("NOTE: %0d beats in %0d cycles", measured_beats, length);
+    $display("FIGURE %s %.1f", name, gbps);
+  endtask
+
+  task automatic drain(int limit);
+    int still;
+    int waited;
+    int tolerated;
+    int previous;
+    waited = 0;
+    still  = 0;
+    previous = -1;
+    while ((pending_count() > 0 || any_die_reset()) && waited < limit && still < 400) begin
+      @(posedge ck_core);
+      waited++;
+      still  = pending_count() == previous ? still + 1 : 0;
+      previous = pending_count();
+    end
+    if (pending_count() == 0) return;
+
+    // Writes sent while the die side was going down may be lost (5.4).
+    tolerated = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        foreach (expected[p][g][i]) begin
+          int number;
+          number = expected[p][g][i];
+          if (opcode_of(number) == OP_WRITE && die_down_count[g] > 0 && tolerated < 2 * die_down_count[g]) begin
+            note($sformatf("%s never reached group %0d, which reset its side", describe(number), g));
+            tolerated++;
+          end else
+            fail($sformatf("%s never reached group %0d", describe(number), g));
+        end
+        expected[p][g].delete();
+      end
+      for (int t = 0; t < 64; t++) begin
+        if (outstanding[p][t] >= 0) begin
+          fail($sformatf("%s never answered on port %0d", describe(outstanding[p][t]), p));
+          outstanding[p][t] = -1;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_throttle(int number);
+    int group;
+    int window;
+    int share;
+    int starts [$];
+    int bursts;
+    int span;
+    real percent;
+    real high;
+    group  = record_port[number];
+    window = record_gap[number];
+    share  = int'(record_cmd[number][15:0]);
+    if (window == 0 || share == 0) begin
+      fail("throttle phase without its window and share");
+      return;
+    end
+    foreach (command_edges[group][i])
+      if (i > 0 && command_edges[group][i] - command_edges[group][i - 1] > 24) starts.push_back(i);
+    if (starts.size() < 3) begin
+      fail($sformatf("throttle of group %0d shows %0d window starts, three needed", group, starts.size()));
+      return;
+    end
+    bursts  = starts[starts.size() - 1] - starts[0];
+    span    = command_edges[group][starts[starts.size() - 1]] - command_edges[group][starts[0]];
+    percent = 100.0 * bursts / (span / 2.0);
+    high    = 100.0 * (share + 4) / (2.0 * window);
+    $display("NOTE: group %0d took %0d bursts in %0d cycles over %0d windows", group, bursts, span,
+             starts.size() - 1);
+    $display("FIGURE throttle_share_pct %.2f", percent);
+    if (percent < 100.0 * share / (2.0 * window) - 0.5 || percent > high + 0.1)
+      fail($sformatf("group %0d share %.2f%%, expected %.2f%% to %.2f%%", group, percent,
+                     100.0 * share / (2.0 * window), high));
+  endtask
+
+  task automatic check_minimum_share(int number);
+    int group;
+    int last;
+    group = record_port[number];
+    if (mark_answer_edge < 0) begin
+      fail("the configuration packet behind the minimum share was never answered");
+      return;
+    end
+    last = command_edges[group].size() > 0 ? command_edges[group][command_edges[group].size() - 1] : -1;
+    $display("FIGURE minshare_answer_cycles %0d", mark_answer_edge - phase_start);
+    note($sformatf("group %0d took its last burst %0d cycles after the share was raised", group,
+                   last - mark_answer_edge));
+    if (last - mark_answer_edge > 120)
+      fail($sformatf("group %0d still slow %0d cycles after the share was raised", group, last - mark_answer_edge));
+  endtask
+
+  task automatic run_phase(int phase);
+    int number;
+    int limit;
+    int waited;
+    apply_settings(phase);
+    for (int g = 0; g < GROUPS; g++) command_edges[g].delete();
+    mark_answer_edge = -1;
+    @(posedge ck_core);
+    #(drive_ns / 2);
+    phase_start   = edge_now();
+    current_phase = phase;
+    number = settings_of[phase];
+    if (number >= 0 && (record_flags[number] & (MEASURE_WRITE | MEASURE_READ)))
+      fork
+        measure(number);
+      join_none
+    if (event_of[phase] >= 0) reset_event(event_of[phase]);
+    cycles(2);
+    waited = 0;
+    while (!all_ports_done() && waited < 20000) begin
+      @(posedge ck_core);
+      waited++;
+    end
+    if (waited >= 20000) fail($sformatf("phase %0d: the ports never issued all requests", phase));
+    limit = (number >= 0 && record_data0[number][63:48] != 0) ? int'(record_data0[number][63:48]) : 1500;
+    drain(limit);
+    if (measuring) wait (!measuring);
+    if (number >= 0 && (record_flags[number] & THROTTLE)) check_throttle(number);
+    if (number >= 0 && (record_flags[number] & MINSHARE)) check_minimum_share(number);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : watchdog
+    int limit;
+    limit = 60000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    #1;
+    #(limit * edge_ns);
+    fail($sformatf("watchdog: no verdict after %0d cycles, phase %0d", limit, current_phase));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : sequencer
+    int released;
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) vector_file = $sformatf("tb/vectors/%s_%0d.hex", test_name, seed);
+    else vector_file = $sformatf("tb/vectors/%s.hex", test_name);
+    void'($urandom(seed));
+    hold_check = 0;
+    rst_low    = 0;
+    tsv_low    = 0;
+    mgt_low    = 0;
+    #1;
+    load_vectors();
+
+    // reset from whatever state the slice starts in
+    cycles(10);
+    #(edge_ns * 0.3);
+    rst_n     = 1;
+    rst_tsv_n = 1;
+    rst_mgt_n = 1;
+    released  = edge_now() + 1;
+    flush();
+    recover_edge = released;
+    checking     = 1;
+    for (int p = 0; p < PORTS; p++) ready_low_seen[p] = 1;
+    for (int g = 0; g < GROUPS; g++) link_low_best[g] = 2;
+    for (int g = 0; g < GROUPS; g++) link_low_seen[g] = 1;
+    recover(RESET_SLICE, released, 0);
+
+    for (int phase = 1; phase <= last_phase; phase++) run_phase(phase);
+
+    // idle, then every group's die must hold all read credits again
+    current_phase = last_phase + 1;
+    cycles(160);
+    for (int g = 0; g < GROUPS; g++)
+      if (die_read_credits[g] != READ_CREDITS)
+        fail($sformatf("group %0d die holds %0d read credits at rest, expected %0d", g, die_read_credits[g],
+                       READ_CREDITS));
+    if (pending_count() != 0) fail("requests still pending at the end");
+
+    if (request_latency_worst >= 0) $display("FIGURE request_latency_cycles %0d", request_latency_worst);
+    if (read_latency_worst >= 0) $display("FIGURE read_latency_cycles %0d", read_latency_worst);
+    if (worst_ready_cycles >= 0) $display("FIGURE reset_ready_cycles %0d", worst_ready_cycles);
+    if (worst_link_cycles >= 0) $display("FIGURE reset_link_cycles %0d", worst_link_cycles);
+    if (worst_mgt_cycles >= 0) $display("FIGURE reset_mgt_ready_cycles %0d", worst_mgt_cycles);
+    $display("NOTE: answers: data %0d, CFG_OK %0d, ERROR %0d, ABORT %0d, LINK_ABORT %0d, BAD_ADDRESS %0d",
+             code_count[0], code_count[CFG_OK], code_count[ERROR], code_count[ABORT], code_count[LINK_ABORT],
+             code_count[BAD_ADDRESS]);
+    $display("NOTE: %s ran %0d cycles with %0d errors", test_name, edge_now(), errors);
+    if (errors > 0) $display("BENCH FAIL");
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
