@@ -70,7 +70,7 @@ ck_tsv_out{g}              out    1       forwarded ck_tsv, 531.25 MHz
 -----------------------------------------
 
 The remaining ports are listed in the following table. N is the number of
-scan chains (20).
+scan chains (24).
 
 =========================  =====  ======  ===============================================
 Port                       Dir    Width   Function

@@ -33,7 +33,7 @@ Queues a group                  command 128x64, write data 64x256, read 64x256
 SRAM macros                     12 (fakeram7_128x64 x4, fakeram7_64x256 x8)
 Mapping table                   MAP_DEPTH = 64 entries a port
 Cells                           about 50,000
-Scan chains                     20, at most 800 registers each
+Scan chains                     24, at most 800 registers each
 ==============================  ==============================================
 
 2 Clocks and modes
@@ -459,8 +459,11 @@ crossing pair at SS and FF. The SRAM clock pins are hung on the register tree.
 ======
 
 Scan replaces every functional register except the reset synchronizers, the
-scan_mode synchronizer, the scan exit flag and the divider, which must keep
-their values while the chains shift. The chains are stitched by location after
+scan_mode synchronizer, the registers of the clock generator (divider and scan
+exit flag), the enables of the divider gates (``gate_enable``) and the local
+copies of the output hold (``hold_outputs``). These must keep their values
+while the chains shift, so that no divided period is cut short and no
+handshake output is released when scan_mode falls. The chains are stitched by location after
 global placement, each within one clock domain's registers, with at most 800
 registers each. Functional clock gates take scan_en as test enable, and the
 divider gates scan_mode.

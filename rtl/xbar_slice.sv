@@ -4,7 +4,7 @@
 
 module xbar_slice #(
     parameter int MAP_DEPTH   = 64,
-    parameter int SCAN_CHAINS = 20
+    parameter int SCAN_CHAINS = 24
 ) (
     // Clocks, resets and test
     input  logic                   ck_core,

@@ -1,0 +1,42 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of the slice
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF := signoff run signoff/xbar_slice.toml
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: all bench mutants sims model-check ci clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench,goals --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants -j $(TOOL_THREADS)
+
+sims:
+	tests/run_sims.sh all
+
+model-check:
+	$(PYTHON) model/xbar_model.py --check
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The sign-off command prints SIGNOFF PARTIAL for a passing --only run and
+# exits non-zero on a failure, so each step stops the target on its own.
+ci: bench mutants sims model-check place equivalence early check-place slvt
+
+clean:
+	rm -rf build/*
