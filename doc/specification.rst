@@ -303,10 +303,11 @@ ck_tsv cycle.
 Each ingress keeps a 256-bit vector of outstanding read tags, set when its
 egress pops a read command and cleared when read data with that tag arrives.
 When the link goes down, the ingress waits until the read data already in its
-queue has left, then steps a counter over the 256 tags, one a cycle, and
-answers every tag still set with a one-beat LINK_ABORT response through the
-read crossbar. Its egress pops nothing until the vector is empty, which takes
-at most about 256 cycles plus the answers. The vector needs no ordering from
+queue has left, then steps a counter over the 256 tags, one every two
+cycles (the lookup of the tag is registered for timing), and answers every tag
+still set with a one-beat LINK_ABORT response through the read crossbar. Its
+egress pops nothing until the vector is empty, which takes at most about 512
+cycles plus the answers. The vector needs no ordering from
 the die and no limit on outstanding reads.
 
 The die port registers the die_ready pin on ck_tsv, and the link is up at a

@@ -96,13 +96,16 @@ module group_ingress (
     logic       offer_bypass;
     logic       offer_abort;
     logic [7:0] scan;
+    logic       scan_hit;
+    logic       scan_settled;
+    logic       scan_step;
     logic [255:0] outstanding;
 
     // The queue is read on B edges and the bypass taken on A edges. An entry
     // is offered only after the previous one has left its output register.
     assign offer_queue  = ~tsv_next & ~queue_empty & ~granted_q;
     assign offer_bypass = arriving & queue_empty & ~granted_q;
-    assign offer_abort  = aborting & queue_empty & ~arriving & outstanding[scan] & ~granted_q;
+    assign offer_abort  = aborting & queue_empty & ~arriving & scan_settled & scan_hit & ~granted_q;
 
     assign offer        = offer_queue | offer_bypass | offer_abort;
     assign offer_single = offer_abort;
@@ -276,10 +279,28 @@ module group_ingress (
         end
     end
 
+    // The 256-way lookup of the scanned tag is registered, because its path
+    // runs through the read crossbar into the other groups' SRAM enables. The
+    // lookup is taken again after every step and every arrival, so an answer
+    // is never offered for a tag that has just been cleared.
+    assign scan_step = aborting & scan_settled & (~scan_hit | take_abort);
+
+    always_ff @(posedge clk) begin
+        scan_hit <= outstanding[scan];
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            scan_settled <= 1'b0;
+        end else begin
+            scan_settled <= ~scan_step & ~arriving;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (core_reset) begin
             scan <= 8'd0;
-        end else if (aborting & (~outstanding[scan] | take_abort)) begin
+        end else if (scan_step) begin
             scan <= scan + 8'd1;
         end
     end
