@@ -130,7 +130,7 @@ in bits 255:128 of the die's 256-bit burst.
 3.3 Steering
 ------------
 
-Each port has a mapping table of MAP_DEPTH entries (64). The table is indexed
+Each port has a mapping table of MAP_DEPTH entries (16). The table is indexed
 by the low log2(MAP_DEPTH) bits of the bank field. An entry holds a die group
 (bits 7:6) and a remapped bank (bits 5:0), which replaces the whole bank field
 in the die command. After rst_n entry i holds group i mod 4 and bank i, so the
@@ -297,7 +297,7 @@ listed read as zero and ignore writes.
 =============================  =========  ======  ============  ===============================================
 Address                        Name       Access  Reset         Content
 =============================  =========  ======  ============  ===============================================
-0x000                          ID         RO      0x58420140    [31:16] 0x5842, [15:8] version 1, [7:0] MAP_DEPTH
+0x000                          ID         RO      0x58420110    [31:16] 0x5842, [15:8] version 1, [7:0] MAP_DEPTH
 0x001                          STATUS     mixed   0             [3:0] FRAME_ERR by port, write 1 to clear; [7:4] link up by group, RO
 0x002                          WINDOW     RW      256           [15:0] meter window in ck_mgt cycles, at least 16
 0x004 + g                      SHARE{g}   RW      0xFFFF        [15:0] bursts a window for group g, at least 1
@@ -336,16 +336,16 @@ each domain in reset for at least two of that domain's edges, and releases it
 a fixed number of cycles after the pin rises. ck_core must run throughout. The
 effects are listed in the following table.
 
-==========  ===================================================  ====================================
-Reset       Clears                                               Keeps
-==========  ===================================================  ====================================
-rst_n       every queue, credit, meter and register, the mapping  ck_tsv_out running at its nominal
-            tables (to 3.3), STATUS, the divider phase            period, pass-through bus
-rst_tsv_n   the die port registers and link state of every        queued commands and write data,
-            group; credits restart (5.4); outstanding reads       read data already in the slice,
-            answered with LINK_ABORT                              host ports, configuration
-rst_mgt_n   configuration, WINDOW, SHARE, COUNT, meters, STATUS   mapping tables, queues, link
-==========  ===================================================  ====================================
+==========  ======================================================  ====================================
+Reset       Clears                                                  Keeps
+==========  ======================================================  ====================================
+rst_n       every queue, credit, meter and register, the mapping     ck_tsv_out running at its nominal
+            tables (to 3.3), STATUS, the divider phase               period, pass-through bus
+rst_tsv_n   the die port registers and link state of every           queued commands and write data,
+            group; credits restart (5.4); outstanding reads          read data already in the slice,
+            answered with LINK_ABORT                                 host ports, configuration
+rst_mgt_n   configuration, WINDOW, SHARE, COUNT, meters, STATUS      mapping tables, queues, link
+==========  ======================================================  ====================================
 
 The outputs during each reset are given in the following table. A dash means
 that the output works as usual.
@@ -421,8 +421,20 @@ Each group carries one burst (256 bits) of either kind a ck_tsv cycle, 136
 Gb/s. With traffic spread evenly and without conflict over the groups, so that
 in each burst slot the four ports reach four different groups, the slice
 carries 544 Gb/s of writes or 544 Gb/s of reads. Mixed reads and writes share
-the same 544 Gb/s. Random traffic loses bandwidth to conflicts at the
-crossbars, and its figure is the testbench's measurement.
+the same 544 Gb/s when each host keeps its port in two-cycle burst slots, so
+that a read leaves the second cycle of its slot idle. Random traffic loses
+bandwidth to conflicts at the crossbars. The testbench measured the figures of
+the following table (run r02).
+
+=====================================================  ============
+Traffic                                                Gb/s
+=====================================================  ============
+writes, spread over the groups without conflict        544.0
+reads, spread over the groups without conflict         544.0
+one group, reads and writes, host back-pressure        136.0
+mixed reads and writes in burst slots                  544.0
+random ports, groups and kinds                         347.6
+=====================================================  ============
 
 9 Ordering and conflicts
 ========================

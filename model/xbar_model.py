@@ -14,7 +14,7 @@ from pathlib import Path
 
 PORTS     = 4
 GROUPS    = 4
-MAP_DEPTH = 64
+MAP_DEPTH = 16
 
 OP_READ   = 1
 OP_WRITE  = 2
@@ -60,9 +60,12 @@ VALUE_RANGE = 1 << 6
 ALIGN_A     = 1 << 7
 ALIGN_B     = 1 << 8
 PROBE       = 1 << 9
+LOST_READ   = 1 << 10
 ABORT_OK    = 1 << 11
 MARK        = 1 << 12
 LIVE_CHECK  = 1 << 13
+HELD        = 1 << 14
+SWEEP       = 1 << 15
 
 # Event flags
 RESET_SLICE      = 1 << 0
@@ -83,6 +86,8 @@ MEASURE_WRITE = 1 << 0
 MEASURE_READ  = 1 << 1
 THROTTLE      = 1 << 2
 MINSHARE      = 1 << 3
+DISCARD_CHECK = 1 << 4
+PULSE_CHECK   = 1 << 5
 
 # Figures
 WRITE_GBPS  = 1
@@ -364,7 +369,9 @@ class Run:
         return self.request(port, cmd, self.random.getrandbits(128), self.random.getrandbits(128), flags, gap)
 
     def event(self, flags, reference, offset, length, delay=0, die_length=0):
-        self.phase_events += 1
+        # rst_mgt_n alone leaves the link, so no write can be lost
+        if flags != RESET_MANAGEMENT:
+            self.phase_events += 1
         if flags & (RESET_SLICE | SCAN_SESSION):
             self.slice.reset()
         elif flags & RESET_MANAGEMENT:
@@ -373,9 +380,11 @@ class Run:
                                    cmd=(delay << 20) | (reference << 16) | length, data0=die_length))
 
     def settings(self, flags=0, group=0, start=0, length=0, figure=0, latency=2, jitter=0, shuffle=0,
-                 credits=32, ready=READY_ALWAYS, withhold=0, drain=0):
-        data0 = (drain << 48) | (withhold << 40) | (ready << 32) | (credits << 24) | (shuffle << 16) \
-            | (jitter << 8) | latency
+                 credits=32, ready=READY_ALWAYS, withhold=0, drain=0, hold=0, hold_start=0, hold_length=0,
+                 budget=0, waiting=0, credit_at_fall=0):
+        data0 = (waiting << 112) | (budget << 104) | (hold_length << 88) | (hold_start << 72) \
+            | (credit_at_fall << 68) | (hold << 64) | (drain << 48) | (withhold << 40) | (ready << 32) \
+            | (credits << 24) | (shuffle << 16) | (jitter << 8) | latency
         self.records.append(Record(kind=SETTINGS, phase=self.phase, port=group, flags=flags, gap=start,
                                    cmd=(figure << 16) | length, data0=data0))
 
@@ -485,6 +494,15 @@ def run_mixed(seed):
                 bank, location = 4 * run.random.randrange(16) + group, run.location(port)
             run.read(port, bank, location, gaps[port])
             gaps[port] = 1
+
+    # Three reads queued behind withheld credits of group 0, then a write
+    run.next_phase()
+    run.settings(hold=0x1, hold_start=80, hold_length=240, waiting=4)
+    for burst in range(32):
+        run.read(1, run.bank_of(1, 0, burst), run.location(1), gap=80 if burst == 0 else 0)
+    for burst in range(3):
+        run.read(2, run.bank_of(2, 0, burst), run.location(2), gap=170 if burst == 0 else 0)
+    run.write(2, run.bank_of(2, 0, 3), run.location(2), gap=4)
     return run
 
 
@@ -627,6 +645,24 @@ def run_config(seed):
     for burst in range(24):
         run.read(0, run.bank_of(0, minimum, burst), run.location(0))
 
+    # A read right behind a configuration packet, on both slot phases
+    for align in (ALIGN_A, ALIGN_B):
+        run.next_phase()
+        run.settings()
+        run.config(0, REG_ID, gap=4, flags=MARK)
+        run.read(0, run.bank_of(0, 1), run.location(0), flags=align | PROBE)
+
+    # COUNT in windows of 16 ck_mgt cycles: a burst every 8 and every 16 ck_core cycles
+    run.next_phase()
+    run.settings()
+    for burst in range(48):
+        run.read(1, run.bank_of(1, 1, burst), run.location(1), gap=7)
+    for burst in range(24):
+        run.read(2, run.bank_of(2, 3, burst), run.location(2), gap=15)
+    run.config(0, REG_WINDOW, gap=200)
+    for group, bursts in [(1, 8), (3, 4), (0, 0), (2, 0)]:
+        run.config(0, REG_COUNT + group, flags=VALUE_RANGE, expect=one_beat(CFG_OK) | (bursts << 32) | bursts)
+
     # Restore
     run.next_phase()
     run.settings()
@@ -656,10 +692,24 @@ def run_reset_core(seed):
         traffic(run, 12)
         length = 12 if offset == 6 else 4
         run.event(RESET_SLICE, FROM_WRITE_TAKEN, offset, length, delay=run.random.randrange(4, 20))
+
+    # rst_n while reads wait in the die buffers
+    run.next_phase()
+    run.settings(DISCARD_CHECK, latency=40)
+    waiting_reads(run)
+    run.read(0, run.bank_of(0, 1), run.location(0, 3), gap=40)
+    run.event(RESET_SLICE, FROM_START, 0, 4, delay=40)
     run.next_phase()
     run.settings()
     traffic(run, 8)
     return run
+
+
+def waiting_reads(run, steps=6):
+    for step in range(steps):
+        for port in range(PORTS):
+            group = (port + step) % GROUPS
+            run.read(port, run.bank_of(port, group, step), run.location(port, 3))
 
 
 def run_reset_tsv(seed):
@@ -670,6 +720,23 @@ def run_reset_tsv(seed):
         traffic(run, 12, write_share=0.3)
         length = 16 if offset == 6 else 4
         run.event(RESET_LINK, FROM_DIE_READ_DATA, offset, length, delay=run.random.randrange(0, 8))
+
+    # Minimum rst_tsv_n while every die grants a credit as link_ready falls,
+    # then two credits after the link comes up
+    run.next_phase()
+    run.settings(PULSE_CHECK, hold=0xF, hold_length=240, budget=2, credit_at_fall=1)
+    for step in range(24):
+        for port in range(PORTS):
+            group = (port + step) % GROUPS
+            run.write(port, run.bank_of(port, group, step), run.location(port, 2))
+    run.event(RESET_LINK, FROM_START, 0, 4, delay=16)
+
+    # rst_tsv_n while reads wait in the die buffers
+    run.next_phase()
+    run.settings(DISCARD_CHECK, latency=40)
+    waiting_reads(run)
+    run.event(RESET_LINK, FROM_START, 0, 4, delay=40)
+
     run.next_phase()
     run.settings()
     traffic(run, 8)
@@ -687,6 +754,21 @@ def run_link(seed):
         if offset == 6:
             flags |= RESET_LINK
         run.event(flags, FROM_DIE_READ_DATA, offset, 6, delay=run.random.randrange(0, 8), die_length=2 + offset % 3)
+
+    # die_ready low for two ck_tsv cycles right after a read command
+    run.next_phase()
+    run.settings(latency=6)
+    bank = run.bank_of(1, 1, 0)
+    run.read(1, bank, run.location(1), gap=10, flags=LOST_READ)
+    run.read(1, bank, run.location(1), gap=60)
+
+    # STATUS while the die side of group 2 is down, and after
+    run.next_phase()
+    run.settings()
+    run.event(1 << (DIE_RESET_SHIFT + 2), FROM_START, 0, 6, die_length=60)
+    run.config(0, REG_STATUS, gap=40, flags=VALUE_RANGE, expect=one_beat(CFG_OK) | (0xB0 << 32) | 0xB0)
+    run.config(0, REG_STATUS, gap=160)
+
     run.next_phase()
     run.settings()
     traffic(run, 8)
@@ -695,7 +777,7 @@ def run_link(seed):
 
 def run_reset_mgt(seed):
     run = Run("reset_mgt", seed)
-    watched = REG_MAP + 0x40 * 3 + 63
+    watched = REG_MAP + 0x40 * 3 + MAP_DEPTH - 1
 
     # Management state that the reset clears, and mapping that it keeps
     run.next_phase()
@@ -710,7 +792,7 @@ def run_reset_mgt(seed):
     for offset in range(8):
         run.next_phase()
         run.settings()
-        previous = run.slice.mapping[3][63]
+        previous = run.slice.mapping[3][MAP_DEPTH - 1]
         run.read(1, run.random.randrange(64), run.location(1), flags=FRAME_BAD0)
         for step in range(10):
             for port in range(1, PORTS):
@@ -736,6 +818,43 @@ def run_reset_mgt(seed):
         run.config(1, REG_WINDOW, 100 + offset)
         for port in range(PORTS):
             run.read(port, 9 if port == 2 else 5, run.location(port))
+
+    # rst_mgt_n swept over the progress of two packets
+    for delay in range(24):
+        run.next_phase()
+        run.settings()
+        value = (0x11 * delay + 0x07) & 0xFF
+        run.config(1, watched, value, gap=8, flags=ABORT_OK | SWEEP, expect=one_beat(CFG_OK, value))
+        run.config(0, watched, gap=2, flags=LIVE_CHECK | SWEEP, expect=one_beat(CFG_OK))
+        run.read(1, run.random.randrange(64), run.location(1), gap=delay + 8)
+        run.event(RESET_MANAGEMENT, FROM_START, 0, 4, delay=delay)
+
+    # Packets waiting in port 0's input registers through rst_mgt_n
+    for offset in range(0, 12, 2):
+        run.next_phase()
+        run.settings()
+        first, second = 0x40 + offset, 0x80 + offset
+        run.config(1, watched, first, gap=4, flags=ABORT_OK, expect=one_beat(CFG_OK, first))
+        run.config(1, watched, second, flags=ABORT_OK, expect=one_beat(CFG_OK, second))
+        run.config(0, REG_ID)
+        run.config(0, watched, gap=30, flags=LIVE_CHECK, expect=one_beat(CFG_OK))
+        run.read(1, run.random.randrange(64), run.location(1), gap=offset + 10)
+        run.event(RESET_MANAGEMENT, FROM_CONFIG_OFFER, offset, 4)
+
+    # A write of port 2 held at the pins through rst_mgt_n uses its remapped entry
+    bank = 20 % MAP_DEPTH
+    run.next_phase()
+    run.settings()
+    run.config(1, REG_MAP + 0x40 * 2 + bank, (3 << 6) | 41)
+    run.next_phase()
+    run.settings()
+    location = run.location(2)
+    run.write(2, bank, location, gap=8, flags=HELD)
+    run.event(RESET_MANAGEMENT, FROM_START, 0, 4, delay=4)
+    run.next_phase()
+    run.settings()
+    run.config(0, REG_MAP + 0x40 * 2 + bank)
+    run.read(2, bank, location)
     return run
 
 
@@ -847,7 +966,7 @@ def replay(records, order):
                 model.reset()
             elif event.flags & RESET_MANAGEMENT:
                 model.reset_management()
-        if events:
+        if any(event.flags != RESET_MANAGEMENT for event in events):
             model.link_reset(written)
     return results
 

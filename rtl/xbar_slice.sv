@@ -3,7 +3,7 @@
 // ============================================================================
 
 module xbar_slice #(
-    parameter int MAP_DEPTH   = 64,
+    parameter int MAP_DEPTH   = 16,
     parameter int SCAN_CHAINS = 24
 ) (
     // Clocks, resets and test

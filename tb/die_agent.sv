@@ -121,8 +121,21 @@ module die_agent #(
       fail($sformatf("group %0d command %016h has opcode %0d", GROUP, command, command[63:60]));
     number = locate(command, data);
     command_edges[GROUP].push_back(at);
+    if (credit_hold[GROUP]) hold_commands[GROUP]++;
+    if (watch_commands[GROUP] > 0) begin
+      watch_commands[GROUP]--;
+      if (command[63:60] == OP_WRITE)
+        note($sformatf("group %0d takes write %016h with its data in the same ck_tsv cycle", GROUP, command));
+      else
+        note($sformatf("group %0d takes read %016h", GROUP, command));
+    end
     if (number >= 0) begin
       seen_at_die[number] = 1;
+      if (has(number, LOST_READ) && perform) begin
+        note($sformatf("group %0d takes %s and drops die_ready for two ck_tsv cycles", GROUP, describe(number)));
+        die_reset_request[GROUP] = 1;
+        die_reset_length[GROUP]  = 2;
+      end
       if (has(number, PROBE)) begin
         latency = previous_edge - probe_edge[number];
         note($sformatf("port %0d request latency %0d cycles to group %0d (%s edge)", record_port[number],
@@ -160,6 +173,10 @@ module die_agent #(
     // rst_n answers nothing, and its link reset may come after the pin rises
     answered_by_abort = !host_abort && edge_now() > recover_edge + 40;
     link_down_count[GROUP]++;
+    if (read_record.size() > 0 && checking) begin
+      note($sformatf("group %0d discards %0d unperformed reads at link down", GROUP, read_record.size()));
+      discarded_reads[GROUP] += read_record.size();
+    end
     foreach (read_record[i]) begin
       if (read_record[i] >= 0 && answered_by_abort) lost_reads.push_back(read_record[i]);
     end
@@ -228,6 +245,10 @@ module die_agent #(
     if (data_valid && !(valid && command[63:60] == OP_WRITE))
       fail($sformatf("group %0d write data without a write command", GROUP));
     if (was_up && !up) link_down();
+    if (!was_up && up) begin
+      hold_granted[GROUP]  = 0;
+      hold_commands[GROUP] = 0;
+    end
     was_up = up;
 
     if (valid && ready) begin
@@ -290,10 +311,21 @@ module die_agent #(
     // outputs for the next ck_tsv cycle
     cmd_credit  = 0;
     rdata_valid = 0;
+    die_unused[GROUP] = unused_credits;
     if (!(up && own_up)) return;
-    if (unused_credits < die_credit_limit && $urandom_range(99) >= die_withhold) begin
+
+    // A credit in the first cycle of link_ready low is legal, because the die
+    // judges the link from the level at the previous edge.
+    if (credit_at_fall && !link_ready) begin
       cmd_credit = 1;
       unused_credits++;
+      fall_pulses[GROUP]++;
+      note($sformatf("group %0d grants a command credit in the first cycle of link_ready low", GROUP));
+    end else if (unused_credits < die_credit_limit && $urandom_range(99) >= die_withhold
+                 && (!credit_hold[GROUP] || hold_granted[GROUP] < credit_budget)) begin
+      cmd_credit = 1;
+      unused_credits++;
+      if (credit_hold[GROUP]) hold_granted[GROUP]++;
     end
     if (read_credits == 0) return;
     pick = -1;

@@ -56,18 +56,20 @@ module host_agent #(
   // Offer one beat and wait until the slice takes it, or until a slice reset
   // cuts the request in two
   task automatic offer(input logic [39:0] cmd, input logic [127:0] data, input bit last,
-                       input bit cut, output bit taken);
+                       input bit cut, output bit taken, output int waited);
     req_valid = 1;
     req_cmd   = cmd;
     req_data  = data;
     req_last  = last;
     taken     = 0;
+    waited    = 0;
     forever begin
       step();
       if (ready_sampled && req_valid) begin
         taken = 1;
         return;
       end
+      waited++;
       if (cut && host_abort) return;
     end
   endtask
@@ -77,12 +79,22 @@ module host_agent #(
     bit   write;
     int   at;
     bit   last;
+    int   waited;
 
     write = opcode_of(number) == OP_WRITE;
     last  = !write ^ has(number, FRAME_BAD0);
     if (opcode_of(number) == OP_CONFIG && PORT == 0) config_offer_count++;
-    offer(record_cmd[number], record_data0[number], last, 0, taken);
+    offer(record_cmd[number], record_data0[number], last, 0, taken, waited);
     at    = edge_now();
+
+    // a request offered during rst_mgt_n must wait with valid high
+    if (has(number, HELD)) begin
+      if (waited == 0 || mgt_fall_edge < 0 || at - mgt_fall_edge > waited + 8)
+        fail($sformatf("port %0d %s was not held through rst_mgt_n (waited %0d cycles)", PORT, describe(number),
+                       waited));
+      else
+        note($sformatf("port %0d held %s for %0d cycles through rst_mgt_n", PORT, describe(number), waited));
+    end
     if (has(number, PROBE) && at != probe_edge[number] + 1)
       fail($sformatf("port %0d probe taken at edge %0d, not at %0d", PORT, at, probe_edge[number] + 1));
     accept(number, PORT, at);
@@ -92,7 +104,7 @@ module host_agent #(
       if (measuring && (measure_flags & MEASURE_WRITE)) measured_beats++;
       // The command field of beat 1 is not read, so it carries other bits.
       if (host_abort) taken = 0;
-      else offer(~record_cmd[number], record_data1[number], !has(number, FRAME_BAD1), 1, taken);
+      else offer(~record_cmd[number], record_data1[number], !has(number, FRAME_BAD1), 1, taken, waited);
       if (taken && measuring && (measure_flags & MEASURE_WRITE)) measured_beats++;
       if (!taken) note($sformatf("port %0d write cut by a slice reset, %s", PORT, describe(number)));
     end
@@ -158,6 +170,8 @@ module host_agent #(
 
     // Reads answer with LINK_ABORT only when their link went down
     if (read) begin
+      if (has(number, LOST_READ) && code == LINK_ABORT)
+        note($sformatf("port %0d %s answered once, with LINK_ABORT", PORT, describe(number)));
       group = record_group[number];
       if (code != LINK_ABORT)
         fail($sformatf("port %0d %s: one-beat code %02h for a read", PORT, describe(number), code));
@@ -172,10 +186,13 @@ module host_agent #(
     end
 
     // Configuration and errors
-    if (PORT == 0 && opcode_of(number) == OP_CONFIG && config_open == number) config_open = -1;
+    if (PORT == 0 && opcode_of(number) == OP_CONFIG) check_config_order(number, code);
+    if (has(number, MARK)) note($sformatf("port %0d answered %s", PORT, describe(number)));
     if (code == ABORT) begin
       if (!(opcode_of(number) == OP_CONFIG && PORT == 0) || mgt_fall_count <= mgt_mark[number])
         fail($sformatf("port %0d %s: ABORT without a management reset", PORT, describe(number)));
+      else
+        note($sformatf("port %0d %s answered ABORT", PORT, describe(number)));
       return;
     end
     if (code != int'(record_expect[number][127:120])) begin
@@ -210,6 +227,9 @@ module host_agent #(
       fail($sformatf("port %0d %s: read data for a one-beat request", PORT, describe(number)));
       return;
     end
+    if (has(number, LOST_READ))
+      fail($sformatf("port %0d %s: read data, although the die dropped die_ready right after the command", PORT,
+                     describe(number)));
     if (!sent_by_die[number])
       fail($sformatf("port %0d %s: read data that the die never sent", PORT, describe(number)));
     else if (data != die_data[number])
@@ -258,6 +278,7 @@ module host_agent #(
                            tag_of(held_record), tag, last));
           else begin
             count_response(1);
+            answer_code[held_record] = 0;
             two_beat(held_record, {data, held_beat}, at);
             answered[held_record] = 1;
             code_count[0]++;
@@ -273,6 +294,7 @@ module host_agent #(
             outstanding[PORT][tag[5:0]] = -1;
             answered_by[tag[5:0]] = number;
             if (last) begin
+              answer_code[number] = int'(data[127:120]);
               one_beat(number, data, at);
               answered[number] = 1;
               code_count[data[127:120] < 8 ? data[127:120] : 7]++;

@@ -309,6 +309,30 @@ module xbar_slice_tb;
   end
 
   // ==========================================================================
+  // Registered handshake outputs
+  // ==========================================================================
+
+  // req_ready and rsp_valid may change only at a ck_core edge, so a change
+  // between edges means that they follow req_valid or rsp_ready of the cycle.
+  int valid_rises;
+
+  function automatic real since_edge();
+    real offset;
+    offset = $realtime - origin_ns;
+    return offset - edge_ns * $floor(offset / edge_ns + 0.0005);
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : handshake
+    always @(host_req_ready[p] or host_rsp_valid[p]) begin
+      if (checking && !scan_hold && !hold_check && !scan_mode && since_edge() > 0.001)
+        fail($sformatf("port %0d req_ready %b or rsp_valid %b changed %.3f ns after the ck_core edge", p,
+                       host_req_ready[p], host_rsp_valid[p], since_edge()));
+    end
+
+    always @(posedge host_req_valid[p]) if (checking && !scan_hold) valid_rises++;
+  end
+
+  // ==========================================================================
   // Helpers
   // ==========================================================================
 
@@ -333,11 +357,13 @@ module xbar_slice_tb;
   logic [RECORD_BITS-1:0] raw [MAX_RECORDS];
   int settings_of [256];
   int event_of    [256];
+  int fall_of     [256];
 
   task automatic load_vectors();
     foreach (raw[n]) raw[n] = '0;
     foreach (settings_of[i]) settings_of[i] = -1;
     foreach (event_of[i]) event_of[i] = -1;
+    foreach (fall_of[i]) fall_of[i] = -1;
     $readmemh(vector_file, raw);
     for (int n = 0; n < MAX_RECORDS; n++) begin
       logic [RECORD_BITS-1:0] word;
@@ -523,6 +549,7 @@ module xbar_slice_tb;
       rst_mgt_n = 0;
       mgt_fall_count++;
       mgt_fall_edge = edge_now();
+      fall_of[current_phase] = mgt_fall_edge;
     end
     if (flags & (RESET_SLICE | SCAN_SESSION | RESET_LINK | RESET_MANAGEMENT)) begin
       #(length * edge_ns);
@@ -548,11 +575,24 @@ module xbar_slice_tb;
 
   int phase_start;
 
+  int hold_mask;
+  int hold_start;
+  int hold_length;
+  int hold_waiting;
+
   task automatic apply_settings(int phase);
-    int          number;
-    logic [63:0] word;
+    int           number;
+    logic [63:0]  word;
+    logic [127:0] more;
     number = settings_of[phase];
     word   = number >= 0 ? record_data0[number][63:0] : 64'h0000_0000_2000_0002;
+    more   = number >= 0 ? record_data0[number] : '0;
+    hold_mask      = int'(more[67:64]);
+    credit_at_fall = more[68];
+    hold_start     = int'(more[87:72]);
+    hold_length    = int'(more[103:88]);
+    credit_budget  = int'(more[111:104]);
+    hold_waiting   = int'(more[119:112]);
     die_latency      = int'(word[7:0]);
     die_jitter       = int'(word[15:8]);
     die_shuffle      = word[16];
@@ -683,12 +723,44 @@ module xbar_slice_tb;
       fail($sformatf("group %0d still slow %0d cycles after the share was raised", group, last - mark_answer_edge));
   endtask
 
+  // Withhold command credits of some groups for a window of the phase
+  task automatic hold_credits();
+    int waiting;
+    cycles(hold_start);
+    for (int g = 0; g < GROUPS; g++) begin
+      credit_hold[g]   = (hold_mask >> g) & 1;
+      hold_granted[g]  = 0;
+      hold_commands[g] = 0;
+    end
+    cycles(hold_length);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!credit_hold[g]) continue;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) waiting += expected[p][g].size();
+      note($sformatf("group %0d hold ends: %0d credits granted, %0d commands taken, %0d unused, %0d waiting", g,
+                     hold_granted[g], hold_commands[g], die_unused[g], waiting));
+      if (hold_commands[g] > hold_granted[g] && link_down_count[g] > 0 && credit_budget > 0)
+        fail($sformatf("group %0d took %0d commands against %0d credits granted after the link came up", g,
+                       hold_commands[g], hold_granted[g]));
+      if (hold_waiting > 0 && (waiting != hold_waiting || die_unused[g] != 0))
+        fail($sformatf("group %0d credit hold: %0d commands waiting and %0d credits unused, the case needs %0d and 0", g,
+                       waiting, die_unused[g], hold_waiting));
+      watch_commands[g] = hold_waiting > 0 ? waiting : 0;
+      credit_hold[g]    = 0;
+    end
+  endtask
+
   task automatic run_phase(int phase);
     int number;
     int limit;
     int waited;
+    int discards;
     apply_settings(phase);
-    for (int g = 0; g < GROUPS; g++) command_edges[g].delete();
+    for (int g = 0; g < GROUPS; g++) begin
+      command_edges[g].delete();
+      discarded_reads[g] = 0;
+      fall_pulses[g]     = 0;
+    end
     mark_answer_edge = -1;
     @(posedge ck_core);
     #(drive_ns / 2);
@@ -698,6 +770,10 @@ module xbar_slice_tb;
     if (number >= 0 && (record_flags[number] & (MEASURE_WRITE | MEASURE_READ)))
       fork
         measure(number);
+      join_none
+    if (hold_mask != 0)
+      fork
+        hold_credits();
       join_none
     if (event_of[phase] >= 0) reset_event(event_of[phase]);
     cycles(2);
@@ -712,6 +788,66 @@ module xbar_slice_tb;
     if (measuring) wait (!measuring);
     if (number >= 0 && (record_flags[number] & THROTTLE)) check_throttle(number);
     if (number >= 0 && (record_flags[number] & MINSHARE)) check_minimum_share(number);
+    for (int g = 0; g < GROUPS; g++)
+      if (credit_hold[g]) fail($sformatf("phase %0d ended inside its credit hold", phase));
+
+    // the die buffer held reads when the link went down
+    discards = 0;
+    for (int g = 0; g < GROUPS; g++) discards += discarded_reads[g];
+    if (number >= 0 && (record_flags[number] & DISCARD_CHECK)) begin
+      note($sformatf("phase %0d: the die models discarded %0d unperformed reads", phase, discards));
+      if (discards == 0) fail($sformatf("phase %0d: no read sat in a die buffer when the link went down", phase));
+    end
+
+    // every die granted a credit in the first cycle of link_ready low
+    if (number >= 0 && (record_flags[number] & PULSE_CHECK))
+      for (int g = 0; g < GROUPS; g++)
+        if (fall_pulses[g] == 0) fail($sformatf("phase %0d: group %0d never saw link_ready fall", phase, g));
+  endtask
+
+  // Outcome of each swept packet against the edge of rst_mgt_n, counted
+  // from the edge that took the packet (negative: the pin fell first)
+  task automatic report_sweep();
+    localparam int SPAN = 64;
+    bit    aborted  [SPAN];
+    bit    finished [SPAN];
+    string text;
+    int    abort_offsets;
+    int    done_offsets;
+    int    first;
+    int    last;
+    foreach (aborted[i]) begin
+      aborted[i]  = 0;
+      finished[i] = 0;
+    end
+    first = SPAN;
+    last  = -1;
+    for (int n = 0; n < record_count; n++) begin
+      int offset;
+      if (record_kind[n] != REQUEST || !has(n, SWEEP) || fall_of[record_phase[n]] < 0 || !accepted[n]) continue;
+      offset = fall_of[record_phase[n]] - accept_edge[n] + SPAN / 2;
+      if (offset < 0 || offset >= SPAN) continue;
+      if (offset < first) first = offset;
+      if (offset > last) last = offset;
+      if (answer_code[n] == ABORT) aborted[offset] = 1;
+      if (answer_code[n] == CFG_OK) finished[offset] = 1;
+    end
+    if (last < 0) return;
+    abort_offsets = 0;
+    done_offsets  = 0;
+    text = "";
+    for (int i = first; i <= last; i++) begin
+      abort_offsets += aborted[i];
+      done_offsets  += finished[i];
+      if (aborted[i] || finished[i])
+        text = {text, $sformatf(" %0d:%s%s", i - SPAN / 2, aborted[i] ? "A" : "", finished[i] ? "C" : "")};
+    end
+    $display("NOTE: rst_mgt_n edge minus the edge that took the packet, A for ABORT, C for CFG_OK:%s", text);
+    $display("NOTE: %0d offsets gave ABORT and %0d gave CFG_OK", abort_offsets, done_offsets);
+    $display("FIGURE abort_offsets %0d", abort_offsets);
+    if (abort_offsets == 0)
+      fail($sformatf("no rst_mgt_n from %0d to %0d cycles after a packet was taken cut it with ABORT",
+                     first - SPAN / 2, last - SPAN / 2));
   endtask
 
   // ==========================================================================
@@ -737,10 +873,11 @@ module xbar_slice_tb;
     if ($value$plusargs("seed=%d", seed)) vector_file = $sformatf("tb/vectors/%s_%0d.hex", test_name, seed);
     else vector_file = $sformatf("tb/vectors/%s.hex", test_name);
     void'($urandom(seed));
-    hold_check = 0;
-    rst_low    = 0;
-    tsv_low    = 0;
-    mgt_low    = 0;
+    hold_check  = 0;
+    valid_rises = 0;
+    rst_low     = 0;
+    tsv_low     = 0;
+    mgt_low     = 0;
     #1;
     load_vectors();
 
@@ -769,6 +906,10 @@ module xbar_slice_tb;
         fail($sformatf("group %0d die holds %0d read credits at rest, expected %0d", g, die_read_credits[g],
                        READ_CREDITS));
     if (pending_count() != 0) fail("requests still pending at the end");
+    report_sweep();
+    note($sformatf("req_ready and rsp_valid steady between edges through %0d req_valid rises", valid_rises));
+    if (config_depth_worst > 1)
+      note($sformatf("port 0 held up to %0d configuration packets taken and not answered", config_depth_worst));
 
     if (request_latency_worst >= 0) $display("FIGURE request_latency_cycles %0d", request_latency_worst);
     if (read_latency_worst >= 0) $display("FIGURE read_latency_cycles %0d", read_latency_worst);

@@ -42,9 +42,12 @@ package xbar_tb_pkg;
   localparam int ALIGN_A       = 1 << 7;
   localparam int ALIGN_B       = 1 << 8;
   localparam int PROBE         = 1 << 9;
+  localparam int LOST_READ     = 1 << 10;
   localparam int ABORT_OK      = 1 << 11;
   localparam int MARK          = 1 << 12;
   localparam int LIVE_CHECK    = 1 << 13;
+  localparam int HELD          = 1 << 14;
+  localparam int SWEEP         = 1 << 15;
 
   // event flags and references
   localparam int RESET_SLICE      = 1 << 0;
@@ -64,6 +67,8 @@ package xbar_tb_pkg;
   localparam int MEASURE_READ  = 1 << 1;
   localparam int THROTTLE      = 1 << 2;
   localparam int MINSHARE      = 1 << 3;
+  localparam int DISCARD_CHECK = 1 << 4;
+  localparam int PULSE_CHECK   = 1 << 5;
 
   // ==========================================================================
   // Time base
@@ -131,6 +136,15 @@ package xbar_tb_pkg;
   int  die_credit_limit;
   int  die_withhold;
   int  ready_mode;
+  bit  credit_at_fall;
+  bit  credit_hold       [GROUPS];
+  int  credit_budget;
+  int  hold_granted      [GROUPS];
+  int  hold_commands     [GROUPS];
+  int  fall_pulses       [GROUPS];
+  int  die_unused        [GROUPS];
+  int  discarded_reads   [GROUPS];
+  int  watch_commands    [GROUPS];
   bit  die_reset_request [GROUPS];
   int  die_reset_length  [GROUPS];
   bit  die_reset_busy    [GROUPS];
@@ -181,7 +195,12 @@ package xbar_tb_pkg;
   int           mgt_mark    [MAX_RECORDS];
   int           live_value = -1;
   int           returned    [GROUPS][PORTS][$];
-  int           config_open = -1;
+  int           answer_code [MAX_RECORDS];
+
+  // configuration packets of port 0 in the order taken
+  int           config_order [$];
+  int           config_depth_worst;
+  int           abort_reset = -1;
 
   int errors;
   int error_lines;
@@ -219,12 +238,37 @@ package xbar_tb_pkg;
       outstanding[port][tag_of(number)] = number;
     end
     mgt_mark[number] = (at - mgt_fall_edge <= 6) ? mgt_fall_count - 1 : mgt_fall_count;
-
-    // port 0 takes one configuration packet at a time
     if (port == 0 && opcode_of(number) == OP_CONFIG) begin
-      if (config_open >= 0)
-        fail($sformatf("port 0 took %s while %s was not answered", describe(number), describe(config_open)));
-      config_open = number;
+      config_order.push_back(number);
+      if (config_order.size() > config_depth_worst) config_depth_worst = config_order.size();
+
+      // one in the configuration unit and two in the input registers; a
+      // response held back by the host can leave more unanswered at the pins
+      if (config_order.size() > 3 && ready_mode == 0)
+        fail($sformatf("port 0 took %s with %0d earlier configuration packets unanswered", describe(number),
+                       config_order.size() - 1));
+    end
+  endfunction
+
+  // Configuration answers of port 0 come in the order the packets were taken
+  function automatic void check_config_order(int number, int code);
+    int position;
+    position = -1;
+    foreach (config_order[i]) if (config_order[i] == number) position = i;
+    if (position < 0) begin
+      fail($sformatf("port 0 answered %s, which it had not taken or had answered already", describe(number)));
+      return;
+    end
+    if (position > 0)
+      fail($sformatf("port 0 answered %s (code %02h) ahead of %s, which it took earlier", describe(number), code,
+                     describe(config_order[0])));
+    config_order.delete(position);
+
+    // one packet is performed at a time, so one rst_mgt_n cuts one at most
+    if (code == ABORT) begin
+      if (abort_reset == mgt_fall_count)
+        fail($sformatf("port 0 answered %s with a second ABORT for one rst_mgt_n", describe(number)));
+      abort_reset = mgt_fall_count;
     end
   endfunction
 
@@ -276,7 +320,7 @@ package xbar_tb_pkg;
   // Everything that the slice had taken is lost
   function automatic void flush();
     flush_count++;
-    config_open = -1;
+    config_order.delete();
     for (int g = 0; g < GROUPS; g++) for (int p = 0; p < PORTS; p++) returned[g][p].delete();
     for (int p = 0; p < PORTS; p++) begin
       for (int g = 0; g < GROUPS; g++) expected[p][g].delete();
@@ -310,6 +354,10 @@ package xbar_tb_pkg;
     die_credit_limit   = 32;
     die_withhold       = 0;
     ready_mode         = 0;
+    credit_at_fall     = 0;
+    credit_budget      = 0;
+    config_depth_worst = 0;
+    abort_reset        = -1;
     config_taken_count = 0;
     config_offer_count = 0;
     write_taken_count  = 0;
@@ -340,6 +388,13 @@ package xbar_tb_pkg;
       link_low_best[g]     = 0;
       link_low_seen[g]     = 0;
       die_read_credits[g]  = 0;
+      credit_hold[g]       = 0;
+      hold_granted[g]      = 0;
+      hold_commands[g]     = 0;
+      fall_pulses[g]       = 0;
+      die_unused[g]        = 0;
+      discarded_reads[g]   = 0;
+      watch_commands[g]    = 0;
       command_edges[g].delete();
     end
     for (int n = 0; n < MAX_RECORDS; n++) begin
@@ -355,6 +410,7 @@ package xbar_tb_pkg;
       data_edge[n]    = -1;
       link_mark[n]   = 0;
       mgt_mark[n]    = 0;
+      answer_code[n] = -1;
     end
     flush();
     flush_count = 0;
