@@ -363,17 +363,29 @@ ck_tsv_out{g}          running     running     running
 pass_east              \-          \-          \-
 =====================  ==========  ==========  ===========
 
-The sequence of each reset, counted from the ck_core edge after the pin rises,
-is given in the following table. "First access" is the first edge at which
-host{p}_req_ready is high again.
+The release of each reset follows exact rules, so that the first access
+after it can be placed on its edge. Edges are ck_core rising edges, and edge 1
+after a pin change is the first rising edge after it. After rst_n the ck_mgt
+edges are edges 8, 12, 16 and so on after the rst_n pin rose (section 2.3 of
+the specification), and the ck_tsv edges are every second edge from edge 6,
+so the host can count both. The rules are given in the following table.
 
-===========  =====================  ============================================
-Reset        Ready again            Notes
-===========  =====================  ============================================
-rst_n        within 24 cycles       release waits for the divider phase
-rst_tsv_n    link_ready within 12   die then brings the link up (5.4)
-rst_mgt_n    within 16 cycles       configuration packet in flight gets ABORT
-===========  =====================  ============================================
+===========  ==============================================================================
+Reset        Release
+===========  ==============================================================================
+rst_n        req_ready is high again from edge 18 after the pin rises, so the first beat
+             can be taken at edge 19, whatever the pulse length and the divider phase.
+rst_tsv_n    The die link reset rises at the first ck_tsv edge at or after edge 5 after the
+             pin falls (edge E), and falls at the first ck_tsv edge (edge F) that is both at
+             least 4 edges after E and at or after edge 4 after the pin rises.
+             dg{g}_link_ready is low after the ck_tsv edge E + 2 and high again after the
+             ck_tsv edge F + 2.
+rst_mgt_n    The management reset rises at the first ck_mgt edge at or after edge 6 after
+             the pin falls (edge E), and falls at the first ck_mgt edge (edge F) that is both
+             at least 8 edges after E and at or after edge 4 after the pin rises.
+             req_ready is low from edge 3 after the pin falls and high again after edge
+             F + 1, so the first beat can be taken at edge F + 2.
+===========  ==============================================================================
 
 With rst_tsv_n the host ports keep taking requests until the queues are full.
 With rst_mgt_n a configuration packet that had reached the configuration unit

@@ -310,9 +310,9 @@ egress pops nothing until the vector is empty, which takes at most about 512
 cycles plus the answers. The vector needs no ordering from
 the die and no limit on outstanding reads.
 
-The die port registers the die_ready pin on ck_tsv, and the link is up at a
-ck_tsv edge when its own link_ready register and the die_ready register are
-both high. The reset controller holds link_ready low for at least two ck_tsv
+The die port takes the die_ready pin at each ck_tsv edge, and the link is up
+at a ck_tsv edge when its own link_ready register and die_ready are both high
+and the die link reset is released. The reset controller holds link_ready low for at least two ck_tsv
 cycles on every reset of the link, because a single low cycle lets a credit
 granted before the reset survive it.
 

@@ -1,0 +1,32 @@
+.. ============================================================================
+.. README.rst : table of layout and sign-off runs
+.. ============================================================================
+
+====================
+Ulexite-XBAR: runs
+====================
+
+1 Table
+=======
+
+Every run that decided something is listed in the following table, failed
+ones too. Setup slack is at SS with the sign-off derates and uncertainty, and
+hold at FF. A dash means that the stage did not produce the figure.
+
+=====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
+Run    Commit      Stage      Cells (synth)     WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area (um2), outline (um)
+=====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
+r01    9980324     synthesis  71,815 / 67,173   \-        \-         \-       \-        \-     cells 10,063 at MAP_DEPTH 64
+                              / 64,515
+r02    9980324     placement  64,389            +13.7     0.0        \-       \-        \-     53,304; 326.32 x 163.35
+=====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
+
+2 Records
+=========
+
+Each run with a record of its own is listed below.
+
+* ``r01_sizing.rst``: cell counts at MAP_DEPTH 64, 32 and 16, and the choice
+  of 16.
+* ``r02_placement.rst``: first placement of the full design at 46%
+  utilization, placed timing at SS.
