@@ -10,8 +10,8 @@ logic         rst_tsv_n;
 logic         rst_mgt_n;
 logic         scan_mode;
 logic         scan_en;
-logic [19:0]  scan_in;
-logic [19:0]  scan_out;
+logic [23:0]  scan_in;
+logic [23:0]  scan_out;
 
 // Host port 0
 logic         host0_req_valid;
