@@ -373,8 +373,9 @@ so the host can count both. The rules are given in the following table.
 ===========  ==============================================================================
 Reset        Release
 ===========  ==============================================================================
-rst_n        req_ready is high again from edge 18 after the pin rises, so the first beat
-             can be taken at edge 19, whatever the pulse length and the divider phase.
+rst_n        The first beat can be taken at edge 18 after the pin rises, whatever the pulse
+             length and the divider phase. After a scan session the output hold is released
+             one edge later, and the first beat can be taken at edge 19.
 rst_tsv_n    The die link reset rises at the first ck_tsv edge at or after edge 5 after the
              pin falls (edge E), and falls at the first ck_tsv edge (edge F) that is both at
              least 4 edges after E and at or after edge 4 after the pin rises.

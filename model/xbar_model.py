@@ -101,6 +101,7 @@ READY_ALWAYS      = 0
 READY_PATTERN     = 1
 READY_RANDOM_HALF = 2
 READY_RANDOM_MOST = 3
+READY_STRETCH     = 4
 
 # Field layout, most significant first, widths in bits
 FIELDS = [("kind", 4), ("phase", 8), ("port", 4), ("flags", 16), ("gap", 16), ("cmd", 40),
@@ -319,9 +320,14 @@ class Run:
         return (self.random.randrange(4) << 6) | value
 
     def location(self, port, region=0):
+        # The odd multiplier spreads a count over all 14 low bits and keeps
+        # locations unique, and bits 19:16 run through every value.
         value = self.locations[port]
         self.locations[port] += 1
-        return (port << 20) | (region << 14) | (value & 0x3FFF)
+        if region > 3:
+            raise ValueError(f"region {region} out of range")
+        spread = (value * 0x2C5B) & 0x3FFF
+        return (port << 20) | (((value * 7) & 0xF) << 16) | (region << 14) | spread
 
     def request(self, port, cmd, data0=0, data1=0, flags=0, gap=0, expect=None):
         group, die_cmd, response = self.slice.request(port, cmd, data0, data1,
@@ -754,6 +760,22 @@ def run_link(seed):
         if offset == 6:
             flags |= RESET_LINK
         run.event(flags, FROM_DIE_READ_DATA, offset, 6, delay=run.random.randrange(0, 8), die_length=2 + offset % 3)
+
+    # Every tag to every group, with host ready low for long stretches so that
+    # read data queues, then rst_tsv_n while part of each round is answered.
+    # The second four rounds send the tags in reverse order, so that each tag
+    # is among the late, unanswered reads of one round.
+    for round in range(8):
+        run.next_phase()
+        run.settings(latency=36, jitter=8, shuffle=1, ready=READY_STRETCH, drain=3000)
+        for step in range(64):
+            tag = step if round < 4 else 63 - step
+            for port in range(PORTS):
+                group = (tag + port + round) % GROUPS
+                bank = run.bank_of(port, group, step)
+                cmd = host_command(OP_READ, (run.random.randrange(4) << 6) | tag, bank, run.location(port, 3))
+                run.request(port, cmd, run.random.getrandbits(128))
+        run.event(RESET_LINK, FROM_START, 0, 4, delay=140)
 
     # die_ready low for two ck_tsv cycles right after a read command
     run.next_phase()

@@ -188,6 +188,10 @@ module die_agent #(
     read_credits   = 0;
     after_down     = 1;
     abort_flushes  = flush_count;
+
+    // A deadline armed by the previous link-up is moved to the next command,
+    // which then answers for the reads lost at both link resets.
+    abort_deadline = -1;
   endfunction
 
   function automatic void check_aborts(int at);

@@ -149,6 +149,7 @@ module host_agent #(
       1:       return ((at + 2 * PORT) % 8) >= 2;
       2:       return $urandom_range(1) == 1;
       3:       return $urandom_range(99) < 80;
+      4:       return ((at + 24 * PORT) % 96) >= 48;
       default: return 1;
     endcase
   endfunction

@@ -274,6 +274,165 @@ module xbar_slice_tb;
   end
 
   // ==========================================================================
+  // Exact release of each reset
+  // ==========================================================================
+
+  // Edges are counted as the interface gives them: edge 1 is the first ck_core
+  // edge after a pin change, and the pins are sampled before the slice's own
+  // update at that edge. Divided clock edges are counted from the last rst_n.
+  int  core_first = -1000;
+  int  tsv_start  = -1;
+  int  tsv_end    = -1;
+  int  tsv_rise   = -1;
+  int  mgt_start  = -1;
+  int  mgt_end    = -1;
+  int  mgt_fall   = -1;
+  int  ready_due  = -1;
+  bit  scan_before = 0;
+  bit  link_was_up;
+  bit  pins_seen  [3];
+  int  release_checks;
+
+  initial begin
+    foreach (pins_seen[i]) pins_seen[i] = 0;
+    link_was_up    = 0;
+    release_checks = 0;
+  end
+
+  function automatic bit tsv_edge(int at);
+    return at >= core_first + 5 && (at - core_first - 5) % 2 == 0;
+  endfunction
+
+  function automatic bit mgt_edge(int at);
+    return at >= core_first + 7 && (at - core_first - 7) % 4 == 0;
+  endfunction
+
+  function automatic int next_tsv_edge(int at);
+    while (!tsv_edge(at)) at++;
+    return at;
+  endfunction
+
+  function automatic int next_mgt_edge(int at);
+    while (!mgt_edge(at)) at++;
+    return at;
+  endfunction
+
+  // Outputs are taken half a cycle before the edge, so that the order of
+  // processes at the edge cannot matter.
+  logic ready_before [PORTS];
+  logic link_before  [GROUPS];
+
+  always @(negedge ck_core) begin
+    foreach (ready_before[p]) ready_before[p] = host_req_ready[p];
+    foreach (link_before[g]) link_before[g] = dg_link_ready[g];
+  end
+
+  always @(posedge ck_core) begin : release_rules
+    int  at;
+    bit  ready_high;
+    bit  ready_low;
+    bit  link_high;
+    bit  link_low;
+    at = edge_now();
+    ready_high = 1;
+    ready_low  = 1;
+    link_high  = 1;
+    link_low   = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_high &= ready_before[p] === 1'b1;
+      ready_low  &= ready_before[p] === 1'b0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      link_high &= link_before[g] === 1'b1;
+      link_low  &= link_before[g] === 1'b0;
+    end
+
+    // pin changes
+    if (!rst_n) begin
+      tsv_start = -1;
+      mgt_start = -1;
+      ready_due = -1;
+    end else if (!pins_seen[0]) begin
+      core_first   = at;
+      ready_due    = at + (scan_before ? 18 : 17);
+      scan_before  = 0;
+    end
+    if (rst_n && !rst_tsv_n && pins_seen[1] && at > core_first + 30) begin
+      tsv_start   = next_tsv_edge(at + 4);
+      tsv_end     = -1;
+      tsv_rise    = -1;
+      link_was_up = link_high;
+    end
+    if (rst_n && rst_tsv_n && !pins_seen[1] && tsv_start >= 0) tsv_rise = at;
+    if (rst_n && !rst_mgt_n && pins_seen[2] && at > core_first + 30) begin
+      mgt_fall  = at;
+      mgt_start = next_mgt_edge(at + 5);
+      mgt_end   = -1;
+    end
+    if (rst_n && rst_mgt_n && !pins_seen[2] && mgt_start >= 0) begin
+      mgt_end = next_mgt_edge(at + 3 > mgt_start + 8 ? at + 3 : mgt_start + 8);
+      note($sformatf("rst_mgt_n: fall at edge %0d, rise at edge %0d, domain reset from edge %0d to %0d", mgt_fall,
+                     at, mgt_start, mgt_end));
+    end
+    if (tsv_rise >= 0 && tsv_end < 0 && at >= tsv_rise) begin
+      tsv_end = next_tsv_edge(tsv_rise + 3 > tsv_start + 4 ? tsv_rise + 3 : tsv_start + 4);
+      note($sformatf("rst_tsv_n: rise at edge %0d, link reset from ck_tsv edge %0d to %0d", tsv_rise, tsv_start,
+                     tsv_end));
+    end
+    pins_seen[0] = rst_n;
+    pins_seen[1] = rst_tsv_n;
+    pins_seen[2] = rst_mgt_n;
+
+    // rst_n: first beat at edge 18, or 19 after a scan session
+    if (checking && ready_due >= 0 && at == ready_due - 1 && !ready_low)
+      fail($sformatf("req_ready high at edge %0d after the rst_n pin rose, the first beat is due at edge %0d",
+                     ready_due - core_first, ready_due - core_first + 1));
+    if (checking && ready_due >= 0 && at == ready_due) begin
+      release_checks++;
+      if (!ready_high)
+        fail($sformatf("req_ready not high at edge %0d after the rst_n pin rose", ready_due - core_first + 1));
+      ready_due = -1;
+    end
+
+    // rst_tsv_n: link_ready low after ck_tsv edge E + 2, high after F + 2
+    if (checking && tsv_start >= 0) begin
+      if (at == tsv_start + 2 && link_was_up && !link_high)
+        fail($sformatf("link_ready low at ck_tsv edge E + 2 (E = %0d), it must stay high until then", tsv_start));
+      if (at > tsv_start + 2 && (tsv_end < 0 || at <= tsv_end + 2) && !link_low)
+        fail($sformatf("link_ready high at edge %0d, inside the link reset from ck_tsv edge %0d", at, tsv_start));
+      if (tsv_end >= 0 && at == tsv_end + 3) begin
+        release_checks++;
+        if (!link_high)
+          fail($sformatf("link_ready not high after ck_tsv edge F + 2 (F = %0d, E = %0d)", tsv_end, tsv_start));
+        tsv_start = -1;
+      end
+    end
+
+    // rst_mgt_n: req_ready low from edge 3, high after F + 1
+    if (checking && mgt_start >= 0) begin
+      if (at >= mgt_fall + 3 && (mgt_end < 0 || at <= mgt_end + 1) && !ready_low)
+        fail($sformatf("req_ready high at edge %0d, inside rst_mgt_n (pin fell before edge %0d)", at, mgt_fall));
+      if (mgt_end >= 0 && at == mgt_end + 2) begin
+        release_checks++;
+        if (!ready_high)
+          fail($sformatf("req_ready not high after ck_mgt edge F + 1 (F = %0d, E = %0d)", mgt_end, mgt_start));
+        mgt_start = -1;
+      end
+    end
+  end
+
+  // The forwarded clock shows the ck_tsv edges that the rules count.
+  always @(posedge ck_core) begin : tsv_phase
+    int at;
+    at = edge_now();
+    #(edge_ns / 4);
+    if (checking && rst_n && pins_seen[0] && !scan_mode && !scan_hold && at >= core_first + 4
+        && ck_tsv_out[0] !== tsv_edge(at))
+      fail($sformatf("ck_tsv_out0 %s at edge %0d after the rst_n pin rose, the ck_tsv edges are edges 6, 8, 10 and on",
+                     ck_tsv_out[0] ? "rose" : "did not rise", at - core_first + 1));
+  end
+
+  // ==========================================================================
   // Pin trace, +trace=first:last
   // ==========================================================================
 
@@ -402,7 +561,8 @@ module xbar_slice_tb;
   int worst_mgt_cycles   = -1;
 
   task automatic scan_session();
-    scan_hold  = 1;
+    scan_hold   = 1;
+    scan_before = 1;
     host_abort = 1;
     #(1ns);
     scan_mode = 1;
@@ -907,6 +1067,7 @@ module xbar_slice_tb;
                        READ_CREDITS));
     if (pending_count() != 0) fail("requests still pending at the end");
     report_sweep();
+    note($sformatf("%0d reset releases checked to the edge", release_checks));
     note($sformatf("req_ready and rsp_valid steady between edges through %0d req_valid rises", valid_rises));
     if (config_depth_worst > 1)
       note($sformatf("port 0 held up to %0d configuration packets taken and not answered", config_depth_worst));
