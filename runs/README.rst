@@ -19,6 +19,7 @@ Run    Commit      Stage      Cells (synth)     WNS (ps)  TNS (ps)   Hold     Ov
 r01    9980324     synthesis  71,815 / 67,173   \-        \-         \-       \-        \-     cells 10,063 at MAP_DEPTH 64
                               / 64,515
 r02    9980324     placement  64,389            +13.7     0.0        \-       \-        \-     53,304; 326.32 x 163.35
+r03    2f6b2e0     mutants    \-                \-        \-         \-       \-        \-     29 of 30 and 15 of 20 caught
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -30,3 +31,5 @@ Each run with a record of its own is listed below.
   of 16.
 * ``r02_placement.rst``: first placement of the full design at 46%
   utilization, placed timing at SS.
+* ``r03_mutants.rst``: mutant survivors, the tests added for them, and the
+  survivors that no test at the pins can see.

@@ -29,8 +29,8 @@ rises, and at edge 19 only after a scan session, whose output hold is released
 one edge later. The document was corrected to the design's behaviour, which is
 the same for every pulse length and divider phase, and the check follows it.
 
-The check at commit 3 of this record caught 29 of 30 over all modules and 15
-of 20 in control logic, both within the bars, in 222 s. The survivors are
+Run again on the testbench of commit 2f6b2e0, the check caught 29 of 30 over
+all modules and 15 of 20 in control logic, both within the bars, in 222 s. The survivors are
 listed in the following table with the reason that no test at the pins sees
 them.
 
