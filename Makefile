@@ -8,6 +8,8 @@ SIGNOFF := signoff run signoff/xbar_slice.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
+include scripts/reports.mk
 include model/model.mk
 
 .PHONY: all bench mutants sims model-check ci clean

@@ -1,0 +1,55 @@
+# ==============================================================================
+# reports.mk               Clock, crossing and scan shift reports
+# ==============================================================================
+
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+LAYOUT_DIR   ?= build/layout
+REPORT_DIR   ?= build/reports
+CASE_DIR     ?= build/cases
+
+# Layout for the clock reports. A routed one without a SPEF is extracted, and
+# a placed one is estimated. The targets build no database, so that a report
+# never starts a layout stage.
+REPORT_DEF   ?= $(LAYOUT_DIR)/4_cts.def
+REPORT_SPEF  ?=
+SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
+
+REPORT_ARGS = --def $(REPORT_DEF) --out $(REPORT_DIR) $(if $(REPORT_SPEF),--spef $(REPORT_SPEF))
+
+.PHONY: clock-report crossing-report scan-shift report-cases
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+clock-report:
+	$(PYTHON) scripts/clock_report $(REPORT_ARGS)
+
+crossing-report:
+	$(PYTHON) scripts/crossing_report $(REPORT_ARGS)
+
+scan-shift:
+	tests/scan_shift $(SCAN_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# Each report must fail on its case from tests/cases, with exit code 1 (a
+# miss) rather than 2 (an input it cannot read).
+report-cases:
+	@mkdir -p $(CASE_DIR)
+	sed -f tests/cases/scan_enable_open.sed $(SCAN_NETLIST) > $(CASE_DIR)/scan_enable_open.v
+	SCAN_WORK=$(CASE_DIR)/scan_shift tests/scan_shift $(CASE_DIR)/scan_enable_open.v \
+	    > $(CASE_DIR)/scan_shift.log 2>&1; test $$? -eq 1 && grep -q "^SCAN SHIFT FAIL: 1 of" $(CASE_DIR)/scan_shift.log
+	@grep -v "as traced" $(CASE_DIR)/scan_shift.log
+	DEF=$(REPORT_DEF) SDC=constraints/func.sdc CORNER=SS OUT=$(CASE_DIR)/clock_slow_branch.def \
+	    $(OPENROAD) -exit -no_splash tests/cases/clock_slow_branch.tcl > $(CASE_DIR)/clock_slow_branch.log 2>&1
+	$(PYTHON) scripts/clock_report --def $(CASE_DIR)/clock_slow_branch.def --out $(CASE_DIR) \
+	    > $(CASE_DIR)/clock_report.log 2>&1; test $$? -eq 1
+	@grep "FAIL" $(CASE_DIR)/clock_report.log
+	$(PYTHON) scripts/crossing_report --def $(CASE_DIR)/clock_slow_branch.def --out $(CASE_DIR) \
+	    > $(CASE_DIR)/crossing_report.log 2>&1; test $$? -eq 1
+	@grep "FAIL" $(CASE_DIR)/crossing_report.log
+	@echo "report-cases: every report failed on its bad input"
