@@ -51,7 +51,13 @@ set site_width  [microns [$site_object getWidth]]
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [expr {max($min_core_width, sqrt($core_area * $aspect_ratio))}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# The SRAM pins sit on the 48 nm grid of the M4 tracks only when the macro
+# origin does. The core height is a whole number of 2.16 um steps, which fit
+# both the rows and that grid, so the macro row flush with the north edge
+# lands on it.
+set height_step [expr {8 * $row_height}]
+set core_height [expr {ceil($core_area / $core_width / $height_step) * $height_step}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -106,7 +112,7 @@ foreach inst [$block getInsts] {
         }
     }
     set x [expr {round([lindex $location 0] / $site_width) * $site_width}]
-    set y [lindex $location 1]
+    set y [expr {floor([lindex $location 1] / $macro_pin_grid + 1e-6) * $macro_pin_grid}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }

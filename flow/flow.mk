@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk                  Synthesis and layout through placement
+# flow.mk                  Synthesis and layout from RTL to GDS
 # ==============================================================================
 
 include tools/tools.mk
@@ -10,14 +10,31 @@ LAYOUT_DIR ?= build/layout
 NETLIST    := $(FLOW_DIR)/synth/xbar_slice.v
 RTL_FILES  ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-FLOOR_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl
+FLOOR_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl
+CLOSE_SCRIPTS  := flow/settings.tcl flow/settings_closure.tcl flow/corners.tcl flow/clock_query.tcl flow/report.tcl
+CTS_SCRIPTS    := $(CLOSE_SCRIPTS) flow/cts.tcl flow/repair.tcl
+GROUTE_SCRIPTS := $(CLOSE_SCRIPTS) flow/groute.tcl flow/repair.tcl
+ROUTE_SCRIPTS  := $(CLOSE_SCRIPTS) flow/droute.tcl
+FINAL_SCRIPTS  := $(CLOSE_SCRIPTS) flow/final.tcl
+MODES_SDC      := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place check-place slvt early equivalence FORCE
+KIT_DIR        := $(FLOW_HOME)/platforms/asap7
+KIT_GDS        := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS       := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+
+.PHONY: synth floorplan place cts groute route final gds check-place slvt early equivalence FORCE
 
 synth:       $(NETLIST)
 floorplan:   $(LAYOUT_DIR)/2_floorplan.def
 place:       $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.png
+cts:         $(LAYOUT_DIR)/4_cts.def
+groute:      $(LAYOUT_DIR)/5_1_groute.def
+route:       $(LAYOUT_DIR)/5_2_route.def
+final:       $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.png
+gds:         $(LAYOUT_DIR)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -40,6 +57,18 @@ $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.stamp FORCE
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.stamp FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.stamp constraints/func.sdc $(PLACE_SCRIPTS))
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp FORCE
+	$(call stamp,$(FLOW_DIR)/place.stamp $(MODES_SDC) $(CTS_SCRIPTS))
+
+$(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/cts.stamp FORCE
+	$(call stamp,$(FLOW_DIR)/cts.stamp $(MODES_SDC) $(GROUTE_SCRIPTS))
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.stamp FORCE
+	$(call stamp,$(FLOW_DIR)/groute.stamp $(MODES_SDC) $(ROUTE_SCRIPTS))
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.stamp FORCE
+	$(call stamp,$(FLOW_DIR)/route.stamp $(FINAL_SCRIPTS))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -76,6 +105,96 @@ $(LAYOUT_DIR)/3_place.def: $(FLOW_DIR)/place.stamp $(LAYOUT_DIR)/2_floorplan.def
 $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	    > $(LAYOUT_DIR)/3_place_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/3_place_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+
+# Timing of a stage, each mode and corner in a session of its own:
+# STAGE PARASITICS
+define stage_reports
+	@for mode in func shift; do for corner in SS FF; do \
+	    DB=$(LAYOUT_DIR)/$(1).odb SDC=constraints/$$mode.sdc CORNERS=$$corner PARASITICS=$(2) \
+	        LABEL="$(1) $$mode $$corner" $(LAYOUT) flow/report.tcl \
+	        > $(LAYOUT_DIR)/$(1)_$${mode}_$$corner.rpt 2>&1 \
+	        || { tail -20 $(LAYOUT_DIR)/$(1)_$${mode}_$$corner.rpt; exit 1; }; \
+	    grep -h "setup WNS" $(LAYOUT_DIR)/$(1)_$${mode}_$$corner.rpt; \
+	done; done
+endef
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair
+# ------------------------------------------------------------------------------
+
+# Trees with both corners loaded, then hold repair in shift mode and setup
+# and hold repair in func mode. Func comes last, so that its setup repair sees
+# the hold buffers of the chains and SRAM inputs.
+$(LAYOUT_DIR)/4_cts.def: $(FLOW_DIR)/cts.stamp $(LAYOUT_DIR)/3_place.def
+	CORNERS="SS FF" PLACED=$(LAYOUT_DIR)/3_place.odb SDC=constraints/func.sdc OUT_PREFIX=$(LAYOUT_DIR)/4_1_cts \
+	    $(LAYOUT) flow/cts.tcl > $(LAYOUT_DIR)/4_1_cts.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/4_1_cts.log; exit 1; }
+	@grep -h "^Clock [SF]*: ck_\\|^Clock: setup" $(LAYOUT_DIR)/4_1_cts.log
+	CORNERS="SS FF" MODE=shift PARASITICS=placement IN_DB=$(LAYOUT_DIR)/4_1_cts.odb SDC=constraints/shift.sdc \
+	    OUT_PREFIX=$(LAYOUT_DIR)/4_2_repair \
+	    $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/4_2_repair.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/4_2_repair.log; exit 1; }
+	@grep -h "^Repair" $(LAYOUT_DIR)/4_2_repair.log
+	CORNERS="SS FF" MODE=func PARASITICS=placement IN_DB=$(LAYOUT_DIR)/4_2_repair.odb SDC=constraints/func.sdc \
+	    OUT_PREFIX=$(LAYOUT_DIR)/4_cts \
+	    $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/4_cts.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/4_cts.log; exit 1; }
+	@grep -h "^Repair" $(LAYOUT_DIR)/4_cts.log
+	$(call stage_reports,4_cts,placement)
+
+# ------------------------------------------------------------------------------
+# Global and detailed routing
+# ------------------------------------------------------------------------------
+
+# Global routes with setup and hold repair in func mode, then hold repair in
+# shift mode on new global routes. The second repair cannot see func setup,
+# so it keeps only a small margin.
+$(LAYOUT_DIR)/5_1_groute.def: $(FLOW_DIR)/groute.stamp $(LAYOUT_DIR)/4_cts.def
+	CORNERS="SS FF" IN_DB=$(LAYOUT_DIR)/4_cts.odb SDC=constraints/func.sdc OUT_PREFIX=$(LAYOUT_DIR)/5_0_groute \
+	    $(LAYOUT) flow/groute.tcl > $(LAYOUT_DIR)/5_0_groute.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/5_0_groute.log; exit 1; }
+	@grep -h "^Groute\|GRT-9010\|GRT-9011" $(LAYOUT_DIR)/5_0_groute.log
+	CORNERS="SS FF" MODE=shift PARASITICS=global IN_DB=$(LAYOUT_DIR)/5_0_groute.odb SDC=constraints/shift.sdc \
+	    OUT_PREFIX=$(LAYOUT_DIR)/5_1_groute $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/5_1_groute.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/5_1_groute.log; exit 1; }
+	@grep -h "^Repair\|GRT-9010\|GRT-9011\|GRT-9038" $(LAYOUT_DIR)/5_1_groute.log | tail -6
+	$(call stage_reports,5_1_groute,global)
+
+$(LAYOUT_DIR)/5_2_route.def: $(FLOW_DIR)/route.stamp $(LAYOUT_DIR)/5_1_groute.def
+	IN_DB=$(LAYOUT_DIR)/5_1_groute.odb SDC=constraints/func.sdc OUT_PREFIX=$(LAYOUT_DIR)/5_2_route \
+	    $(LAYOUT) flow/droute.tcl > $(LAYOUT_DIR)/5_2_route.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/5_2_route.log; exit 1; }
+	@grep -h "violation" $(LAYOUT_DIR)/5_2_route.log | tail -3
+	$(call stage_reports,5_2_route,extracted)
+
+# ------------------------------------------------------------------------------
+# Fill and GDS
+# ------------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/final.stamp $(LAYOUT_DIR)/5_2_route.def
+	IN_DB=$(LAYOUT_DIR)/5_2_route.odb OUT_PREFIX=$(LAYOUT_DIR)/6_final \
+	    $(LAYOUT) flow/final.tcl > $(LAYOUT_DIR)/6_final.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/6_final.log; exit 1; }
+	$(call stage_reports,6_final,extracted)
+
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	    > $(LAYOUT_DIR)/6_final_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_picture.log; exit 1; }
+
+# The KLayout technology finds its LEF files from the DEF's folder, so the
+# run takes a copy with full paths. The SRAMs have no layout in the kit and
+# stay empty cells.
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(LAYOUT_DIR)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=xbar_slice -rd in_def=$< \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(LAYOUT_DIR)/asap7.lyt \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -26,6 +26,7 @@ set core_margin   2.16
 set channel_width 11.0
 set macro_halo    2.0
 set cmd_queue_gap 8.0
+set macro_pin_grid 0.048
 
 # ------------------------------------------------------------------------------
 # Pins

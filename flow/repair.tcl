@@ -1,0 +1,81 @@
+# ==============================================================================
+# repair.tcl               Timing repair on the built tree, one mode
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set out_prefix $::env(OUT_PREFIX)
+set mode       $::env(MODE)
+read_db $::env(IN_DB)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# On a routed stage the database keeps only the guides, so the global routes
+# are made again before the incremental repair.
+set routed [expr {$::env(PARASITICS) eq "global"}]
+if {$routed} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    set_global_routing_layer_adjustment $signal_layers $groute_adjustment
+    foreach {layer adjustment} $groute_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100
+}
+read_tree_constraints $::env(SDC) $::env(PARASITICS)
+if {$routed} { global_route -start_incremental }
+
+puts [format "Repair %s before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# ------------------------------------------------------------------------------
+# Slew, capacitance and setup
+# ------------------------------------------------------------------------------
+
+# Setup is repaired in functional mode only. Shift mode runs scan_clk at
+# 4 ns, and its own repair is hold on the chains.
+if {$mode eq "func"} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+    set hold_margin [expr {$routed ? $shift_routed_hold_margin : $shift_hold_margin}]
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+if {$routed} {
+    global_route -end_incremental -congestion_report_file $out_prefix.congestion.rpt
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    puts [format "Repair %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+if {$routed} { write_guides $out_prefix.guide }
+write_db  $out_prefix.odb
+write_def $out_prefix.def
+write_verilog $out_prefix.v
