@@ -375,7 +375,9 @@ Reset        Release
 ===========  ==============================================================================
 rst_n        The first beat can be taken at edge 18 after the pin rises, whatever the pulse
              length and the divider phase. After a scan session the output hold is released
-             one edge later, and the first beat can be taken at edge 19.
+             one edge later, and the first beat can be taken at edge 19. The output hold
+             powers up unknown, so after the first rst_n from power-up the first beat can
+             be taken at edge 18 or 19.
 rst_tsv_n    The die link reset rises at the first ck_tsv edge at or after edge 5 after the
              pin falls (edge E), and falls at the first ck_tsv edge (edge F) that is both at
              least 4 edges after E and at or after edge 4 after the pin rises.

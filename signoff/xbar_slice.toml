@@ -82,9 +82,9 @@ reason = "asynchronous reset pins, each into its own 2-stage reset synchronizer"
 what   = "unread_input"
 names  = ["host0_req_cmd[35]", "host0_req_cmd[34]", "host1_req_cmd[35]", "host1_req_cmd[34]",
           "host2_req_cmd[35]", "host2_req_cmd[34]", "host3_req_cmd[35]", "host3_req_cmd[34]",
-          "host0_req_cmd[27]", "host0_req_cmd[26]", "host1_req_cmd[27]", "host1_req_cmd[26]",
+          "host0_req_cmd[26]", "host1_req_cmd[27]", "host1_req_cmd[26]",
           "host2_req_cmd[27]", "host2_req_cmd[26]", "host3_req_cmd[27]", "host3_req_cmd[26]"]
-reason = "the slice replaces the tag's port field (bits 35:34) with its port number, and the mapping table indexes only the low four bank bits (MAP_DEPTH 16), whose entry replaces the whole bank field (bits 27:22)"
+reason = "the slice replaces the tag's port field (bits 35:34) with its port number, and the mapping table indexes only the low four bank bits (MAP_DEPTH 16), whose entry replaces the whole bank field (bits 27:22); bit 27 of port 0 is read as the write flag of configuration packets"
 
 [[allow]]
 what   = "constant_output"

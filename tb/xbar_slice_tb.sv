@@ -289,6 +289,8 @@ module xbar_slice_tb;
   int  mgt_fall   = -1;
   int  ready_due  = -1;
   bit  scan_before = 0;
+  bit  first_release = 1;
+  bit  early_allowed = 0;
   bit  link_was_up;
   bit  pins_seen  [3];
   int  release_checks;
@@ -353,9 +355,11 @@ module xbar_slice_tb;
       mgt_start = -1;
       ready_due = -1;
     end else if (!pins_seen[0]) begin
-      core_first   = at;
-      ready_due    = at + (scan_before ? 18 : 17);
-      scan_before  = 0;
+      core_first    = at;
+      ready_due     = at + (scan_before || first_release ? 18 : 17);
+      early_allowed = first_release && !scan_before;
+      scan_before   = 0;
+      first_release = 0;
     end
     if (rst_n && !rst_tsv_n && pins_seen[1] && at > core_first + 30) begin
       tsv_start   = next_tsv_edge(at + 4);
@@ -384,7 +388,9 @@ module xbar_slice_tb;
     pins_seen[2] = rst_mgt_n;
 
     // rst_n: first beat at edge 18, or 19 after a scan session
-    if (checking && ready_due >= 0 && at == ready_due - 1 && !ready_low)
+    // The output hold powers up unknown, so the first release may come
+    // at either edge.
+    if (checking && ready_due >= 0 && at == ready_due - 1 && !ready_low && !early_allowed)
       fail($sformatf("req_ready high at edge %0d after the rst_n pin rose, the first beat is due at edge %0d",
                      ready_due - core_first, ready_due - core_first + 1));
     if (checking && ready_due >= 0 && at == ready_due) begin
