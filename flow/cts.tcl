@@ -56,6 +56,11 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 buffer_ports -inputs -outputs
 
+# scan_clk is held at 0 by the func SDC, and buffer_ports skips an input under
+# case analysis, so its buffer goes in by name.
+insert_buffer -buffer_cell [lindex $cts_buffers 0] -net scan_clk \
+    -buffer_name scan_clk_port_buffer -net_name scan_clk_buffered
+
 # The buffers are moved to the logic they serve. Beside the pins they would
 # crowd the SRAM channels, which the die port wires reach over the macros.
 foreach inst [$block getInsts] {

@@ -13,6 +13,21 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Rail vias
+# ------------------------------------------------------------------------------
+
+# Grid V1s get a 10 nm M2 end-cap: the deck counts 5 nm as none (V1.S.3), and
+# scan flops have V1s 27 nm off the rails.
+set rail_v1_end_cap [ord::microns_to_dbu 0.010]
+foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} { continue }
+    set params [$via getViaParams]
+    if {[[$params getCutLayer] getName] ne "V1"} { continue }
+    $params setXTopEnclosure $rail_v1_end_cap
+    $via setViaParams $params
+}
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
