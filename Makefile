@@ -21,7 +21,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,goals --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,goals,coverage --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants -j $(TOOL_THREADS)

@@ -32,7 +32,7 @@ Bandwidth                       544 Gb/s a direction, 136 Gb/s a group
 Queues a group                  command 128x64, write data 64x256, read 64x256
 SRAM macros                     12 (fakeram7_128x64 x4, fakeram7_64x256 x8)
 Mapping table                   MAP_DEPTH = 16 entries a port
-Cells                           about 50,000 planned, 64,515 synthesized
+Cells                           about 50,000 planned, 64,377 synthesized
 Scan chains                     24, at most 800 registers each
 ==============================  ==============================================
 

@@ -20,6 +20,8 @@ r01    9980324     synthesis  71,815 / 67,173   \-        \-         \-       \-
                               / 64,515
 r02    9980324     placement  64,389            +13.7     0.0        \-       \-        \-     53,304; 326.32 x 163.35
 r03    2f6b2e0     mutants    \-                \-        \-         \-       \-        \-     29 of 30 and 15 of 20 caught
+r04    d910ab4     sign-off   64,377            +49.3     0.0        +10.2    21 edges  68     55,707; 330.64 x 168.48 die
+r05    3d520b0     sign-off   64,377            +53.6     0.0        +11.5    21 edges  0      55,707; 330.64 x 168.48 die
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -33,3 +35,7 @@ Each run with a record of its own is listed below.
   utilization, placed timing at SS.
 * ``r03_mutants.rst``: mutant survivors, the tests added for them, and the
   survivors that no test at the pins can see.
+* ``r04_route.rst``: clock trees, routing, GDS and the whole sign-off run,
+  its five failures and their causes.
+* ``r05_final.rst``: the fixed layout and the failed checks run again, with
+  the clock, crossing and scan shift reports.
