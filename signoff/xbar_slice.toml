@@ -4,7 +4,9 @@
 
 include  = "signoff/xbar_slice.limits.toml"
 design   = "design.json"
-patience = 2
+# The func constraint audit at SS takes over two hours on the 4,117 ports
+# (run r06 stopped it at 120 minutes with patience 2).
+patience = 3
 
 # ----------------------------------------------------------------------------
 # Built files
