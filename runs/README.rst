@@ -22,6 +22,7 @@ r02    9980324     placement  64,389            +13.7     0.0        \-       \-
 r03    2f6b2e0     mutants    \-                \-        \-         \-       \-        \-     29 of 30 and 15 of 20 caught
 r04    d910ab4     sign-off   64,377            +49.3     0.0        +10.2    21 edges  68     55,707; 330.64 x 168.48 die
 r05    3d520b0     sign-off   64,377            +53.6     0.0        +11.5    21 edges  0      55,707; 330.64 x 168.48 die
+r06    40364d3     sign-off   64,377            +53.6     0.0        +11.5    20 edges  0      55,707; 330.64 x 168.48 die
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -39,3 +40,5 @@ Each run with a record of its own is listed below.
   its five failures and their causes.
 * ``r05_final.rst``: the fixed layout and the failed checks run again, with
   the clock, crossing and scan shift reports.
+* ``r06_signoff.rst``: the layout rebuilt from an empty build folder, and the
+  whole sign-off run on it, whose constraint audit ran out of time.
