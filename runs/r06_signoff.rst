@@ -108,6 +108,14 @@ to +30.7 ps). Their spread, 29.5 ps, is wider than the window itself, so no
 single delay of the divided clock brings them all inside it; the registers
 on each side of the crossing would need less skew among themselves.
 
+The hand-off views were written from this layout, one session for each mode
+and corner. Those sessions time the block from the view SDC, which has no
+set_driving_cell, so every input port switches with an ideal edge: their own
+hold reads +3.9, -2.8 and -7.5 ps in func at SS, TT and FF (worst at FF on
+scan_in[12] into u_host3.skid_cmd[14]), where the sign-off command, with the
+specification's port drivers, reads +15.7 ps on the same path. The models
+carry these arcs, and the top times them with its own drivers.
+
 4 Not met or not checked
 ========================
 
