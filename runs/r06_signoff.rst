@@ -86,7 +86,8 @@ difference was not traced.
 =============
 
 The project's reports on ``build/layout/6_final.def``, extracted by the
-report itself, are given in the following table. Each gave r05's figures.
+report itself, are given in the following table. The clock, crossing and
+scan shift reports gave r05's figures.
 
 =====================================  ===================================  =======
 Report                                 Result                               Limit
@@ -101,6 +102,7 @@ Crossing pairs, difference at SS       7,540 pairs, -7.4 to +30.7 ps        60
 Crossing pairs, difference at FF       7,540 pairs, -5.6 to +25.3 ps        60
 Pairs outside 0 to 20 ps, SS and FF    2,249 and 275                        plan
 Scan shift, 6_final netlist            24 chains, 37,253 bits, no error     \-
+SLVT share, placed and routed          3.8% and 2.5% of cells               28%
 =====================================  ===================================  =======
 
 At SS most pairs outside the window are ck_core to ck_tsv (1,708, from +1.2
