@@ -15,9 +15,13 @@ xbar_slice,bench_write_gbps,544
 xbar_slice,cell_area_um2,12982.9
 xbar_slice,core_area_um2,53569
 xbar_slice,die_area_um2,55706.6
+xbar_slice,excepted_endpoints,24
+xbar_slice,exceptions,10
 xbar_slice,hold_slack_ns,0.011511
+xbar_slice,max_delays_ns,4.9412
 xbar_slice,period_ns,0.9412
 xbar_slice,power_mw,104.092
 xbar_slice,setup_slack_ns,0.05357
 xbar_slice,synth_cells,64377
+xbar_slice,timed_endpoints,73968
 xbar_slice,wire_length_um,1.03701e+06
