@@ -23,6 +23,7 @@ r03    2f6b2e0     mutants    \-                \-        \-         \-       \-
 r04    d910ab4     sign-off   64,377            +49.3     0.0        +10.2    21 edges  68     55,707; 330.64 x 168.48 die
 r05    3d520b0     sign-off   64,377            +53.6     0.0        +11.5    21 edges  0      55,707; 330.64 x 168.48 die
 r06    40364d3     sign-off   64,377            +53.6     0.0        +11.5    20 edges  0      55,707; 330.64 x 168.48 die
+r07    ed9ccc8     sign-off   64,377            +53.6     0.0        +11.5    20 edges  0      28 of 29 checks; record failed
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -42,3 +43,6 @@ Each run with a record of its own is listed below.
   the clock, crossing and scan shift reports.
 * ``r06_signoff.rst``: the layout rebuilt from an empty build folder, and the
   whole sign-off run on it, whose constraint audit ran out of time.
+* ``r07_signoff.rst``: the whole sign-off run on the same layout with a
+  longer time-out: 28 checks passed and the record check failed on four
+  figures that r06 could not record.
