@@ -86,3 +86,9 @@ max    = 10
 [[goal]]
 figure = "bench_read_latency_cycles"
 max    = 8
+
+# Outline, fixed at RTL freeze: 46% starting utilization over a core of
+# 326.322 x 164.160 um, with a 2.16 um margin to the die edge
+[[goal]]
+figure = "die_area_um2"
+max    = 55710
