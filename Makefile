@@ -12,7 +12,7 @@ include flow/views.mk
 include scripts/reports.mk
 include model/model.mk
 
-.PHONY: all bench mutants sims model-check ci clean
+.PHONY: all bench mutants sims model-check ci signoff clean
 
 all: place
 
@@ -39,6 +39,18 @@ model-check:
 # The sign-off command prints SIGNOFF PARTIAL for a passing --only run and
 # exits non-zero on a failure, so each step stops the target on its own.
 ci: bench mutants sims model-check place equivalence early check-place slvt
+
+# ----------------------------------------------------------------------------
+# Full run
+# ----------------------------------------------------------------------------
+
+# Layout to GDS, the whole sign-off run and the own reports on the routed
+# layout, with a summary in build/full_run/summary.txt. SIGNOFF_ARGS adds
+# options such as --record or --release.
+SIGNOFF_ARGS ?=
+
+signoff:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(TOOL_THREADS) scripts/full_run
 
 clean:
 	rm -rf build/*
