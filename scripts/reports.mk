@@ -17,7 +17,7 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 
 REPORT_ARGS = --def $(REPORT_DEF) --out $(REPORT_DIR) $(if $(REPORT_SPEF),--spef $(REPORT_SPEF))
 
-.PHONY: clock-report crossing-report scan-shift report-cases
+.PHONY: clock-report crossing-report scan-shift report-cases pin-order
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -31,6 +31,20 @@ crossing-report:
 
 scan-shift:
 	tests/scan_shift $(SCAN_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Pin order of the integration notes
+# ------------------------------------------------------------------------------
+
+# The DEF does not record its commit, so name it and the run when the layout
+# was built from another checkout: make pin-order LAYOUT_COMMIT=... LAYOUT_RUN=...
+PIN_ORDER_DEF ?= $(LAYOUT_DIR)/6_final.def
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+LAYOUT_RUN    ?=
+
+pin-order:
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) --rst doc/pin_order.rst \
+	    --commit $(LAYOUT_COMMIT) $(if $(LAYOUT_RUN),--run $(LAYOUT_RUN))
 
 # ------------------------------------------------------------------------------
 # Bad inputs
