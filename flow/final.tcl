@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl                Filler cells and the final database
+# final.tcl                Filler cells on the routed database
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]

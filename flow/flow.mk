@@ -17,6 +17,7 @@ CTS_SCRIPTS    := $(CLOSE_SCRIPTS) flow/cts.tcl flow/repair.tcl
 GROUTE_SCRIPTS := $(CLOSE_SCRIPTS) flow/groute.tcl flow/repair.tcl
 ROUTE_SCRIPTS  := $(CLOSE_SCRIPTS) flow/droute.tcl
 FINAL_SCRIPTS  := $(CLOSE_SCRIPTS) flow/final.tcl
+ECO_SCRIPTS    := $(CLOSE_SCRIPTS) flow/eco.tcl
 MODES_SDC      := constraints/func.sdc constraints/shift.sdc
 
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
@@ -25,7 +26,7 @@ KIT_LEFS       := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
 
-.PHONY: synth floorplan place cts groute route final gds check-place slvt early equivalence FORCE
+.PHONY: synth floorplan place cts groute route fill eco final gds eco-case check-place slvt early equivalence FORCE
 
 synth:       $(NETLIST)
 floorplan:   $(LAYOUT_DIR)/2_floorplan.def
@@ -33,6 +34,8 @@ place:       $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.png
 cts:         $(LAYOUT_DIR)/4_cts.def
 groute:      $(LAYOUT_DIR)/5_1_groute.def
 route:       $(LAYOUT_DIR)/5_2_route.def
+fill:        $(LAYOUT_DIR)/6_1_fill.def
+eco:         $(LAYOUT_DIR)/6_final.def
 final:       $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.png
 gds:         $(LAYOUT_DIR)/6_final.gds
 
@@ -69,6 +72,9 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.stamp FORCE
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.stamp FORCE
 	$(call stamp,$(FLOW_DIR)/route.stamp $(FINAL_SCRIPTS))
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/final.stamp FORCE
+	$(call stamp,$(FLOW_DIR)/final.stamp $(MODES_SDC) $(ECO_SCRIPTS) $(ECO_TCL))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -172,14 +178,88 @@ $(LAYOUT_DIR)/5_2_route.def: $(FLOW_DIR)/route.stamp $(LAYOUT_DIR)/5_1_groute.de
 	$(call stage_reports,5_2_route,extracted)
 
 # ------------------------------------------------------------------------------
-# Fill and GDS
+# Fill
 # ------------------------------------------------------------------------------
 
-$(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/final.stamp $(LAYOUT_DIR)/5_2_route.def
-	IN_DB=$(LAYOUT_DIR)/5_2_route.odb OUT_PREFIX=$(LAYOUT_DIR)/6_final \
-	    $(LAYOUT) flow/final.tcl > $(LAYOUT_DIR)/6_final.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/6_final.log; exit 1; }
+$(LAYOUT_DIR)/6_1_fill.def: $(FLOW_DIR)/final.stamp $(LAYOUT_DIR)/5_2_route.def
+	IN_DB=$(LAYOUT_DIR)/5_2_route.odb OUT_PREFIX=$(LAYOUT_DIR)/6_1_fill \
+	    $(LAYOUT) flow/final.tcl > $(LAYOUT_DIR)/6_1_fill.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/6_1_fill.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# ECO_TCL names an edit list, sourced in a round of its own ahead of the
+# figures, so that a later patch is rerouted, filled and repaired as well.
+ECO_TCL     ?=
+ECO_SUMMARY := $(LAYOUT_DIR)/6_eco.summary
+ECO_LOG     := $(LAYOUT_DIR)/6_eco.log
+
+# Figures of a database, each mode and corner in a session of its own:
+# LABEL DATABASE
+define eco_figures
+	for mode in func shift; do for corner in SS FF; do \
+	    ECO_STEP=measure LABEL=$(1) MODE=$$mode CORNERS=$$corner IN_DB=$(2).odb SDC=constraints/$$mode.sdc \
+	        FIGURES=$(ECO_SUMMARY) $(LAYOUT) flow/eco.tcl >> $(ECO_LOG) 2>&1 \
+	        || { tail -20 $(ECO_LOG); exit 1; }; \
+	done; done
+endef
+
+# One round of edits or repair with both corners loaded, on the database that
+# the shell variable input names. A round that changes nothing writes no
+# database: ROUND MODE
+define eco_round
+	rm -f $(LAYOUT_DIR)/6_2_$(1).odb; \
+	ECO_STEP=$(if $(filter edit,$(1)),edit,repair) ECO_TCL=$(if $(filter edit,$(1)),$(ECO_TCL)) \
+	    CORNERS="SS FF" MODE=$(2) IN_DB=$$input.odb SDC=constraints/$(2).sdc FIGURES=$(ECO_SUMMARY) \
+	    OUT_PREFIX=$(LAYOUT_DIR)/6_2_$(1) $(LAYOUT) flow/eco.tcl >> $(ECO_LOG) 2>&1 \
+	    || { tail -20 $(ECO_LOG); exit 1; }; \
+	if [ -f $(LAYOUT_DIR)/6_2_$(1).odb ]; then input=$(LAYOUT_DIR)/6_2_$(1); fi
+endef
+
+# Shift hold is repaired first and func last, as in the clock tree stage, so
+# that func setup repair sees the new hold buffers. With nothing failing and
+# no edit list, 6_final is a copy of 6_1_fill.
+$(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/eco.stamp $(LAYOUT_DIR)/6_1_fill.def $(ECO_TCL)
+	@rm -f $(ECO_LOG)
+	@printf '%-7s %-6s %-6s %9s %9s %9s %9s %6s %6s %6s\n' figures mode corner \
+	    setup_wns setup_tns hold_wns hold_tns slew cap fanout > $(ECO_SUMMARY)
+	@input=$(LAYOUT_DIR)/6_1_fill; \
+	$(if $(ECO_TCL),$(call eco_round,edit,func);) \
+	$(call eco_figures,before,$$input); \
+	for mode in shift func; do \
+	    $(call eco_round,$$mode,$$mode); \
+	done; \
+	for suffix in odb def v; do cp $$input.$$suffix $(LAYOUT_DIR)/6_final.$$suffix; done
+	@$(call eco_figures,after,$(LAYOUT_DIR)/6_final)
+	@awk '$$1 == "edit" || $$1 == "repair" { n += $$4 + $$6 + $$8 } END { print "ECO: " n + 0 " changes" }' \
+	    $(ECO_SUMMARY) | tee -a $(ECO_SUMMARY) >> $(ECO_LOG)
+	@grep -h "^ECO" $(ECO_LOG)
 	$(call stage_reports,6_final,extracted)
+
+# The stage on a copy of 6_1_fill, with an edit list that deletes hold buffers.
+# The case passes when hold fails before the repair, every figure meets after
+# it and the router leaves no violation.
+ECO_CASE_DIR ?= build/cases/eco
+
+eco-case: $(LAYOUT_DIR)/6_1_fill.def
+	@mkdir -p $(ECO_CASE_DIR)
+	cp $(foreach suffix,odb def v,$(LAYOUT_DIR)/6_1_fill.$(suffix)) $(ECO_CASE_DIR)/
+	$(MAKE) --no-print-directory $(ECO_CASE_DIR)/6_final.def LAYOUT_DIR=$(ECO_CASE_DIR) \
+	    FLOW_DIR=$(ECO_CASE_DIR)/flow ECO_TCL=tests/cases/eco_hold_buffers.tcl -o $(ECO_CASE_DIR)/6_1_fill.def
+	@awk '$$1 == "before" && $$6 < 0 { missed = 1 } \
+	    $$1 == "after" && ($$4 < 0 || $$6 < 0 || $$8 + $$9 + $$10 > 0) { failed = 1 } \
+	    $$1 == "repair" { repaired = 1 } \
+	    ($$1 == "edit" || $$1 == "repair") && $$12 > 0 { failed = 1 } \
+	    END { exit !(missed && repaired && !failed) }' $(ECO_CASE_DIR)/6_eco.summary \
+	    || { cat $(ECO_CASE_DIR)/6_eco.summary; echo "eco-case: FAIL"; exit 1; }
+	@cat $(ECO_CASE_DIR)/6_eco.summary
+	@echo "eco-case: hold misses repaired and rerouted clean"
+
+# ------------------------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------------------------
 
 $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \

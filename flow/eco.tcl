@@ -1,0 +1,215 @@
+# ==============================================================================
+# eco.tcl                  Timing repair and edits on the filled database
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set step    $::env(ECO_STEP)
+set mode    $::env(MODE)
+set figures $::env(FIGURES)
+read_db $::env(IN_DB)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $platform/rcx_patterns.rules
+read_tree_constraints $::env(SDC) extracted
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+# One line of the summary table for the single corner of a measuring session.
+if {$step eq "measure"} {
+    set line [format "%-7s %-6s %-6s %9.1f %9.1f %9.1f %9.1f %6d %6d %6d" $::env(LABEL) $mode $corners \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+    puts "ECO figures: $line"
+    set channel [open $figures a]
+    puts $channel $line
+    close $channel
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Work of this round
+# ------------------------------------------------------------------------------
+
+# The single-corner figures decide what fails. A session with both corners
+# gives the divided clocks the slow latency at the fast corner too, so it
+# would see hold misses that sign-off does not.
+set failing {}
+if {[file exists $figures]} {
+    set channel [open $figures]
+    foreach line [split [read $channel] \n] {
+        lassign $line label line_mode corner setup_wns setup_tns hold_wns hold_tns slew capacitance fanout
+        if {$label ne "before" || $line_mode ne $mode} { continue }
+        if {$slew + $capacitance + $fanout > 0} { lappend failing design }
+        if {$setup_wns < 0.0} { lappend failing setup }
+        if {$hold_wns < 0.0}  { lappend failing hold }
+    }
+    close $channel
+}
+set failing [lsort -unique $failing]
+set edit_list [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : ""}]
+if {![llength $failing] && $edit_list eq ""} {
+    puts "ECO $mode: nothing fails, 0 changes"
+    exit
+}
+if {[llength $failing]} { puts "ECO $mode: repairing [join $failing {, }]" }
+
+# ------------------------------------------------------------------------------
+# Snapshots
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc cell_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+proc pin_snapshot {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} { continue }
+        set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+remove_fillers
+set cells_before [cell_snapshot $block]
+set pins_before  [pin_snapshot $block]
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Edits and repair
+# ------------------------------------------------------------------------------
+
+if {$edit_list ne ""} {
+    puts "ECO $mode: edit list $edit_list"
+    source $edit_list
+}
+
+if {"design" in $failing} {
+    repair_design
+}
+if {"setup" in $failing} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
+if {"hold" in $failing} {
+    set margin [expr {$mode eq "shift" ? $shift_routed_hold_margin : $hold_margin}]
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+}
+
+# ------------------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------------------
+
+set cells_after [cell_snapshot $block]
+set inserted {}
+set resized  {}
+dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        lappend inserted $name
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+        lappend resized $name
+    }
+}
+set removed [lmap name [dict keys $cells_before] { expr {[dict exists $cells_after $name] ? [continue] : $name} }]
+set changes [expr {[llength $inserted] + [llength $removed] + [llength $resized]}]
+set changed [dict create]
+foreach name [concat $inserted $resized] { dict set changed $name 1 }
+puts "ECO $mode: $changes changes, [llength $inserted] inserted, [llength $removed] removed, [llength $resized] resized"
+
+# A repair that changed nothing leaves the input as it is, so that no file is
+# written. An edit list may change connections alone, so it always continues.
+if {!$changes && $edit_list eq ""} {
+    puts "ECO $mode: 0 changes"
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Placement of new and resized cells
+# ------------------------------------------------------------------------------
+
+# Every other cell is locked, so that the legalizer moves only the changed ones.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed $name]} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# A net is rerouted when its pins changed or one of its cells is new, resized
+# or moved.
+set touched [dict create]
+dict for {name cell} [cell_snapshot $block] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} { continue }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+dict for {name pins} [pin_snapshot $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO $mode: [dict size $touched] nets to reroute"
+
+global_route -end_incremental -congestion_report_file $::env(OUT_PREFIX).congestion.rpt
+
+# An untouched net can stop the router with DRT-1231 (a pin without access).
+# An edit list that also destroys that net's wire cures it.
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $::env(OUT_PREFIX).drc.rpt -verbose 1 \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set channel [open $::env(OUT_PREFIX).drc.rpt]
+set router_report [read $channel]
+close $channel
+set violations [regexp -all -line {^\s*violation type} $router_report]
+if {!$violations && [string trim $router_report] ne ""} {
+    error "ECO $mode: no violation count in $::env(OUT_PREFIX).drc.rpt"
+}
+puts "ECO $mode: $violations router violations"
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+set channel [open $figures a]
+puts $channel [format "%-7s %-6s inserted %d removed %d resized %d router_violations %d" \
+    $step $mode [llength $inserted] [llength $removed] [llength $resized] $violations]
+close $channel
+
+write_db  $::env(OUT_PREFIX).odb
+write_def $::env(OUT_PREFIX).def
+write_verilog $::env(OUT_PREFIX).v
