@@ -393,7 +393,7 @@ credits before the reset has cleared it.
 
 The core is a rectangle of about 2:1, long side east-west, sized for 46%
 starting utilization (cells and macros over the core area). Its width is set by
-the macro row. One group needs 33.25 + 11 + 33.25 = 77.5 um for its two 64x256
+the macro row. One group needs 33.25 + 12 + 33.25 = 78.5 um for its two 64x256
 macros and their shared channel, so four groups with halos need at least 320
 um. The flow derives the height from the synthesized area. The macros give
 the following area.
@@ -412,9 +412,12 @@ Total             12                     13,894
 Each die group owns a column of one quarter of the width, group 0 at the
 west. Its two 64x256 macros sit flush with the north core edge, the write data
 queue mirrored (MY) and the read return queue unmirrored, so that both pin
-edges face a shared channel of about 11 um. The 128x64 command queue sits
+edges face a shared channel of 12 um. The 128x64 command queue sits
 below the channel mouth. The die port and crossing registers sit in the
 channel and in the band south of the macros, under the group's north pins.
+About 1,040 SRAM pin wires leave each channel through its mouth, so the mouth,
+the lowest 4.32 um of the channel and a 3 um band beside the command queue's
+pin edge carry soft placement blockages that keep logic out of them.
 Macros block M1 to M4, so die port wires reach the band over the macros on M5
 and M7.
 
@@ -431,8 +434,9 @@ clock generator at the south edge centre.
 South pins are host0 to host3 from west to east, with the clock, reset and
 test pins between host1 and host2. North pins are dg0 to dg3 and ck_tsv_out0
 to ck_tsv_out3 over their columns, and rst_tsv_n at the centre. Signal pins
-use M5 on the north and south edges and M4 on the west and east edges. M7
-straps are the supply pins.
+use M5 on the north and south edges and M4 on the west and east edges. Each
+pass_east bit lies at the height of the same pass_west bit, so that abutting
+copies meet bit for bit. M7 straps are the supply pins.
 
 6 Clock tree
 ============

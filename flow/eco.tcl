@@ -103,8 +103,7 @@ if {"setup" in $failing} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 if {"hold" in $failing} {
-    set margin [expr {$mode eq "shift" ? $shift_routed_hold_margin : $hold_margin}]
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
 # ------------------------------------------------------------------------------

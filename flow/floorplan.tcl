@@ -118,6 +118,26 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Channel density
+# ------------------------------------------------------------------------------
+
+# Both SRAM pin edges of a pair face the channel, so about 1,040 pin wires
+# leave it through its mouth above the command queue. With logic placed in
+# the mouth, the global router ended about 20 edges one track over capacity
+# there. The mouth and the foot of the channel are kept free of placed logic,
+# and so is a band beside the command queue's own pin edge.
+foreach group {0 1 2 3} {
+    set data [[$block findInst u_egress$group.u_data_queue.u_ram] getBBox]
+    set cmd  [[$block findInst u_egress$group.u_cmd_queue.u_ram] getBBox]
+    set mouth_top [expr {[$data yMin] + round($mouth_depth * $dbu)}]
+    set mouth [odb::dbBlockage_create $block [$cmd xMin] [$cmd yMax] [$cmd xMax] $mouth_top]
+    $mouth setSoft
+    set pin_band [odb::dbBlockage_create $block [expr {[$cmd xMin] - round($pin_band_width * $dbu)}] \
+        [$cmd yMin] [$cmd xMin] [$cmd yMax]]
+    $pin_band setSoft
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
@@ -155,6 +175,21 @@ set_io_pin_constraint -pin_names [get_ports pass_east*] -region right:[join $ban
 
 place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_north_south \
     -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
+
+# Copies abut, so each pass_east bit must face the same bit of the
+# neighbour's pass_west. The pin placer orders the two bands independently,
+# so the east pins take the heights that it chose for the west ones.
+foreach west [$block getBTerms] {
+    if {![regexp {^pass_west\[(\d+)\]$} [$west getName] -> bit]} continue
+    set west_box [lindex [[lindex [$west getBPins] 0] getBoxes] 0]
+    set east_pin [lindex [[$block findBTerm "pass_east\[$bit\]"] getBPins] 0]
+    set east_box [lindex [$east_pin getBoxes] 0]
+    set layer [$east_box getTechLayer]
+    set east_left  [$east_box xMin]
+    set east_right [$east_box xMax]
+    odb::dbBox_destroy $east_box
+    odb::dbBox_create $east_pin $layer $east_left [$west_box yMin] $east_right [$west_box yMax]
+}
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -157,14 +157,19 @@ $(LAYOUT_DIR)/4_cts.def: $(FLOW_DIR)/cts.stamp $(LAYOUT_DIR)/3_place.def
 # ------------------------------------------------------------------------------
 
 # Global routes with setup and hold repair in func mode, then hold repair in
-# shift mode on new global routes. The second repair cannot see func setup,
-# so it keeps only a small margin.
+# shift mode on new global routes, then func repair again. The shift repair
+# cannot see func setup, and its hold buffers on the SRAM inputs lengthened
+# func paths, so the last repair sees them.
 $(LAYOUT_DIR)/5_1_groute.def: $(FLOW_DIR)/groute.stamp $(LAYOUT_DIR)/4_cts.def
 	CORNERS="SS FF" IN_DB=$(LAYOUT_DIR)/4_cts.odb SDC=constraints/func.sdc OUT_PREFIX=$(LAYOUT_DIR)/5_0_groute \
 	    $(LAYOUT) flow/groute.tcl > $(LAYOUT_DIR)/5_0_groute.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/5_0_groute.log; exit 1; }
 	@grep -h "^Groute\|GRT-9010\|GRT-9011" $(LAYOUT_DIR)/5_0_groute.log
 	CORNERS="SS FF" MODE=shift PARASITICS=global IN_DB=$(LAYOUT_DIR)/5_0_groute.odb SDC=constraints/shift.sdc \
+	    OUT_PREFIX=$(LAYOUT_DIR)/5_1_shift $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/5_1_shift.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/5_1_shift.log; exit 1; }
+	@grep -h "^Repair\|GRT-9010\|GRT-9011\|GRT-9038" $(LAYOUT_DIR)/5_1_shift.log | tail -6
+	CORNERS="SS FF" MODE=func PARASITICS=global IN_DB=$(LAYOUT_DIR)/5_1_shift.odb SDC=constraints/func.sdc \
 	    OUT_PREFIX=$(LAYOUT_DIR)/5_1_groute $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/5_1_groute.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/5_1_groute.log; exit 1; }
 	@grep -h "^Repair\|GRT-9010\|GRT-9011\|GRT-9038" $(LAYOUT_DIR)/5_1_groute.log | tail -6

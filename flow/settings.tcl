@@ -23,9 +23,11 @@ set utilization   0.46
 set aspect_ratio  2.0
 set min_core_width 320.0
 set core_margin   2.16
-set channel_width 11.0
+set channel_width 12.0
 set macro_halo    2.0
 set cmd_queue_gap 8.0
+set mouth_depth   4.32
+set pin_band_width 3.0
 set macro_pin_grid 0.048
 
 # ------------------------------------------------------------------------------

@@ -33,6 +33,10 @@ set hold_buffer_percent   30
 set shift_hold_margin        15.0
 set shift_routed_hold_margin 20.0
 
+# An ECO on the routed database pads only the ends that fail. With the flow's
+# 20 ps, every end below it took a buffer, about 2,200 for 14 misses.
+set eco_hold_margin          5.0
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
