@@ -198,6 +198,8 @@ class Checker:
                 unplaced += 1
                 continue
             x0, y0, x1, y1 = self.box(component)
+            if component["master"].startswith("FILLER"):
+                continue
             if component["master"].startswith("fakeram"):
                 macros += (x1 - x0) * (y1 - y0)
             else:
