@@ -33,9 +33,11 @@ set hold_buffer_percent   30
 set shift_hold_margin        15.0
 set shift_routed_hold_margin 20.0
 
-# An ECO on the routed database pads only the ends that fail. With the flow's
-# 20 ps, every end below it took a buffer, about 2,200 for 14 misses.
-set eco_hold_margin          5.0
+# An ECO on the routed database pads only the ends that fail. Its repair
+# session loads both corners and so reads divided-clock hold pessimistically.
+# Any margin on top padded every end below it. In the hold-buffer case, a
+# margin of 5 ps took 1,253 buffers and none took 200.
+set eco_hold_margin          0.0
 
 # ------------------------------------------------------------------------------
 # Routing
