@@ -20,8 +20,10 @@ all: place
 # Function
 # ----------------------------------------------------------------------------
 
-bench:
-	$(SIGNOFF) --only lock,design,bench,goals,coverage --out build/signoff/bench
+# One goal is the die area, which the placement check measures on the routed
+# layout, so the bench run builds the layout first.
+bench: $(LAYOUT_DIR)/6_final.def
+	$(SIGNOFF) --only lock,design,bench,goals,coverage,placement --out build/signoff/bench -j $(TOOL_THREADS)
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants -j $(TOOL_THREADS)
