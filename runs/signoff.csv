@@ -12,16 +12,16 @@ xbar_slice,bench_reset_mgt_ready_cycles,14
 xbar_slice,bench_reset_ready_cycles,17
 xbar_slice,bench_throttle_share_pct,28.12
 xbar_slice,bench_write_gbps,544
-xbar_slice,cell_area_um2,12982.9
+xbar_slice,cell_area_um2,13105.7
 xbar_slice,core_area_um2,53569
 xbar_slice,die_area_um2,55706.6
 xbar_slice,excepted_endpoints,24
 xbar_slice,exceptions,10
-xbar_slice,hold_slack_ns,0.011511
+xbar_slice,hold_slack_ns,0.009409
 xbar_slice,max_delays_ns,4.9412
 xbar_slice,period_ns,0.9412
-xbar_slice,power_mw,104.092
-xbar_slice,setup_slack_ns,0.05357
+xbar_slice,power_mw,104.314
+xbar_slice,setup_slack_ns,0.039041
 xbar_slice,synth_cells,64377
 xbar_slice,timed_endpoints,73968
-xbar_slice,wire_length_um,1.03701e+06
+xbar_slice,wire_length_um,1.06421e+06
