@@ -24,6 +24,10 @@ r04    d910ab4     sign-off   64,377            +49.3     0.0        +10.2    21
 r05    3d520b0     sign-off   64,377            +53.6     0.0        +11.5    21 edges  0      55,707; 330.64 x 168.48 die
 r06    40364d3     sign-off   64,377            +53.6     0.0        +11.5    20 edges  0      55,707; 330.64 x 168.48 die
 r07    ed9ccc8     sign-off   64,377            +53.6     0.0        +11.5    20 edges  0      28 of 29 checks; record failed
+r08    dbdfd64     groute     64,377            +32.9     0.0        \-       0         \-     channel 12 um, mouth blockages
+r09    28bc566     ir         \-                \-        \-         \-       \-        \-     cause of the r05 IR figure
+r10    28bc566     tree       \-                \-        \-         \-       \-        \-     3 crossing-window attempts
+r11    e7abb95     full run   64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS with --record
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -46,3 +50,10 @@ Each run with a record of its own is listed below.
 * ``r07_signoff.rst``: the whole sign-off run on the same layout with a
   longer time-out: 28 checks passed and the record check failed on four
   figures that r06 could not record.
+* ``r08_overflow.rst``: the global-route overflow at the SRAM channel mouths,
+  the variants tried at global route and the fix.
+* ``r09_ir.rst``: why r05's ir check read 1.86% on VDD where r06 read 2.29%.
+* ``r10_crossing.rst``: the cause of the crossing-window spread and three
+  clock tree attempts, none of which meets the window at both corners.
+* ``r11_signoff.rst``: the full run with ``--record`` on the final layout,
+  which signs off, with the ECO stage on a bad input.
