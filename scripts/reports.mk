@@ -37,7 +37,8 @@ scan-shift:
 # ------------------------------------------------------------------------------
 
 # The DEF does not record its commit, so name it and the run when the layout
-# was built from another checkout: make pin-order LAYOUT_COMMIT=... LAYOUT_RUN=...
+# was built from another checkout:
+# make pin-order PIN_ORDER_DEF=... LAYOUT_COMMIT=... LAYOUT_RUN=...
 PIN_ORDER_DEF ?= $(LAYOUT_DIR)/6_final.def
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 LAYOUT_RUN    ?=
