@@ -4,9 +4,12 @@
 
 include  = "signoff/xbar_slice.limits.toml"
 design   = "design.json"
-# The func constraint audit at SS takes over two hours on the 4,117 ports
-# (run r06 stopped it at 120 minutes with patience 2).
-patience = 3
+# The func constraint audit at SS takes over two hours on the 4,117 ports:
+# run r06 stopped it at 120 minutes with patience 2, it took about 130 minutes
+# in run r07, and on the 2.0 GHz cores of run r12 it had checked 1,941 of the
+# 4,117 ports of its second pass when patience 3 stopped it at 180 minutes.
+# Patience 6 gives that session 360 minutes.
+patience = 6
 
 # ----------------------------------------------------------------------------
 # Built files
