@@ -28,6 +28,7 @@ r08    dbdfd64     groute     64,377            +32.9     0.0        \-       0 
 r09    28bc566     ir         \-                \-        \-         \-       \-        \-     cause of the r05 IR figure
 r10    28bc566     tree       \-                \-        \-         \-       \-        \-     3 crossing-window attempts
 r11    e7abb95     full run   64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS with --record
+r12    e30aa95     release    64,377            +39.0     0.0        +9.4     0         0      audit time-out; 24 checks passed
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -57,3 +58,6 @@ Each run with a record of its own is listed below.
   clock tree attempts, none of which meets the window at both corners.
 * ``r11_signoff.rst``: the full run with ``--record`` on the final layout,
   which signs off, with the ECO stage on a bad input.
+* ``r12_release.rst``: the release candidate run, ``make signoff`` on a clean checkout
+  of the release commit, with the arrival difference of every crossing pair
+  (``r12_arrival_difference.txt``) and the divider phase excerpt.
