@@ -18,10 +18,15 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-The figures in this document come from the layout of run r06 (built from
-commit 40364d3) and from the whole sign-off run r07 on that same layout. Each
-table names its run. The slice is not signed off yet. Run r07 passed 28
-checks and failed only its record check.
+The figures in this document come from run r12, which ran ``make signoff``
+on a clean checkout of commit e30aa95. It built the layout (routed, filled
+and passed through the ECO stage, which made no change), its own reports and
+the whole sign-off run on that layout, and the hand-off views were written
+from the same layout. Each table names its run. The slice is not signed off:
+in r12 the sign-off command's constraint audit of mode func at SS ran out of
+its 180 minutes, so four of its checks could not run, while the other 24
+passed and every own report passed. Run r11 signed off the same design and
+constraints with the same figures (README, "Status").
 
 The hand-off views are written by ``make views`` from the routed database,
 as listed in the following table.
@@ -45,7 +50,7 @@ Pin order                       xbar_slice_EDGE_pins.txt, one for each edge
 2.1 Outline
 -----------
 
-The outline of the routed DEF is given in the following table (run r06).
+The outline of the routed DEF is given in the following table (run r12).
 
 ==============================  ============================================
 Item                            Value
@@ -77,10 +82,11 @@ on the top's site grid and its pins on the top's M4 and M5 tracks, given the
 kit's track offsets at the top. Sixteen copies without gaps are 5,290.272 um
 wide, and at the smallest such pitch (330.912 um) they span 5,294.322 um.
 
-The west and east pins occupy the same 288 heights, but not bit for bit. The
-note under the east table of section 3 gives how many bits differ. Until the
-pin order matches, copies cannot be joined by abutment, and the top must
-route the bus between neighbouring copies.
+Every pass_east pin sits at the height of the same bit of pass_west, and in
+run r12 none of the 288 bits is out of line (section 3). Copies placed side
+by side therefore join the bus bit for bit. At the pitch of 330.912 um they
+stand 0.270 um apart, and each bit is closed by a straight M4 wire at its own
+height.
 
 2.3 Pass-through
 ----------------
@@ -90,25 +96,26 @@ document, section 10). Stage 1 sits at the west edge and stage 2 at the east
 edge. Neither has a reset, and a bus that crosses n copies arrives 2n cycles
 later. The functional constraints give pass_west an input delay and pass_east
 an output delay of at most 470 ps against ck_core, both with a minimum of
-0 ps and counted from the mean ck_core arrival at the port registers. The specification sets these budgets
-with a BUFx2_ASAP7_75t_R driver and a 4 fF load at every port.
+0 ps and counted from the mean ck_core arrival at the port registers. The
+specification sets these budgets with a BUFx2_ASAP7_75t_R driver and a 4 fF
+load at every port.
 
 Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
 takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and
 for the difference in ck_core arrival between the two copies. The worst port
-slacks of run r07 leave more, as the following table shows. A positive skew
+slacks of run r12 leave more, as the following table shows. A positive skew
 means that the eastern copy receives ck_core later than the western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
 ================================  ==========  ==========================  =====
-pass_east output setup slack, SS  +115.2      pass_east[137]              r07
-pass_west input setup slack, SS   +87.9       pass_west[73]               r07
-Wire delay minus skew, at most    230.1       both, plus 27.0 of budget   r07
-pass_east output hold slack, FF   +60.1       pass_east[114]              r07
-pass_west input hold slack, FF    +11.5       pass_west[286]              r07
-Skew minus wire delay, at most    79.6        both, plus 8.0 uncertainty  r07
+pass_east output setup slack, SS  +96.7       pass_east[203]              r12
+pass_west input setup slack, SS   +93.2       pass_west[86]               r12
+Wire delay minus skew, at most    216.9       both, plus 27.0 of budget   r12
+pass_east output hold slack, FF   +58.3       pass_east[66]               r12
+pass_west input hold slack, FF    +9.4        pass_west[170]              r12
+Skew minus wire delay, at most    75.7        both, plus 8.0 uncertainty  r12
 ================================  ==========  ==========================  =====
 
 The worst bits differ on the two sides, so the sums are conservative. They
@@ -140,14 +147,14 @@ parasitics and the sign-off derates, are given in the following table, in ps.
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   257.1     312.6      55.5  350    r06
-SS       ck_tsv    285.5     309.2      23.7  420    r06
-SS       ck_mgt    286.7     293.8      7.0   420    r06
-SS       scan_clk  240.4     295.9      55.5  \-     r06
-FF       ck_core   161.7     204.7      43.0  350    r06
-FF       ck_tsv    184.9     202.0      17.1  420    r06
-FF       ck_mgt    181.2     188.5      7.2   420    r06
-FF       scan_clk  150.5     193.5      43.0  \-     r06
+SS       ck_core   266.7     302.6      35.9  350    r12
+SS       ck_tsv    303.9     322.5      18.7  420    r12
+SS       ck_mgt    289.6     299.2      9.5   420    r12
+SS       scan_clk  250.3     306.1      55.8  \-     r12
+FF       ck_core   168.7     195.7      27.0  350    r12
+FF       ck_tsv    191.5     204.6      13.1  420    r12
+FF       ck_mgt    182.4     187.6      5.2   420    r12
+FF       scan_clk  157.6     193.5      35.9  \-     r12
 =======  ========  ========  =========  ====  =====  =====
 
 Port budgets count from the register whose clock arrival is nearest the mean
@@ -157,26 +164,24 @@ table, in ps.
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
 ========  ======  ======  ======  =====
-ck_core   257.3   196.8   164.6   r07
-ck_tsv    276.7   212.9   179.3   r07
-scan_clk  244.3   186.7   156.0   r07
+ck_core   262.5   201.0   168.5   r12
+ck_tsv    286.5   219.2   183.4   r12
+scan_clk  250.2   191.1   159.8   r12
 ========  ======  ======  ======  =====
 
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps.
+following table, in ps, from the models of run r12.
 
 ======  ========  =====  =====  =====  =====
 Mode    Pin       Arc    SS     TT     FF
 ======  ========  =====  =====  =====  =====
-func    ck_core   min    220.8  171.0  142.6
-func    ck_core   max    288.7  225.2  191.5
-shift   scan_clk  min    204.3  157.9  131.3
-shift   scan_clk  max    273.0  212.9  180.9
+func    ck_core   min    229.9  176.6  147.8
+func    ck_core   max    296.8  227.2  190.0
+shift   scan_clk  min    213.3  163.4  136.4
+shift   scan_clk  max    281.0  214.7  179.2
 ======  ========  =====  =====  =====  =====
-
-These are read from the models of run r06.
 
 4.2 Forwarded clocks
 --------------------
@@ -190,15 +195,15 @@ every dg{g} port on the rising edge of ck_tsv_out{g}.
 The dg port budgets, 850 ps of input delay and 850 ps of output delay, count
 from the ck_tsv reference arrival of section 4.1, not from the ck_tsv_out{g}
 pin. The forwarded clocks leave the slice later than that reference, as the
-following table shows (run r07, SS).
+following table shows (run r12, SS).
 
 =============  =================  ===================
 Clock          Arrival (ps)       After ck_tsv (ps)
 =============  =================  ===================
-ck_tsv_out0    324.4              47.7
-ck_tsv_out1    339.1              62.4
-ck_tsv_out2    324.4              47.7
-ck_tsv_out3    375.8              99.1
+ck_tsv_out0    352.5              66.0
+ck_tsv_out1    344.5              58.0
+ck_tsv_out2    335.0              48.5
+ck_tsv_out3    372.5              86.0
 =============  =================  ===================
 
 A die register clocked from ck_tsv_out{g} therefore has that much less than
@@ -206,26 +211,45 @@ A die register clocked from ck_tsv_out{g} therefore has that much less than
 slice.
 
 The registers behind every dg port are ck_tsv registers, which load on every
-second ck_core edge. The models cannot hold that, and they time every dg port
-against ck_core. A top that uses the models must create the forwarded clock
-on each instance pin and give each dg port two ck_core periods for setup and
-the same edge for hold, for example for group 0 of instance u_slice0:
+second ck_core edge. Every arc of the models refers to the ck_core pin, so
+the models time every dg port against ck_core alone, and the half-rate
+relation of ck_tsv is lost. A top that uses the models must therefore create
+the forwarded clock on each instance pin and add multicycle paths on the dg
+ports, with two ck_core periods for setup and the same edge for hold. For
+group 0 of instance u_slice0 these are:
 
 ::
 
   create_generated_clock -name u_slice0_tsv0 -source [get_pins u_slice0/ck_core] \
       -master_clock ck_core -edges {1 2 5} [get_pins u_slice0/ck_tsv_out0]
-  set_multicycle_path 2 -setup -end   -from [get_clocks u_slice0_tsv0] -to [get_pins u_slice0/dg0_*]
-  set_multicycle_path 1 -hold  -end   -from [get_clocks u_slice0_tsv0] -to [get_pins u_slice0/dg0_*]
+  set u_slice0_dg0_in [get_pins -filter "direction == input" u_slice0/dg0_*]
+  set_multicycle_path 2 -setup -end   -from [get_clocks u_slice0_tsv0] -to $u_slice0_dg0_in
+  set_multicycle_path 1 -hold  -end   -from [get_clocks u_slice0_tsv0] -to $u_slice0_dg0_in
   set_multicycle_path 2 -setup -start -through [get_pins u_slice0/dg0_*] -to [get_clocks u_slice0_tsv0]
   set_multicycle_path 1 -hold  -start -through [get_pins u_slice0/dg0_*] -to [get_clocks u_slice0_tsv0]
 
-In a timing session with the func model at SS and one die register on each
-side of group 0, the dg paths were timed over one ck_core period without
-these lines and over two periods, with a same-edge hold check, with them.
-Which ck_core edges are ck_tsv edges is set by the divider after each rst_n
-and each scan exit (specification, section 2.3), and the forwarded clock
-follows it.
+The -to lists keep to the input pins, because the output pins of a model are
+not endpoints and the timer warns on each of them. These lines were tried in
+a timing session with the func model at SS and one die register on each side
+of group 0, with the model of run r06 (without the filter) and again with
+that of run r11 (with and without it, to the same slacks). Without them the
+dg paths are timed over one ck_core period, and with them over two, with the
+hold check on the same edge. The setup slacks of that session are given in
+the following table, in ps.
+
+==================================  =====  ===============  ============
+Path                                Run    Without lines    With lines
+==================================  =====  ===============  ============
+die register into dg0_rdata[0]      r06    +470.8           +1412.0
+dg0_cmd[40] into die register       r06    +742.3           +1683.5
+die register into dg0_rdata[0]      r11    +471.8           +1413.0
+dg0_cmd[40] into die register       r11    +733.2           +1674.4
+==================================  =====  ===============  ============
+
+The hold slacks were the same with and without the lines (+329.1 and +79.6 ps
+in run r11). Which ck_core edges are ck_tsv edges is set by the divider after
+each rst_n and each scan exit (specification, section 2.3), and the forwarded
+clock follows it.
 
 4.3 scan_clk
 ------------
@@ -235,6 +259,36 @@ scan test. In shift mode the clock mux selects it as the root, so it clocks
 every register and SRAM through the ck_core tree and every local gate, and
 it leaves on ck_tsv_out{g}. scan_clk is asynchronous to ck_core.
 
+4.4 Crossings
+-------------
+
+``make crossing-report`` lists every register pair that crosses between
+ck_core and a divided clock, with both clock arrivals, in one table for SS and
+one for FF. The difference is the divided clock's late arrival minus that of
+ck_core, with the sign-off derates. Its range for each direction is given in
+the following table (run r12), in ps.
+
+======  ==================  =====  ======  =======  ========  ===============
+Corner  Direction           Pairs  Lowest  Highest  Over 60   Outside 0 to 20
+======  ==================  =====  ======  =======  ========  ===============
+SS      ck_core to ck_mgt   1,365  3.1     22.6     0         128
+SS      ck_core to ck_tsv   3,440  4.4     35.4     0         2,454
+SS      ck_mgt to ck_core   611    4.1     15.4     0         0
+SS      ck_tsv to ck_core   2,124  3.7     37.7     0         1,151
+SS      all                 7,540  3.1     37.7     0         3,733
+FF      ck_core to ck_mgt   1,365  -0.6    10.1     0         3
+FF      ck_core to ck_tsv   3,440  -3.2    23.2     0         175
+FF      ck_mgt to ck_core   611    3.1     9.2      0         0
+FF      ck_tsv to ck_core   2,124  -2.8    24.6     0         187
+FF      all                 7,540  -3.2    24.6     0         365
+======  ==================  =====  ======  =======  ========  ===============
+
+Every pair meets the limit of 60 ps at both corners. The worst pair at both
+is u_die2.read_data_q[99] into u_ingress2.cross_data[99]. The window of 0 to
+20 ps that the specification's clock tree section aims at is not met, and
+stays open (run r10). The crossings are internal, so the top needs no
+constraint for them.
+
 5 Timing
 ========
 
@@ -242,20 +296,22 @@ it leaves on ck_tsv_out{g}. scan_clk is asynchronous to ck_core.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table (run r07). Setup slack is at SS and hold slack at FF, with
-the sign-off driver, load, derates and uncertainty.
+following table (run r12). Setup slack is at SS and hold slack at FF, with
+the sign-off driver, load, derates and uncertainty. Each figure is the worst
+of the endpoints whose worst path in the sign-off timing starts or ends at
+those ports.
 
 =============  ========  ======  ==========  ==========  ====================
 Ports          Clock     Budget  Setup (ps)  Hold (ps)   Worst setup at
 =============  ========  ======  ==========  ==========  ====================
-host inputs    ck_core   375 ps  +53.6       +18.2       host1_req_valid
-host outputs   ck_core   375 ps  +143.4      +52.1       host2_req_ready
-dg inputs      ck_tsv    850 ps  +471.1      +43.8       dg1_rdata_valid
-dg outputs     ck_tsv    850 ps  +604.3      +51.5       dg1_wdata[59]
-pass_west      ck_core   470 ps  +87.9       +11.5       pass_west[73]
-pass_east      ck_core   470 ps  +115.2      +60.1       pass_east[137]
-scan_in        ck_core   235 ps  +333.4      +15.7       scan_in[21]
-scan_out       ck_core   235 ps  +212.2      +85.9       scan_out[11]
+host inputs    ck_core   375 ps  +39.0       +25.4       host2_req_valid
+host outputs   ck_core   375 ps  +168.6      +55.2       host0_req_ready
+dg inputs      ck_tsv    850 ps  +436.3      +33.0       dg0_rdata_valid
+dg outputs     ck_tsv    850 ps  +620.2      +48.5       dg2_wdata[105]
+pass_west      ck_core   470 ps  +93.2       +9.4        pass_west[86]
+pass_east      ck_core   470 ps  +96.7       +58.3       pass_east[203]
+scan_in        ck_core   235 ps  +358.9      +12.8       scan_in[21]
+scan_out       ck_core   235 ps  +214.5      +104.3      scan_out[17]
 =============  ========  ======  ==========  ==========  ====================
 
 The scan ports are idle in functional mode, and are timed there at a quarter
@@ -273,33 +329,40 @@ one set of extraction rules, so the three SPEF files are equal. The models
 are written from the constraints without set_driving_cell, because the timer
 would count a port's driver into every arc of the model, and the top times
 each port with its own driver and load. Inputs in these sessions therefore
-switch with an ideal edge, which makes input paths faster, so setup at the
-ports looks better and hold worse than in sign-off. Arcs through the SRAMs
-rest on their typical-only view and are estimates (section 9).
+switch with an ideal edge, which makes input paths faster, so input setup
+reads better and input hold worse than in sign-off. Other paths differ by a
+few ps either way, because the sessions and sign-off each extract and time
+the layout on their own. Arcs through the SRAMs rest on their typical-only
+view and are estimates (section 9).
 
 The worst slack of each session and of sign-off is given in the following
-table, in ps.
+table (run r12), in ps.
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +60.4            +3.9            +53.6             +35.9
-func    TT      +200.0           -2.8            +193.0            +22.6
-func    FF      +259.3           -7.5            +253.2            +11.5
-shift   SS      +2377.7          +7.2            +2371.5           +39.8
-shift   TT      +2534.6          -0.3            +2534.1           +25.4
-shift   FF      +2616.8          -4.9            +2616.9           +14.1
+func    SS      +47.9            +7.8            +39.0             +24.8
+func    TT      +189.2           -0.4            +195.3            +16.2
+func    FF      +253.6           -6.7            +254.8            +9.4
+shift   SS      +2319.4          +11.9           +2323.0           +29.3
+shift   TT      +2501.2          +2.8            +2504.0           +19.7
+shift   FF      +2599.3          -4.2            +2601.8           +10.2
 ======  ======  ===============  ==============  ================  ===============
 
-The model sessions are those of run r06, and the sign-off figures those of
-runs r06 and r07, which agree. The worst model hold at FF in both modes is
-at scan_in[12] into u_host3.skid_cmd[14], the first register of scan chain
-12. The same path reads -7.5 ps in func at FF in the model session and +15.7 ps
-in sign-off, where the BUFx2_ASAP7_75t_R driver adds its delay and slew to
-the port. The model carries the hold requirement of this input as an arc, so
-the top's timing gives the true figure with the real driver and wire. The
-hold can fail there only where scan_in[12] is driven harder than by the
-sign-off's BUFx2 into 4 fF, and the top's own timing then shows it.
+At func SS the worst sign-off path starts at host2_req_valid. Without its
+driver that path is faster in the model session, whose worst setup path
+ends at u_ingress2.owed[4]. The worst model
+hold at FF in both modes is at pass_west[28] into u_pass.stage_west[28],
+stage 1 of the pass-through. In run r12 the same path reads -6.7 ps in func
+at FF in the model session and +17.1 ps in sign-off, where the
+BUFx2_ASAP7_75t_R driver adds its delay and slew to the port (-4.2 and
++19.7 ps in shift at FF). On the layout of run r06 the worst
+model hold was -7.5 ps at scan_in[12] in func at FF, where sign-off read
++15.7 ps, for the same reason: an input port timed without its driver. The
+model carries the hold requirement of each input as an arc, so the top's timing gives the true figure with the real
+driver and wire. Between two copies that driver is the pass_east output of
+the western copy, and section 2.3 gives the margin that the sign-off figures
+leave there.
 
 6 Power
 =======
@@ -308,32 +371,37 @@ VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
 with ideal supplies at its M7 pins, are given in the following table (run
-r06, repeated by r07).
+r12).
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-Power, workload at SS           104.1 mW, 71.8 mW of it in the SRAMs,
-                                1.95 mW leakage (estimate)
-Supply current at 0.63 V        165 mA (estimate)
-Static drop, VDD                14.4 mV, 2.29% of 0.63 V (estimate)
-Static drop, VSS                10.9 mV, 1.73% of 0.63 V (estimate)
+Power, workload at SS           104.3 mW, 71.8 mW of it in the SRAMs,
+                                1.91 mW leakage (estimate)
+Supply current at 0.63 V        166 mA (estimate)
+Static drop, VDD                16.6 mV, 2.64% of 0.63 V, at hold19552
+                                (202.4, 147.2 um) in the channel of group 2
+                                (estimate)
+Static drop, VSS                9.45 mV, 1.50% of 0.63 V (estimate)
 ==============================  ============================================
 
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
-limit that the slice uses is given in the following table (run r06).
+limit that the slice uses is given in the following table (run r12).
 
 ======  ===========  ==================  ===================================
 Rail    Slice drop   Share of the limit  Left for the top, to the M7 pins
 ======  ===========  ==================  ===================================
-VDD     2.29%        76%                 0.71%, 4.5 mV
-VSS     1.73%        58%                 1.27%, 8.0 mV
+VDD     2.64%        88%                 0.36%, 2.3 mV
+VSS     1.50%        50%                 1.50%, 9.45 mV
 ======  ===========  ==================  ===================================
 
 The VDD drop therefore sets the top's grid. The base die must lose no more
-than 4.5 mV on VDD up to the M7 pins of every copy, with all sixteen copies
-drawing their current at once.
+than 2.3 mV on VDD up to the M7 pins of every copy, with all sixteen copies
+drawing their current at once. The slice's figure counts each SRAM at its
+Liberty power plus the specification's macro power, about twice what the
+macros draw (run r09), so it is pessimistic, and a top that budgets with it
+keeps that margin.
 
 7 Resets
 ========
@@ -363,7 +431,7 @@ because req_ready is low until its port takes requests again.
 The slice has 24 scan chains, each from scan_in[i] to scan_out[i], stitched
 by location after placement and each within one clock domain. They are given
 in the following table, from the shift simulation of ``make scan-shift`` on
-the routed netlist of run r06 (24 chains, 2,231 shifts, 37,253 bits checked,
+the routed netlist of run r12 (24 chains, 2,231 shifts, 37,253 bits checked,
 no error). An inverting chain gives at scan_out the complement of the bit
 shifted in.
 
@@ -414,11 +482,15 @@ The following points were not checked, or rest on an estimate.
   estimate.
 * The activity for power comes from a simulation without cell delays, so
   glitch power is left out.
-* The IR drop is the slice's own, with ideal supplies at its M7 pins. Run r05
-  read 1.86% on VDD for the same layout, against 2.29% in runs r06 and r07,
-  and the cause of the difference was not traced.
+* The IR drop is the slice's own, with ideal supplies at its M7 pins. It
+  counts each SRAM at its Liberty power plus the specification's 4 mW
+  (64x256) or 1 mW (128x64), so the macros draw about twice that count and
+  the drop is pessimistic (run r09).
 * The models were not compared with a flat timing of the slice in a top, and
   no top with sixteen copies has been timed.
 * The pass-through margins of section 2.3 assume the sign-off driver and load
   at both sides.
+* The dg multicycle paths of section 4.2 were tried with one die register on
+  each side of group 0 only.
+* The window of 0 to 20 ps at the crossing pairs (section 4.4) is not met.
 * Capture with scan_mode high and scan_en low is not timed.
