@@ -90,7 +90,7 @@ timed with an ideal edge, because the models are written without port
 drivers; sign-off reads +17.1 ps (func) and +19.7 ps (shift) at FF on the
 same path (integration notes, section 5.2).
 
-2 Layout and timing
+3 Layout and timing
 ===================
 
 Wherever r11 and r12 measured the same figure, in the sign-off command or
@@ -133,7 +133,7 @@ The worst func setup path at SS runs from host2_req_valid into
 ``u_host2.skid_data``, and the worst hold at FF from pass_west[170]. Neither
 touches an SRAM pin.
 
-3 Own reports
+4 Own reports
 =============
 
 The project's reports on ``build/layout/6_final.def``, extracted by the
@@ -157,7 +157,7 @@ Placement check                        34 of 34 passed                      \-
 SLVT share                             1.9% routed                          28%
 =====================================  ===================================  =======
 
-4 Arrival difference
+5 Arrival difference
 ====================
 
 ``runs/r12_arrival_difference.txt`` gives the difference at every crossing
@@ -181,7 +181,7 @@ FF      ck_mgt to ck_core   611    3.1     9.2      u_map3.entries[94] to u_stee
 FF      ck_tsv to ck_core   2,124  -2.8    24.6     u_die2.read_data_q[99] to u_ingress2.cross_data[99], 24.6
 ======  ==================  =====  ======  =======  =========================================================================
 
-5 Crossing window
+6 Crossing window
 =================
 
 The plan's window of 0 to 20 ps is missed at 3,733 pairs at SS and 365 at
@@ -189,7 +189,7 @@ FF, the figures of r11: the layout is the same. The cause and the three
 attempts are in run r10, and the row in ``signoff/pending`` stays open with
 these figures.
 
-6 Divider phase
+7 Divider phase
 ===============
 
 ``make sims`` (``tests/run_sims.sh all``) ran the divider phase simulation
@@ -244,7 +244,7 @@ Every ck_tsv period is 2 and every ck_mgt period 4 ck_core periods or
 longer, no edge is off a ck_core edge, and every high phase is one ck_core
 high phase. The divider follows the rule of the specification, section 2.3.
 
-7 Result
+8 Result
 ========
 
 The layout, the own reports and 24 of the sign-off checks pass, and the 22
