@@ -40,7 +40,7 @@ view-gds:     $(VIEW_LAYOUT)
 # Each layout session keeps to four threads, and the sessions run one at a
 # time under make -j.
 $(VIEWS_DIR)/%: private TOOL_THREADS := 4
-.NOTPARALLEL: views view-liberty view-spef view-sdc
+.NOTPARALLEL: views view-liberty view-spef view-sdc pair-timing
 
 # A stage writes its database beside the DEF that its rule names.
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.def ;
@@ -144,3 +144,41 @@ $(VIEW_PINS) &: $(VIEW_RUN)/pins.stamp
 $(VIEW_LAYOUT): $(VIEW_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Two abutted copies
+# ------------------------------------------------------------------------------
+
+# The pass-through between two copies placed side by side, timed once flat
+# (both netlists with their parasitics and the joined pass_link nets) and once
+# with the func models, one session a corner and kind. The report compares
+# the two at every bit.
+PAIR_DIR    := $(VIEWS_DIR)/pair
+PAIR_TSVS   := $(foreach kind,flat model,$(foreach corner,$(VIEW_CORNERS),$(PAIR_DIR)/$(kind)_$(corner).tsv))
+PAIR_INPUTS := scripts/pair_top.py scripts/pair_spef.py scripts/pair_compare.py flow/pair_timing.tcl flow/settings.tcl \
+               constraints/func.sdc
+
+.PHONY: pair-timing
+pair-timing: $(PAIR_DIR)/report.txt
+
+$(PAIR_DIR)/pair.stamp: $(VIEW_NETLIST) $(VIEW_SPEFS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xbar_slice_func_$(corner).lib) FORCE
+	$(call stamp,$(VIEW_NETLIST) $(VIEW_SPEFS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xbar_slice_func_$(corner).lib) $(PAIR_INPUTS))
+
+$(PAIR_DIR)/pair_top.v: $(PAIR_DIR)/pair.stamp
+	$(PYTHON) scripts/pair_top.py $(VIEW_NETLIST) $@
+
+$(PAIR_DIR)/pair_%.spef: $(PAIR_DIR)/pair.stamp
+	$(PYTHON) scripts/pair_spef.py $(VIEWS_DIR)/xbar_slice_$*.spef $@
+
+define pair_session
+$(PAIR_DIR)/$(1)_$(2).tsv: $(PAIR_DIR)/pair.stamp $(PAIR_DIR)/pair_top.v $(PAIR_DIR)/pair_$(2).spef
+	KIND=$(1) CORNER=$(2) VIEWS=$(VIEWS_DIR) TOP=$(PAIR_DIR)/pair_top.v SPEF=$(PAIR_DIR)/pair_$(2).spef \
+	    SDC=constraints/func.sdc OUT=$$@ \
+	    $$(LAYOUT) flow/pair_timing.tcl > $(PAIR_DIR)/$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(PAIR_DIR)/$(1)_$(2).log; exit 1; }
+	@grep -h "^Pair:" $(PAIR_DIR)/$(1)_$(2).log
+endef
+$(foreach kind,flat model,$(foreach corner,$(VIEW_CORNERS),$(eval $(call pair_session,$(kind),$(corner)))))
+
+$(PAIR_DIR)/report.txt: $(PAIR_DIR)/pair.stamp $(PAIR_TSVS)
+	$(PYTHON) scripts/pair_compare.py --out $@ $(PAIR_DIR)
