@@ -1,15 +1,6 @@
 # ==============================================================================
 # pair_timing.tcl          Pass-through timing between two abutted copies
 # ==============================================================================
-#
-# One session a corner and kind. KIND=flat links two copies of the routed
-# netlist under the top of scripts/pair_top.py, with each copy's SPEF read
-# into its instance and the joined pass_link nets from scripts/pair_spef.py.
-# KIND=model links two instances of the func Liberty model of the same corner.
-# Both time the path from stage 2 of the western copy to stage 1 of the
-# eastern copy in func mode, with ck_core ideal at both copies' pins, the
-# clock uncertainty and derates of the func constraints, and write the setup
-# and hold slack of each pass_link bit to OUT.
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 4
@@ -25,7 +16,7 @@ set views  $::env(VIEWS)
 # Clock figures of the func constraints
 # ------------------------------------------------------------------------------
 
-# Taken from the constraints file itself, so that the two stay equal.
+# Read from the func constraints, so that the two stay equal
 set sdc [read [set fh [open $::env(SDC)]]]
 close $fh
 proc sdc_number {text pattern what} {
@@ -84,10 +75,6 @@ set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
 # derates the kit's cells.
 set_timing_derate -early $der_early
 set_timing_derate -late  $der_late
-if {$kind eq "flat"} {
-    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
-    set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_*]
-}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

@@ -1,16 +1,7 @@
 #!/usr/bin/env python3
-"""Compare the pass-through slack of the flat pair with that of the models.
-
-Usage: pair_compare.py --out REPORT [--tolerance PS] DIR
-
-DIR holds flat_CORNER.tsv and model_CORNER.tsv for SS, TT and FF, written by
-flow/pair_timing.tcl. For each corner the report gives the worst setup and
-hold slack of the flat timing and of the model timing, with their bits, and
-the largest difference between the two at one bit. The check fails when a
-file or a bit is missing or unreadable, when a flat slack is negative, or
-when the model differs from the flat timing by more than the tolerance at
-any bit.
-"""
+# ==============================================================================
+# pair_compare.py          Pass-through slack, flat against models
+# ==============================================================================
 
 import argparse
 import os
@@ -39,7 +30,7 @@ def read(path, expected_bits):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Pass-through slack, flat against models")
     parser.add_argument("dir")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest model error at a bit, ps")

@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""Parasitics of the pass-through nets between two abutted copies of the slice.
+# ==============================================================================
+# pair_spef.py             Joined pass-through nets of two abutted slices
+# ==============================================================================
 
-Usage: pair_spef.py SLICE_SPEF OUT_SPEF [--gap UM] [--ohm-per-um R] [--ff-per-um C]
-
-A top with a western copy u_w and an eastern copy u_e joins pass_east[i] of
-u_w to pass_west[i] of u_e on the top net pass_link[i]. Each copy's SPEF
-describes only its own half of that net, from its cell pin to its port, so a
-timer that reads the two copies alone leaves the eastern half unjoined to the
-driver. This script writes one D_NET per bit for the top net: the western
-half, a straight wire across the gap between the copies, and the eastern
-half, with each coupling capacitance taken to ground (the timer counts them
-as ground in any case). Read it after the two copies' files.
-"""
+# Each slice's SPEF stops at its port, so a timer that reads the two copies
+# alone leaves the eastern half of every pass_link net unjoined to its
+# driver. Each top net here is the western half, the wire across the gap and
+# the eastern half, with couplings taken to ground as the timer takes them.
 
 import argparse
 import re
@@ -19,7 +14,6 @@ import sys
 
 
 def parse(path):
-    """Return the header lines, the name map, and the D_NETs of the pass nets."""
     header = []
     names = {}
     nets = {}
@@ -59,7 +53,6 @@ def parse(path):
 
 
 def half(lines, names, net_ref, port, instance, base, prefix):
-    """Caps and resistors of one half, renamed into the top net."""
     port_node = f"{prefix}:{base + 99999}"
 
     def node(text):
@@ -116,7 +109,7 @@ def half(lines, names, net_ref, port, instance, base, prefix):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Joined pass-through nets of two abutted slices")
     parser.add_argument("spef")
     parser.add_argument("out")
     parser.add_argument("--gap", type=float, default=0.270, help="gap between the copies, um")

@@ -1,14 +1,7 @@
 #!/usr/bin/env python3
-"""Top netlist of two abutted copies of the slice, for timing the pass-through.
-
-Usage: pair_top.py SLICE_NETLIST OUT_NETLIST
-
-The western copy u_w and the eastern copy u_e share ck_core and the scan
-controls (ck_core, scan_clk, scan_mode, scan_en); pass_east of u_w drives
-pass_west of u_e on the top net pass_link. Every other port of each copy goes
-to a top port of its own, named w_PORT or e_PORT, so that each copy's
-parasitics can be read into its instance.
-"""
+# ==============================================================================
+# pair_top.py              Top netlist of two abutted slices
+# ==============================================================================
 
 import re
 import sys
@@ -17,7 +10,6 @@ SHARED = ("ck_core", "scan_clk", "scan_mode", "scan_en")
 
 
 def ports(path):
-    """Port declarations of the slice module, in the order of the netlist."""
     with open(path) as netlist:
         text = netlist.read(1 << 20)
     match = re.search(r"^module\s+xbar_slice\b.*?\);(.*?)^\s*(wire|[A-Za-z]\w*_ASAP7\w*)\b", text, re.S | re.M)
@@ -31,7 +23,7 @@ def ports(path):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        sys.exit("usage: pair_top.py SLICE_NETLIST OUT_NETLIST")
     declared = ports(sys.argv[1])
     names = [name for _, _, name in declared]
     for name in SHARED + ("pass_west", "pass_east"):
