@@ -93,8 +93,9 @@ Open:
   only.
 - SRAM timing and power rest on a typical-only view and an abstract (the
   "est." rows).
-- The timing models were not compared with a flat timing of the slice in a
-  top, and no top with sixteen copies has been timed.
+- The timing models were compared with flat timing only at the pass-through
+  of two abutted copies (`make pair-timing`, within 3.6 ps at every bit and
+  corner, run r13). No top with sixteen copies has been timed.
 
 ## Use
 
@@ -126,7 +127,8 @@ passes options to the sign-off command.
 Other targets: `make bench`, `make mutants`, `make sims`, `make model` (the
 Murphi protocol model, outside CI), `make synth`, `make place`, `make gds`,
 `make eco` and `make eco-case`, `make clock-report`, `make crossing-report`,
-`make scan-shift`, `make pin-order` and `make views`.
+`make scan-shift`, `make pin-order`, `make views` and `make pair-timing`
+(the pass-through of two abutted copies, timed flat and with the models).
 
 ## Views
 
