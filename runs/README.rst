@@ -29,6 +29,7 @@ r09    28bc566     ir         \-                \-        \-         \-       \-
 r10    28bc566     tree       \-                \-        \-         \-       \-        \-     3 crossing-window attempts
 r11    e7abb95     full run   64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS with --record
 r12    e30aa95     release    64,377            +39.0     0.0        +9.4     0         0      audit time-out; 24 checks passed
+r13    39fcfa1     release    64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS, release 1.0
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -61,3 +62,7 @@ Each run with a record of its own is listed below.
 * ``r12_release.rst``: the release candidate run, ``make signoff`` on a clean checkout
   of the release commit, with the arrival difference of every crossing pair
   (``r12_arrival_difference.txt``) and the divider phase excerpt.
+* ``r13_release.rst``: the release run, ``make signoff`` on a clean checkout
+  of 39fcfa1, which signs off release 1.0, with the arrival difference of
+  every crossing pair (``r13_arrival_difference.txt``), the divider phase
+  excerpt and the pass-through of two abutted copies.
