@@ -65,17 +65,17 @@ The findings of the first review are listed in the following table.
      - ck_core insertion reaches 370 to 400 ps with a gate-matched buffer
      - medium
      - no matching buffer on ck_core; the divided clocks carry the gate in their 420 ps
-     - make clock-report: insertion per domain at SS and FF (runs r05, r11, r12)
+     - make clock-report: insertion per domain at SS and FF (runs r05, r11, r12, r13)
    * - R8
      - Root-gated divided trees share nothing below the mux, so one direction of each crossing pair fails hold at FF
      - medium
      - divided clocks gated locally from the ck_core tree; window of 0 to 20 ps
-     - make crossing-report at SS and FF, hold at FF in sign-off (runs r04, r05, r11, r12); the window is missed and listed in signoff/pending (run r10)
+     - make crossing-report at SS and FF, hold at FF in sign-off (runs r04, r05, r11, r12, r13); the window is missed and listed in signoff/pending (run r10)
    * - R9
      - About 19 chains are needed against 16
      - medium
      - chain count from the first synthesis count, about 20
-     - make check-place (chains), make scan-shift through all 24 chains (runs r05, r11, r12)
+     - make check-place (chains), make scan-shift through all 24 chains (runs r05, r11, r12, r13)
    * - R10
      - The die cannot tell the divider's phase, so it samples on the wrong edge
      - high

@@ -18,15 +18,14 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-The figures in this document come from run r12, which ran ``make signoff``
-on a clean checkout of commit e30aa95. It built the layout (routed, filled
-and passed through the ECO stage, which made no change), its own reports and
-the whole sign-off run on that layout, and the hand-off views were written
-from the same layout. Each table names its run. The slice is not signed off:
-in r12 the sign-off command's constraint audit of mode func at SS ran out of
-its 180 minutes, so four of its checks could not run, while the other 24
-passed and every own report passed. Run r11 signed off the same design and
-constraints with the same figures (README, "Status").
+This document describes release 1.0, the slice built from commit 39fcfa1,
+which run r13 signed off with ``make signoff`` on a clean checkout (SIGNOFF
+PASS, every own report passing). Run r13 rebuilt the layout of run r12
+(commit e30aa95) byte for byte, and every figure that both runs measured,
+in the sign-off command and in the own reports, is equal (the wall time of
+the RTL simulation aside). Each table names
+the run that made its figures, r12 or r13. The hand-off views of release 1.0
+were written from the layout of r13.
 
 The hand-off views are written by ``make views`` from the routed database,
 as listed in the following table.
