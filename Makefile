@@ -9,6 +9,7 @@ SIGNOFF := signoff run signoff/xbar_slice.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/functional_eco.mk
 include scripts/reports.mk
 include model/model.mk
 
@@ -46,13 +47,18 @@ ci: bench mutants sims model-check place equivalence early check-place slvt
 # Full run
 # ----------------------------------------------------------------------------
 
-# Layout to GDS, the whole sign-off run and the own reports on the routed
-# layout, with a summary in build/full_run/summary.txt. SIGNOFF_ARGS adds
-# options such as --record or --release.
-SIGNOFF_ARGS ?=
+# Release 1.0 and ECO 1 to GDS, the whole sign-off run of each configuration
+# side by side and the own reports on the ECO layout, with a summary in
+# build/full_run/summary.txt. SIGNOFF_ARGS and ECO_SIGNOFF_ARGS add options
+# such as --record to the release and the ECO run. Each run takes seven
+# threads, so that the two and the reports fit on the fifteen cores.
+SIGNOFF_ARGS     ?=
+ECO_SIGNOFF_ARGS ?=
+SIGNOFF_JOBS     ?= 7
 
 signoff:
-	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(TOOL_THREADS) scripts/full_run
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	    scripts/full_run
 
 clean:
 	rm -rf build/*
