@@ -41,7 +41,8 @@ model-check:
 
 # The sign-off command prints SIGNOFF PARTIAL for a passing --only run and
 # exits non-zero on a failure, so each step stops the target on its own.
-ci: bench mutants sims model-check place equivalence early check-place slvt
+# eco-bench runs the bench, with the ECO's new case, on the patched copy.
+ci: bench mutants sims model-check place equivalence early check-place slvt eco-bench
 
 # ----------------------------------------------------------------------------
 # Full run

@@ -32,7 +32,7 @@ ECO_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(w
                    $(ECO_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                $(ECO_NLDM)/fakeram7_128x64.lib $(ECO_NLDM)/fakeram7_64x256.lib
 
-.PHONY: eco-source eco-synth eco-patch eco-layout eco-bench eco-mutants eco-equivalence
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-bench eco-mutants eco-equivalence eco-equivalence-case
 
 eco-source: $(ECO_DESIGN)
 eco-synth:  $(ECO_NETLIST)
@@ -101,6 +101,8 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_1_fill.def $(ECO_EDIT) FORCE
 	$(MAKE) --no-print-directory $@ LAYOUT_DIR=$(ECO_LAYOUT) FLOW_DIR=$(ECO_ROOT)/flow \
 	    ECO_TCL=$(ECO_EDIT) ECO_INNER=1 -o $(ECO_LAYOUT)/6_1_fill.def
 
+$(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v: $(ECO_LAYOUT)/6_final.gds ;
+
 $(ECO_LAYOUT)/6_final.png: $(ECO_LAYOUT)/6_final.gds
 	$(MAKE) --no-print-directory $@ LAYOUT_DIR=$(ECO_LAYOUT) FLOW_DIR=$(ECO_ROOT)/flow \
 	    ECO_TCL=$(ECO_EDIT) ECO_INNER=1 -o $(ECO_LAYOUT)/6_1_fill.def -o $(ECO_LAYOUT)/6_final.def
@@ -117,5 +119,13 @@ eco-mutants: $(ECO_DESIGN)
 
 eco-equivalence: $(ECO_LAYOUT)/6_final.gds
 	$(EQUIVALENCE) $(ECO_LAYOUT)/6_final.v $(ECO_ROOT)/synth/stages $(ECO_ROOT)/equivalence $(ECO_RTL)
+
+# The bad input: release 1.0's routed netlist against the ECO's RTL must be
+# found not equivalent (exit 1). No answer (exit 2) does not count.
+eco-equivalence-case: $(ECO_NETLIST) $(LAYOUT_DIR)/6_final.def
+	@$(EQUIVALENCE) $(LAYOUT_DIR)/6_final.v $(ECO_ROOT)/synth/stages $(ECO_ROOT)/equivalence_case $(ECO_RTL) \
+	    > $(ECO_ROOT)/equivalence_case.log 2>&1; status=$$?; tail -2 $(ECO_ROOT)/equivalence_case.log; \
+	    test $$status -eq 1 || { echo "eco-equivalence-case: FAIL, exit $$status where 1 was expected"; exit 1; }
+	@echo "eco-equivalence-case: the release netlist differs from the ECO's RTL"
 
 endif
