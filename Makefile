@@ -41,8 +41,9 @@ model-check:
 
 # The sign-off command prints SIGNOFF PARTIAL for a passing --only run and
 # exits non-zero on a failure, so each step stops the target on its own.
-# eco-bench runs the bench, with the ECO's new case, on the patched copy.
-ci: bench mutants sims model-check place equivalence early check-place slvt eco-bench
+# eco-bench runs the bench, with the ECO's new case, on the patched copy, and
+# eco-bench-case shows that case failing on release 1.0's RTL.
+ci: bench mutants sims model-check place equivalence early check-place slvt eco-bench eco-bench-case
 
 # ----------------------------------------------------------------------------
 # Full run

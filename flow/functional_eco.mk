@@ -32,7 +32,7 @@ ECO_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(w
                    $(ECO_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                $(ECO_NLDM)/fakeram7_128x64.lib $(ECO_NLDM)/fakeram7_64x256.lib
 
-.PHONY: eco-source eco-synth eco-patch eco-layout eco-bench eco-mutants eco-equivalence eco-equivalence-case
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-bench eco-mutants eco-equivalence eco-equivalence-case eco-bench-case
 
 eco-source: $(ECO_DESIGN)
 eco-synth:  $(ECO_NETLIST)
@@ -113,6 +113,21 @@ $(ECO_LAYOUT)/6_final.png: $(ECO_LAYOUT)/6_final.gds
 
 eco-bench: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage --out build/signoff/$(ECO_NAME)_bench -j $(TOOL_THREADS)
+
+# The bad input: the ECO's bench on release 1.0's RTL must fail its new case
+# in test=reset_mgt. The copy runs the bench's own script from its root.
+ECO_CASE := $(ECO_ROOT)/bench_case
+
+eco-bench-case: $(ECO_DESIGN)
+	rm -rf $(ECO_CASE)
+	mkdir -p $(ECO_CASE)
+	cp -r rtl $(ECO_CASE)/
+	cp -r $(ECO_SOURCE)/tb $(ECO_CASE)/
+	@$(ECO_CASE)/tb/run.sh > $(ECO_CASE)/run.log 2>&1; status=$$?; cat $(ECO_CASE)/run.log; \
+	    test $$status -ne 0 && grep -q "^test=reset_mgt *FAIL" $(ECO_CASE)/run.log \
+	    || { echo "eco-bench-case: FAIL, the new case passed on release 1.0's RTL"; exit 1; }
+	@grep -m3 "ABORT at edge" $(ECO_CASE)/build/tb/logs/test_reset_mgt.log
+	@echo "eco-bench-case: the new case fails on release 1.0's RTL"
 
 eco-mutants: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only mutants --out build/signoff/$(ECO_NAME)_mutants -j $(TOOL_THREADS)
