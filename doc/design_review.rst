@@ -15,7 +15,7 @@ severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``); the project's own simulations and checks are named by their
 make target. Section 4 adds the faults that the model check of the die link
-found.
+found, and section 5 the fault found in release 1.0.
 
 2 First review
 ==============
@@ -185,3 +185,40 @@ testbench.
      - high
      - the die discards unperformed commands when it sees the link down
      - test=reset_core, test=reset_tsv: reads in the die buffer discarded, read data for a tag not outstanding flagged
+
+5 Release 1.0
+=============
+
+A directed simulation of release 1.0's RTL at the ports found the fault of
+the following table, which the testbench's runs of that release did not
+catch. ECO 1 fixes it on release 1.0's routed database, and release 1.1 is
+release 1.0 with ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Port 0 takes two configuration writes back to back (0x105 and 0x106, data 0x25, tags 1 and 2) and rst_mgt_n falls while the second waits in the input registers. During the drain the port hands the second packet to the configuration unit, the domain reset cuts it, and it is answered ABORT, where the interface document performs it after the reset; a read of 0x106 returns the reset value
+     - high
+     - ECO 1: the hand-over of a configuration packet also waits for the end of the drain's host hold (eco/eco1/rtl.patch), implemented as a six-cell patch of the routed database
+     - test=reset_mgt of the ECO's bench: rst_mgt_n swept over every offset of the drain at each ck_mgt phase, each packet answered once, CFG_OK exactly when the register reads back written, ABORT only where section 7.1 of the interface document allows it; make eco-bench-case shows it failing on release 1.0's RTL
+   * - F2
+     - The interface document gave the handshake outputs as low from the second ck_core edge after any reset pin falls, where the release table keeps dg{g}_link_ready high up to ck_tsv edge E + 2 and lets a queued command leave
+     - low
+     - the document follows the release table, which the RTL implements
+     - test=reset_tsv of the ECO's bench: dg{g}_link_ready checked high at every edge up to E + 2 and low after it, with a queued command leaving during the drain
+
+The following weaknesses of these tests are known. The ABORT rule is applied
+only while the host keeps rsp_ready high, and no run applies rst_mgt_n with
+port 0's responses held back. The fall edges of rst_n are checked only by
+edge 6 at the host ports and edge 8 at the die ports. With two packets
+waiting in port 0's input registers, release 1.1 takes port 0's first beat at
+edge F + 3 of the release table, one edge later than release 1.0, and the
+bench accepts F + 3 in that case only.
+

@@ -393,11 +393,24 @@ rst_mgt_n    The management reset rises at the first ck_mgt edge at or after edg
 With rst_tsv_n the host ports keep taking requests until the queues are full.
 With rst_mgt_n a configuration packet that had reached the configuration unit
 and was not yet answered is answered exactly once, with CFG_OK if it finished
-before the domain reset and with ABORT otherwise. A packet still waiting in
-port 0's input registers is performed after the reset. The handshake outputs
-of the table above are low from the second ck_core edge after the pin falls
-until the reset's own sequence has ended, which can be after the pin rises. rst_n answers nothing: every request that the slice had
-taken is lost, and the host must reset its own state.
+before the domain reset and with ABORT otherwise. A packet reaches the
+configuration unit at the edge after the one that took it or, behind an
+unanswered packet, at the edge before that packet's answer appears on the
+pins. After the rst_mgt_n pin falls, port 0 hands no packet to the
+configuration unit after edge 2, so only a packet taken by edge 1 whose packet
+ahead was answered by edge 3 can be answered ABORT. Every other configuration
+packet waits in port 0's input registers, is performed after the reset in the
+order taken, and is answered CFG_OK. When both input registers hold waiting
+packets, port 0 takes its first beat at edge F + 3.
+
+The handshake outputs of the outputs table go low as follows and stay low
+until the reset's own sequence has ended, which can be after the pin rises.
+With rst_mgt_n host{p}_req_ready is low from edge 3 after the pin falls.
+With rst_tsv_n the die port outputs work up to ck_tsv edge E + 2, so a
+command already queued can still leave, and are low after it. With rst_n every handshake output is low by edge 6 after the pin falls at
+the host ports and by edge 8 at the die ports. rst_n answers nothing: every
+request that the slice had taken is lost, and the host must reset its own
+state.
 
 7.2 Scan
 --------
