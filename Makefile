@@ -52,11 +52,11 @@ ci: bench mutants sims model-check place equivalence early check-place slvt eco-
 # Release 1.0 and ECO 1 to GDS, the whole sign-off run of each configuration
 # side by side and the own reports on the ECO layout, with a summary in
 # build/full_run/summary.txt. SIGNOFF_ARGS and ECO_SIGNOFF_ARGS add options
-# such as --record to the release and the ECO run. Each run takes seven
+# such as --record to the release and the ECO run. Each run takes five
 # threads, so that the two and the reports fit on the fifteen cores.
 SIGNOFF_ARGS     ?=
 ECO_SIGNOFF_ARGS ?=
-SIGNOFF_JOBS     ?= 7
+SIGNOFF_JOBS     ?= 5
 
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
