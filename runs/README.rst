@@ -30,6 +30,7 @@ r10    28bc566     tree       \-                \-        \-         \-       \-
 r11    e7abb95     full run   64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS with --record
 r12    e30aa95     release    64,377            +39.0     0.0        +9.4     0         0      audit time-out; 24 checks passed
 r13    39fcfa1     release    64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS, release 1.0
+r14    120edd5     ECO 1      64,045            \-        \-         \-       \-        0      6 cells added, 3 removed
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -66,3 +67,7 @@ Each run with a record of its own is listed below.
   of 39fcfa1, which signs off release 1.0, with the arrival difference of
   every crossing pair (``r13_arrival_difference.txt``), the divider phase
   excerpt and the pass-through of two abutted copies.
+* ``r14_eco1.rst``: ECO 1 on the release 1.0 routed database: the fault, the
+  new bench case failing on release 1.0's RTL, the patch, its figures before
+  and after, the equivalence proof and its bad input, and the memory of one
+  sign-off run.
