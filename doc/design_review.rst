@@ -220,5 +220,9 @@ port 0's responses held back. The fall edges of rst_n are checked only by
 edge 6 at the host ports and edge 8 at the die ports. With two packets
 waiting in port 0's input registers, release 1.1 takes port 0's first beat at
 edge F + 3 of the release table, one edge later than release 1.0, and the
-bench accepts F + 3 in that case only.
+bench accepts F + 3 in that case only. The testbench declares 20 scan chains
+and connects 20 of the 24 scan_in and scan_out bits. The RTL does not read
+scan_in, because the chains are stitched in the layout, so no run depends on
+the other four bits, and the shift through all 24 chains is simulated on the
+routed netlist by ``make scan-shift``.
 
