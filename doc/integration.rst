@@ -18,14 +18,16 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 1.0, the slice built from commit 39fcfa1,
-which run r13 signed off with ``make signoff`` on a clean checkout (SIGNOFF
-PASS, every own report passing). Run r13 rebuilt the layout of run r12
-(commit e30aa95) byte for byte, and every figure that both runs measured,
-in the sign-off command and in the own reports, is equal (the wall time of
-the RTL simulation aside). Each table names
-the run that made its figures, r12 or r13. The hand-off views of release 1.0
-were written from the layout of r13.
+This document describes release 1.1: release 1.0 (commit 39fcfa1, signed
+off by run r13) with ECO 1, a functional patch of six gates in the
+configuration hand-over of host port 0 (design review, case F1), built from
+commit 4a56831. Run r15 signed off both releases with ``make signoff`` on a
+clean checkout of that commit. ECO 1 keeps every port, pin, clock tree cell
+and placed cell of release 1.0, so the outline, pin order and scan chains of
+release 1.0 are those of release 1.1. Each table names the run that made its
+figures: r12 and r13 measured release 1.0, and r15 release 1.1 where a
+figure was measured again. The hand-off views of release 1.1 are written
+from the ECO 1 database (``build/eco1/layout/6_final.odb``).
 
 The hand-off views are written by ``make views`` from the routed database,
 as listed in the following table.
@@ -137,7 +139,8 @@ the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
 flat timing by more than 5 ps. The results, from the views of run r13, are
-given in the following table, in ps.
+given in the following table, in ps. The views of release 1.1 (layout of run
+r14) gave the same table to the last digit.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
@@ -374,17 +377,19 @@ the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
 The worst slack of each session and of sign-off is given in the following
-table (run r12), in ps.
+table, in ps, for release 1.1: the model sessions of the views written from
+the ECO 1 layout of run r14, which r15 rebuilt byte for byte, and sign-off of
+run r15.
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +47.9            +7.8            +39.0             +24.8
-func    TT      +189.2           -0.4            +195.3            +16.2
-func    FF      +253.6           -6.7            +254.8            +9.4
-shift   SS      +2319.4          +11.9           +2323.0           +29.3
-shift   TT      +2501.2          +2.8            +2504.0           +19.7
-shift   FF      +2599.3          -4.2            +2601.8           +10.2
+func    SS      +47.9            +7.8            +38.8             +24.5
+func    TT      +189.2           -0.4            +195.4            +16.4
+func    FF      +250.6           -6.8            +254.8            +9.4
+shift   SS      +2319.5          +12.0           +2323.2           +29.6
+shift   TT      +2501.2          +2.8            +2503.4           +19.1
+shift   FF      +2598.9          -4.6            +2601.5           +9.9
 ======  ======  ===============  ==============  ================  ===============
 
 At func SS the worst sign-off path starts at host2_req_valid. Without its
@@ -463,6 +468,12 @@ The same section gives the outputs during each reset and the edge at which
 the first access can be made after each release, and section 7.2 the rule
 after a scan session. The sequences behind them are in the specification,
 section 4.
+
+Release 1.0 aborts a configuration packet that waits in port 0's input
+registers when rst_mgt_n falls, where the interface document performs it
+after the reset; release 1.1 performs it. When both input registers of port
+0 hold waiting packets, release 1.1 takes port 0's first beat at edge F + 3
+of the release table, one edge later than release 1.0.
 
 Each copy synchronizes its reset pins alone, so one rst_n net that releases
 all sixteen copies can end their resets in different ck_core cycles. The

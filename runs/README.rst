@@ -31,6 +31,7 @@ r11    e7abb95     full run   64,377            +39.0     0.0        +9.4     0 
 r12    e30aa95     release    64,377            +39.0     0.0        +9.4     0         0      audit time-out; 24 checks passed
 r13    39fcfa1     release    64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS, release 1.0
 r14    120edd5     ECO 1      64,045            \-        \-         \-       \-        0      6 cells added, 3 removed
+r15    4a56831     release    64,033            +38.8     0.0        +9.4     \-        0      SIGNOFF PASS, both releases
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -71,3 +72,7 @@ Each run with a record of its own is listed below.
   new bench case failing on release 1.0's RTL, the patch, its figures before
   and after, the equivalence proof and its bad input, and the memory of one
   sign-off run.
+* ``r15_release.rst``: the release 1.1 run, ``make signoff`` on a clean
+  checkout of 4a56831, with both configurations signed off, the figures
+  before and after ECO 1, the own reports on the ECO database and the record
+  of the ECO configuration.
