@@ -122,14 +122,20 @@ of 97,238 cells), and the placement check passed 34 of 34 items.
 =================================
 
 The figures written by this run were committed (9a43389). A sign-off run of
-the ECO configuration with the checks lock, design, bench, size, placement,
-power, slack and record then compared the figures that those checks give
-with the record; its result is given in section 6.
+the ECO configuration on the same layout, in the working tree, with the
+checks lock, design, bench, size, placement, power, slack and record, then
+compared the figures that those checks give with the record, and every one
+matched.
+
+::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PARTIAL xbar_slice-eco1 (not signed off): 8 passed; not run: coverage, mutants, ...
 
 6 Not checked here
 ==================
 
-The record comparison of section 5 covers the figures of the checks that it
-ran, and not the four figures of the constraint audit (timed_endpoints,
-exceptions, excepted_endpoints and max_delays_ns), which only a whole run
-gives.
+The record comparison of section 5 covers 22 of the 26 recorded figures. The
+four figures of the constraint audit (timed_endpoints, exceptions,
+excepted_endpoints and max_delays_ns), which only a whole run gives, were
+not compared, and no second whole run of the ECO configuration was made.

@@ -30,7 +30,8 @@ to GDS, applied ECO 1 to GDS, and ran the whole sign-off command on both
 configurations side by side. Both ended in **SIGNOFF PASS**, and every own
 report on the ECO database passed. The release configuration's record
 matched all 28 figures of `runs/signoff.csv`; the ECO configuration's
-figures were recorded by r15 (`--record`). Every figure below comes from r15
+figures were recorded by r15 (`--record`), and a later partial run matched
+22 of them. Every figure below comes from r15
 on release 1.1. The plan's crossing window stays open in `signoff/pending`
 (see "Open"), so neither run used `--release`.
 
@@ -98,8 +99,9 @@ Open:
   ECO 1 leaves the clock tree unchanged. It stays in `signoff/pending`, so
   the release runs did not use `--release`.
 - The ECO configuration's record was written by r15 and compared by a
-  partial run only (`runs/r15_release.rst`, section 5); no second whole run
-  of it was made.
+  partial run, which matched 22 of its 26 figures (`runs/r15_release.rst`,
+  section 5). The four figures of the constraint audit were not compared,
+  because no second whole run of it was made.
 - With both of port 0's input registers holding waiting configuration
   packets, release 1.1 takes port 0's first beat after rst_mgt_n at edge
   F + 3, one edge later than release 1.0 (interface document, section 7.1).
