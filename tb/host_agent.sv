@@ -163,6 +163,7 @@ module host_agent #(
     logic [31:0] value;
     bit          read;
     int          group;
+    string       reason;
     code  = int'(data[127:120]);
     value = data[31:0];
     read  = opcode_of(number) == OP_READ;
@@ -192,6 +193,9 @@ module host_agent #(
     if (code == ABORT) begin
       if (!(opcode_of(number) == OP_CONFIG && PORT == 0) || mgt_fall_count <= mgt_mark[number])
         fail($sformatf("port %0d %s: ABORT without a management reset", PORT, describe(number)));
+      else if (!abort_allowed(number, mgt_fall_edge + 1, reason))
+        fail($sformatf("port %0d %s: ABORT at edge %0d of rst_mgt_n for a packet waiting in the input registers, %s",
+                       PORT, describe(number), at - mgt_fall_edge, reason));
       else
         note($sformatf("port %0d %s answered ABORT", PORT, describe(number)));
       return;
@@ -295,7 +299,9 @@ module host_agent #(
             outstanding[PORT][tag[5:0]] = -1;
             answered_by[tag[5:0]] = number;
             if (last) begin
-              answer_code[number] = int'(data[127:120]);
+              answer_code[number]  = int'(data[127:120]);
+              answer_edge[number]  = at;
+              answer_value[number] = data[31:0];
               one_beat(number, data, at);
               answered[number] = 1;
               code_count[data[127:120] < 8 ? data[127:120] : 7]++;

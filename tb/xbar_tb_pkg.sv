@@ -196,6 +196,9 @@ package xbar_tb_pkg;
   int           live_value = -1;
   int           returned    [GROUPS][PORTS][$];
   int           answer_code [MAX_RECORDS];
+  int           answer_edge [MAX_RECORDS];
+  logic [31:0]  answer_value [MAX_RECORDS];
+  int           config_ahead [MAX_RECORDS];
 
   // configuration packets of port 0 in the order taken
   int           config_order [$];
@@ -239,6 +242,7 @@ package xbar_tb_pkg;
     end
     mgt_mark[number] = (at - mgt_fall_edge <= 6) ? mgt_fall_count - 1 : mgt_fall_count;
     if (port == 0 && opcode_of(number) == OP_CONFIG) begin
+      config_ahead[number] = config_order.size() > 0 ? config_order[$] : -1;
       config_order.push_back(number);
       if (config_order.size() > config_depth_worst) config_depth_worst = config_order.size();
 
@@ -270,6 +274,27 @@ package xbar_tb_pkg;
         fail($sformatf("port 0 answered %s with a second ABORT for one rst_mgt_n", describe(number)));
       abort_reset = mgt_fall_count;
     end
+  endfunction
+
+  // Port 0 hands a configuration packet to the configuration unit at the
+  // edge after the one that took it, or, behind an unanswered packet, at
+  // the edge before that packet's answer is seen. After the rst_mgt_n pin
+  // falls it hands none over past edge 2, where req_ready is driven low, so
+  // only a packet taken by edge 1, with the packet ahead of it answered by
+  // edge 3, can be cut. Every other packet waits in the input registers and
+  // is performed after the reset (7.1). A host that holds rsp_ready low
+  // hides the answer's edge, so the rule holds only while it is kept high.
+  function automatic bit abort_allowed(int number, int edge1, output string reason);
+    int ahead;
+    ahead  = config_ahead[number];
+    reason = "";
+    if (ready_mode != 0) return 1;
+    if (accept_edge[number] > edge1)
+      reason = $sformatf("taken at edge %0d of rst_mgt_n", accept_edge[number] - edge1 + 1);
+    else if (ahead >= 0 && (answer_edge[ahead] < 0 || answer_edge[ahead] > edge1 + 2))
+      reason = $sformatf("the packet ahead of it was answered at edge %0d of rst_mgt_n",
+                         answer_edge[ahead] - edge1 + 1);
+    return reason == "";
   endfunction
 
   // Read data of one group reaches each port in the order the die sent it
@@ -411,6 +436,9 @@ package xbar_tb_pkg;
       link_mark[n]   = 0;
       mgt_mark[n]    = 0;
       answer_code[n] = -1;
+      answer_edge[n] = -1;
+      answer_value[n] = '0;
+      config_ahead[n] = -1;
     end
     flush();
     flush_count = 0;
