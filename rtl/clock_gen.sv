@@ -3,15 +3,16 @@
 // ============================================================================
 
 module clock_gen (
-    input  logic ck_core,
-    input  logic scan_clk,
-    input  logic scan_mode,
-    input  logic rst_sync_n,
-    input  logic reset_done,
-    output logic clk_root,
-    output logic tsv_next_early,
-    output logic mgt_next_early,
-    output logic output_hold
+    input  logic       ck_core,
+    input  logic       scan_clk,
+    input  logic       scan_mode,
+    input  logic       rst_sync_n,
+    input  logic       reset_done,
+    output logic       clk_root,
+    output logic       tsv_next_early,
+    output logic       mgt_next_early,
+    output logic       output_hold,
+    output logic [3:0] output_hold_group
 );
 
     logic       scan_sync;
@@ -73,9 +74,16 @@ module clock_gen (
     // the scan session, and only once the pin is released again.
     assign hold_clear = reset_done & reset_after_scan & rst_sync_n;
 
+    // output_hold serves the host ports, and each die port control lane has
+    // a copy of its own.
+    logic output_hold_next;
+
+    assign output_hold_next = scan_sync | (output_hold & ~hold_clear);
+
     always_ff @(posedge clk_root) begin
-        reset_after_scan <= ~scan_sync & (reset_after_scan | ~rst_sync_n);
-        output_hold      <= scan_sync | (output_hold & ~hold_clear);
+        reset_after_scan  <= ~scan_sync & (reset_after_scan | ~rst_sync_n);
+        output_hold       <= output_hold_next;
+        output_hold_group <= {4{output_hold_next}};
     end
 
 endmodule

@@ -11,6 +11,7 @@ module config_unit #(
     input  logic                     scan_mode,
     output logic                     ck_mgt,
     input  logic                     mgt_reset,
+    input  logic [3:0]               mgt_reset_map,
 
     // Packet from host port 0
     input  logic                     req_valid,
@@ -66,6 +67,19 @@ module config_unit #(
         .test_enable (scan_mode),
         .gclk        (ck_mgt)
     );
+
+    // ------------------------------------------------------------------------
+    // Link state retiming
+    // ------------------------------------------------------------------------
+
+    // The ingress link_up registers also pair with the die port gates, so the
+    // status register reads this ck_core copy, placed with the unit. A link
+    // change shows in the status one core cycle later.
+    logic [3:0] link_up_q;
+
+    always_ff @(posedge clk) begin
+        link_up_q <= link_up;
+    end
 
     // ------------------------------------------------------------------------
     // Packet capture
@@ -131,9 +145,11 @@ module config_unit #(
     assign respond = packet_valid & ~mgt_reset;
     assign update  = packet_valid & packet_write;
 
+    // Each table write takes the copy of mgt_reset that belongs to the
+    // table's own gate, which equals mgt_reset in every cycle.
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            map_write[p] = respond & packet_write & hit_map & (map_port == 2'(p));
+            map_write[p] = packet_valid & ~mgt_reset_map[p] & packet_write & hit_map & (map_port == 2'(p));
         end
     end
 
@@ -169,7 +185,7 @@ module config_unit #(
     assign map_value = packet_write ? packet_wdata[7:0] : map_entries[map_entry*8 +: 8];
 
     assign read_value = ({32{hit_id}}     & ID_VALUE)
-                      | ({32{hit_status}} & {24'd0, link_up, frame_next})
+                      | ({32{hit_status}} & {24'd0, link_up_q, frame_next})
                       | ({32{hit_window}} & {16'd0, window_next})
                       | ({32{hit_share}}  & {16'd0, share_next[group*16 +: 16]})
                       | ({32{hit_count}}  & {16'd0, count[group*16 +: 16]})

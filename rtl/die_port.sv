@@ -8,12 +8,15 @@ module die_port (
     input  logic         scan_mode,
     input  logic         output_hold,
     input  logic         tsv_reset,
+    input  logic [7:0]   tsv_reset_lane,
 
     // From the egress output registers
     input  logic         send_valid,
     input  logic [39:0]  send_cmd,
     input  logic         send_write,
     input  logic [255:0] send_data,
+    input  logic [7:0]   send_valid_lane,
+    input  logic [7:0]   send_write_lane,
 
     // From the ingress credit register
     input  logic         grant_credit,
@@ -22,6 +25,7 @@ module die_port (
     output logic         link_up,
     output logic         cmd_credit,
     output logic         read_valid,
+    output logic [7:0]   read_valid_lane,
     output logic [255:0] read_data,
     output logic [7:0]   read_tag,
 
@@ -41,7 +45,7 @@ module die_port (
 );
 
     // ------------------------------------------------------------------------
-    // Divided clock
+    // Control lane clock
     // ------------------------------------------------------------------------
 
     logic gate_enable;
@@ -101,10 +105,31 @@ module die_port (
         end
     end
 
-    always_ff @(posedge ck_tsv) begin
-        if (send_valid & send_write) begin
-            wdata_q <= send_data;
+    // Write lanes. Each 32-bit lane has its own gate and its own copy of
+    // every control bit that it reads from ck_core, so that all its crossing
+    // pairs can sit under one leaf pair.
+    for (genvar lane = 0; lane < 8; lane++) begin : g_write_lane
+
+        logic gate_enable;
+        logic ck_tsv_lane;
+
+        always_ff @(posedge clk) begin
+            gate_enable <= tsv_next_early;
         end
+
+        clock_gate u_tsv_gate (
+            .clk         (clk),
+            .enable      (gate_enable),
+            .test_enable (scan_mode),
+            .gclk        (ck_tsv_lane)
+        );
+
+        always_ff @(posedge ck_tsv_lane) begin
+            if (send_valid_lane[lane] & send_write_lane[lane]) begin
+                wdata_q[lane*32 +: 32] <= send_data[lane*32 +: 32];
+            end
+        end
+
     end
 
     // ------------------------------------------------------------------------
@@ -123,16 +148,50 @@ module die_port (
 
     always_ff @(posedge ck_tsv) begin
         if (dg_rdata_valid) begin
-            read_data_q <= dg_rdata;
-            read_tag_q  <= dg_rdata_tag;
+            read_tag_q <= dg_rdata_tag;
         end
     end
 
-    assign link_up    = link_up_q;
-    assign cmd_credit = cmd_credit_q;
-    assign read_valid = read_valid_q;
-    assign read_data  = read_data_q;
-    assign read_tag   = read_tag_q;
+    // Read lanes, with a copy of read_valid_q for each lane's crossing register
+    logic [7:0] read_valid_lane_q;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_read_lane
+
+        logic gate_enable;
+        logic ck_tsv_lane;
+        logic up_lane;
+
+        always_ff @(posedge clk) begin
+            gate_enable <= tsv_next_early;
+        end
+
+        clock_gate u_tsv_gate (
+            .clk         (clk),
+            .enable      (gate_enable),
+            .test_enable (scan_mode),
+            .gclk        (ck_tsv_lane)
+        );
+
+        assign up_lane = ~tsv_reset_lane[lane] & link_ready_q & dg_die_ready;
+
+        always_ff @(posedge ck_tsv_lane) begin
+            read_valid_lane_q[lane] <= up_lane & dg_rdata_valid;
+        end
+
+        always_ff @(posedge ck_tsv_lane) begin
+            if (dg_rdata_valid) begin
+                read_data_q[lane*32 +: 32] <= dg_rdata[lane*32 +: 32];
+            end
+        end
+
+    end
+
+    assign link_up         = link_up_q;
+    assign cmd_credit      = cmd_credit_q;
+    assign read_valid      = read_valid_q;
+    assign read_valid_lane = read_valid_lane_q;
+    assign read_data       = read_data_q;
+    assign read_tag        = read_tag_q;
 
     // ------------------------------------------------------------------------
     // Pins

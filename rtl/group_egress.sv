@@ -28,7 +28,9 @@ module group_egress (
     output logic         send_valid,
     output logic         send_write,
     output logic [39:0]  send_cmd,
-    output logic [255:0] send_data
+    output logic [255:0] send_data,
+    output logic [7:0]   send_valid_lane,
+    output logic [7:0]   send_write_lane
 );
 
     localparam logic [3:0] OP_WRITE = 4'd2;
@@ -199,23 +201,28 @@ module group_egress (
     // ------------------------------------------------------------------------
 
     // Loaded on B edges only and held across the A edge, where the die port
-    // takes them.
+    // takes them. The lane copies of send_valid and send_write load the
+    // write data lanes, and the originals serve the control lane.
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            send_valid <= 1'b0;
+            send_valid      <= 1'b0;
+            send_valid_lane <= 8'd0;
         end else if (~tsv_next) begin
-            send_valid <= read_pending | bypass;
+            send_valid      <= read_pending | bypass;
+            send_valid_lane <= {8{read_pending | bypass}};
         end
     end
 
     always_ff @(posedge clk) begin
         if (~tsv_next) begin
             if (read_pending) begin
-                send_cmd   <= cmd_read_data[63:24];
-                send_write <= popped_write;
+                send_cmd        <= cmd_read_data[63:24];
+                send_write      <= popped_write;
+                send_write_lane <= {8{popped_write}};
             end else if (bypass) begin
-                send_cmd   <= hold_cmd;
-                send_write <= hold_write;
+                send_cmd        <= hold_cmd;
+                send_write      <= hold_write;
+                send_write_lane <= {8{hold_write}};
             end
         end
     end

@@ -10,6 +10,7 @@ module group_ingress (
     // Die port
     input  logic         die_link_up,
     input  logic         die_valid,
+    input  logic [7:0]   die_valid_lane,
     input  logic [255:0] die_data,
     input  logic [7:0]   die_tag,
     output logic         grant_credit,
@@ -61,8 +62,16 @@ module group_ingress (
 
     always_ff @(posedge clk) begin
         if (~tsv_next & die_valid) begin
-            cross_data <= die_data;
-            cross_tag  <= die_tag;
+            cross_tag <= die_tag;
+        end
+    end
+
+    // Each data lane loads on the valid copy of its own die port read lane
+    for (genvar lane = 0; lane < 8; lane++) begin : g_read_lane
+        always_ff @(posedge clk) begin
+            if (~tsv_next & die_valid_lane[lane]) begin
+                cross_data[lane*32 +: 32] <= die_data[lane*32 +: 32];
+            end
         end
     end
 

@@ -3,20 +3,23 @@
 // ============================================================================
 
 module reset_ctrl (
-    input  logic clk,
-    input  logic rst_n,
-    input  logic rst_tsv_n,
-    input  logic rst_mgt_n,
-    input  logic tsv_next_early,
-    input  logic mgt_next_early,
-    output logic rst_sync_n,
-    output logic core_reset,
-    output logic tsv_reset,
-    output logic mgt_reset,
-    output logic map_reset,
-    output logic host_hold,
-    output logic tsv_quiesce,
-    output logic reset_done
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            rst_tsv_n,
+    input  logic            rst_mgt_n,
+    input  logic            tsv_next_early,
+    input  logic            mgt_next_early,
+    output logic            rst_sync_n,
+    output logic            core_reset,
+    output logic [3:0]      tsv_reset,
+    output logic [3:0][7:0] tsv_reset_lane,
+    output logic            mgt_reset,
+    output logic            mgt_reset_config,
+    output logic [3:0]      mgt_reset_map,
+    output logic [3:0]      map_reset,
+    output logic            host_hold,
+    output logic            tsv_quiesce,
+    output logic            reset_done
 );
 
     // Sequence states of the divided domain resets
@@ -151,11 +154,17 @@ module reset_ctrl (
         end
     end
 
+    // One copy for each die port control lane and one for each read lane
+    logic tsv_reset_next;
+
+    assign tsv_reset_next = core_busy_next | (tsv_state_next == HOLD);
+
     always_ff @(posedge clk) begin
-        tsv_state   <= tsv_state_next;
-        tsv_count   <= tsv_count_next;
-        tsv_reset   <= core_busy_next | (tsv_state_next == HOLD);
-        tsv_quiesce <= core_busy_next | (tsv_state_next != IDLE);
+        tsv_state      <= tsv_state_next;
+        tsv_count      <= tsv_count_next;
+        tsv_reset      <= {4{tsv_reset_next}};
+        tsv_reset_lane <= {32{tsv_reset_next}};
+        tsv_quiesce    <= core_busy_next | (tsv_state_next != IDLE);
     end
 
     // ------------------------------------------------------------------------
@@ -204,12 +213,21 @@ module reset_ctrl (
         end
     end
 
+    // mgt_reset serves the host ports in ck_core. The configuration gate and
+    // each mapping table gate get copies of their own, so that no copy pairs
+    // with registers under two ck_mgt gates.
+    logic mgt_reset_next;
+
+    assign mgt_reset_next = core_busy_next | (mgt_state_next == HOLD);
+
     always_ff @(posedge clk) begin
-        mgt_state <= mgt_state_next;
-        mgt_count <= mgt_count_next;
-        mgt_reset <= core_busy_next | (mgt_state_next == HOLD);
-        map_reset <= core_busy_next;
-        host_hold <= core_pin | core_busy | (mgt_state_next != IDLE);
+        mgt_state        <= mgt_state_next;
+        mgt_count        <= mgt_count_next;
+        mgt_reset        <= mgt_reset_next;
+        mgt_reset_config <= mgt_reset_next;
+        mgt_reset_map    <= {4{mgt_reset_next}};
+        map_reset        <= {4{core_busy_next}};
+        host_hold        <= core_pin | core_busy | (mgt_state_next != IDLE);
     end
 
 endmodule

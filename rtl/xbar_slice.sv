@@ -130,46 +130,54 @@ module xbar_slice #(
     // Clocks and resets
     // ------------------------------------------------------------------------
 
-    logic clk_root;
-    logic tsv_next_early;
-    logic mgt_next_early;
-    logic output_hold;
-    logic rst_sync_n;
-    logic core_reset;
-    logic tsv_reset;
-    logic mgt_reset;
-    logic map_reset;
-    logic host_hold;
-    logic tsv_quiesce;
-    logic reset_done;
+    logic            clk_root;
+    logic            tsv_next_early;
+    logic            mgt_next_early;
+    logic            output_hold;
+    logic [3:0]      output_hold_group;
+    logic            rst_sync_n;
+    logic            core_reset;
+    logic [3:0]      tsv_reset;
+    logic [3:0][7:0] tsv_reset_lane;
+    logic            mgt_reset;
+    logic            mgt_reset_config;
+    logic [3:0]      mgt_reset_map;
+    logic [3:0]      map_reset;
+    logic            host_hold;
+    logic            tsv_quiesce;
+    logic            reset_done;
 
     clock_gen u_clock_gen (
-        .ck_core        (ck_core),
-        .scan_clk       (scan_clk),
-        .scan_mode      (scan_mode),
-        .rst_sync_n     (rst_sync_n),
-        .reset_done     (reset_done),
-        .clk_root       (clk_root),
-        .tsv_next_early (tsv_next_early),
-        .mgt_next_early (mgt_next_early),
-        .output_hold    (output_hold)
+        .ck_core           (ck_core),
+        .scan_clk          (scan_clk),
+        .scan_mode         (scan_mode),
+        .rst_sync_n        (rst_sync_n),
+        .reset_done        (reset_done),
+        .clk_root          (clk_root),
+        .tsv_next_early    (tsv_next_early),
+        .mgt_next_early    (mgt_next_early),
+        .output_hold       (output_hold),
+        .output_hold_group (output_hold_group)
     );
 
     reset_ctrl u_reset_ctrl (
-        .clk            (clk_root),
-        .rst_n          (rst_n),
-        .rst_tsv_n      (rst_tsv_n),
-        .rst_mgt_n      (rst_mgt_n),
-        .tsv_next_early (tsv_next_early),
-        .mgt_next_early (mgt_next_early),
-        .rst_sync_n     (rst_sync_n),
-        .core_reset     (core_reset),
-        .tsv_reset      (tsv_reset),
-        .mgt_reset      (mgt_reset),
-        .map_reset      (map_reset),
-        .host_hold      (host_hold),
-        .tsv_quiesce    (tsv_quiesce),
-        .reset_done     (reset_done)
+        .clk              (clk_root),
+        .rst_n            (rst_n),
+        .rst_tsv_n        (rst_tsv_n),
+        .rst_mgt_n        (rst_mgt_n),
+        .tsv_next_early   (tsv_next_early),
+        .mgt_next_early   (mgt_next_early),
+        .rst_sync_n       (rst_sync_n),
+        .core_reset       (core_reset),
+        .tsv_reset        (tsv_reset),
+        .tsv_reset_lane   (tsv_reset_lane),
+        .mgt_reset        (mgt_reset),
+        .mgt_reset_config (mgt_reset_config),
+        .mgt_reset_map    (mgt_reset_map),
+        .map_reset        (map_reset),
+        .host_hold        (host_hold),
+        .tsv_quiesce      (tsv_quiesce),
+        .reset_done       (reset_done)
     );
 
     // Chains are stitched after placement
@@ -210,11 +218,14 @@ module xbar_slice #(
     // Groups
     logic [3:0]           send_valid;
     logic [3:0]           send_write;
+    logic [3:0][7:0]      send_valid_lane;
+    logic [3:0][7:0]      send_write_lane;
     logic [3:0][39:0]     send_cmd;
     logic [3:0][255:0]    send_data;
     logic [3:0]           die_link_up;
     logic [3:0]           die_credit;
     logic [3:0]           die_valid;
+    logic [3:0][7:0]      die_valid_lane;
     logic [3:0][255:0]    die_data;
     logic [3:0][7:0]      die_tag;
     logic [3:0]           grant_credit;
@@ -459,7 +470,7 @@ module xbar_slice #(
         .clk            (clk_root),
         .mgt_next_early (mgt_next_early),
         .scan_mode      (scan_mode),
-        .map_reset      (map_reset),
+        .map_reset      (map_reset[0]),
         .write          (map_write[0]),
         .index          (map_index),
         .wdata          (map_wdata),
@@ -495,7 +506,7 @@ module xbar_slice #(
         .clk            (clk_root),
         .mgt_next_early (mgt_next_early),
         .scan_mode      (scan_mode),
-        .map_reset      (map_reset),
+        .map_reset      (map_reset[1]),
         .write          (map_write[1]),
         .index          (map_index),
         .wdata          (map_wdata),
@@ -531,7 +542,7 @@ module xbar_slice #(
         .clk            (clk_root),
         .mgt_next_early (mgt_next_early),
         .scan_mode      (scan_mode),
-        .map_reset      (map_reset),
+        .map_reset      (map_reset[2]),
         .write          (map_write[2]),
         .index          (map_index),
         .wdata          (map_wdata),
@@ -567,7 +578,7 @@ module xbar_slice #(
         .clk            (clk_root),
         .mgt_next_early (mgt_next_early),
         .scan_mode      (scan_mode),
-        .map_reset      (map_reset),
+        .map_reset      (map_reset[3]),
         .write          (map_write[3]),
         .index          (map_index),
         .wdata          (map_wdata),
@@ -629,40 +640,46 @@ module xbar_slice #(
     // ------------------------------------------------------------------------
 
     group_egress u_egress0 (
-        .clk            (clk_root),
-        .core_reset     (core_reset),
-        .tsv_next_early (tsv_next_early),
-        .tsv_quiesce    (tsv_quiesce),
-        .beat_valid     (beat_valid[0]),
-        .beat_write     (beat_write[0]),
-        .beat_cmd       (beat_cmd[0*40 +: 40]),
-        .beat_data      (beat_data[0*128 +: 128]),
-        .granted        (group_granted[0]),
-        .granted_write  (group_granted_write[0]),
-        .space          (space[0]),
-        .link_up        (link_up[0]),
-        .aborting       (aborting[0]),
-        .die_credit     (die_credit[0]),
-        .send_valid     (send_valid[0]),
-        .send_write     (send_write[0]),
-        .send_cmd       (send_cmd[0]),
-        .send_data      (send_data[0])
+        .clk             (clk_root),
+        .core_reset      (core_reset),
+        .tsv_next_early  (tsv_next_early),
+        .tsv_quiesce     (tsv_quiesce),
+        .beat_valid      (beat_valid[0]),
+        .beat_write      (beat_write[0]),
+        .beat_cmd        (beat_cmd[0*40 +: 40]),
+        .beat_data       (beat_data[0*128 +: 128]),
+        .granted         (group_granted[0]),
+        .granted_write   (group_granted_write[0]),
+        .space           (space[0]),
+        .link_up         (link_up[0]),
+        .aborting        (aborting[0]),
+        .die_credit      (die_credit[0]),
+        .send_valid      (send_valid[0]),
+        .send_write      (send_write[0]),
+        .send_cmd        (send_cmd[0]),
+        .send_data       (send_data[0]),
+        .send_valid_lane (send_valid_lane[0]),
+        .send_write_lane (send_write_lane[0])
     );
 
     die_port u_die0 (
         .clk             (clk_root),
         .tsv_next_early  (tsv_next_early),
         .scan_mode       (scan_mode),
-        .output_hold     (output_hold),
-        .tsv_reset       (tsv_reset),
+        .output_hold     (output_hold_group[0]),
+        .tsv_reset       (tsv_reset[0]),
+        .tsv_reset_lane  (tsv_reset_lane[0]),
         .send_valid      (send_valid[0]),
         .send_cmd        (send_cmd[0]),
         .send_write      (send_write[0]),
         .send_data       (send_data[0]),
+        .send_valid_lane (send_valid_lane[0]),
+        .send_write_lane (send_write_lane[0]),
         .grant_credit    (grant_credit[0]),
         .link_up         (die_link_up[0]),
         .cmd_credit      (die_credit[0]),
         .read_valid      (die_valid[0]),
+        .read_valid_lane (die_valid_lane[0]),
         .read_data       (die_data[0]),
         .read_tag        (die_tag[0]),
         .dg_cmd_valid    (dg0_cmd_valid),
@@ -685,6 +702,7 @@ module xbar_slice #(
         .tsv_next_early (tsv_next_early),
         .die_link_up    (die_link_up[0]),
         .die_valid      (die_valid[0]),
+        .die_valid_lane (die_valid_lane[0]),
         .die_data       (die_data[0]),
         .die_tag        (die_tag[0]),
         .grant_credit   (grant_credit[0]),
@@ -703,40 +721,46 @@ module xbar_slice #(
     );
 
     group_egress u_egress1 (
-        .clk            (clk_root),
-        .core_reset     (core_reset),
-        .tsv_next_early (tsv_next_early),
-        .tsv_quiesce    (tsv_quiesce),
-        .beat_valid     (beat_valid[1]),
-        .beat_write     (beat_write[1]),
-        .beat_cmd       (beat_cmd[1*40 +: 40]),
-        .beat_data      (beat_data[1*128 +: 128]),
-        .granted        (group_granted[1]),
-        .granted_write  (group_granted_write[1]),
-        .space          (space[1]),
-        .link_up        (link_up[1]),
-        .aborting       (aborting[1]),
-        .die_credit     (die_credit[1]),
-        .send_valid     (send_valid[1]),
-        .send_write     (send_write[1]),
-        .send_cmd       (send_cmd[1]),
-        .send_data      (send_data[1])
+        .clk             (clk_root),
+        .core_reset      (core_reset),
+        .tsv_next_early  (tsv_next_early),
+        .tsv_quiesce     (tsv_quiesce),
+        .beat_valid      (beat_valid[1]),
+        .beat_write      (beat_write[1]),
+        .beat_cmd        (beat_cmd[1*40 +: 40]),
+        .beat_data       (beat_data[1*128 +: 128]),
+        .granted         (group_granted[1]),
+        .granted_write   (group_granted_write[1]),
+        .space           (space[1]),
+        .link_up         (link_up[1]),
+        .aborting        (aborting[1]),
+        .die_credit      (die_credit[1]),
+        .send_valid      (send_valid[1]),
+        .send_write      (send_write[1]),
+        .send_cmd        (send_cmd[1]),
+        .send_data       (send_data[1]),
+        .send_valid_lane (send_valid_lane[1]),
+        .send_write_lane (send_write_lane[1])
     );
 
     die_port u_die1 (
         .clk             (clk_root),
         .tsv_next_early  (tsv_next_early),
         .scan_mode       (scan_mode),
-        .output_hold     (output_hold),
-        .tsv_reset       (tsv_reset),
+        .output_hold     (output_hold_group[1]),
+        .tsv_reset       (tsv_reset[1]),
+        .tsv_reset_lane  (tsv_reset_lane[1]),
         .send_valid      (send_valid[1]),
         .send_cmd        (send_cmd[1]),
         .send_write      (send_write[1]),
         .send_data       (send_data[1]),
+        .send_valid_lane (send_valid_lane[1]),
+        .send_write_lane (send_write_lane[1]),
         .grant_credit    (grant_credit[1]),
         .link_up         (die_link_up[1]),
         .cmd_credit      (die_credit[1]),
         .read_valid      (die_valid[1]),
+        .read_valid_lane (die_valid_lane[1]),
         .read_data       (die_data[1]),
         .read_tag        (die_tag[1]),
         .dg_cmd_valid    (dg1_cmd_valid),
@@ -759,6 +783,7 @@ module xbar_slice #(
         .tsv_next_early (tsv_next_early),
         .die_link_up    (die_link_up[1]),
         .die_valid      (die_valid[1]),
+        .die_valid_lane (die_valid_lane[1]),
         .die_data       (die_data[1]),
         .die_tag        (die_tag[1]),
         .grant_credit   (grant_credit[1]),
@@ -777,40 +802,46 @@ module xbar_slice #(
     );
 
     group_egress u_egress2 (
-        .clk            (clk_root),
-        .core_reset     (core_reset),
-        .tsv_next_early (tsv_next_early),
-        .tsv_quiesce    (tsv_quiesce),
-        .beat_valid     (beat_valid[2]),
-        .beat_write     (beat_write[2]),
-        .beat_cmd       (beat_cmd[2*40 +: 40]),
-        .beat_data      (beat_data[2*128 +: 128]),
-        .granted        (group_granted[2]),
-        .granted_write  (group_granted_write[2]),
-        .space          (space[2]),
-        .link_up        (link_up[2]),
-        .aborting       (aborting[2]),
-        .die_credit     (die_credit[2]),
-        .send_valid     (send_valid[2]),
-        .send_write     (send_write[2]),
-        .send_cmd       (send_cmd[2]),
-        .send_data      (send_data[2])
+        .clk             (clk_root),
+        .core_reset      (core_reset),
+        .tsv_next_early  (tsv_next_early),
+        .tsv_quiesce     (tsv_quiesce),
+        .beat_valid      (beat_valid[2]),
+        .beat_write      (beat_write[2]),
+        .beat_cmd        (beat_cmd[2*40 +: 40]),
+        .beat_data       (beat_data[2*128 +: 128]),
+        .granted         (group_granted[2]),
+        .granted_write   (group_granted_write[2]),
+        .space           (space[2]),
+        .link_up         (link_up[2]),
+        .aborting        (aborting[2]),
+        .die_credit      (die_credit[2]),
+        .send_valid      (send_valid[2]),
+        .send_write      (send_write[2]),
+        .send_cmd        (send_cmd[2]),
+        .send_data       (send_data[2]),
+        .send_valid_lane (send_valid_lane[2]),
+        .send_write_lane (send_write_lane[2])
     );
 
     die_port u_die2 (
         .clk             (clk_root),
         .tsv_next_early  (tsv_next_early),
         .scan_mode       (scan_mode),
-        .output_hold     (output_hold),
-        .tsv_reset       (tsv_reset),
+        .output_hold     (output_hold_group[2]),
+        .tsv_reset       (tsv_reset[2]),
+        .tsv_reset_lane  (tsv_reset_lane[2]),
         .send_valid      (send_valid[2]),
         .send_cmd        (send_cmd[2]),
         .send_write      (send_write[2]),
         .send_data       (send_data[2]),
+        .send_valid_lane (send_valid_lane[2]),
+        .send_write_lane (send_write_lane[2]),
         .grant_credit    (grant_credit[2]),
         .link_up         (die_link_up[2]),
         .cmd_credit      (die_credit[2]),
         .read_valid      (die_valid[2]),
+        .read_valid_lane (die_valid_lane[2]),
         .read_data       (die_data[2]),
         .read_tag        (die_tag[2]),
         .dg_cmd_valid    (dg2_cmd_valid),
@@ -833,6 +864,7 @@ module xbar_slice #(
         .tsv_next_early (tsv_next_early),
         .die_link_up    (die_link_up[2]),
         .die_valid      (die_valid[2]),
+        .die_valid_lane (die_valid_lane[2]),
         .die_data       (die_data[2]),
         .die_tag        (die_tag[2]),
         .grant_credit   (grant_credit[2]),
@@ -851,40 +883,46 @@ module xbar_slice #(
     );
 
     group_egress u_egress3 (
-        .clk            (clk_root),
-        .core_reset     (core_reset),
-        .tsv_next_early (tsv_next_early),
-        .tsv_quiesce    (tsv_quiesce),
-        .beat_valid     (beat_valid[3]),
-        .beat_write     (beat_write[3]),
-        .beat_cmd       (beat_cmd[3*40 +: 40]),
-        .beat_data      (beat_data[3*128 +: 128]),
-        .granted        (group_granted[3]),
-        .granted_write  (group_granted_write[3]),
-        .space          (space[3]),
-        .link_up        (link_up[3]),
-        .aborting       (aborting[3]),
-        .die_credit     (die_credit[3]),
-        .send_valid     (send_valid[3]),
-        .send_write     (send_write[3]),
-        .send_cmd       (send_cmd[3]),
-        .send_data      (send_data[3])
+        .clk             (clk_root),
+        .core_reset      (core_reset),
+        .tsv_next_early  (tsv_next_early),
+        .tsv_quiesce     (tsv_quiesce),
+        .beat_valid      (beat_valid[3]),
+        .beat_write      (beat_write[3]),
+        .beat_cmd        (beat_cmd[3*40 +: 40]),
+        .beat_data       (beat_data[3*128 +: 128]),
+        .granted         (group_granted[3]),
+        .granted_write   (group_granted_write[3]),
+        .space           (space[3]),
+        .link_up         (link_up[3]),
+        .aborting        (aborting[3]),
+        .die_credit      (die_credit[3]),
+        .send_valid      (send_valid[3]),
+        .send_write      (send_write[3]),
+        .send_cmd        (send_cmd[3]),
+        .send_data       (send_data[3]),
+        .send_valid_lane (send_valid_lane[3]),
+        .send_write_lane (send_write_lane[3])
     );
 
     die_port u_die3 (
         .clk             (clk_root),
         .tsv_next_early  (tsv_next_early),
         .scan_mode       (scan_mode),
-        .output_hold     (output_hold),
-        .tsv_reset       (tsv_reset),
+        .output_hold     (output_hold_group[3]),
+        .tsv_reset       (tsv_reset[3]),
+        .tsv_reset_lane  (tsv_reset_lane[3]),
         .send_valid      (send_valid[3]),
         .send_cmd        (send_cmd[3]),
         .send_write      (send_write[3]),
         .send_data       (send_data[3]),
+        .send_valid_lane (send_valid_lane[3]),
+        .send_write_lane (send_write_lane[3]),
         .grant_credit    (grant_credit[3]),
         .link_up         (die_link_up[3]),
         .cmd_credit      (die_credit[3]),
         .read_valid      (die_valid[3]),
+        .read_valid_lane (die_valid_lane[3]),
         .read_data       (die_data[3]),
         .read_tag        (die_tag[3]),
         .dg_cmd_valid    (dg3_cmd_valid),
@@ -907,6 +945,7 @@ module xbar_slice #(
         .tsv_next_early (tsv_next_early),
         .die_link_up    (die_link_up[3]),
         .die_valid      (die_valid[3]),
+        .die_valid_lane (die_valid_lane[3]),
         .die_data       (die_data[3]),
         .die_tag        (die_tag[3]),
         .grant_credit   (grant_credit[3]),
@@ -961,7 +1000,8 @@ module xbar_slice #(
         .mgt_next_early (mgt_next_early),
         .scan_mode      (scan_mode),
         .ck_mgt         (ck_mgt),
-        .mgt_reset      (mgt_reset),
+        .mgt_reset      (mgt_reset_config),
+        .mgt_reset_map  (mgt_reset_map),
         .req_valid      (cfg_req_valid),
         .req_write      (cfg_req_write),
         .req_address    (cfg_req_address),
@@ -984,7 +1024,7 @@ module xbar_slice #(
 
     balance u_balance (
         .ck_mgt    (ck_mgt),
-        .mgt_reset (mgt_reset),
+        .mgt_reset (mgt_reset_config),
         .window    (window),
         .share     (share),
         .precount  (precount),
