@@ -21,16 +21,40 @@ runs=(
     "+test=scan"
 )
 period_ns=0.9412
-build=build/tb
+
+# BENCH_SOURCE is a folder holding design.json and rtl/ to use in place of the
+# project's own, BENCH_TESTS keeps only the named tests (random keeps both
+# seeds) and BENCH_OUT moves the build and the logs.
+source=${BENCH_SOURCE:-.}
+build=${BENCH_OUT:-build/tb}
 mkdir -p "$build/logs"
+
+if [ -n "${BENCH_TESTS:-}" ]; then
+    selected=()
+    for entry in "${runs[@]}"; do
+        test_name=${entry%% *}
+        test_name=${test_name#+test=}
+        if [[ " $BENCH_TESTS " == *" $test_name "* ]]; then
+            selected+=("$entry")
+        fi
+    done
+    if [ ${#selected[@]} -eq 0 ]; then
+        echo "no bench entry runs $BENCH_TESTS"
+        exit 1
+    fi
+    runs=("${selected[@]}")
+fi
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-if [ -f design.json ]; then
-    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ -f "$source/design.json" ]; then
+    mapfile -t design < <(python3 -c 'import json, os, sys
+for path in json.load(open(os.path.join(sys.argv[1], "design.json")))["files"]:
+    print(os.path.normpath(os.path.join(sys.argv[1], path)))' "$source")
 else
-    design=(rtl/*.sv)
+    design=("$source"/rtl/*.sv)
+    design=("${design[@]#./}")
 fi
 bench=(tb/xbar_tb_pkg.sv tb/host_agent.sv tb/die_agent.sv tb/xbar_slice_tb.sv)
 
