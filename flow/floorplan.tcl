@@ -17,11 +17,12 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 
 # ------------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # ------------------------------------------------------------------------------
 
-# Flops are counted at their scan twins, since the swap below follows the
-# outline.
+# The outline is release 1.1's, so the abstract seen by the base die stays
+# the same. The synthesized area only reports the starting utilization, with
+# flops counted at their scan twins.
 set cell_area 0.0
 set macro_area 0.0
 set db [ord::get_db]
@@ -46,22 +47,11 @@ foreach lib [$db getLibs] {
     set site_object [$lib findSite $site]
     if {$site_object ne "NULL"} break
 }
-set row_height  [microns [$site_object getHeight]]
-set site_width  [microns [$site_object getWidth]]
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {max($min_core_width, sqrt($core_area * $aspect_ratio))}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set site_width [microns [$site_object getWidth]]
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 
-# The SRAM pins sit on the 48 nm grid of the M4 tracks only when the macro
-# origin does. The core height is a whole number of 2.16 um steps, which fit
-# both the rows and that grid, so the macro row flush with the north edge
-# lands on it.
-set height_step [expr {8 * $row_height}]
-set core_height [expr {ceil($core_area / $core_width / $height_step) * $height_step}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
     $cell_area $macro_area $core_width $core_height \
     [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -141,55 +131,27 @@ foreach group {0 1 2 3} {
 # Pins
 # ------------------------------------------------------------------------------
 
-# South, west to east: host 0, host 1, clock, reset and test, host 2, host 3.
-set middle [expr {$die_width / 2}]
-set span   [expr {$control_pin_span / 2}]
-set quarter [expr {$die_width / 4}]
-set south_edges [list \
-    0 [list 0 $quarter] \
-    1 [list $quarter [expr {$middle - $span}]] \
-    2 [list [expr {$middle + $span}] [expr {3 * $quarter}]] \
-    3 [list [expr {3 * $quarter}] $die_width]]
-foreach {port edge} $south_edges {
-    lassign $edge from to
-    set_io_pin_constraint -pin_names [get_ports host${port}_*] -region bottom:$from-$to
+# Every signal pin keeps its release 1.1 box, from the table that
+# scripts/pin_table.py wrote from that layout. Copies abut, and the base die
+# is drawn to that pin order.
+set pin_table [open [file join [file dirname [info script]] pin_table.txt]]
+set placed_pins 0
+while {[gets $pin_table line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "Floorplan: pin $name of the table is not a port" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer_name] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+    incr placed_pins
 }
-set_io_pin_constraint -region bottom:[expr {$middle - $span}]-[expr {$middle + $span}] \
-    -pin_names [get_ports {ck_core scan_clk rst_n rst_mgt_n scan_mode scan_en scan_in* scan_out*}]
-
-# North, each die group over its column
-foreach group {0 1 2 3} {
-    set from [expr {$core_margin + $group * $column}]
-    set to   [expr {$from + $column}]
-    set_io_pin_constraint -pin_names [get_ports "dg${group}_* ck_tsv_out$group"] -region top:$from-$to
+close $pin_table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "Floorplan: port [$bterm getName] has no pin in the table" }
 }
-set_io_pin_constraint -pin_names [get_ports rst_tsv_n] -region top:[expr {$middle - $span}]-[expr {$middle + $span}]
-
-# West and east, as a band through the logic below the command queues, so
-# that the bus on M4 runs clear of the SRAMs.
-set logic_top [expr {$core_top - $data_height - $cmd_queue_gap - $cmd_height - $macro_halo}]
-set band_middle [expr {($core_margin + $logic_top) / 2}]
-set band [list [expr {$band_middle - $pass_pin_span / 2}] [expr {$band_middle + $pass_pin_span / 2}]]
-set_io_pin_constraint -pin_names [get_ports pass_west*] -region left:[join $band -]
-set_io_pin_constraint -pin_names [get_ports pass_east*] -region right:[join $band -]
-
-place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_north_south \
-    -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
-
-# Copies abut, so each pass_east bit must face the same bit of the
-# neighbour's pass_west. The pin placer orders the two bands independently,
-# so the east pins take the heights that it chose for the west ones.
-foreach west [$block getBTerms] {
-    if {![regexp {^pass_west\[(\d+)\]$} [$west getName] -> bit]} continue
-    set west_box [lindex [[lindex [$west getBPins] 0] getBoxes] 0]
-    set east_pin [lindex [[$block findBTerm "pass_east\[$bit\]"] getBPins] 0]
-    set east_box [lindex [$east_pin getBoxes] 0]
-    set layer [$east_box getTechLayer]
-    set east_left  [$east_box xMin]
-    set east_right [$east_box xMax]
-    odb::dbBox_destroy $east_box
-    odb::dbBox_create $east_pin $layer $east_left [$west_box yMin] $east_right [$west_box yMax]
-}
+puts "Floorplan: $placed_pins pins from the table"
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -17,6 +17,12 @@ set thread_count  8
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The core is release 1.1's, which the design review's V5 fixes: one more
+# site column would break the die area goal. The placement check still holds
+# the starting utilization to its target.
+set core_width    326.322
+set core_height   164.160
+
 # Target utilization counts standard cells, with every flop at its scan twin,
 # and the twelve SRAMs, over the core.
 set utilization   0.46
@@ -82,3 +88,9 @@ set unscanned_patterns {u_reset_ctrl.u_sync_* u_clock_gen.* *.gate_enable$* *.ho
 # ------------------------------------------------------------------------------
 
 set place_density 0.60
+
+# Each crossing lane's registers and gate are pulled this share of the way
+# to the lane's centroid before legalization, so that every lane is one
+# cluster under a single leaf buffer and gate.
+set divider_gate_patterns {*.u_tsv_gate.u_cell *.u_mgt_gate.u_cell}
+set lane_pull     0.7
