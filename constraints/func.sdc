@@ -29,16 +29,16 @@ set_clock_uncertainty -hold  8.0  [get_clocks ck_core]
 # ck_tsv
 # ------------------------------------------------------------------------------
 
-# ck_tsv is the output of the four local die-port gates, each passing every
-# second ck_core pulse, so it rises on ck_core rising edges with one ck_core
-# high phase.
+# ck_tsv is the output of the 68 local die-port gates, one for each crossing
+# lane, each passing every second ck_core pulse, so it rises on ck_core rising
+# edges with one ck_core high phase. The pattern finds the lane gates too.
 create_generated_clock -name ck_tsv -source [get_ports ck_core] -master_clock ck_core \
     -edges {1 2 5} [get_pins u_die*.u_tsv_gate.u_cell/GCLK]
 set_clock_uncertainty -setup 56.4 [get_clocks ck_tsv]
 set_clock_uncertainty -hold  8.0  [get_clocks ck_tsv]
 
-# Each die group's ck_tsv leaves on its own output, so the die times its port
-# against the clock that launched it.
+# Each die group's ck_tsv leaves on its own output, from its control lane's
+# gate, so the die times its port against the clock that launched it.
 foreach group {0 1 2 3} {
     create_generated_clock -name ck_tsv_out$group -master_clock ck_tsv -divide_by 1 \
         -source [get_pins u_die$group.u_tsv_gate.u_cell/GCLK] [get_ports ck_tsv_out$group]

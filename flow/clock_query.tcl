@@ -158,9 +158,117 @@ proc report_scene_clocks {label scene} {
         puts [format "%s: %-30s clock %6.1f ps, %5.1f ps from the %s mean" \
             $label [$inst getName] $latency [expr {$latency - $mean}] $main]
     }
+    set outside_total 0
+    set pair_total 0
     dict for {gate offsets} [crossing_offsets $latencies] {
         lassign [spread $offsets] low high mean
-        puts [format "%s: %-28s %5d crossing pairs, divided clock %5.1f to %5.1f ps after ck_core, mean %5.1f" \
-            $label $gate [llength $offsets] $low $high $mean]
+        set outside 0
+        foreach offset $offsets {
+            if {$offset < $::window_low || $offset > $::window_high} { incr outside }
+        }
+        incr outside_total $outside
+        incr pair_total [llength $offsets]
+        puts [format "%s: %-28s %5d crossing pairs, divided clock %5.1f to %5.1f ps after ck_core, mean %5.1f, %d outside the window" \
+            $label $gate [llength $offsets] $low $high $mean $outside]
     }
+    puts [format "%s: window %.0f to %.0f ps missed at %d of %d crossing pairs" $label $::window_low $::window_high \
+        $outside_total $pair_total]
+}
+
+# {gate {ck_core registers}} and {register {gates}}: the ck_core registers
+# that exchange data with the registers under each divider gate
+proc crossing_partners {} {
+    set block [ord::get_db_block]
+    set divided {}
+    foreach gate [divider_gates] {
+        foreach sink [gate_sinks $gate] { dict set divided $sink [$gate getName] }
+    }
+    set partners {}
+    set owners {}
+    foreach gate [divider_gates] {
+        set inputs {}
+        set outputs {}
+        foreach sink [gate_sinks $gate] {
+            set inst [$block findInst $sink]
+            if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set pin_name [[$iterm getMTerm] getName]
+                if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+                if {[$iterm isInputSignal] && $pin_name ni {CLK SI SE}} { lappend inputs [get_pins $sink/$pin_name] }
+                if {[$iterm isOutputSignal]} { lappend outputs [get_pins $sink/$pin_name] }
+            }
+        }
+        set found {}
+        if {[llength $inputs]} { set found [concat $found [get_fanin -to $inputs -flat -startpoints_only]] }
+        if {[llength $outputs]} { set found [concat $found [get_fanout -from $outputs -flat -endpoints_only]] }
+        foreach object $found {
+            set name [get_full_name $object]
+            if {![regexp {^(.*)/[^/]+$} $name -> owner]} continue
+            if {[dict exists $divided $owner]} continue
+            set inst [$block findInst $owner]
+            if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+            dict set partners [$gate getName] $owner 1
+            dict set owners $owner [$gate getName] 1
+        }
+    }
+    return [list $partners $owners]
+}
+
+# The lanes of a built tree: {gate {leaf divided_registers core_registers}}
+proc crossing_lanes {} {
+    set lanes {}
+    foreach gate [divider_gates] {
+        set parent_net [[$gate findITerm CLK] getNet]
+        set parent [$parent_net getFirstOutput]
+        if {$parent eq "NULL" || ![string match lane_parent* [[$parent getInst] getName]]} continue
+        set leaf ""
+        foreach iterm [$parent_net getITerms] {
+            if {[string match lane_leaf* [[$iterm getInst] getName]] && [$iterm isInputSignal]} { set leaf [$iterm getInst] }
+        }
+        if {$leaf eq ""} continue
+        set core [lindex [net_subtree [[$leaf findITerm Y] getNet]] 0]
+        dict set lanes [sta_name $gate] [list [sta_name $leaf] [gate_sinks $gate] $core]
+    }
+    return $lanes
+}
+
+proc net_subtree {net} {
+    set sinks {}
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match {*BUF*} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+                lappend buffers $inst
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend sinks [sta_name $inst]
+            }
+        }
+    }
+    list $sinks $buffers
+}
+
+# Lowest, highest and mean divided-minus-ck_core latency of a lane, taking
+# every divided register against every ck_core register of the lane
+proc lane_offsets {divided core scene} {
+    set divided_latencies {}
+    foreach register $divided {
+        if {![regexp {^(SDF|DFF)} [[[[ord::get_db_block] findInst $register] getMaster] getName]]} continue
+        set latency [register_latency [get_pins $register/CLK] $scene]
+        if {$latency ne ""} { lappend divided_latencies $latency }
+    }
+    set core_latencies {}
+    foreach register $core {
+        set latency [register_latency [get_pins $register/CLK] $scene]
+        if {$latency ne ""} { lappend core_latencies $latency }
+    }
+    if {![llength $divided_latencies] || ![llength $core_latencies]} { return {} }
+    lassign [spread $divided_latencies] divided_low divided_high divided_mean
+    lassign [spread $core_latencies] core_low core_high core_mean
+    list [expr {$divided_low - $core_high}] [expr {$divided_high - $core_low}] [expr {$divided_mean - $core_mean}]
 }

@@ -16,6 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Puts a cell at the centre of the instances on a net that it drives
 proc move_to_loads {inst net} {
@@ -76,21 +77,179 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Divider gates beside their registers
+# Crossing lanes
 # ------------------------------------------------------------------------------
 
-foreach gate [divider_gates] {
-    move_to_loads $gate [[$gate findITerm GCLK] getNet]
+# Each divider gate and the ck_core registers that exchange data with its
+# registers form a lane. The lane's ck_core leaf buffer and its gate hang on
+# one parent net, so both sides of every pair see the same tree above it.
+lassign [crossing_partners] partners owners
+dict for {register gates} $owners {
+    if {[dict size $gates] > 1} {
+        puts "Lanes: $register pairs with [dict size $gates] gates, kept in [lindex [dict keys $gates] 0]"
+    }
 }
+
+set root_net ""
+set tree_nets {}
+set lane_registers {}
+set lane_count 0
+foreach gate [divider_gates] {
+    set gate_name [sta_name $gate]
+    set gate_net  [[$gate findITerm GCLK] getNet]
+    if {$root_net eq ""} { set root_net [[$gate findITerm CLK] getNet] }
+    move_to_loads $gate $gate_net
+
+    set core_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach register [dict keys [dict get $partners [$gate getName]]] {
+        if {[lindex [dict keys [dict get $owners $register]] 0] ne [$gate getName]} continue
+        set inst [$block findInst $register]
+        if {[[$inst findITerm CLK] getNet] ne $root_net} continue
+        lappend core_pins [get_pins [sta_name $inst]/CLK]
+        dict set lane_registers [sta_name $inst] 1
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {![llength $core_pins]} continue
+    lassign [$gate getLocation] gate_x gate_y
+    set leaf_x [expr {double($sum_x) / [llength $core_pins] / $dbu}]
+    set leaf_y [expr {double($sum_y) / [llength $core_pins] / $dbu}]
+    set parent_x [expr {($leaf_x + double($gate_x) / $dbu) / 2}]
+    set parent_y [expr {($leaf_y + double($gate_y) / $dbu) / 2}]
+
+    set parent [insert_buffer -buffer_cell $lane_parent_cell \
+                    -load_pins [concat [get_pins $gate_name/CLK] $core_pins] \
+                    -location [list $parent_x $parent_y] -buffer_name lane_parent -net_name lane_parent_net]
+    set leaf [insert_buffer -buffer_cell $lane_leaf_cell -load_pins $core_pins \
+                  -location [list $leaf_x $leaf_y] -buffer_name lane_leaf -net_name lane_leaf_net]
+    replace_cell [get_cells $gate_name] [get_lib_cells $lane_gate_cell]
+
+    # Large lanes get a tree below the gate and below the leaf buffer.
+    set leaf_net [[[$block findInst [get_full_name $leaf]] findITerm Y] getNet]
+    if {[llength [gate_sinks $gate]] > $lane_direct_sinks} { lappend tree_nets [$gate_net getName] }
+    if {[llength $core_pins] > $lane_direct_sinks} { lappend tree_nets [$leaf_net getName] }
+    incr lane_count
+    puts [format "Lanes: %-44s %4d ck_core, %4d divided registers" $gate_name [llength $core_pins] \
+        [llength [gate_sinks $gate]]]
+}
+puts "Lanes: $lane_count lanes, [llength $tree_nets] lane nets with a tree"
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# A tap buffer at the centroid of each clock region takes the region's sinks
+# off the root net. The west and east taps each hang on a spine buffer, and
+# both spine buffers on a root buffer at the clock mux, so every tap sees the
+# same two levels above it. The trunk cells are fixed before the tree builder
+# runs below the taps.
+set root_nets [list [$root_net getName]]
+if {$clock_trunk} {
+    set root_driver [$root_net getFirstOutput]
+    set region_sinks {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set region ""
+        foreach {name patterns} $clock_regions {
+            foreach pattern $patterns {
+                if {$region eq "" && [string match $pattern [sta_name $inst]]} { set region $name }
+            }
+        }
+        dict lappend region_sinks $region $iterm
+    }
+    proc centroid {iterms} {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    }
+    set tap_places {}
+    dict for {region iterms} $region_sinks {
+        if {$region ne ""} { dict set tap_places $region [centroid $iterms] }
+    }
+
+    # Sinks of no region, such as the crossbars' registers and the lane parents,
+    # go to the nearest tap.
+    if {[dict exists $region_sinks ""]} {
+        foreach iterm [dict get $region_sinks ""] {
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            dict for {region place} $tap_places {
+                lassign $place tap_x tap_y
+                set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+                if {$best eq "" || $distance < $best_distance} { set best $region; set best_distance $distance }
+            }
+            dict lappend region_sinks $best $iterm
+        }
+        dict unset region_sinks ""
+    }
+
+    proc sta_pins {iterms} {
+        lmap iterm $iterms { get_pins "[sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]" }
+    }
+    proc microns_of {place} {
+        lmap value $place { expr {double($value) / $::dbu} }
+    }
+
+    set trunk_cells {}
+    set tap_nets {}
+    set spine_loads {west {} east {}}
+    lassign [[$root_driver getInst] getLocation] root_x root_y
+    dict for {region iterms} $region_sinks {
+        set place [centroid $iterms]
+        set tap [insert_buffer -buffer_cell $trunk_tap_cell -load_pins [sta_pins $iterms] \
+                     -location [microns_of $place] -buffer_name clock_tap_$region -net_name clock_tap_${region}_net]
+        set tap_inst [$block findInst [get_full_name $tap]]
+        lappend trunk_cells $tap_inst
+        lappend tap_nets [[[$tap_inst findITerm Y] getNet] getName]
+        set side [expr {[lindex $place 0] < $root_x ? "west" : "east"}]
+        dict lappend spine_loads $side [$tap_inst findITerm A]
+        puts [format "Trunk: tap %-8s %5d sinks at %6.1f %6.1f um" $region [llength $iterms] {*}[microns_of $place]]
+    }
+    set root_loads {}
+    foreach side {west east} {
+        set loads [dict get $spine_loads $side]
+        set place [centroid $loads]
+        set spine [insert_buffer -buffer_cell $trunk_spine_cell -load_pins [sta_pins $loads] \
+                       -location [microns_of [list [expr {([lindex $place 0] + $root_x) / 2}] [lindex $place 1]]] \
+                       -buffer_name clock_spine_$side -net_name clock_spine_${side}_net]
+        set spine_inst [$block findInst [get_full_name $spine]]
+        lappend trunk_cells $spine_inst
+        lappend root_loads [$spine_inst findITerm A]
+    }
+    set root [insert_buffer -buffer_cell $trunk_root_cell -load_pins [sta_pins $root_loads] \
+                  -location [microns_of [list $root_x $root_y]] -buffer_name clock_root -net_name clock_root_net]
+    lappend trunk_cells [$block findInst [get_full_name $root]]
+    detailed_placement
+    foreach cell $trunk_cells { $cell setPlacementStatus FIRM }
+
+    # The trunk nets take doubled spacing at the minimum width, which the kit's
+    # width tables allow on every clock layer.
+    create_ndr -name clock_trunk -spacing $trunk_ndr_spacing -width $trunk_ndr_width
+    foreach cell $trunk_cells {
+        assign_ndr -ndr clock_trunk -net [[[$cell findITerm Y] getNet] getName]
+    }
+    set root_nets $tap_nets
+}
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# Leaves aim at the clock slew limit, which keeps the tree shallow.
+# The lane nets below the parent buffers stay out of the tree builder's
+# reach, apart from the large ones, so that its balancing leaves them alone.
 set_max_transition -clock_path $cts_max_slew [all_clocks]
-clock_tree_synthesis -root_buf [lindex $cts_buffers 0] -buf_list $cts_buffers
+clock_tree_synthesis -root_buf [lindex $cts_buffers 0] -buf_list $cts_buffers \
+    -clk_nets [concat $root_nets $tree_nets]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
@@ -108,13 +267,13 @@ foreach gate [divider_gates] {
 set leaf_buffers {}
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-    if {[dict exists $gated [sta_name $inst]]} continue
+    if {[dict exists $gated [sta_name $inst]] || [dict exists $lane_registers [sta_name $inst]]} continue
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || [string match lane_* [[$driver getInst] getName]]} continue
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
         dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
     }
 }
-set dbu [$block getDbUnitsPerMicron]
 foreach sram $srams {
     set pin [$sram findITerm $sram_clock_pin]
     set box [$pin getBBox]
@@ -142,81 +301,6 @@ foreach sram $srams {
 }
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------------------
-# Divider gate pads
-# ------------------------------------------------------------------------------
-
-# Distance of a gate's crossing pairs from the 0 to 20 ps window at every
-# corner, with their distance from the aim as the tie-break
-proc window_costs {} {
-    set costs {}
-    foreach scene [scene_names] {
-        dict for {gate offsets} [crossing_offsets [clock_latencies $scene]] {
-            lassign [spread $offsets] low high mean
-            set outside [expr {max(0.0, -$low) + max(0.0, $high - 2 * $::crossing_aim)}]
-            set off_aim [expr {abs($mean - $::crossing_aim)}]
-            if {![dict exists $costs $gate]} { dict set costs $gate {0.0 0.0 {}} }
-            lassign [dict get $costs $gate] sum_outside sum_off_aim means
-            dict set costs $gate [list [expr {$sum_outside + $outside}] [expr {$sum_off_aim + $off_aim}] \
-                                      [concat $means [format %.1f $mean]]]
-        }
-    }
-    return $costs
-}
-
-proc set_subtree_vt {gate vt} {
-    foreach buffer [subtree_buffers $gate] {
-        set master [regsub {_(SL|L|R)$} [[$buffer getMaster] getName] _$vt]
-        replace_cell [get_cells [sta_name $buffer]] [get_lib_cells $master]
-    }
-}
-
-proc try_options {pad} {
-    foreach vt $::subtree_vts {
-        foreach gate [divider_gates] { set_subtree_vt $gate $vt }
-        estimate_parasitics -placement
-        dict for {gate cost} [window_costs] {
-            lassign $cost outside off_aim means
-            puts [format "Clock: %-28s pad %-18s subtree %-2s outside %5.1f ps, means %s" $gate $pad $vt $outside $means]
-            if {[dict exists $::choice $gate]} {
-                lassign [dict get $::choice $gate] - - best_outside best_off_aim
-                if {$outside > $best_outside || ($outside == $best_outside && $off_aim >= $best_off_aim)} continue
-            }
-            dict set ::choice $gate [list $pad $vt $outside $off_aim $means]
-        }
-    }
-}
-
-# Each gate tries its subtree in every Vt, with and without a pad on its
-# clock input, and keeps the choice that holds its crossing pairs best in the
-# window at both corners.
-set choice {}
-try_options none
-set pads {}
-foreach gate [divider_gates] {
-    lassign [$gate getLocation] x y
-    set pad [insert_buffer -buffer_cell $gate_pad_cell -load_pins [get_pins [sta_name $gate]/CLK] \
-                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                 -buffer_name divider_pad -net_name divider_pad_net]
-    dict set pads [sta_name $gate] [get_full_name $pad]
-}
-try_options $gate_pad_cell
-
-foreach gate [divider_gates] {
-    set name [sta_name $gate]
-    lassign [dict get $choice $name] pad vt outside off_aim means
-    puts [format "Clock: %-28s chosen pad %-18s subtree %-2s outside %5.1f ps, means %s" $name $pad $vt $outside $means]
-    set_subtree_vt $gate $vt
-    if {$pad ne "none"} continue
-    set pad_inst [$block findInst [dict get $pads $name]]
-    set feed [[$pad_inst findITerm A] getNet]
-    set padded [[$pad_inst findITerm Y] getNet]
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $feed
-    odb::dbInst_destroy $pad_inst
-    odb::dbNet_destroy $padded
-}
 detailed_placement
 check_placement
 

@@ -11,9 +11,9 @@ NETLIST    := $(FLOW_DIR)/synth/xbar_slice.v
 RTL_FILES  ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
 FLOOR_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_query.tcl
 CLOSE_SCRIPTS  := flow/settings.tcl flow/settings_closure.tcl flow/corners.tcl flow/clock_query.tcl flow/report.tcl
-CTS_SCRIPTS    := $(CLOSE_SCRIPTS) flow/cts.tcl flow/repair.tcl
+CTS_SCRIPTS    := $(CLOSE_SCRIPTS) flow/cts.tcl flow/lane_choice.tcl scripts/lane_choice.py flow/repair.tcl
 GROUTE_SCRIPTS := $(CLOSE_SCRIPTS) flow/groute.tcl flow/repair.tcl
 ROUTE_SCRIPTS  := $(CLOSE_SCRIPTS) flow/droute.tcl
 FINAL_SCRIPTS  := $(CLOSE_SCRIPTS) flow/final.tcl
@@ -139,9 +139,17 @@ $(LAYOUT_DIR)/4_cts.def: $(FLOW_DIR)/cts.stamp $(LAYOUT_DIR)/3_place.def
 	CORNERS="SS FF" PLACED=$(LAYOUT_DIR)/3_place.odb SDC=constraints/func.sdc OUT_PREFIX=$(LAYOUT_DIR)/4_1_cts \
 	    $(LAYOUT) flow/cts.tcl > $(LAYOUT_DIR)/4_1_cts.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/4_1_cts.log; exit 1; }
-	@grep -h "^Clock [SF]*: ck_\\|^Clock: setup" $(LAYOUT_DIR)/4_1_cts.log
+	@grep -h "^Clock [SF]*: ck_\\|^Clock: setup\\|^Lanes: [0-9]" $(LAYOUT_DIR)/4_1_cts.log
+	for corner in SS FF; do \
+	    CORNERS=$$corner IN_DB=$(LAYOUT_DIR)/4_1_cts.odb SDC=constraints/func.sdc \
+	        TABLE=$(LAYOUT_DIR)/4_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
+	        > $(LAYOUT_DIR)/4_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/4_1_lanes_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/lane_choice.py 0 20 $(LAYOUT_DIR)/4_1_lanes.tcl \
+	    $(LAYOUT_DIR)/4_1_lanes_SS.txt $(LAYOUT_DIR)/4_1_lanes_FF.txt > $(LAYOUT_DIR)/4_1_lanes.rpt
+	@tail -1 $(LAYOUT_DIR)/4_1_lanes.rpt
 	CORNERS="SS FF" MODE=shift PARASITICS=placement IN_DB=$(LAYOUT_DIR)/4_1_cts.odb SDC=constraints/shift.sdc \
-	    OUT_PREFIX=$(LAYOUT_DIR)/4_2_repair \
+	    EDITS=$(LAYOUT_DIR)/4_1_lanes.tcl OUT_PREFIX=$(LAYOUT_DIR)/4_2_repair \
 	    $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/4_2_repair.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/4_2_repair.log; exit 1; }
 	@grep -h "^Repair" $(LAYOUT_DIR)/4_2_repair.log

@@ -24,6 +24,39 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# ------------------------------------------------------------------------------
+# Lane clusters
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_query.tcl]
+set block [ord::get_db_block]
+lassign [crossing_partners] partners owners
+set pulled 0
+dict for {gate_name registers} $partners {
+    set gate [$block findInst $gate_name]
+    set members [list $gate]
+    foreach sink [gate_sinks $gate] { lappend members [$block findInst $sink] }
+    foreach register [dict keys $registers] {
+        if {[dict size [dict get $owners $register]] == 1} { lappend members [$block findInst $register] }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set center_x [expr {$sum_x / [llength $members]}]
+    set center_y [expr {$sum_y / [llength $members]}]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {round($x + $lane_pull * ($center_x - $x))}] [expr {round($y + $lane_pull * ($center_y - $y))}]
+        incr pulled
+    }
+}
+puts "Placed: [dict size $partners] lane clusters, $pulled cells pulled to their lane"
+
 detailed_placement
 check_placement -verbose
 

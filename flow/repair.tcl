@@ -8,6 +8,12 @@ set out_prefix $::env(OUT_PREFIX)
 set mode       $::env(MODE)
 read_db $::env(IN_DB)
 source $platform/setRC.tcl
+
+# Cell edits chosen after the tree, such as the lane gates and leaf buffers
+if {[info exists ::env(EDITS)]} {
+    source $::env(EDITS)
+    detailed_placement
+}
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

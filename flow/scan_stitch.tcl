@@ -20,7 +20,7 @@ proc clock_domain {net} {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             set name [$inst getName]
-            if {[regexp {^u_die(\d)\.u_tsv_gate\.u_cell$} $name -> group]} { return ck_tsv$group }
+            if {[regexp {^u_die(\d)\..*u_tsv_gate\.u_cell$} $name -> group]} { return ck_tsv$group }
             if {[regexp {u_mgt_gate\.u_cell$} $name]} { return ck_mgt }
             error "Scan: clock gate $name belongs to no known domain"
         }

@@ -10,13 +10,44 @@ set cts_buffers           {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_7
 set cts_max_slew          55.0
 set sram_clock_pin        clk
 set sram_clock_buffer     BUFx4f_ASAP7_75t_SL
-set divider_gate_patterns {*.u_tsv_gate.u_cell *.u_mgt_gate.u_cell}
 
-# Divided clocks aim at 10 ps after ck_core at the crossing pairs, the middle
-# of the 0 to 20 ps window.
-set crossing_aim          10.0
-set gate_pad_cell         BUFx2_ASAP7_75t_SL
-set subtree_vts           {SL L R}
+# Trunk: root, spine and tap buffers, and the regions whose sinks each tap
+# takes over. Sinks of no region go to the nearest tap.
+set clock_trunk           0
+set trunk_root_cell       BUFx16f_ASAP7_75t_L
+set trunk_spine_cell      BUFx16f_ASAP7_75t_L
+set trunk_tap_cell        BUFx12f_ASAP7_75t_L
+set trunk_ndr_spacing     {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set trunk_ndr_width       {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+set clock_regions {
+    die0   {u_die0.* u_egress0.* u_ingress0.*}
+    die1   {u_die1.* u_egress1.* u_ingress1.*}
+    die2   {u_die2.* u_egress2.* u_ingress2.*}
+    die3   {u_die3.* u_egress3.* u_ingress3.*}
+    host0  {u_host0.* u_steer0.* u_map0.*}
+    host1  {u_host1.* u_steer1.* u_map1.*}
+    host2  {u_host2.* u_steer2.* u_map2.*}
+    host3  {u_host3.* u_steer3.* u_map3.*}
+    pass   {u_pass*}
+    config {u_config.* u_balance.* u_reset_ctrl.* u_clock_gen.*}
+}
+
+# Crossing lanes: the parent buffer drives the lane's leaf buffer and gate.
+# A lane side with more registers than lane_direct_sinks gets a tree of its
+# own below its driver.
+set lane_parent_cell      BUFx4_ASAP7_75t_L
+set lane_leaf_cell        BUFx6f_ASAP7_75t_L
+set lane_gate_cell        ICGx4_ASAP7_75t_L
+set lane_direct_sinks     140
+
+# Each lane takes the gate and leaf cells that keep its pairs in the 0 to
+# 20 ps window at SS and FF, judged in a session of each corner.
+set lane_gate_choices     {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+                           ICGx8DC_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+set lane_leaf_choices     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                           BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set window_low            0.0
+set window_high           20.0
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -356,7 +356,7 @@ class Checker:
             if gate is None:
                 return "ck_core"
             name = gate.replace("\\", "")
-            tsv = re.match(r"^u_die(\d)\.u_tsv_gate\.u_cell$", name)
+            tsv = re.match(r"^u_die(\d)\..*u_tsv_gate\.u_cell$", name)
             if tsv:
                 return f"ck_tsv{tsv.group(1)}"
             if re.search(r"u_mgt_gate\.u_cell$", name):

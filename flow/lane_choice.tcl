@@ -1,0 +1,38 @@
+# ==============================================================================
+# lane_choice.tcl          Lane gate and leaf cells, one corner
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_query.tcl]
+
+read_db $::env(IN_DB)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_tree_constraints $::env(SDC) placement
+
+# A session holds one corner, because with several loaded a divided clock
+# takes the slow corner's latency up to its gate at the fast one too.
+set scene [lindex [scene_names] 0]
+set lanes [crossing_lanes]
+set table [open $::env(TABLE) w]
+puts $table [format "%-44s %-20s %-22s %-22s %8s %8s %8s" lane leaf_buffer gate leaf low high mean]
+
+foreach gate_cell $lane_gate_choices {
+    foreach leaf_cell $lane_leaf_choices {
+        dict for {gate lane} $lanes {
+            lassign $lane leaf
+            replace_cell [get_cells $gate] [get_lib_cells $gate_cell]
+            replace_cell [get_cells $leaf] [get_lib_cells $leaf_cell]
+        }
+        estimate_parasitics -placement
+        dict for {gate lane} $lanes {
+            lassign $lane leaf divided core
+            set offsets [lane_offsets $divided $core $scene]
+            if {![llength $offsets]} { error "Lanes: no latencies for $gate" }
+            puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f" $gate $leaf $gate_cell $leaf_cell {*}$offsets]
+        }
+    }
+}
+close $table
+puts "Lanes: [dict size $lanes] lanes, [llength $lane_gate_choices] x [llength $lane_leaf_choices] cell pairs at $::env(CORNERS)"
