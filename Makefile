@@ -66,26 +66,22 @@ bench-f1-case:
 
 # The sign-off command prints SIGNOFF PARTIAL for a passing --only run and
 # exits non-zero on a failure, so each step stops the target on its own.
-# eco-bench runs the bench, with the ECO's new case, on the patched copy, and
-# eco-bench-case shows that case failing on release 1.0's RTL.
-ci: bench mutants sims model-check place equivalence early check-place slvt eco-bench eco-bench-case
+# bench-f1-case shows the reset_mgt case failing on a copy without the fix
+# of design review case F1.
+ci: bench mutants sims model-check place equivalence early check-place slvt bench-f1-case
 
 # ----------------------------------------------------------------------------
 # Full run
 # ----------------------------------------------------------------------------
 
-# Release 1.0 and ECO 1 to GDS, the whole sign-off run of each configuration
-# side by side and the own reports on the ECO layout, with a summary in
-# build/full_run/summary.txt. SIGNOFF_ARGS and ECO_SIGNOFF_ARGS add options
-# such as --record to the release and the ECO run. Each run takes five
-# threads, so that the two and the reports fit on the fifteen cores.
-SIGNOFF_ARGS     ?=
-ECO_SIGNOFF_ARGS ?=
-SIGNOFF_JOBS     ?= 5
+# The layout to GDS, the whole sign-off run, the own reports, the hand-off
+# views and pair timing, with a summary in build/full_run/summary.txt.
+# SIGNOFF_ARGS adds options such as --record or --release to the sign-off.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 
 signoff:
-	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-	    scripts/full_run
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/full_run
 
 clean:
 	rm -rf build/*

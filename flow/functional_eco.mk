@@ -6,7 +6,9 @@
 # folder, so rtl/ and tb/ keep building the released database. The copy is
 # synthesized, the logic that differs is found against the released routed
 # netlist, and the ECO stage of the flow implements it on the routed
-# database: ECO_NAME names the folder under eco/ that holds the patches.
+# database: ECO_NAME names the folder under eco/ that holds the patches, and
+# signoff/xbar_slice_NAME.toml is the ECO's sign-off configuration. Release
+# 2.0 has no ECO, so every target asks for ECO_NAME.
 
 # The stage runs in a make of its own on the ECO's folder, which must not see
 # these rules again.
@@ -14,7 +16,7 @@ ifndef ECO_INNER
 
 PYTHON      ?= python3
 LAYOUT_DIR  ?= build/layout
-ECO_NAME    ?= eco1
+ECO_NAME    ?=
 ECO_ROOT    := build/$(ECO_NAME)
 ECO_SOURCE  := $(ECO_ROOT)/src
 ECO_LAYOUT  := $(ECO_ROOT)/layout
@@ -33,6 +35,12 @@ ECO_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(w
                $(ECO_NLDM)/fakeram7_128x64.lib $(ECO_NLDM)/fakeram7_64x256.lib
 
 .PHONY: eco-source eco-synth eco-patch eco-layout eco-bench eco-mutants eco-equivalence eco-equivalence-case eco-bench-case
+
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_NAME),)
+$(error functional ECO: set ECO_NAME to a folder under eco/)
+endif
+endif
 
 eco-source: $(ECO_DESIGN)
 eco-synth:  $(ECO_NETLIST)

@@ -9,9 +9,7 @@ LAYOUT_DIR ?= build/layout
 VIEWS_DIR  ?= build/views
 VIEW_RUN   := $(VIEWS_DIR)/run
 
-# Release 1.1 is release 1.0 with ECO 1, so the views come from the ECO's
-# database.
-VIEW_DB    ?= build/eco1/layout/6_final.odb
+VIEW_DB    ?= build/layout/6_final.odb
 VIEW_DEF   ?= $(VIEW_DB:.odb=.def)
 VIEW_GDS   ?= $(VIEW_DB:.odb=.gds)
 
