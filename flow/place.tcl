@@ -57,7 +57,16 @@ dict for {gate_name registers} $partners {
 }
 puts "Placed: [dict size $partners] lane clusters, $pulled cells pulled to their lane"
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -67,7 +76,8 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Unconstrained ends stop the flow. The forwarded clock outputs are reported
-# as such, but they are clock sources and carry no data.
+# as such, but they are clock sources and carry no data, and the spare flops
+# have their clock tied off until an ECO uses them.
 set clock_sources {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
@@ -76,7 +86,7 @@ with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpo
 set open_ends {}
 foreach line [lrange [split $setup_report "\n"] 1 end] {
     set name [string trim $line]
-    if {$name ne "" && $name ni $clock_sources} { lappend open_ends $name }
+    if {$name ne "" && $name ni $clock_sources && ![string match spare_* $name]} { lappend open_ends $name }
 }
 if {[llength $open_ends]} {
     error "Placed: [llength $open_ends] unconstrained endpoints, first [lindex $open_ends 0]"

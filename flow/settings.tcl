@@ -81,7 +81,7 @@ set top_layer     M7
 # ------------------------------------------------------------------------------
 
 set max_chain_length 800
-set unscanned_patterns {u_reset_ctrl.u_sync_* u_clock_gen.* *.gate_enable$* *.hold_outputs$*}
+set unscanned_patterns {u_reset_ctrl.u_sync_* u_clock_gen.* *.gate_enable$* *.hold_outputs$* spare_*}
 
 # ------------------------------------------------------------------------------
 # Placement
