@@ -326,6 +326,7 @@ module xbar_slice_tb;
   logic ready_before   [PORTS];
   logic link_before    [GROUPS];
   logic command_before [GROUPS];
+  logic die_before     [GROUPS];
   int   config_before;
   bit   port0_late;
   bit   link_high_last;
@@ -336,6 +337,7 @@ module xbar_slice_tb;
     foreach (ready_before[p]) ready_before[p] = host_req_ready[p];
     foreach (link_before[g]) link_before[g] = dg_link_ready[g];
     foreach (command_before[g]) command_before[g] = dg_cmd_valid[g];
+    foreach (die_before[g]) die_before[g] = dg_die_ready[g];
     config_before = config_order.size();
   end
 
@@ -1274,6 +1276,147 @@ module xbar_slice_tb;
   endtask
 
   // ==========================================================================
+  // Link state in STATUS
+  // ==========================================================================
+
+  // Link state of each group at every ck_tsv edge, from the pins (5.4)
+  int link_change_edge  [GROUPS][$];
+  bit link_change_state [GROUPS][$];
+  bit link_state        [GROUPS];
+
+  initial foreach (link_state[g]) link_state[g] = 0;
+
+  always @(posedge ck_core) begin : link_history
+    int at;
+    bit up;
+    at = edge_now();
+    if (checking && !scan_mode && !scan_hold && tsv_edge(at)) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        up = link_before[g] === 1'b1 && die_before[g] === 1'b1;
+        if (up != link_state[g]) begin
+          link_state[g] = up;
+          link_change_edge[g].push_back(at);
+          link_change_state[g].push_back(up);
+        end
+      end
+    end
+  end
+
+  function automatic bit link_at(int group, int at);
+    bit state;
+    state = 0;
+    foreach (link_change_edge[group][i]) if (link_change_edge[group][i] <= at) state = link_change_state[group][i];
+    return state;
+  endfunction
+
+  // A STATUS read on port 0 against a die-side reset of one group, with the
+  // drop of die_ready moved one ck_core cycle a step. The read is offered at
+  // the same ck_mgt phase in every step. A link change at ck_tsv edge A must
+  // show in an answer that the configuration unit registers at ck_mgt edge M
+  // exactly when M >= A + 3.
+  localparam int STATUS_STEPS   = 24;
+  localparam int STATUS_GAP     = 16;
+  localparam int STATUS_LENGTH  = 4;
+  localparam int STATUS_ADDRESS = 12'h001;
+
+  int status_phase [STATUS_STEPS];
+  int status_read  [STATUS_STEPS];
+
+  function automatic void add_status_sweep();
+    int phase;
+    int group;
+    phase = last_phase;
+    for (int step = 0; step < STATUS_STEPS; step++) begin
+      phase++;
+      group = step % GROUPS;
+      status_phase[step] = phase;
+      status_read[step]  = add_config(phase, 1, 0, STATUS_ADDRESS, 0, STATUS_GAP, VALUE_FREE);
+      void'(add_record(EVENT, phase, 0, 1 << (DIE_RESET_SHIFT + group), 0,
+                       40'((step << 20) | (FROM_START << 16) | STATUS_LENGTH), 128'(STATUS_LENGTH), '0));
+    end
+  endfunction
+
+  task automatic run_status_sweep();
+    for (int step = 0; step < STATUS_STEPS; step++) begin
+      @(posedge ck_core);
+      while (!mgt_edge(edge_now() + 1)) @(posedge ck_core);
+      run_phase(status_phase[step]);
+    end
+  endtask
+
+  // The configuration unit's answer is taken by port 0 on the B edge after
+  // its ck_mgt edge (3.5 of the specification), and an idle port launches it
+  // within that ck_mgt period. M is therefore the last ck_mgt edge at least
+  // two edges before the host takes the answer.
+  function automatic void check_status_sweep();
+    localparam int SPAN = 16;
+    int    seen   [SPAN];
+    int    hidden [SPAN];
+    int    delays [$];
+    int    number;
+    int    answer;
+    int    group;
+    int    change;
+    int    offset;
+    int    lag;
+    bit    shown;
+    bit    expect_up;
+    bit    status_up;
+    string text;
+    foreach (seen[i]) begin
+      seen[i]   = 0;
+      hidden[i] = 0;
+    end
+    for (int step = 0; step < STATUS_STEPS; step++) begin
+      number = status_read[step];
+      group  = step % GROUPS;
+      if (!answered[number] || answer_code[number] != CFG_OK) begin
+        fail($sformatf("status sweep step %0d: %s not answered CFG_OK", step, describe(number)));
+        continue;
+      end
+      delays.push_back(answer_edge[number] - accept_edge[number]);
+      answer = answer_edge[number] - 2;
+      while (!mgt_edge(answer)) answer--;
+
+      // every group's bit against the rule
+      for (int g = 0; g < GROUPS; g++) begin
+        expect_up = link_at(g, answer - 3);
+        status_up = answer_value[number][4 + g];
+        if (status_up !== expect_up)
+          fail($sformatf("status sweep step %0d: STATUS %08h of ck_mgt edge %0d shows group %0d link %0d, the rule gives %0d",
+                         step, answer_value[number], answer, g, status_up, expect_up));
+      end
+
+      // offset of the last change of the swept group up to M
+      change = -1;
+      foreach (link_change_edge[group][i]) if (link_change_edge[group][i] <= answer) change = i;
+      if (change < 0) continue;
+      offset = answer - link_change_edge[group][change];
+      if (offset >= SPAN) continue;
+      shown = answer_value[number][4 + group] == link_change_state[group][change];
+      if (shown) seen[offset]++;
+      else hidden[offset]++;
+    end
+
+    // first offset that shows the change
+    lag  = -1;
+    text = "";
+    for (int i = 0; i < SPAN; i++) begin
+      if (seen[i] > 0 && lag < 0) lag = i;
+      if (seen[i] > 0 || hidden[i] > 0) text = {text, $sformatf(" %0d:%0d/%0d", i, seen[i], hidden[i])};
+    end
+    $display("NOTE: M minus the edge of the last link change, reads that show it / do not:%s", text);
+    if (delays.size() > 0)
+      note($sformatf("status sweep: STATUS answered %0d to %0d edges after the packet was taken", delays.min()[0],
+                     delays.max()[0]));
+    if (lag < 0 || lag < 2 || hidden[lag - 2] == 0)
+      fail("status sweep: the offsets do not straddle the first edge that shows a link change");
+    for (int i = lag + 1; i < SPAN; i++)
+      if (hidden[i] > 0) fail($sformatf("status sweep: a change %0d edges before M not shown, %0d showed it", i, lag));
+    $display("FIGURE status_link_lag_cycles %0d", lag);
+  endfunction
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1306,6 +1449,7 @@ module xbar_slice_tb;
     vector_phases = last_phase;
     if (test_name == "reset_mgt") add_waiting_sweep();
     if (test_name == "reset_tsv") add_link_resets();
+    if (test_name == "link") add_status_sweep();
 
     // reset from whatever state the slice starts in
     cycles(10);
@@ -1325,6 +1469,7 @@ module xbar_slice_tb;
     for (int phase = 1; phase <= vector_phases; phase++) run_phase(phase);
     if (test_name == "reset_mgt") run_waiting_sweep();
     if (test_name == "reset_tsv") run_link_resets();
+    if (test_name == "link") run_status_sweep();
 
     // idle, then every group's die must hold all read credits again
     current_phase = last_phase + 1;
@@ -1336,6 +1481,7 @@ module xbar_slice_tb;
     if (pending_count() != 0) fail("requests still pending at the end");
     report_sweep();
     if (test_name == "reset_mgt") check_waiting_sweep();
+    if (test_name == "link") check_status_sweep();
     note($sformatf("%0d reset releases checked to the edge", release_checks));
     note($sformatf("req_ready and rsp_valid steady between edges through %0d req_valid rises", valid_rises));
     if (config_depth_worst > 1)
