@@ -67,6 +67,7 @@ detailed_placement
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
+report_spare_reach
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

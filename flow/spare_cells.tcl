@@ -245,32 +245,51 @@ foreach object $untouched { $object setDoNotTouch 1 }
 # Reach
 # ------------------------------------------------------------------------------
 
-set worst_distance 0.0
-set worst_cell     ""
-set worst_cluster  ""
-foreach cell $logic {
-    lassign $cell name cell_x cell_y
-    set nearest ""
-    foreach cluster $clusters {
-        lassign $cluster column row x y
-        set distance [expr {hypot($x + $cluster_width / 2 - $cell_x, $y + $cluster_height / 2 - $cell_y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-            set owner   spare_${column}_${row}
+# Distance from every logic cell to its nearest cluster, once the cells are
+# legal, with the summary line of the spares
+proc report_spare_reach {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(.+)_tie$} [$inst getName] -> cluster]} continue
+        lassign [$inst getLocation] x y
+        lappend centres [list spare_$cluster $x $y]
+    }
+    set worst_distance 0.0
+    set worst_cell     ""
+    set worst_cluster  ""
+    set logic_count    0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+        if {[regexp {^(FILLER|DECAP|TAP|TIE)} [$master getName]]} continue
+        incr logic_count
+        set box [$inst getBBox]
+        set cell_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cell_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach centre $centres {
+            lassign $centre name x y
+            set distance [expr {hypot($x - $cell_x, $y - $cell_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set owner   $name
+            }
+        }
+        if {$nearest > $worst_distance} {
+            set worst_distance $nearest
+            set worst_cell     [$inst getName]
+            set worst_cluster  $owner
         }
     }
-    if {$nearest > $worst_distance} {
-        set worst_distance $nearest
-        set worst_cell     $name
-        set worst_cluster  $owner
-    }
+    set worst_distance [expr {$worst_distance / $dbu}]
+    set spare_count [expr {[llength $centres] * $::cluster_size}]
+    puts [format "Spare: farthest logic cell %s, %.1f um from %s" $worst_cell $worst_distance $worst_cluster]
+    puts [format "Spare: %d clusters, %d cells, %.2f%% of %d logic cells, pitch %.1f x %.1f um, largest distance %.1f um" \
+        [llength $centres] $spare_count [expr {100.0 * $spare_count / $logic_count}] $logic_count \
+        $::pitch_x $::pitch_y $worst_distance]
 }
-set worst_distance [expr {$worst_distance / $dbu}]
 
-set spare_count [expr {[llength $clusters] * $cluster_size}]
-puts [format "Spare: %d of %d grid points moved off keep-out areas, %d dropped" \
-    $moved [expr {$columns * $rows}] $dropped]
-puts [format "Spare: farthest logic cell %s, %.1f um from %s" $worst_cell $worst_distance $worst_cluster]
-puts [format "Spare: %d clusters, %d cells, %.2f%% of %d logic cells, pitch %.1f x %.1f um, largest distance %.1f um" \
-    [llength $clusters] $spare_count [expr {100.0 * $spare_count / [llength $logic]}] [llength $logic] \
-    $pitch_x $pitch_y $worst_distance]
+puts [format "Spare: %d of %d grid points moved off keep-out areas, %d dropped, %d channel clusters" \
+    $moved [expr {$columns * $rows}] $dropped $channel]
