@@ -214,18 +214,18 @@ proc crossing_partners {} {
     return [list $partners $owners]
 }
 
+# Name of a lane's leaf buffer, made from its gate's name, since several
+# lanes can share one parent net
+proc lane_leaf_name {gate} {
+    return lane_leaf_[string trim [regsub -all {[^A-Za-z0-9]+} $gate _] _]
+}
+
 # The lanes of a built tree: {gate {leaf divided_registers core_registers}}
 proc crossing_lanes {} {
     set lanes {}
     foreach gate [divider_gates] {
-        set parent_net [[$gate findITerm CLK] getNet]
-        set parent [$parent_net getFirstOutput]
-        if {$parent eq "NULL" || ![string match lane_parent* [[$parent getInst] getName]]} continue
-        set leaf ""
-        foreach iterm [$parent_net getITerms] {
-            if {[string match lane_leaf* [[$iterm getInst] getName]] && [$iterm isInputSignal]} { set leaf [$iterm getInst] }
-        }
-        if {$leaf eq ""} continue
+        set leaf [[ord::get_db_block] findInst [lane_leaf_name [sta_name $gate]]]
+        if {$leaf eq "NULL"} continue
         set core [lindex [net_subtree [[$leaf findITerm Y] getNet]] 0]
         dict set lanes [sta_name $gate] [list [sta_name $leaf] [gate_sinks $gate] $core]
     }
@@ -271,4 +271,26 @@ proc lane_offsets {divided core scene} {
     lassign [spread $divided_latencies] divided_low divided_high divided_mean
     lassign [spread $core_latencies] core_low core_high core_mean
     list [expr {$divided_low - $core_high}] [expr {$divided_high - $core_low}] [expr {$divided_mean - $core_mean}]
+}
+
+# Keeps repair and legalization off every cell of the lanes
+proc freeze_lanes {} {
+    set block [ord::get_db_block]
+    dict for {lane members} [crossing_lanes] {
+        lassign $members leaf divided core
+        foreach name [concat [list $lane $leaf] $divided $core] {
+            set inst [$block findInst $name]
+            $inst setDoNotTouch 1
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+# Swaps the cell of a lane gate or leaf buffer. The cell is left free to be
+# legalized, and freeze_lanes fixes it again afterwards.
+proc set_lane_cell {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] [get_lib_cells $master]
+    $inst setPlacementStatus PLACED
 }

@@ -125,10 +125,12 @@ foreach gate [divider_gates] {
                     -location [list $parent_x $parent_y] -buffer_name lane_parent -net_name lane_parent_net]
     set leaf [insert_buffer -buffer_cell $lane_leaf_cell -load_pins $core_pins \
                   -location [list $leaf_x $leaf_y] -buffer_name lane_leaf -net_name lane_leaf_net]
+    set leaf_inst [$block findInst [get_full_name $leaf]]
+    $leaf_inst rename [lane_leaf_name $gate_name]
     replace_cell [get_cells $gate_name] [get_lib_cells $lane_gate_cell]
 
     # Large lanes get a tree below the gate and below the leaf buffer.
-    set leaf_net [[[$block findInst [get_full_name $leaf]] findITerm Y] getNet]
+    set leaf_net [[$leaf_inst findITerm Y] getNet]
     if {[llength [gate_sinks $gate]] > $lane_direct_sinks} { lappend tree_nets [$gate_net getName] }
     if {[llength $core_pins] > $lane_direct_sinks} { lappend tree_nets [$leaf_net getName] }
     incr lane_count
@@ -251,6 +253,31 @@ set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -root_buf [lindex $cts_buffers 0] -buf_list $cts_buffers \
     -clk_nets [concat $root_nets $tree_nets]
 set_propagated_clock [all_clocks]
+
+# The lane parent buffers only kept each gate and leaf buffer together while
+# the tree was built. Both now move onto the tree net that fed the parent,
+# which saves the level that made the lane registers the latest of ck_core.
+foreach gate [divider_gates] {
+    set parent_net [[$gate findITerm CLK] getNet]
+    set parent [[$parent_net getFirstOutput] getInst]
+    if {![string match lane_parent* [$parent getName]]} continue
+    set feed [[$parent findITerm A] getNet]
+    foreach iterm [$parent_net getITerms] {
+        if {[$iterm getInst] eq $parent} continue
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $parent_net
+}
+
+# Repair keeps its hands off the lanes, and legalization leaves them where
+# they are: a resized or displaced register changes the load on its leaf
+# buffer or gate, and the shift mode hold buffers had moved lane offsets by 5
+# to 9 ps after the cells were chosen. Hold buffers can still go on their
+# inputs.
+detailed_placement
+freeze_lanes
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree

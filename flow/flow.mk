@@ -14,7 +14,7 @@ FLOOR_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/power.
 PLACE_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_query.tcl flow/spare_cells.tcl
 CLOSE_SCRIPTS  := flow/settings.tcl flow/settings_closure.tcl flow/corners.tcl flow/clock_query.tcl flow/report.tcl
 CTS_SCRIPTS    := $(CLOSE_SCRIPTS) flow/cts.tcl flow/lane_choice.tcl scripts/lane_choice.py flow/repair.tcl
-GROUTE_SCRIPTS := $(CLOSE_SCRIPTS) flow/groute.tcl flow/repair.tcl
+GROUTE_SCRIPTS := $(CLOSE_SCRIPTS) flow/groute.tcl flow/lane_choice.tcl scripts/lane_choice.py flow/repair.tcl
 ROUTE_SCRIPTS  := $(CLOSE_SCRIPTS) flow/droute.tcl
 FINAL_SCRIPTS  := $(CLOSE_SCRIPTS) flow/final.tcl
 ECO_SCRIPTS    := $(CLOSE_SCRIPTS) flow/eco.tcl
@@ -177,7 +177,16 @@ $(LAYOUT_DIR)/5_1_groute.def: $(FLOW_DIR)/groute.stamp $(LAYOUT_DIR)/4_cts.def
 	    OUT_PREFIX=$(LAYOUT_DIR)/5_1_shift $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/5_1_shift.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/5_1_shift.log; exit 1; }
 	@grep -h "^Repair\|GRT-9010\|GRT-9011\|GRT-9038" $(LAYOUT_DIR)/5_1_shift.log | tail -6
+	for corner in SS FF; do \
+	    CORNERS=$$corner PARASITICS=global IN_DB=$(LAYOUT_DIR)/5_1_shift.odb SDC=constraints/func.sdc \
+	        TABLE=$(LAYOUT_DIR)/5_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
+	        > $(LAYOUT_DIR)/5_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_1_lanes_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/lane_choice.py 0 20 $(LAYOUT_DIR)/5_1_lanes.tcl \
+	    $(LAYOUT_DIR)/5_1_lanes_SS.txt $(LAYOUT_DIR)/5_1_lanes_FF.txt > $(LAYOUT_DIR)/5_1_lanes.rpt
+	@tail -1 $(LAYOUT_DIR)/5_1_lanes.rpt
 	CORNERS="SS FF" MODE=func PARASITICS=global IN_DB=$(LAYOUT_DIR)/5_1_shift.odb SDC=constraints/func.sdc \
+	    EDITS=$(LAYOUT_DIR)/5_1_lanes.tcl \
 	    OUT_PREFIX=$(LAYOUT_DIR)/5_1_groute $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/5_1_groute.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/5_1_groute.log; exit 1; }
 	@grep -h "^Repair\|GRT-9010\|GRT-9011\|GRT-9038" $(LAYOUT_DIR)/5_1_groute.log | tail -6

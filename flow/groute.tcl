@@ -20,6 +20,12 @@ set_propagated_clock [all_clocks]
 # Global routing
 # ------------------------------------------------------------------------------
 
+# Clock nets keep the minimum width and take twice the spacing on every
+# layer, since the kit's width tables allow no doubled width. The lane
+# offsets then move little from the tree stage to the routed layout.
+create_ndr -name clock_spacing -spacing *2 -width *1
+assign_ndr -ndr clock_spacing -all_clocks
+
 set_global_routing_layer_adjustment $signal_layers $groute_adjustment
 foreach {layer adjustment} $groute_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

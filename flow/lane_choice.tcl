@@ -9,7 +9,21 @@ read_db $::env(IN_DB)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_tree_constraints $::env(SDC) placement
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+
+# On a routed stage the database keeps only the guides, so the global routes
+# are made again first.
+if {$parasitics eq "global"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    set_global_routing_layer_adjustment $signal_layers $groute_adjustment
+    foreach {layer adjustment} $groute_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100
+}
+read_tree_constraints $::env(SDC) $parasitics
 
 # A session holds one corner, because with several loaded a divided clock
 # takes the slow corner's latency up to its gate at the fast one too.
@@ -22,10 +36,10 @@ foreach gate_cell $lane_gate_choices {
     foreach leaf_cell $lane_leaf_choices {
         dict for {gate lane} $lanes {
             lassign $lane leaf
-            replace_cell [get_cells $gate] [get_lib_cells $gate_cell]
-            replace_cell [get_cells $leaf] [get_lib_cells $leaf_cell]
+            set_lane_cell $gate $gate_cell
+            set_lane_cell $leaf $leaf_cell
         }
-        estimate_parasitics -placement
+        estimate_wires $parasitics
         dict for {gate lane} $lanes {
             lassign $lane leaf divided core
             set offsets [lane_offsets $divided $core $scene]
@@ -35,4 +49,4 @@ foreach gate_cell $lane_gate_choices {
     }
 }
 close $table
-puts "Lanes: [dict size $lanes] lanes, [llength $lane_gate_choices] x [llength $lane_leaf_choices] cell pairs at $::env(CORNERS)"
+puts "Lanes: [dict size $lanes] lanes, [llength $lane_gate_choices] x [llength $lane_leaf_choices] cell pairs at $::env(CORNERS), $parasitics wires"

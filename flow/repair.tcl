@@ -3,17 +3,14 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_query.tcl]
 
 set out_prefix $::env(OUT_PREFIX)
 set mode       $::env(MODE)
 read_db $::env(IN_DB)
 source $platform/setRC.tcl
 
-# Cell edits chosen after the tree, such as the lane gates and leaf buffers
-if {[info exists ::env(EDITS)]} {
-    source $::env(EDITS)
-    detailed_placement
-}
+set edits [expr {[info exists ::env(EDITS)] ? $::env(EDITS) : ""}]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -32,6 +29,15 @@ if {$routed} {
 }
 read_tree_constraints $::env(SDC) $::env(PARASITICS)
 if {$routed} { global_route -start_incremental }
+
+# Cell edits chosen in sessions of their own, such as the lane gates and leaf
+# buffers, go in ahead of the repair.
+if {$edits ne ""} {
+    source $edits
+    detailed_placement
+    freeze_lanes
+    estimate_wires $::env(PARASITICS)
+}
 
 puts [format "Repair %s before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
