@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_query.tcl]
 
 set step    $::env(ECO_STEP)
 set mode    $::env(MODE)

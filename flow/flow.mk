@@ -17,7 +17,7 @@ CTS_SCRIPTS    := $(CLOSE_SCRIPTS) flow/cts.tcl flow/lane_choice.tcl scripts/lan
 GROUTE_SCRIPTS := $(CLOSE_SCRIPTS) flow/groute.tcl flow/lane_choice.tcl scripts/lane_choice.py flow/repair.tcl
 ROUTE_SCRIPTS  := $(CLOSE_SCRIPTS) flow/droute.tcl
 FINAL_SCRIPTS  := $(CLOSE_SCRIPTS) flow/final.tcl
-ECO_SCRIPTS    := $(CLOSE_SCRIPTS) flow/eco.tcl
+ECO_SCRIPTS    := $(CLOSE_SCRIPTS) flow/eco.tcl flow/lane_choice.tcl scripts/lane_choice.py
 MODES_SDC      := constraints/func.sdc constraints/shift.sdc
 
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
@@ -240,14 +240,31 @@ define eco_round
 	if [ -f $(LAYOUT_DIR)/6_2_$(1).odb ]; then input=$(LAYOUT_DIR)/6_2_$(1); fi
 endef
 
-# Shift hold is repaired first and func last, as in the clock tree stage, so
-# that func setup repair sees the new hold buffers. With nothing failing and
-# no edit list, 6_final is a copy of 6_1_fill.
+# Lanes that miss the window on the extracted layout first take new gate and
+# leaf cells in an edit round of their own. Shift hold is then repaired first
+# and func last, as in the clock tree stage, so that func setup repair sees
+# the new hold buffers. With nothing failing and no edit, 6_final is a copy of
+# 6_1_fill.
 $(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/eco.stamp $(LAYOUT_DIR)/6_1_fill.def $(ECO_TCL)
 	@rm -f $(ECO_LOG)
 	@printf '%-7s %-6s %-6s %9s %9s %9s %9s %6s %6s %6s\n' figures mode corner \
 	    setup_wns setup_tns hold_wns hold_tns slew cap fanout > $(ECO_SUMMARY)
+	for corner in SS FF; do \
+	    CORNERS=$$corner PARASITICS=extracted IN_DB=$(LAYOUT_DIR)/6_1_fill.odb SDC=constraints/func.sdc \
+	        TABLE=$(LAYOUT_DIR)/6_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
+	        > $(LAYOUT_DIR)/6_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_1_lanes_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/lane_choice.py --trim 0 20 $(LAYOUT_DIR)/6_1_lanes.tcl \
+	    $(LAYOUT_DIR)/6_1_lanes_SS.txt $(LAYOUT_DIR)/6_1_lanes_FF.txt > $(LAYOUT_DIR)/6_1_lanes.rpt
+	@tail -1 $(LAYOUT_DIR)/6_1_lanes.rpt
 	@input=$(LAYOUT_DIR)/6_1_fill; \
+	if grep -q '^set_lane_cell' $(LAYOUT_DIR)/6_1_lanes.tcl; then \
+	    rm -f $(LAYOUT_DIR)/6_2_lanes.odb; \
+	    ECO_STEP=edit ECO_TCL=$(LAYOUT_DIR)/6_1_lanes.tcl CORNERS="SS FF" MODE=func IN_DB=$$input.odb \
+	        SDC=constraints/func.sdc FIGURES=$(ECO_SUMMARY) OUT_PREFIX=$(LAYOUT_DIR)/6_2_lanes \
+	        $(LAYOUT) flow/eco.tcl >> $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }; \
+	    input=$(LAYOUT_DIR)/6_2_lanes; \
+	fi; \
 	$(if $(ECO_TCL),$(call eco_round,edit,func);) \
 	$(call eco_figures,before,$$input); \
 	for mode in shift func; do \

@@ -23,6 +23,7 @@ if {$parasitics eq "global"} {
     }
     global_route -congestion_iterations 100
 }
+if {$parasitics eq "extracted"} { set_extraction_rules_file $platform/rcx_patterns.rules }
 read_tree_constraints $::env(SDC) $parasitics
 
 # A session holds one corner, because with several loaded a divided clock
@@ -30,7 +31,16 @@ read_tree_constraints $::env(SDC) $parasitics
 set scene [lindex [scene_names] 0]
 set lanes [crossing_lanes]
 set table [open $::env(TABLE) w]
-puts $table [format "%-44s %-20s %-22s %-22s %8s %8s %8s" lane leaf_buffer gate leaf low high mean]
+puts $table [format "%-44s %-20s %-22s %-22s %8s %8s %8s %s" lane leaf_buffer gate leaf low high mean now]
+
+# The cells that the lanes have now, marked so that a trim of a routed layout
+# changes only the lanes that miss the window
+dict for {gate lane} $lanes {
+    lassign $lane leaf divided core
+    puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f %s" $gate $leaf \
+        [get_property [get_cells $gate] ref_name] [get_property [get_cells $leaf] ref_name] \
+        {*}[lane_offsets $divided $core $scene] 1]
+}
 
 foreach gate_cell $lane_gate_choices {
     foreach leaf_cell $lane_leaf_choices {
@@ -39,12 +49,14 @@ foreach gate_cell $lane_gate_choices {
             set_lane_cell $gate $gate_cell
             set_lane_cell $leaf $leaf_cell
         }
-        estimate_wires $parasitics
+        # Extracted wires stay as they are when only the cells change.
+        if {$parasitics ne "extracted"} { estimate_wires $parasitics }
         dict for {gate lane} $lanes {
             lassign $lane leaf divided core
             set offsets [lane_offsets $divided $core $scene]
             if {![llength $offsets]} { error "Lanes: no latencies for $gate" }
-            puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f" $gate $leaf $gate_cell $leaf_cell {*}$offsets]
+            puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f %s" $gate $leaf $gate_cell $leaf_cell \
+                {*}$offsets 0]
         }
     }
 }

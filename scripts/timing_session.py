@@ -42,9 +42,11 @@ def run(def_file, corner, mode, out_dir, pairs=False, spef=None, threads=4):
 
 
 def read(table):
-    """Sinks by register, crossing pairs and the timer's endpoint counts."""
+    """Sinks by register, crossing pairs, the timer's endpoint counts and the
+    spare flops, whose clock is tied off until an ECO uses them."""
     sinks = {}
     unclocked = []
+    spares = []
     pairs = []
     endpoints = []
     missed = []
@@ -55,7 +57,7 @@ def read(table):
                 _, pin, master, kind, clock, early, late = fields
                 register = pin.rsplit("/", 1)[0]
                 if clock == "-":
-                    unclocked.append(pin)
+                    (spares if register.startswith("spare_") else unclocked).append(pin)
                     continue
                 if register in sinks and sinks[register]["clock"] != clock:
                     raise SessionError(f"{register} is clocked by {sinks[register]['clock']} and {clock}")
@@ -69,7 +71,7 @@ def read(table):
                 missed.append((fields[1], fields[2], fields[3]))
     if not sinks:
         raise SessionError(f"{table} lists no clocked register")
-    return sinks, unclocked, pairs, endpoints, missed
+    return sinks, unclocked, pairs, endpoints, missed, spares
 
 
 def domains(sinks):
