@@ -32,6 +32,9 @@ r12    e30aa95     release    64,377            +39.0     0.0        +9.4     0 
 r13    39fcfa1     release    64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS, release 1.0
 r14    120edd5     ECO 1      64,045            \-        \-         \-       \-        0      6 cells added, 3 removed
 r15    4a56831     release    64,033            +38.8     0.0        +9.4     \-        0      SIGNOFF PASS, both releases
+r16    3963c74     groute     65,001            +31.5     0.0        +19.9    35 edges  \-     lanes: 1,293 / 96 pairs outside
+r17    3963c74     groute     65,001            +23.3     0.0        +20.0    176 edges \-     trunk: skew 124.7, 1,949 / 0
+r18    b3f2c59     layout     65,001            +9.2      0.0        +19.6    200 edges 0      window met, 0 / 0 pairs outside
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -76,3 +79,11 @@ Each run with a record of its own is listed below.
   checkout of 4a56831, with both configurations signed off, the figures
   before and after ECO 1, the own reports on the ECO database and the record
   of the ECO configuration.
+* ``r16_attempt1.rst``: release 2.0, attempt 1: crossing lanes with their
+  own gates and leaf buffers under the tree builder's top, without clusters,
+  judged at the tree stage and on the global routes.
+* ``r17_attempt2.rst``: attempt 2: a designed trunk with ten region taps and
+  lane clusters, which missed the insertion and skew limits.
+* ``r18_attempt3.rst``: attempt 3: lane clusters under the tree builder's
+  top, its four passes, the lane trim on the routed layout, and the window
+  met at every pair, with the table per lane.
