@@ -15,7 +15,8 @@ severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``); the project's own simulations and checks are named by their
 make target. Section 4 adds the faults that the model check of the die link
-found, and section 5 the fault found in release 1.0.
+found, section 5 the fault found in release 1.0, and section 6 the review
+of the release 2.0 plan.
 
 2 First review
 ==============
@@ -226,3 +227,130 @@ scan_in, because the chains are stitched in the layout, so no run depends on
 the other four bits, and the shift through all 24 chains is simulated on the
 routed netlist by ``make scan-shift``.
 
+6 Release 2.0
+=============
+
+6.1 Plan review
+---------------
+
+The release 2.0 plan was first drafted with a designed trunk and, for each
+die group, two sibling branches of equal depth below it, one for the group's
+divider gate and one for its ck_core crossing registers. It was reviewed once,
+by a review that received only the requirements and the plan and recomputed
+its budgets from release 1.1's run records. The findings of the following
+table were shown, and the plan was rewritten for them. Runs r16 to r18 are
+the three layout attempts of release 2.0, and r19 its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``send_valid`` pairs with 298 ck_tsv registers and ``read_valid_q`` with 266 ck_core registers, so the offsets under one gate span its subtree skew plus its partners' skew. Equal sibling subtrees at release 1.1's ck_tsv skews (10.8 to 16.0 ps) span 21.6 to 32.0 ps before routing against the 20 ps window, and run r10's attempt 3, which built this structure, spread 17.9 to 33.2 ps
+     - high
+     - crossing lanes of 32 bits, each with its own control register copies and its own gate, the gate and the lane's ck_core leaf on one parent net, and a lane budget of 6.6 ps at SS and 6.8 ps at FF (specification, sections 2.2, 6.2 and 6.5)
+     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r19)
+   * - V2
+     - A trunk of doubled width is 0.048 um on M5 and 0.064 um on M6, which the kit's LEF width tables do not allow and its DRC deck flags, so every trunk segment fails DRC
+     - medium
+     - the clock routing rule keeps the minimum width and doubles the spacing (specification, section 6.4)
+     - DRC of the sign-off run on the routed release 2.0 (run r19)
+   * - V3
+     - Routing only a tree that meets the window at the tree stage leaves nothing to ship when no attempt meets it, and release 1.1's database cannot stand in for the changed RTL
+     - medium
+     - the best attempt is routed in any case and judged again after extraction, and a missed window stays in signoff/pending with its figure
+     - the records of runs r16 to r19: each attempt was judged at global route, and the third was routed and judged after extraction
+   * - V4
+     - ``u_ingress<g>.link_up`` is read by the configuration unit's status register, so it pairs with a die gate and with the configuration gate. A copy per gate loaded from the same source still pairs with both, at about 9 to 51 ps at SS at the configuration gate or -31 to +11 ps at the die gate
+     - medium
+     - the configuration unit reads its own ``link_up_q``, loaded one ck_core cycle later, and STATUS[7:4] follows the link one cycle later (specification, section 2.2)
+     - the crossing report on the ``link_up_q`` pairs (run r19), and test=link, which sweeps a link change across STATUS reads and checks each answer against the link state at A + 3 (it prints status_link_lag_cycles)
+   * - V5
+     - A core width derived from the synthesized area keeps release 1.1's 6,043 sites only within an area band of 8.1 um2. One more site column gives 55,715.7 um2 against the die area goal of 55,710 um2
+     - medium
+     - core and die sizes fixed at release 1.1's figures (specification, section 5.1)
+     - the die_area_um2 goal of the sign-off run (run r19) and make check-place
+
+The review did not check hold at the pass-through tap, the IR drop of the
+compact lane clusters, hold in shift mode after the tree change, or setup from
+the deeper crossing registers. The records of runs r16 to r19 give each of
+these. test=link sees a status copy one edge early, but not one edge late:
+every ck_mgt edge is also a ck_tsv edge, so M - A is always even and a copy
+loaded at A + 3 answers as one loaded at A + 2. This weakness stays listed.
+
+6.2 Findings of the release 2.0 review
+--------------------------------------
+
+The rewritten plan was reviewed again with the requirements alone, and the
+budgets were recomputed from the kit's Liberty and LEF files. The findings
+are listed in the following table with what release 2.0 does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The domain resets are ck_core registers that pair with divided registers under every lane gate of their domain, so a single reset register spans all lanes of four regions
+     - high
+     - every lane gate gets its own copy of its domain reset, loaded from the same source on the same edge: 36 copies of the ck_tsv reset, 5 of the ck_mgt reset and 4 of the map reset. No reset moves by a cycle
+     - the crossing report per lane, test=reset_tsv, test=reset_mgt, test=reset_all and the four-state reset simulation
+   * - W2
+     - With 5% OCV on the gate and buffer below the parent net, a lane whose nominal pairs reach 15.6 ps at SS reaches 20.2 ps, and one more flop 30 um from the gate moves the offset by 8 ps
+     - medium
+     - the window is judged on late arrivals with the constraints' derates, and each lane's gate and leaf cells are chosen from its own load at SS and at FF after placement (section 6 of the specification)
+     - the lane table of each attempt at the tree stage, global route and after extraction
+   * - W3
+     - With one gate a lane, no gate is left for the forwarded clock ck_tsv_out{g}
+     - medium
+     - the control lane's gate drives ck_tsv_out{g}, as the single gate did in release 1.1, and the die ports keep their budget against the mean arrival at the port registers
+     - the sign-off port budgets and the pair timing of the hand-off views
+   * - W4
+     - A doubled width is illegal on every layer from M2 to M7, not only on M5 and M6
+     - medium
+     - the clock rules keep the minimum width on every layer and widen only the spacing
+     - DRC of the sign-off run
+   * - W5
+     - A single pass-through tap at the centroid of the band lies 155 um from every one of its registers
+     - medium
+     - the designed trunk was built as an attempt and missed the insertion and skew limits, so release 2.0 keeps the tree builder's top, which has no such tap
+     - the record of attempt 2 (run r17)
+   * - W6
+     - Spare flops with tied inputs are unclocked, outside the scan chains and not listed
+     - medium
+     - spare inputs are tied by a TIELO cell of each cluster, the spare flops are listed as unscanned (section 7 of the specification) and the placed stage's check of unconstrained endpoints leaves them out by name. A spare flop used on a crossing needs the lane's cells chosen again
+     - make check-place and the sign-off run
+   * - W7
+     - A die-group tap at its registers' centroid falls inside the command queue, north of where the trunk must stay
+     - low
+     - as W5, the release has no designed trunk
+     - the record of attempt 2 (run r17)
+   * - W8
+     - A 30 um spare grid does not reach the north end of the SRAM channels
+     - low
+     - each SRAM channel gets a cluster of its own, which brings every logic cell within 21.5 um of a cluster
+     - the Spare line of the placement log
+   * - W9
+     - The SRAMs' 50 ps input hold does not scale with corner, while the early clock that meets it shrinks at FF
+     - low
+     - none in the design: SRAM hold is checked at FF by the sign-off run, and every SRAM figure is marked as an estimate
+     - the sign-off run
+   * - W10
+     - The fixed outline starts above the 46% utilization of the plan
+     - low
+     - the specification gives the release 2.0 starting utilization, and the placement check keeps its range of 45 to 52%
+     - make check-place
+   * - W11
+     - With ECO 1 in the RTL, an ECO build that still applied its patch would apply it twice
+     - low
+     - eco/eco1 and its sign-off configuration are removed from main, and the functional ECO targets ask for an ECO name
+     - make signoff on a clean checkout

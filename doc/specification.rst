@@ -75,25 +75,70 @@ loaded from the phase:
 In this document a ck_core edge that is also a ck_tsv edge is an A edge, and
 the edge between two A edges is a B edge.
 
-Each divided clock is made by local clock gates (``clock_gate``, one
-ICGx1_ASAP7_75t_R each), placed next to the ck_core registers that they
-exchange data with and fed from the ck_core tree of that region. The gates are
-listed in the following table.
+Each divided clock is made by local clock gates (``clock_gate``), placed with
+the registers that they clock and fed from the ck_core tree of their region.
+Every crossing between ck_core and a divided clock is cut into lanes. A lane
+contains a slice of the crossing on both sides, its own copy of each control
+register that the slice pairs with, and its own gate, which clocks only the
+lane's divided registers. The gates are listed in the following table, with
+g the die group, l the lane (0 to 7) and p the host port.
 
-============  =====  ==========================================================
-Clock         Gates  Region
-============  =====  ==========================================================
-ck_tsv        4      one in each die port, south of the group's macros
-ck_mgt        5      one beside each mapping table, one for configuration and
-                     balance
-============  =====  ==========================================================
+======  =============  =======================================  =====  ====================================================
+Clock   Lane           Gate                                     Count  Divided registers
+======  =============  =======================================  =====  ====================================================
+ck_tsv  control        ``u_die<g>.u_tsv_gate``                  4      command, link state, credits, read tag and valid,
+                                                                       output hold, and the forwarded clock ck_tsv_out{g}
+ck_tsv  write          ``u_die<g>.g_write_lane[l].u_tsv_gate``  32     write data bits 32l+31 to 32l
+ck_tsv  read           ``u_die<g>.g_read_lane[l].u_tsv_gate``   32     read data bits 32l+31 to 32l and
+                                                                       ``read_valid_lane_q[l]``
+ck_mgt  configuration  ``u_config.u_mgt_gate``                  1      configuration and balance
+ck_mgt  mapping        ``u_map<p>.u_mgt_gate``                  4      mapping table of port p
+======  =============  =======================================  =====  ====================================================
 
-Each gate's enable is a local register loaded with ``tsv_next`` (or
-``mgt_next``) one cycle early, so the divided clocks rise exactly on ck_core
-rising edges, carry one gate delay, and are high for one ck_core high phase.
-The test enable of every divider gate is scan_mode, so every register receives
-every scan_clk edge in shift mode. Each group's gate output also drives its
-forwarded clock ck_tsv_out{g}.
+Each die port therefore has 17 ck_tsv gates, 68 in all, and ck_mgt keeps the
+5 gates of release 1.1. The control registers are copied into the lanes as the
+following table lists. Every copy is loaded from the same source on the same
+edge as its original, and synthesis keeps the copies apart, so every port and
+register behaves as in release 1.1. The originals of ``send_valid``,
+``send_write`` and ``read_valid_q`` serve the control lane, and those of
+``mgt_reset`` and ``output_hold`` the ck_core registers that read them. The
+single ``tsv_reset`` and ``map_reset`` registers of release 1.1 had no ck_core
+reader and became the per-group and per-table copies.
+
+===================================  ===========  =======  ================  =============================
+Copy                                 Unit         Clock    Copies            Paired with
+===================================  ===========  =======  ================  =============================
+``send_valid_lane[l]``               egress       ck_core  8 a group         die port write data of lane l
+``send_write_lane[l]``               egress       ck_core  8 a group         die port write data of lane l
+``read_valid_lane_q[l]``             die port     ck_tsv   8 a group         ingress crossing register
+                                                                             bits of lane l
+``tsv_reset[g]``                     reset_ctrl   ck_core  1 a group         control lane of group g
+``tsv_reset_lane[g][l]``             reset_ctrl   ck_core  8 a group         read lane l
+``output_hold_group[g]``             clock_gen    ck_core  1 a group         control lane of group g
+``mgt_reset_config``                 reset_ctrl   ck_core  1                 configuration gate
+``mgt_reset_map[p]``                 reset_ctrl   ck_core  4                 mapping table gate of port p
+``map_reset[p]``                     reset_ctrl   ck_core  4                 mapping table of port p
+===================================  ===========  =======  ================  =============================
+
+Lanes are 32 bits wide. The SRAM data pins of one lane then lie within 1.5 um
+(pin pitch 0.048 um), and a lane holds about 34 ck_core and 33 ck_tsv
+registers, a load that one leaf buffer and one gate can drive. Section 6.5
+derives the width from the lane budget.
+
+Each gate has its own enable register ``gate_enable``, placed beside it and
+loaded with ``tsv_next`` (or ``mgt_next``) one cycle early, so the divided
+clocks rise on ck_core rising edges, carry one gate delay, and are high for
+one ck_core high phase. The test enable of every divider gate is scan_mode,
+so every register receives every scan_clk edge in shift mode.
+
+A register that pairs with gates in two regions cannot be copied apart,
+because each copy would still pair with both gates. It is retimed instead.
+The configuration unit reads each group's link state through a ck_core
+register of its own (``link_up_q``), which is loaded one ck_core cycle after
+the ingress's ``link_up`` and placed in the configuration lane. STATUS[7:4]
+therefore follows the link one ck_core cycle later than in release 1.1. The
+frame-error registers of the host ports pair only with the configuration gate,
+and are placed in the configuration lane instead of at their ports.
 
 2.3 Divider phase after reset and scan
 --------------------------------------
@@ -391,12 +436,31 @@ credits before the reset has cleared it.
 5.1 Outline
 -----------
 
-The core is a rectangle of about 2:1, long side east-west, sized for 46%
-starting utilization (cells and macros over the core area). Its width is set by
-the macro row. One group needs 33.25 + 12 + 33.25 = 78.5 um for its two 64x256
-macros and their shared channel, so four groups with halos need at least 320
-um. The flow derives the height from the synthesized area. The macros give
-the following area.
+The outline, pin positions, macro placement and power grid are those of
+release 1.1, so the LEF abstract and the pin order seen by the base die do not
+change. The core and die sizes are fixed figures, given in the following
+table.
+
+===============  ===============================================
+Item             Value
+===============  ===============================================
+Core             326.322 x 164.160 um (6,043 sites by 608 rows)
+Die              330.642 x 168.480 um, 2.16 um margin each side
+Die area         55,706.6 um2, goal at most 55,710 um2
+===============  ===============================================
+
+The core is a rectangle of about 2:1, long side east-west. It is not derived
+from the synthesized area, because a derived width stays at release 1.1's
+6,043 sites only within a band of about 8 um2 of cell area, and one more site
+column gives a die of 330.696 x 168.480 um, or 55,715.7 um2, which exceeds the
+goal. The width still meets the macro row. One group needs 33.25 + 12 + 33.25 = 78.5 um
+for its two 64x256 macros and their shared channel, so four groups with halos
+need at least 320 um. The height is 76 steps of 2.16 um, which fit both the
+rows and the 0.048 um track grid of M4, so the macros flush with the north edge
+keep their pins on the tracks. The floorplan stage reports the starting
+utilization (cells and macros over the core area) from the synthesized area.
+It was 45.7% in release 1.1 against the 46% target, and the placement check
+accepts 45% to 52%. The macros give the following area.
 
 ================  =====  ==============  ============
 Macro             Count  Size (um)       Area (um2)
@@ -412,14 +476,19 @@ Total             12                     13,894
 Each die group owns a column of one quarter of the width, group 0 at the
 west. Its two 64x256 macros sit flush with the north core edge, the write data
 queue mirrored (MY) and the read return queue unmirrored, so that both pin
-edges face a shared channel of 12 um. The 128x64 command queue sits
-below the channel mouth. The die port and crossing registers sit in the
-channel and in the band south of the macros, under the group's north pins.
-About 1,040 SRAM pin wires leave each channel through its mouth, so the mouth,
-the lowest 4.32 um of the channel and a 3 um band beside the command queue's
-pin edge carry soft placement blockages that keep logic out of them.
-Macros block M1 to M4, so die port wires reach the band over the macros on M5
-and M7.
+edges face a shared channel of 12 um. The 128x64 command queue sits below the
+channel mouth. The die port and crossing registers sit in the channel and in
+the band south of the macros, under the group's north pins. About 1,040 SRAM
+pin wires leave each channel through its mouth, so the mouth, the lowest 4.32
+um of the channel and a 3 um band beside the command queue's pin edge carry
+soft placement blockages that keep logic out of them. Macros block M1 to M4,
+so die port wires reach the band over the macros on M5 and M7.
+
+The registers of each lane (2.2) are placed as one cluster of about 8 x 6 um,
+with the lane's leaf buffer and gate inside it. A write or read lane's
+cluster lies next to the SRAM pins of its 32 bits, and the control lane's
+cluster under the group's north pins. The configuration lane sits with
+configuration and balance, and each mapping table's lane beside its table.
 
 Host port p owns the south end of column p, with its steering registers and
 mapping table and the read crossbar output for port p. The crossbars run
@@ -431,47 +500,284 @@ clock generator at the south edge centre.
 5.3 Pins
 --------
 
-South pins are host0 to host3 from west to east, with the clock, reset and
-test pins between host1 and host2. North pins are dg0 to dg3 and ck_tsv_out0
-to ck_tsv_out3 over their columns, and rst_tsv_n at the centre. Signal pins
-use M5 on the north and south edges and M4 on the west and east edges. Each
-pass_east bit lies at the height of the same pass_west bit, so that abutting
-copies meet bit for bit. M7 straps are the supply pins.
+Every signal pin is placed at its release 1.1 position, from a table
+generated from the routed release 1.1 layout (``flow/pin_table.txt``). The
+table holds the following order. South pins are host0 to host3 from west to
+east, with the clock, reset and test pins between host1 and host2. North pins
+are dg0 to dg3 and ck_tsv_out0 to ck_tsv_out3 over their columns, and
+rst_tsv_n at the centre. Signal pins use M5 on the north and south edges and
+M4 on the west and east edges. Each pass_east bit lies at the height of the
+same pass_west bit, so that abutting copies meet bit for bit. M7 straps are the
+supply pins. The floorplan stage stops on a port that has no pin in the table.
+
+5.4 Spare cells
+---------------
+
+Spare cells are placed after global placement, so that a later change can be
+made on the metal layers alone. They amount to about 1% of the logic cells, in
+clusters of 15 cells. The clusters sit on a grid whose count follows from the
+logic cell count and whose pitch is kept small enough that the centre of a grid
+cell lies within 30 um of its corners. A node that falls on a macro, its halo
+or a placement blockage moves to the nearest free rows within half a pitch, or
+is dropped. Each SRAM channel lies beyond the grid's reach, so it gets a
+cluster of its own a third of the way down from its top. Every input of a
+spare cell is tied low by the tie cell of its cluster, including the clock and
+data inputs of the flops, and every output is left open. The instances are
+named ``spare_*``, so they are found by name, and are fixed after
+legalization. A cluster contains the cells of the following table.
+
+=====================  =========  ========================
+Cell                   A cluster  Master
+=====================  =========  ========================
+NAND2                  2          NAND2x1_ASAP7_75t_R
+NOR2                   2          NOR2x1_ASAP7_75t_R
+INV                    2          INVx1_ASAP7_75t_R
+BUF                    2          BUFx2_ASAP7_75t_R
+AO21                   2          AO21x1_ASAP7_75t_R
+OA21                   2          OA21x2_ASAP7_75t_R
+Flop                   2          DFFHQNx1_ASAP7_75t_R
+Tie low                1          TIELOx1_ASAP7_75t_R
+=====================  =========  ========================
+
+On the release 2.0 placement this gives 54 grid clusters on a pitch of 32.6 x
+27.4 um and 4 channel clusters (58 clusters, 870 cells, 1.15% of the logic
+cells), and every logic cell lies within 21.5 um of a cluster. A change that
+uses a spare flop on a crossing must choose the lane's gate and leaf cells
+again.
 
 6 Clock tree
 ============
 
-The three functional trees are built from the root with matched insertion
-delay. The budget at SS is given in the following table.
+6.1 Tree top
+------------
 
-=======================================  =========  ===============
-Segment                                  ck_core    ck_tsv, ck_mgt
-=======================================  =========  ===============
-port buffer and clock mux                30 ps      30 ps
-ck_core tree to the leaf or the gate     300 ps     240 to 280 ps
-local gate and its subtree                          80 to 110 ps
-insertion limit                          350 ps     420 ps
-=======================================  =========  ===============
+The tree builder builds the ck_core tree from the clock mux at the south edge
+centre down to the registers and to one sink for each lane, and balances the
+lanes against the rest of the tree. The insertion budget at SS is given in
+the following table.
 
-Each local gate is tapped one or two levels above the ck_core leaves, so that
-at every crossing pair the divided clock arrives 0 to 20 ps after ck_core at
-both SS and FF. The ck_tsv to ck_core direction then has hold margin, and each
-ck_core to ck_tsv bit needs at most one hold buffer. The targets are 80 ps of
-skew within each domain, and an arrival difference of at most 60 ps at every
-crossing pair at SS and FF. The SRAM clock pins are hung on the register tree.
+==============================================  =========  ===============
+Segment                                         ck_core    ck_tsv, ck_mgt
+==============================================  =========  ===============
+port buffer and clock mux                       30 ps      30 ps
+tree to the lane's parent net                   270 ps     270 ps
+leaf buffer or gate, with its net               40 ps      60 ps
+insertion limit                                 350 ps     420 ps
+==============================================  =========  ===============
+
+The targets are 80 ps of skew within each domain, an arrival difference of at
+most 60 ps at every crossing pair at SS and FF, and a window in which the
+divided clock arrives 0 to 20 ps after ck_core at every crossing pair at both
+corners. Inside the window the ck_tsv to ck_core direction has hold margin,
+and each ck_core to ck_tsv bit needs at most one hold buffer.
+
+A designed trunk, with a root buffer at the mux, two spine buffers and one
+tap buffer at the register centroid of each clock region, was built as the
+second attempt of release 2.0 (run r17). With the tree builder below its taps
+it reached 380.8 ps of ck_core insertion and 129.4 ps of skew at SS at the
+tree stage, and shift mode then needed 12,411 hold buffers. It remains in the
+flow as the setting ``clock_trunk`` and is off in release 2.0.
+
+6.2 Lanes
+---------
+
+Each lane has a leaf buffer for its ck_core registers and its divider gate
+for its divided registers, with no further buffer below either, except that
+the configuration lane's two sides have trees of their own below them because
+they hold more than 140 registers each. While the tree is built, a lane
+buffer drives the leaf buffer and the gate, so that the tree builder sees the
+lane as one sink. After the tree is built the lane buffer is removed, and the
+leaf buffer and the gate hang on the tree net that fed it, the lane's parent
+net. Both sides of every pair in the lane then see the same tree down to that
+net. The lane's registers and gate are placed as one cluster (section 5.2),
+and after the tree is built every cell of a lane is fixed in place and kept
+from resizing. A register that repair resized or that legalization moved
+would change the load on its leaf buffer or gate, and the shift mode hold
+buffers had moved lane offsets by 5 to 9 ps in this way (run r18).
+
+The gate cell and the leaf buffer cell are chosen for each lane from the
+candidates of the following table, in two timing sessions, one with the SS
+corner alone and one with the FF corner alone. A session with both corners
+loaded gives a divided clock the slow corner's latency up to its gate at the
+fast corner too, so it is not used for the choice. The choice keeps the pair
+whose worst crossing pair lies deepest inside the window at both corners. It
+is made at the tree stage on placement wires and made again on the global
+routes, ahead of the last repair. On the routed and extracted layout it is
+made a third time, and only the lanes whose present cells leave a pair
+outside the window at SS or FF take new cells, in an edit round of the ECO
+stage that reroutes the nets it touches.
+
+==========  ======================================================================
+Cell        Candidates
+==========  ======================================================================
+Gate        ICGx3, ICGx4, ICGx5, ICGx6p67DC and ICGx8DC in LVT, ICGx4 and ICGx8DC
+            in RVT
+Leaf        BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f in LVT, BUFx2 and BUFx4
+            in RVT
+==========  ======================================================================
+
+6.3 SRAM clocks
+---------------
+
+Each SRAM clock pin is fed from the ck_core tree two levels above the
+registers, through a buffer of its own beside the nearest ck_core leaf buffer
+that is not a lane's. The branch keeps the pin's clock early, which meets the
+SRAM's 50 ps input hold without long buffer chains, and keeps the macro's load
+off the lane nets.
+
+6.4 Routing rule
+----------------
+
+Every clock net is routed with a non-default rule that keeps the minimum width
+and doubles the spacing on every layer, because the kit's width tables allow
+no doubled width. The widths are given in the following table.
+
+=====  =============  ==========================  ==========  ============
+Layer  Minimum width  Widths allowed (LEF table)  Rule width  Rule spacing
+=====  =============  ==========================  ==========  ============
+M4     0.024 um       0.024, 0.12, 0.216 um       0.024 um    0.048 um
+M5     0.024 um       0.024, 0.12, 0.216 um       0.024 um    0.048 um
+M6     0.032 um       0.032, 0.16, 0.288 um       0.032 um    0.064 um
+M7     0.032 um       0.032, 0.16, 0.288 um       0.032 um    0.064 um
+=====  =============  ==========================  ==========  ============
+
+A doubled width (0.048 um on M4 and M5, 0.064 um on M6 and M7) fails the
+kit's DRC deck. The global router has no order among nets, so clock nets are
+routed together with the signal nets and the lanes are judged again on the
+global routes and after extraction.
+
+6.5 Lane budget
+---------------
+
+The divided arrival at a lane's pairs is the ck_core arrival plus the offset
+of the gate over the leaf buffer, give or take the skew of each leaf. The
+offset is made of cell delay, so it shrinks from SS to FF. The lane budget at
+each corner is therefore the skew of the lane's ck_core leaf, plus the skew of
+its gate's net, plus the change of the offset from SS to FF. It must fit in the
+20 ps window with margin.
+
+The budget is derived from the kit's NLDM Liberty, for the rising clock edge,
+with the loads and conditions of the following table. The wire capacitance is
+the M5 figure of the flow's RC settings.
+
+======================================  ==============  ==============
+Item                                    SS              FF
+======================================  ==============  ==============
+Library corner                          0.63 V, 100 C   0.77 V, 0 C
+Flop clock pin (SDFHx1_ASAP7_75t_R)     0.448 fF        0.519 fF
+Wire, 10 um at 0.172 fF/um              1.72 fF         1.72 fF
+Leaf buffer load, 34 pins and wire      16.94 fF        19.35 fF
+Gate load, 33 pins and wire             16.49 fF        18.83 fF
+Input slew at the parent net            40 ps           40 ps
+======================================  ==============  ==============
+
+The delays of the candidate cells at these loads are given in the following
+table.
+
+===================  ==========  ==========  =====  ===============
+Cell                 SS (ps)     FF (ps)     FF/SS  SS slew (ps)
+===================  ==========  ==========  =====  ===============
+ICGx1_ASAP7_75t_R    129.3       62.4        0.48   237.0
+ICGx1_ASAP7_75t_L    100.5       52.6        0.52   193.2
+ICGx2_ASAP7_75t_R    80.9        40.8        0.50   121.3
+ICGx2_ASAP7_75t_L    62.1        33.6        0.54   99.2
+ICGx4_ASAP7_75t_R    62.1        33.7        0.54   65.5
+ICGx4_ASAP7_75t_L    47.5        27.1        0.57   53.7
+BUFx4_ASAP7_75t_R    71.8        40.5        0.56   69.4
+BUFx4_ASAP7_75t_L    56.3        33.4        0.59   57.0
+BUFx6f_ASAP7_75t_R   49.1        27.2        0.55   46.4
+BUFx6f_ASAP7_75t_L   37.7        21.7        0.58   38.5
+BUFx8_ASAP7_75t_R    55.6        32.9        0.59   40.8
+BUFx8_ASAP7_75t_L    43.6        26.9        0.62   34.1
+BUFx12f_ASAP7_75t_R  40.1        23.3        0.58   28.3
+BUFx12f_ASAP7_75t_L  30.7        18.5        0.60   24.1
+===================  ==========  ==========  =====  ===============
+
+A gate's delay falls to about 0.5 of its SS value at FF and a buffer's to
+about 0.6, so the offset changes little only where the gate is about as fast
+as the buffer. The offsets of some pairs are given in the following table.
+
+===================  ===================  ===========  ===========  ===========
+Gate                 Leaf buffer          SS (ps)      FF (ps)      Change (ps)
+===================  ===================  ===========  ===========  ===========
+ICGx1_ASAP7_75t_R    BUFx4_ASAP7_75t_R    57.5         21.8         35.7
+ICGx2_ASAP7_75t_R    BUFx4_ASAP7_75t_R    9.1          0.3          8.8
+ICGx2_ASAP7_75t_L    BUFx4_ASAP7_75t_L    5.8          0.1          5.7
+ICGx4_ASAP7_75t_R    BUFx8_ASAP7_75t_R    6.5          0.8          5.7
+ICGx4_ASAP7_75t_L    BUFx8_ASAP7_75t_L    3.9          0.3          3.6
+ICGx4_ASAP7_75t_L    BUFx12f_ASAP7_75t_R  7.4          3.8          3.6
+ICGx4_ASAP7_75t_L    BUFx6f_ASAP7_75t_L   9.8          5.4          4.4
+ICGx4_ASAP7_75t_L    BUFx12f_ASAP7_75t_L  16.8         8.6          8.2
+===================  ===================  ===========  ===========  ===========
+
+Release 1.1's gate cell (ICGx1_ASAP7_75t_R) is too weak for a lane, and its
+offset change alone exceeds the window. The nominal pair is
+ICGx4_ASAP7_75t_L over BUFx6f_ASAP7_75t_L. Its change is 0.8 ps larger than
+that of the two best pairs, whose offsets at FF are only 0.3 and 3.8 ps, and it
+keeps every pair of the lane more than 4 ps above 0 ps at FF. An input slew of
+25 ps instead of 40 ps moves its offset at FF by less than 0.1 ps, because
+both cells see the same slew.
+
+The skew of each leaf is an Elmore estimate for a cluster of 8 x 6 um, with
+the 33 or 34 pins on a 6 by 6 grid, a trunk on M3 along the long side, stubs on
+M2 to each pin, and 1.5 times the straight wire length. It gives 1.06 ps at SS
+and 1.17 ps at FF, where the pins load more. The leaf buffer and gate inputs on
+the parent net differ by about 0.2 ps. The lane budget of the nominal pair is
+given in the following table.
+
+==========================================  ============  ============
+Item                                        SS            FF
+==========================================  ============  ============
+Offset, gate over leaf buffer               9.8 ps        5.4 ps
+ck_core leaf skew                           1.1 ps        1.2 ps
+Gate net skew                               1.1 ps        1.2 ps
+Offset change from SS to FF                 4.4 ps        4.4 ps
+Lane budget                                 6.6 ps        6.8 ps
+Arrival difference at the lane's pairs      8.8 to 10.9   4.2 to 6.6
+==========================================  ============  ============
+
+The budget takes about a third of the window, and the rest is held for
+routing, extraction and the pad step. The lane width sets the load and the
+cluster size, and with them the leaf skew and the offset change. The same
+derivation for other widths, with the cluster's long side and the wire scaled
+with the width, gives the following table.
+
+==========  =================  ===========  ==========  ===========  ============  ============  ===========
+Lane width  ck_core / ck_tsv   Leaf load    Leaf skew   Offset       Budget SS     Budget FF     ck_tsv
+            registers          SS (fF)      SS (ps)     change (ps)  (ps)          (ps)          gates
+==========  =================  ===========  ==========  ===========  ============  ============  ===========
+16          18 / 17            8.9          0.4         2.7          3.6           3.7           132
+32          34 / 33            16.9         1.1         4.4          6.6           6.8           68
+64          66 / 65            33.0         4.8         7.8          17.4          18.4          36
+==========  =================  ===========  ==========  ===========  ============  ============  ===========
+
+A 64-bit lane leaves no margin, and its pairs at SS reach 21.5 ps with the
+nominal pair. A 16-bit lane halves the budget but doubles the gates and the
+lane copies. The lane width is therefore 32 bits.
 
 7 Scan
 ======
 
-Scan replaces every functional register except the reset synchronizers, the
-scan_mode synchronizer, the registers of the clock generator (divider and scan
-exit flag), the enables of the divider gates (``gate_enable``) and the local
-copies of the output hold (``hold_outputs``). These must keep their values
-while the chains shift, so that no divided period is cut short and no
-handshake output is released when scan_mode falls. The chains are stitched by location after
-global placement, each within one clock domain's registers, with at most 800
-registers each. Functional clock gates take scan_en as test enable, and the
-divider gates scan_mode.
+Scan replaces every functional register except those of the following table.
+These must keep their values while the chains shift, so that no divided period
+is cut short and no handshake output is released when scan_mode falls. The
+spare flops are left out because their inputs are tied low.
+
+==================================  ==========================================
+Registers                           Instances
+==================================  ==========================================
+reset synchronizers                 ``u_reset_ctrl.u_sync_*``
+clock generator                     every register of ``u_clock_gen``
+                                    (scan_mode synchronizer, divider, scan
+                                    exit flag, output hold)
+enables of all 73 divider gates     every ``gate_enable``
+local copies of the output hold     every ``hold_outputs``
+spare flops                         ``spare_*``
+==================================  ==========================================
+
+The chains are stitched by location after global placement, each within one
+clock domain's registers, with at most 800 registers each. Functional clock
+gates take scan_en as test enable, and the divider gates scan_mode.
 
 8 Power
 =======
