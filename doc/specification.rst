@@ -194,7 +194,7 @@ write_xbar         1       ck_core  4x4, 168 bits, burst-atomic round-robin per 
                                     grant registered one stage ahead of the data mux
 group_egress       4       ck_core  burst assembly, command and write data queues,
                                     empty-queue bypass, output registers, command credits
-die_port           4       ck_tsv   port registers, link state, local ck_tsv gate,
+die_port           4       ck_tsv   port registers, link state, 17 ck_tsv gates,
                                     forwarded clock
 group_ingress      4       ck_core  crossing registers, read return queue and 64x8 tag
                                     array, bypass, read credits, outstanding read tags
@@ -321,8 +321,10 @@ die port to ingress (data, tag, valid)     265    ck_tsv to ck_core
 credits, link state                        4      both
 =========================================  =====  ==========================
 
-With four groups this gives 2,048 bits of queue data and about 2,360 crossing
-pairs in all.
+With four groups this gives 2,048 bits of queue data. The timer finds 7,572
+crossing register pairs in the release 2.0 layout, 5,596 with ck_tsv and
+1,976 with ck_mgt, because one control register pairs with every data
+register of its lane.
 
 Transfers with ck_mgt are rate-matched, because ck_core holds the divider
 phase. A ck_core to ck_mgt transfer (a configuration request, a burst count)
