@@ -193,7 +193,8 @@ testbench.
 A directed simulation of release 1.0's RTL at the ports found the fault of
 the following table, which the testbench's runs of that release did not
 catch. ECO 1 fixes it on release 1.0's routed database, and release 1.1 is
-release 1.0 with ECO 1.
+release 1.0 with ECO 1. Release 2.0 carries the fix in its RTL and the case
+in its testbench.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +208,8 @@ release 1.0 with ECO 1.
    * - F1
      - Port 0 takes two configuration writes back to back (0x105 and 0x106, data 0x25, tags 1 and 2) and rst_mgt_n falls while the second waits in the input registers. During the drain the port hands the second packet to the configuration unit, the domain reset cuts it, and it is answered ABORT, where the interface document performs it after the reset; a read of 0x106 returns the reset value
      - high
-     - ECO 1: the hand-over of a configuration packet also waits for the end of the drain's host hold (eco/eco1/rtl.patch), implemented as a six-cell patch of the routed database
-     - test=reset_mgt of the ECO's bench: rst_mgt_n swept over every offset of the drain at each ck_mgt phase, each packet answered once, CFG_OK exactly when the register reads back written, ABORT only where section 7.1 of the interface document allows it; make eco-bench-case shows it failing on release 1.0's RTL
+     - ECO 1: the hand-over of a configuration packet also waits for the end of the drain's host hold, implemented in release 1.1 as a six-cell patch of release 1.0's routed database and folded into rtl/host_port.sv in release 2.0
+     - test=reset_mgt of the ECO's bench: rst_mgt_n swept over every offset of the drain at each ck_mgt phase, each packet answered once, CFG_OK exactly when the register reads back written, ABORT only where section 7.1 of the interface document allows it; make bench-f1-case shows it failing on a copy of the RTL without the fix
    * - F2
      - The interface document gave the handshake outputs as low from the second ck_core edge after any reset pin falls, where the release table keeps dg{g}_link_ready high up to ck_tsv edge E + 2 and lets a queued command leave
      - low

@@ -122,9 +122,11 @@ $(ECO_LAYOUT)/6_final.png: $(ECO_LAYOUT)/6_final.gds
 eco-bench: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage --out build/signoff/$(ECO_NAME)_bench -j $(TOOL_THREADS)
 
-# The bad input: the ECO's bench on release 1.0's RTL must fail its new case
-# in test=reset_mgt. The copy runs the bench's own script from its root.
-ECO_CASE := $(ECO_ROOT)/bench_case
+# The bad input: the ECO's bench on the released RTL must fail its new case,
+# in the bench run that ECO_CASE_TEST names. The copy runs the bench's own
+# script from its root.
+ECO_CASE      := $(ECO_ROOT)/bench_case
+ECO_CASE_TEST ?= reset_mgt
 
 eco-bench-case: $(ECO_DESIGN)
 	rm -rf $(ECO_CASE)
@@ -132,10 +134,10 @@ eco-bench-case: $(ECO_DESIGN)
 	cp -r rtl $(ECO_CASE)/
 	cp -r $(ECO_SOURCE)/tb $(ECO_CASE)/
 	@$(ECO_CASE)/tb/run.sh > $(ECO_CASE)/run.log 2>&1; status=$$?; cat $(ECO_CASE)/run.log; \
-	    test $$status -ne 0 && grep -q "^test=reset_mgt *FAIL" $(ECO_CASE)/run.log \
-	    || { echo "eco-bench-case: FAIL, the new case passed on release 1.0's RTL"; exit 1; }
-	@grep -m3 "ABORT at edge" $(ECO_CASE)/build/tb/logs/test_reset_mgt.log
-	@echo "eco-bench-case: the new case fails on release 1.0's RTL"
+	    test $$status -ne 0 && grep -q "^test=$(ECO_CASE_TEST) *FAIL" $(ECO_CASE)/run.log \
+	    || { echo "eco-bench-case: FAIL, the new case passed on the released RTL"; exit 1; }
+	@grep -m3 "ERROR" $(ECO_CASE)/build/tb/logs/test_$(ECO_CASE_TEST).log
+	@echo "eco-bench-case: the new case fails on the released RTL"
 
 eco-mutants: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only mutants --out build/signoff/$(ECO_NAME)_mutants -j $(TOOL_THREADS)
