@@ -218,8 +218,9 @@ foreach cluster $clusters {
     set prefix spare_${column}_${row}
 
     # The flops' CLK pins sit on the tie net, which is typed SIGNAL so that no
-    # clock step takes it for a clock.
-    set net [odb::dbNet_create $block ${prefix}_tie]
+    # clock step takes it for a clock. The net must not share the tie cell's
+    # name, which a Verilog netlist cannot hold.
+    set net [odb::dbNet_create $block ${prefix}_low]
     $net setSigType SIGNAL
     foreach member $layout {
         lassign $member short master offset_x offset_y
