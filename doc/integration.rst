@@ -18,19 +18,30 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 1.1: release 1.0 (commit 39fcfa1, signed
-off by run r13) with ECO 1, a functional patch of six gates in the
-configuration hand-over of host port 0 (design review, case F1), built from
-commit 4a56831. Run r15 signed off both releases with ``make signoff`` on a
-clean checkout of that commit. ECO 1 keeps every port, pin, clock tree cell
-and placed cell of release 1.0, so the outline, pin order and scan chains of
-release 1.0 are those of release 1.1. Each table names the run that made its
-figures: r12 and r13 measured release 1.0, and r15 release 1.1 where a
-figure was measured again. The hand-off views of release 1.1 are written
-from the ECO 1 database (``build/eco1/layout/6_final.odb``).
+This document describes release 2.0, built from commit bc64660 and laid out
+by run r19 with ``make signoff`` on a clean checkout. It contains the RTL of
+release 1.1, in which ECO 1 (design review, case F1) is now part of the host
+port, and a new clock structure. Every crossing between ck_core and a divided
+clock is cut into lanes, each with its own divider gate and its own copies of
+the control and reset registers. Each die port has 17 ck_tsv gates: the
+control lane's gate, which also drives ck_tsv_out{g}, and one gate for each of
+the 8 write lanes and 8 read lanes of 32 bits. ck_mgt keeps its 5 gates. The
+new clock tree places the divided clock 0 to 20 ps after ck_core at every
+crossing pair at SS and FF (section 4.4). The configuration unit reads the
+link state one ck_core edge later (interface document, section 6.2), and
+clusters of spare cells are placed over the core. The outline, pin boxes,
+macro placement and power grid are those of release 1.1, whose pin table
+(``flow/pin_table.txt``) places every pin.
 
-The hand-off views are written by ``make views`` from the routed database,
-as listed in the following table.
+Release 1.1 is release 1.0 (commit 39fcfa1, signed off by run r13) with
+ECO 1, a functional patch of six gates in the configuration hand-over of host
+port 0. It is built from commit 4a56831 and was signed off by run r15. Each
+table names the run and release of its figures: r12 and r13 measured release
+1.0, r15 release 1.1 and r19 release 2.0. Release 2.0 has no sign-off figures
+yet (section 9).
+
+The hand-off views are written by ``make views`` from the routed database
+(``build/layout/6_final.odb``), as listed in the following table.
 
 ==============================  ============================================
 View                            Files
@@ -45,13 +56,42 @@ Constraints                     xbar_slice_MODE.sdc
 Pin order                       xbar_slice_EDGE_pins.txt, one for each edge
 ==============================  ============================================
 
+1.1 Changes for the integrator
+------------------------------
+
+Release 2.0 changes the following items at the boundary against release
+1.1.
+
+=====================  ==============================  ===========================
+Item                   Release 2.0                     Action at the top
+=====================  ==============================  ===========================
+Outline and abstract   LEF equal to release 1.1's      none
+                       byte for byte (run r19)
+Pin order              that of release 1.1             none
+                       (section 3)
+dg multicycle lines    unchanged (section 4.2)         none
+Timing models          new, from the layout of         read all six models again
+                       run r19
+Clock insertion, skew  new tree (section 4.1)          use the new clock tree arcs
+Forwarded clocks       new gates, arrivals not yet     take release 1.1's figures
+                       measured (section 4.2)          as estimates
+Hold figures           new (section 5.2)               time hold again with the
+                                                       models
+STATUS[7:4]            follows the link one ck_core    allow the extra edge in
+                       edge later (interface           software that polls the
+                       document, section 6.2)          link state
+Spare cells            present and fixed (section 9)   none
+Crossings              window met (section 4.4)        none, they are internal
+=====================  ==============================  ===========================
+
 2 Outline and placement
 =======================
 
 2.1 Outline
 -----------
 
-The outline of the routed DEF is given in the following table (run r12).
+The outline of the routed DEF is given in the following table (run r12). The
+DEF of run r19 has the same die, rows and site.
 
 ==============================  ============================================
 Item                            Value
@@ -84,10 +124,10 @@ kit's track offsets at the top. Sixteen copies without gaps are 5,290.272 um
 wide, and at the smallest such pitch (330.912 um) they span 5,294.322 um.
 
 Every pass_east pin sits at the height of the same bit of pass_west, and in
-run r12 none of the 288 bits is out of line (section 3). Copies placed side
-by side therefore join the bus bit for bit. At the pitch of 330.912 um they
-stand 0.270 um apart, and each bit is closed by a straight M4 wire at its own
-height.
+runs r12 and r19 none of the 288 bits is out of line (section 3). Copies
+placed side by side therefore join the bus bit for bit. At the pitch of
+330.912 um they stand 0.270 um apart, and each bit is closed by a straight M4
+wire at its own height.
 
 2.3 Pass-through
 ----------------
@@ -103,10 +143,11 @@ load at every port.
 
 Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
-takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and
-for the difference in ck_core arrival between the two copies. The worst port
-slacks of run r12 leave more, as the following table shows. A positive skew
-means that the eastern copy receives ck_core later than the western copy.
+takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and for
+the difference in ck_core arrival between the two copies. The worst port
+slacks of release 1.0 (run r12) leave more, as the following table shows. A
+positive skew means that the eastern copy receives ck_core later than the
+western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
@@ -138,26 +179,25 @@ func model of that corner. Both sessions take ck_core as ideal and equal at
 the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
-flat timing by more than 5 ps. The results, from the views of run r13, are
-given in the following table, in ps. The views of release 1.1 (layout of run
-r14) gave the same table to the last digit.
+flat timing by more than 5 ps. The results, from the views of release 2.0
+(run r19), are given in the following table, in ps.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
                                                       minus flat
 ======  =====  ==========  =====  ===========  =====  ================
-SS      setup  +286.0      203    +285.4       203    -3.6 (bit 103)
-SS      hold   +209.8      156    +209.2       156    +3.0 (bit 103)
-TT      setup  +492.2      203    +491.6       203    -3.2 (bit 103)
-TT      hold   +144.9      156    +144.4       156    +3.2 (bit 103)
-FF      setup  +579.7      155    +580.2       155    -3.5 (bit 103)
-FF      hold   +101.7      131    +101.0       156    +3.2 (bit 103)
+SS      setup  +294.4      233    +294.1       233    -4.5 (bit 32)
+SS      hold   +234.4      109    +234.0       109    +3.4 (bit 32)
+TT      setup  +502.2      286    +502.3       286    -4.0 (bit 32)
+TT      hold   +161.1      109    +160.7       109    +4.1 (bit 32)
+FF      setup  +617.9      286    +618.0       286    -3.7 (bit 32)
+FF      hold   +111.2      14     +111.1       14     +3.5 (bit 32)
 ======  =====  ==========  =====  ===========  =====  ================
 
 With equal ck_core arrival at both copies, the pass-through between
-neighbours has 286.0 ps of setup slack at SS and 101.7 ps of hold slack at
-FF. To first order, the eastern copy may receive ck_core up to about 100 ps
-later than its western neighbour, or up to about 280 ps earlier. These
+neighbours has 294.4 ps of setup slack at SS and 111.2 ps of hold slack at
+FF (run r19). To first order, the eastern copy may receive ck_core up to about
+110 ps later than its western neighbour, or up to about 290 ps earlier. These
 margins are wider than the budget sums of section 2.3. There, the budgets'
 minimum of 0 ps stands for the western copy's clock-to-output and wire
 delay; here their real values count. Sixteen copies repeat the same junction
@@ -169,7 +209,9 @@ fifteen times. No top with sixteen copies was timed.
 Signal pins use M5 on the north and south edges and M4 on the west and east
 edges, with their shapes at the die edge. The abstract gives every pin's
 shape. The tables below are generated from the routed DEF by ``make
-pin-order``.
+pin-order``, here from the layout of run r19. The order is that of release
+1.1. The tables of run r19 equal those of run r12 apart from the header, and
+the abstract of run r19 equals release 1.1's byte for byte.
 
 .. include:: pin_order.rst
 
@@ -184,23 +226,26 @@ section 3. It drives the clock mux at the pin, the ck_core tree and the local
 gates of ck_tsv and ck_mgt. The insertion delay and skew of each domain,
 measured by ``make clock-report`` on the routed layout with extracted
 parasitics and the sign-off derates, are given in the following table, in ps.
+The spare flops have their clock pins tied low and are left out.
 
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   266.7     302.6      35.9  350    r12
-SS       ck_tsv    303.9     322.5      18.7  420    r12
-SS       ck_mgt    289.6     299.2      9.5   420    r12
-SS       scan_clk  250.3     306.1      55.8  \-     r12
-FF       ck_core   168.7     195.7      27.0  350    r12
-FF       ck_tsv    191.5     204.6      13.1  420    r12
-FF       ck_mgt    182.4     187.6      5.2   420    r12
-FF       scan_clk  157.6     193.5      35.9  \-     r12
+SS       ck_core   263.6     315.7      52.1  350    r19
+SS       ck_tsv    277.3     327.0      49.7  420    r19
+SS       ck_mgt    288.6     325.2      36.6  420    r19
+SS       scan_clk  281.9     345.3      63.4  \-     r19
+FF       ck_core   153.4     194.7      41.3  350    r19
+FF       ck_tsv    163.5     201.2      37.6  420    r19
+FF       ck_mgt    174.0     196.6      22.7  420    r19
+FF       scan_clk  164.7     212.5      47.8  \-     r19
 =======  ========  ========  =========  ====  =====  =====
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps.
+table, in ps, from run r12. ECO 1 kept the clock tree, so these are the
+arrivals of releases 1.0 and 1.1. Those of release 2.0 have not yet been
+measured.
 
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
@@ -213,30 +258,33 @@ scan_clk  250.2   191.1   159.8   r12
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps, from the models of run r12.
+following table, in ps, from the models of release 2.0 (run r19).
 
 ======  ========  =====  =====  =====  =====
 Mode    Pin       Arc    SS     TT     FF
 ======  ========  =====  =====  =====  =====
-func    ck_core   min    229.9  176.6  147.8
-func    ck_core   max    296.8  227.2  190.0
-shift   scan_clk  min    213.3  163.4  136.4
-shift   scan_clk  max    281.0  214.7  179.2
+func    ck_core   min    227.6  169.3  136.4
+func    ck_core   max    309.7  232.5  192.1
+shift   scan_clk  min    235.8  175.2  141.7
+shift   scan_clk  max    320.1  240.1  198.3
 ======  ========  =====  =====  =====  =====
 
 4.2 Forwarded clocks
 --------------------
 
-Each die group g has its own forwarded clock ck_tsv_out{g}, driven by the
-group's ck_tsv gate (interface document, section 5.5). In the functional
-constraints it is a generated clock on its output port, derived from ck_tsv.
-In shift mode it is scan_clk divided by 1. The die side launches and samples
-every dg{g} port on the rising edge of ck_tsv_out{g}.
+Each die group g has its own forwarded clock ck_tsv_out{g}, driven by the gate
+of the group's control lane (interface document, section 5.5). In the
+functional constraints it is a generated clock on its output port, derived
+from ck_tsv. In shift mode it is scan_clk divided by 1. The die side launches
+and samples every dg{g} port on the rising edge of ck_tsv_out{g}.
 
 The dg port budgets, 850 ps of input delay and 850 ps of output delay, count
 from the ck_tsv reference arrival of section 4.1, not from the ck_tsv_out{g}
-pin. The forwarded clocks leave the slice later than that reference, as the
-following table shows (run r12, SS).
+pin. The forwarded clocks leave the slice later than that reference. The
+following table gives the figures of run r12 at SS, which are those of
+releases 1.0 and 1.1. In release 2.0 each ck_tsv_out{g} comes from the control
+lane's gate of the new tree, and its arrival has not yet been measured, so
+these figures are estimates for release 2.0.
 
 =============  =================  ===================
 Clock          Arrival (ps)       After ck_tsv (ps)
@@ -290,7 +338,9 @@ dg0_cmd[40] into die register       r11    +733.2           +1674.4
 The hold slacks were the same with and without the lines (+329.1 and +79.6 ps
 in run r11). Which ck_core edges are ck_tsv edges is set by the divider after
 each rst_n and each scan exit (specification, section 2.3), and the forwarded
-clock follows it.
+clock follows it. Release 2.0 keeps the dg ports, their constraints and the
+forwarded clock's source, so the lines are unchanged. They were not tried
+again with the models of run r19.
 
 4.3 scan_clk
 ------------
@@ -306,29 +356,36 @@ it leaves on ck_tsv_out{g}. scan_clk is asynchronous to ck_core.
 ``make crossing-report`` lists every register pair that crosses between
 ck_core and a divided clock, with both clock arrivals, in one table for SS and
 one for FF. The difference is the divided clock's late arrival minus that of
-ck_core, with the sign-off derates. Its range for each direction is given in
-the following table (run r12), in ps.
+ck_core, with the sign-off derates. Its range for each direction on the
+layout of release 2.0 is given in the following table, in ps. In run r19 the
+report failed after its timing sessions had written their arrival tables,
+because the script had not been updated when the table reader gained the
+spare flops. The figures were therefore summarized from those tables of run
+r19 with the report's own rules. Run r18 reported the same totals for both
+corners on a layout built from the same RTL and flow.
 
 ======  ==================  =====  ======  =======  ========  ===============
 Corner  Direction           Pairs  Lowest  Highest  Over 60   Outside 0 to 20
 ======  ==================  =====  ======  =======  ========  ===============
-SS      ck_core to ck_mgt   1,365  3.1     22.6     0         128
-SS      ck_core to ck_tsv   3,440  4.4     35.4     0         2,454
-SS      ck_mgt to ck_core   611    4.1     15.4     0         0
-SS      ck_tsv to ck_core   2,124  3.7     37.7     0         1,151
-SS      all                 7,540  3.1     37.7     0         3,733
-FF      ck_core to ck_mgt   1,365  -0.6    10.1     0         3
-FF      ck_core to ck_tsv   3,440  -3.2    23.2     0         175
-FF      ck_mgt to ck_core   611    3.1     9.2      0         0
-FF      ck_tsv to ck_core   2,124  -2.8    24.6     0         187
-FF      all                 7,540  -3.2    24.6     0         365
+SS      ck_core to ck_mgt   1,365  3.8     15.7     0         0
+SS      ck_core to ck_tsv   3,472  4.7     17.3     0         0
+SS      ck_mgt to ck_core   611    3.8     16.0     0         0
+SS      ck_tsv to ck_core   2,124  2.3     17.1     0         0
+SS      all                 7,572  2.3     17.3     0         0
+FF      ck_core to ck_mgt   1,365  3.1     14.2     0         0
+FF      ck_core to ck_tsv   3,472  3.2     14.1     0         0
+FF      ck_mgt to ck_core   611    3.2     15.2     0         0
+FF      ck_tsv to ck_core   2,124  0.9     12.6     0         0
+FF      all                 7,572  0.9     15.2     0         0
 ======  ==================  =====  ======  =======  ========  ===============
 
-Every pair meets the limit of 60 ps at both corners. The worst pair at both
-is u_die2.read_data_q[99] into u_ingress2.cross_data[99]. The window of 0 to
-20 ps that the specification's clock tree section aims at is not met, and
-stays open (run r10). The crossings are internal, so the top needs no
-constraint for them.
+Every pair lies inside the window of 0 to 20 ps that the specification's
+clock tree section sets, at both corners, and so within the limit of 60 ps.
+Release 1.1 left 3,733 pairs outside the window at SS and 365 at FF (run
+r12). The worst pair at SS is u_egress1.send_cmd[30] into u_die1.cmd_q[30]
+at 17.3 ps, and at FF u_config.rsp_valid into
+u_host0.g_config.local_value[7] at 15.2 ps. The crossings are internal, so
+the top needs no constraint for them.
 
 5 Timing
 ========
@@ -337,10 +394,10 @@ constraint for them.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table (run r12). Setup slack is at SS and hold slack at FF, with
-the sign-off driver, load, derates and uncertainty. Each figure is the worst
-of the endpoints whose worst path in the sign-off timing starts or ends at
-those ports.
+following table, from sign-off of release 1.0 (run r12). Setup slack is at SS
+and hold slack at FF, with the sign-off driver, load, derates and uncertainty.
+Each figure is the worst of the endpoints whose worst path in the sign-off
+timing starts or ends at those ports.
 
 =============  ========  ======  ==========  ==========  ====================
 Ports          Clock     Budget  Setup (ps)  Hold (ps)   Worst setup at
@@ -376,43 +433,41 @@ few ps either way, because the sessions and sign-off each extract and time
 the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
-The worst slack of each session and of sign-off is given in the following
-table, in ps, for release 1.1: the model sessions of the views written from
-the ECO 1 layout of run r14, which r15 rebuilt byte for byte, and sign-off of
-run r15.
+The worst slack of each model session of release 2.0 (run r19) is given in
+the following table, in ps, beside sign-off of release 1.1 (run r15).
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
+                (2.0, r19)       (2.0, r19)      (1.1, r15)        (1.1, r15)
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +47.9            +7.8            +38.8             +24.5
-func    TT      +189.2           -0.4            +195.4            +16.4
-func    FF      +250.6           -6.8            +254.8            +9.4
-shift   SS      +2319.5          +12.0           +2323.2           +29.6
-shift   TT      +2501.2          +2.8            +2503.4           +19.1
-shift   FF      +2598.9          -4.6            +2601.5           +9.9
+func    SS      +9.2             +16.8           +38.8             +24.5
+func    TT      +198.4           +13.0           +195.4            +16.4
+func    FF      +277.7           +9.2            +254.8            +9.4
+shift   SS      +2235.9          -2.4            +2323.2           +29.6
+shift   TT      +2441.7          +2.6            +2503.4           +19.1
+shift   FF      +2553.8          -0.1            +2601.5           +9.9
 ======  ======  ===============  ==============  ================  ===============
 
-At func SS the worst sign-off path starts at host2_req_valid. Without its
-driver that path is faster in the model session, whose worst setup path
-ends at u_ingress2.owed[4]. The worst model
-hold at FF in both modes is at pass_west[28] into u_pass.stage_west[28],
-stage 1 of the pass-through. In run r12 the same path reads -6.7 ps in func
-at FF in the model session and +17.1 ps in sign-off, where the
-BUFx2_ASAP7_75t_R driver adds its delay and slew to the port (-4.2 and
-+19.7 ps in shift at FF). On the layout of run r06 the worst
-model hold was -7.5 ps at scan_in[12] in func at FF, where sign-off read
-+15.7 ps, for the same reason: an input port timed without its driver. The
-model carries the hold requirement of each input as an arc, so the top's timing gives the true figure with the real
-driver and wire. Between two copies that driver is the pass_east output of
-the western copy. Section 2.3 gives the margin that the sign-off figures
-leave there, and section 2.4 the margin of two copies timed together.
+At func SS the worst model setup path lies inside the egress of group 1, from
+u_egress1.cmd_write_ptr[5] to u_egress1.send_data[236], and the flow's timing
+report of the final layout of run r19 gives it the same slack. No model hold
+in func mode is negative. In shift mode the worst model hold is at the die
+port input registers of group 1, which load from the dg1 pins:
+u_die1.read_tag_q[6] at SS and u_die1.read_data_q[51] at FF. The flow's
+report of run r19, which drives every input with BUFx2_ASAP7_75t_R, gives
+u_die1.read_data_q[51] +16.7 ps in shift at FF. The model carries the hold
+requirement of each input as an arc, so the top's timing gives the true
+figure with the real driver and wire. Between two copies the driver of
+pass_west is the pass_east output of the western copy. Section 2.3 gives the
+margin that the sign-off figures leave there, and section 2.4 the margin of
+two copies timed together.
 
 The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
-1.05) to the model instances as well, as it does to its own cells. With
-those derates, the models agree with the flat timing within 3.6 ps at every
-bit and corner at the pass-through of two copies (section 2.4). Without
-them, the models read 18 to 30 ps more slack than the flat timing (run r13).
+1.05) to the model instances as well, as it does to its own cells. With those
+derates, the models agree with the flat timing within 4.5 ps at every bit and
+corner at the pass-through of two copies (section 2.4, run r19). Without them,
+the models read 18 to 30 ps more slack than the flat timing (run r13).
 
 6 Power
 =======
@@ -420,8 +475,8 @@ them, the models read 18 to 30 ps more slack than the flat timing (run r13).
 VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
-with ideal supplies at its M7 pins, are given in the following table (run
-r12).
+with ideal supplies at its M7 pins, are given in the following table, from
+sign-off of release 1.0 (run r12).
 
 ==============================  ============================================
 Item                            Value
@@ -437,7 +492,8 @@ Static drop, VSS                9.45 mV, 1.50% of 0.63 V (estimate)
 
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
-limit that the slice uses is given in the following table (run r12).
+limit that the slice uses is given in the following table (release 1.0, run
+r12).
 
 ======  ===========  ==================  ===================================
 Rail    Slice drop   Share of the limit  Left for the top, to the M7 pins
@@ -471,8 +527,8 @@ section 4.
 
 Release 1.0 aborts a configuration packet that waits in port 0's input
 registers when rst_mgt_n falls, where the interface document performs it
-after the reset; release 1.1 performs it. When both input registers of port
-0 hold waiting packets, release 1.1 takes port 0's first beat at edge F + 3
+after the reset. Releases 1.1 and 2.0 perform it. When both input registers
+of port 0 hold waiting packets, they take port 0's first beat at edge F + 3
 of the release table, one edge later than release 1.0.
 
 Each copy synchronizes its reset pins alone, so one rst_n net that releases
@@ -487,19 +543,20 @@ because req_ready is low until its port takes requests again.
 The slice has 24 scan chains, each from scan_in[i] to scan_out[i], stitched
 by location after placement and each within one clock domain. They are given
 in the following table, from the shift simulation of ``make scan-shift`` on
-the routed netlist of run r12 (24 chains, 2,231 shifts, 37,253 bits checked,
-no error). An inverting chain gives at scan_out the complement of the bit
-shifted in.
+the routed netlist of run r19 (24 chains, 2,249 shifts, 37,542 bits checked,
+no error) and the placement check of the same run, which found every one of
+the 16,434 scan registers stitched. An inverting chain gives at scan_out the
+complement of the bit shifted in.
 
 ============  ========  =============  ================================
 Chains        Domain    Length         Polarity
 ============  ========  =============  ================================
-0 to 16       ck_core   733 each       inverting
-17            ck_core   723            inverting
+0 to 16       ck_core   739 each       inverting
+17            ck_core   732            non-inverting
 18            ck_mgt    420            non-inverting
 19            ck_mgt    419            inverting
-20 to 23      ck_tsv    567 each       inverting, one a die group
-Total                   16,291
+20 to 23      ck_tsv    575 each       inverting, one a die group
+Total                   16,434
 ============  ========  =============  ================================
 
 The scan ports and the shift-mode settings are given in the following table.
@@ -515,14 +572,14 @@ Reset pins                      bounded to 4.0 ns, as in section 5.1
 scan_in, scan_out               1000 ps input and output delay against
                                 scan_clk
 Functional ports                idle, 1000 ps against scan_clk
-Longest load                    733 scan_clk cycles
+Longest load                    739 scan_clk cycles
 ==============================  ============================================
 
 scan_mode changes only while scan_clk is low (interface document, section
-7.2). The reset synchronizers, the clock generator, the divider gate enables
-and the output hold copies are not scanned (specification, section 7). After
-a scan session every handshake output stays low until an rst_n sequence has
-ended. Only the functional and shift modes are timed, and a capture cycle
+7.2). The reset synchronizers, the clock generator, the divider gate enables,
+the output hold copies and the spare flops are not scanned (specification,
+section 7). After a scan session every handshake output stays low until an
+rst_n sequence has ended. Only the functional and shift modes are timed, and a capture cycle
 with scan_mode high and scan_en low has no constraints of its own.
 
 9 Not checked, and estimates
@@ -542,13 +599,25 @@ The following points were not checked, or rest on an estimate.
   counts each SRAM at its Liberty power plus the specification's 4 mW
   (64x256) or 1 mW (128x64), so the macros draw about twice that count and
   the drop is pessimistic (run r09).
+* Release 2.0 has not been signed off. The port slacks, power and IR drop of
+  sections 2.3, 5.1 and 6 and the sign-off columns of section 5.2 are those
+  of releases 1.0 and 1.1, and so are the reference and forwarded clock
+  arrivals of sections 4.1 and 4.2.
 * The models were compared with flat timing only at the pass-through of two
-  abutted copies (section 2.4), where they agree within 3.6 ps. Their other
-  arcs were not compared with a flat timing in a top, and no top with
-  sixteen copies has been timed.
+  abutted copies (section 2.4). Their other arcs were not compared with a
+  flat timing in a top, and no top with sixteen copies has been timed.
 * The pass-through margins of section 2.3 assume the sign-off driver and load
   at both sides.
 * The dg multicycle paths of section 4.2 were tried with one die register on
-  each side of group 0 only.
-* The window of 0 to 20 ps at the crossing pairs (section 4.4) is not met.
+  each side of group 0 only, and with the models of runs r06 and r11.
+* STATUS[7:4] follows the link one ck_core edge later than in release 1.1
+  (interface document, section 6.2). The testbench finds a status copy that
+  answers one edge early, but not one that answers one edge late, because
+  every ck_mgt edge is also a ck_tsv edge.
+* The 58 spare cell clusters hold 870 cells, of which 116 are flops (run
+  r19). Every spare input is tied low, including the flops' clock and data,
+  and every spare output is open. The spare flops are left out of the clock
+  reports and the scan chains. A change that uses a spare flop on a crossing
+  must choose the lane's gate and leaf cells again (specification, section
+  5.4).
 * Capture with scan_mode high and scan_en low is not timed.
