@@ -62,10 +62,18 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell [lindex $cts_buffers 0] -net scan_clk \
     -buffer_name scan_clk_port_buffer -net_name scan_clk_buffered
 
+# The tree is built from the clock mux on, so ck_core gets its port buffer
+# by name too.
+insert_buffer -buffer_cell [lindex $cts_buffers 0] -net ck_core \
+    -buffer_name ck_core_port_buffer -net_name ck_core_buffered
+
 # The buffers are moved to the logic they serve. Beside the pins they would
 # crowd the SRAM channels, which the die port wires reach over the macros.
+# They are also kept from repair, whose logic remapping had taken the
+# buffer of dg1_rdata_tag[6] into a gate.
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
+    $inst setDoNotTouch 1
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     if {[llength [$input getBTerms]]} {

@@ -98,7 +98,7 @@ if {$edit_list ne ""} {
 }
 
 if {"design" in $failing} {
-    repair_design
+    repair_design -case_ports
 }
 if {"setup" in $failing} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal

@@ -42,7 +42,7 @@ puts [format "Groute before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -49,7 +49,7 @@ puts [format "Repair %s before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps
 # Setup is repaired in functional mode only. Shift mode runs scan_clk at
 # 4 ns, and its own repair is hold on the chains.
 if {$mode eq "func"} {
-    repair_design
+    repair_design -case_ports
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 
