@@ -11,6 +11,10 @@ set cts_max_slew          55.0
 set sram_clock_pin        clk
 set sram_clock_buffer     BUFx4f_ASAP7_75t_SL
 
+# Port buffers whose net has more pins than this take the strong cell.
+set port_buffer_wide_fanout 24
+set port_buffer_strong_cell BUFx16f_ASAP7_75t_SL
+
 # Trunk: root, spine and tap buffers, and the regions whose sinks each tap
 # takes over. Sinks of no region go to the nearest tap.
 set clock_trunk           0
