@@ -42,23 +42,54 @@ dict for {gate lane} $lanes {
         {*}[lane_offsets $divided $core $scene] 1]
 }
 
-foreach gate_cell $lane_gate_choices {
-    foreach leaf_cell $lane_leaf_choices {
-        dict for {gate lane} $lanes {
-            lassign $lane leaf
-            set_lane_cell $gate $gate_cell
-            set_lane_cell $leaf $leaf_cell
+# On a routed layout a larger cell would be moved away from its lane by the
+# legalizer, so there the choice keeps each cell's size and tries its other
+# threshold voltages, which share its footprint.
+set routed [expr {$parasitics eq "extracted"}]
+if {$routed} {
+    set pairs {}
+    foreach gate_vt $lane_trim_vts {
+        foreach leaf_vt $lane_trim_vts { lappend pairs [list $gate_vt $leaf_vt] }
+    }
+} else {
+    set pairs {}
+    foreach gate_cell $lane_gate_choices {
+        foreach leaf_cell $lane_leaf_choices { lappend pairs [list $gate_cell $leaf_cell] }
+    }
+}
+dict for {gate lane} $lanes {
+    lassign $lane leaf
+    dict set present $gate [list [get_property [get_cells $gate] ref_name] [get_property [get_cells $leaf] ref_name]]
+}
+
+foreach pair $pairs {
+    lassign $pair gate_choice leaf_choice
+    set chosen {}
+    dict for {gate lane} $lanes {
+        lassign $lane leaf
+        lassign [dict get $present $gate] gate_now leaf_now
+        if {$routed} {
+            set gate_cell [regsub {_(R|L|SL)$} $gate_now _$gate_choice]
+            set leaf_cell [regsub {_(R|L|SL)$} $leaf_now _$leaf_choice]
+            if {[get_lib_cells -quiet $gate_cell] eq ""} { set gate_cell $gate_now }
+            if {[get_lib_cells -quiet $leaf_cell] eq ""} { set leaf_cell $leaf_now }
+        } else {
+            lassign $pair gate_cell leaf_cell
         }
-        # Extracted wires stay as they are when only the cells change.
-        if {$parasitics ne "extracted"} { estimate_wires $parasitics }
-        dict for {gate lane} $lanes {
-            lassign $lane leaf divided core
-            set offsets [lane_offsets $divided $core $scene]
-            if {![llength $offsets]} { error "Lanes: no latencies for $gate" }
-            puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f %s" $gate $leaf $gate_cell $leaf_cell \
-                {*}$offsets 0]
-        }
+        set_lane_cell $gate $gate_cell
+        set_lane_cell $leaf $leaf_cell
+        dict set chosen $gate [list $gate_cell $leaf_cell]
+    }
+    # Extracted wires stay as they are when only the cells change.
+    if {!$routed} { estimate_wires $parasitics }
+    dict for {gate lane} $lanes {
+        lassign $lane leaf divided core
+        lassign [dict get $chosen $gate] gate_cell leaf_cell
+        set offsets [lane_offsets $divided $core $scene]
+        if {![llength $offsets]} { error "Lanes: no latencies for $gate" }
+        puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f %s" $gate $leaf $gate_cell $leaf_cell \
+            {*}$offsets 0]
     }
 }
 close $table
-puts "Lanes: [dict size $lanes] lanes, [llength $lane_gate_choices] x [llength $lane_leaf_choices] cell pairs at $::env(CORNERS), $parasitics wires"
+puts "Lanes: [dict size $lanes] lanes, [llength $pairs] cell pairs at $::env(CORNERS), $parasitics wires"

@@ -50,6 +50,7 @@ set lane_gate_choices     {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
                            ICGx8DC_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 set lane_leaf_choices     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                            BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set lane_trim_vts         {R L SL}
 set window_low            0.0
 set window_high           20.0
 
