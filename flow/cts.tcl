@@ -75,28 +75,6 @@ foreach port {scan_mode scan_en} {
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
-# The buffers that placement's repair put on these nets stay weak, because
-# the timer sees no slew on a net under case analysis, and sign-off found
-# up to 0.355 ns on them against 0.32. Every buffer and inverter of their
-# trees takes a strong cell and is kept from repair.
-foreach port {scan_mode scan_en} {
-    set nets [list [[$block findBTerm $port] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(BUF|INV)x} $master -> kind]} continue
-            set strong [expr {$kind eq "BUF" ? $test_buffer_strong_cell : $test_inverter_strong_cell}]
-            if {$master ne $strong} { replace_cell [get_cells [sta_name $inst]] [get_lib_cells $strong] }
-            $inst setDoNotTouch 1
-            lappend nets [[$inst findITerm Y] getNet]
-        }
-    }
-}
-
 # The buffers are moved to the logic they serve. Beside the pins they would
 # crowd the SRAM channels, which the die port wires reach over the macros.
 # They are also kept from repair, whose logic remapping had taken the

@@ -14,8 +14,6 @@ set sram_clock_buffer     BUFx4f_ASAP7_75t_SL
 # Port buffers whose net has more pins than this take the strong cell.
 set port_buffer_wide_fanout 24
 set port_buffer_strong_cell BUFx16f_ASAP7_75t_SL
-set test_buffer_strong_cell   BUFx6f_ASAP7_75t_SL
-set test_inverter_strong_cell INVx8_ASAP7_75t_SL
 
 # Trunk: root, spine and tap buffers, and the regions whose sinks each tap
 # takes over. Sinks of no region go to the nearest tap.
