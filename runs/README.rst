@@ -35,6 +35,9 @@ r15    4a56831     release    64,033            +38.8     0.0        +9.4     \-
 r16    3963c74     groute     65,001            +31.5     0.0        +19.9    35 edges  \-     lanes: 1,293 / 96 pairs outside
 r17    3963c74     groute     65,001            +23.3     0.0        +20.0    176 edges \-     trunk: skew 124.7, 1,949 / 0
 r18    b3f2c59     layout     65,001            +9.2      0.0        +19.6    200 edges 0      window met, 0 / 0 pairs outside
+r19    bc64660     full run   65,001            \-        \-         \-       200 edges 0      SIGNOFF ERROR: --release --record
+r20    211399a     partial    65,001            +42.7     0.0        +18.4    \-        \-     electrical: slew on test nets
+r21    422cc6e     layout     65,001            +49.3     0.0        +19.6    \-        0      window met; slew open (1f87ce7)
 =====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
 
 2 Records
@@ -87,3 +90,11 @@ Each run with a record of its own is listed below.
 * ``r18_attempt3.rst``: attempt 3: lane clusters under the tree builder's
   top, its four passes, the lane trim on the routed layout, and the window
   met at every pair, with the table per lane.
+* ``r19_release_refused.rst``: the first release 2.0 run, refused by the
+  sign-off command, the crossing report's unpacking fault and the spare tie
+  net name that stopped the power check.
+* ``r20_partial_signoff.rst``: partial sign-off runs on two rebuilt layouts:
+  test net slew and missing port buffers, and their fixes.
+* ``r21_rebuilds.rst``: three more rebuilds, the trim that keeps footprints,
+  the test net slew still open, and the crossing table per lane of the
+  release 2.0 candidate.

@@ -9,110 +9,111 @@ ports and ck_mgt (4:1) for configuration, balance and mapping, plus scan_clk in
 shift mode. It is hardened flat in ASAP7 on M1 to M7, with 12 SRAM macros, and
 is placed 16 times on the base die.
 
-![Routed layout of release 1.1, run r15](runs/r15_final.png)
+![Routed layout of the release 2.0 candidate, run r21](runs/r21_final.png)
 
-## Status: release 1.1, signed off
+## Status: release 2.0, not yet signed off as a whole
 
-Release 1.1 is release 1.0 with ECO 1, built from commit 4a56831. Release
-1.0 (commit 39fcfa1, signed off by run r13) has a functional fault: when
-rst_mgt_n falls while a second configuration packet waits in port 0's input
-registers, the port hands that packet to the configuration unit during the
-reset drain, and it is answered ABORT and never written, where the interface
-document performs it after the reset (design review, case F1). ECO 1 fixes
-it as a functional ECO on release 1.0's routed database: 6 cells added, 3
-removed, none moved, 19 nets rerouted (run r14, `runs/r14_eco1.rst`). The
-bench case that finds the fault fails on release 1.0's RTL and passes on
-the ECO.
+Release 2.0 is built from commit 8b3f3c1 (the layout of 422cc6e). It is release 1.1 with ECO 1 in
+its RTL (`rtl/host_port.sv`), every crossing between ck_core and a divided
+clock cut into 73 lanes, each with its own divider gate, leaf buffer and
+copies of the control registers it pairs with, the configuration unit's link
+status retimed by one ck_core cycle, spare cell clusters, and a clock tree
+that meets the plan's crossing window of 0 to 20 ps at every one of the 7,572
+crossing pairs at SS and FF on the extracted layout. The outline, pin boxes,
+macro placement and power grid are release 1.1's, and its abstract and pin
+order are unchanged (run r19). Release 1.1 is rebuilt from commit 4a56831 and
+release 1.0 from commit 39fcfa1; release 1.1 stays the signed-off release
+(run r15) until release 2.0 has its whole sign-off run.
 
-Run r15 (`runs/r15_release.rst`) ran `make signoff` on a clean checkout of
-4a56831 with an empty build folder, in 179 minutes: it rebuilt release 1.0
-to GDS, applied ECO 1 to GDS, and ran the whole sign-off command on both
-configurations side by side. Both ended in **SIGNOFF PASS**, and every own
-report on the ECO database passed. The release configuration's record
-matched all 28 figures of `runs/signoff.csv`; the ECO configuration's
-figures were recorded by r15 (`--record`), and a later partial run matched
-22 of them. Every figure below comes from r15
-on release 1.1. The plan's crossing window stays open in `signoff/pending`
-(see "Open"), so neither run used `--release`.
+Three layout attempts were made (`runs/r16_attempt1.rst` to
+`runs/r18_attempt3.rst`): lanes under the tree builder's top, a designed trunk
+with lane clusters (it missed the insertion and skew limits and is not used),
+and clustered, fixed lanes under the builder's top with their cells chosen per
+corner at the tree stage, on the global routes and once more on the routed
+layout. The third meets the window.
+
+The first release run, r19, was refused by the sign-off command, which takes
+no `--release` with `--record`, and partial runs then found a netlist naming
+fault of the spare cells and slew misses on the test nets (runs r19 and r20).
+Run r21 rebuilt three fixed commits from clean checkouts (`runs/r21_rebuilds.rst`).
+The layout of commit 422cc6e, which main builds, meets the window at every
+pair and passes the clock, crossing, SLVT and placement reports. A partial sign-off run on the layout just
+before it (1f87ce7) passed lock, design, bench, size, placement, slack and
+power, and failed electrical on 12 pins of the test nets' slew, which stays
+open in `signoff/pending`. No whole `make signoff` run of release 2.0 was
+made, so release 2.0 is not signed off; see "Open".
 
 ## Targets and results
 
 Figures marked "est." rest on the SRAMs' typical-only timing view or on their
-abstract: timing of paths to and from SRAM pins (none of the worst paths below
-touches one), the macros' power, and the IR drop, which uses the
-specification's macro powers.
+abstract. Release 2.0 figures are of the layout of commit 422cc6e (run r21)
+unless marked: "partial" figures come from the partial sign-off run of r21 on
+commit 1f87ce7, whose layout differs from it only in the trim of two lanes,
+and "flow" figures from the flow's extracted stage reports, one session per
+mode and corner.
 
-| Target                                   | Specification              | Measured, release 1.1                                                          | Run |
-|------------------------------------------|----------------------------|--------------------------------------------------------------------------------|-----|
-| Write and read bandwidth, spread traffic | 544 Gb/s or more           | 544.0 write, 544.0 read Gb/s                                                   | r15 |
-| One group, with host back-pressure       | 136 Gb/s or more           | 136.0 Gb/s                                                                     | r15 |
-| Request latency, first beat to die       | 10 cycles or less          | 8 cycles at most                                                               | r15 |
-| Read latency, die to first beat          | 8 cycles or less           | 5 cycles                                                                       | r15 |
-| Mixed and random traffic                 | measured                   | 544.0 mixed, 347.6 random Gb/s                                                 | r15 |
-| Setup, func, SS / TT / FF                | met                        | +38.8 / +195.4 / +254.8 ps                                                     | r15 |
-| Hold, func, SS / TT / FF                 | met                        | +24.5 / +16.4 / +9.4 ps                                                        | r15 |
-| Setup, shift, SS / TT / FF               | met                        | +2323.2 / +2503.4 / +2601.5 ps                                                 | r15 |
-| Hold, shift, SS / TT / FF                | met                        | +29.6 / +19.1 / +9.9 ps                                                        | r15 |
-| Skew within each domain, SS              | 80 ps or less              | 35.9 / 18.7 / 9.5 ps (core, tsv, mgt)                                          | r15 |
-| Insertion delay, SS                      | 350 / 420 / 420 ps or less | 302.6 / 322.5 / 299.2 ps (core, tsv, mgt)                                      | r15 |
-| Crossing arrival difference, every pair  | 60 ps or less              | 3.0 to 37.7 ps at SS, -3.2 to 24.6 ps at FF, all 7,540 pairs                   | r15 |
-| Crossing window (plan)                   | 0 to 20 ps                 | missed at 3,733 of 7,540 pairs at SS, 365 at FF (open)                         | r15 |
-| Static IR drop, est.                     | 3% a rail                  | 2.64% VDD (16.6 mV), 1.50% VSS (9.45 mV)                                       | r15 |
-| Power, workload at SS, est.              | measured                   | 104.3 mW, 71.8 mW of it in the SRAMs                                           | r15 |
-| SLVT share of cells                      | 28% or less                | 1.9% of the routed cells                                                       | r15 |
-| Outline                                  | about 2:1, width 320 um    | core 326.322 x 164.160 um, die 330.642 x 168.480 um                            | r15 |
-| Die area                                 | 55,710 um2 or less         | 55,706.6 um2                                                                   | r15 |
-| Starting utilization                     | 46%                        | 45.7% at the floorplan of release 1.0, 50.7% routed                            | r15 |
-| Cells                                    | about 50,000               | 64,033 synthesized from the patched RTL (63,749 logic), 97,238 routed          | r15 |
-| Scan chains                              | at most 800 each           | 24 chains, 419 to 733 flops, 37,253 bits flushed                               | r15 |
-| Router violations, DRC                   | none                       | 0 router violations, 0 DRC markers judged                                      | r15 |
-| ECO 1 patch                              | no start cell moved        | 6 cells added, 3 removed, 0 moved, 19 nets rerouted                            | r15 |
-| Coverage                                 | 90% lines and branches     | 100% lines, 99.3% branches                                                     | r15 |
-| Mutants                                  | 26 of 30, 14 of 20         | 29 of 30, 15 of 20 in control logic                                            | r15 |
+| Target                                   | Specification              | Release 1.1 (r15)                      | Release 2.0                                     | Run |
+|------------------------------------------|----------------------------|----------------------------------------|-------------------------------------------------|-----|
+| Write and read bandwidth, spread traffic | 544 Gb/s or more           | 544.0, 544.0 Gb/s                      | 544.0, 544.0 Gb/s (partial)                     | r21 |
+| One group, with host back-pressure       | 136 Gb/s or more           | 136.0 Gb/s                             | 136.0 Gb/s (partial)                            | r21 |
+| Request / read latency                   | 10 / 8 cycles or less      | 8 / 5 cycles                           | 8 / 5 cycles (partial)                          | r21 |
+| Setup, func, SS (sign-off)               | met                        | +38.8 ps                               | +57.1 ps (partial, on 1f87ce7); +49.3 ps flow                          | r21 |
+| Hold, func, FF (sign-off)                | met                        | +9.4 ps                                | +12.9 ps (partial, on 1f87ce7); +19.6 ps flow                           | r21 |
+| Setup / hold, shift, SS / FF (flow)      | met                        | +2323.2 / +9.9 ps (sign-off)           | +2196.1 / +10.7 ps (flow, extracted)          | r21 |
+| Slew, capacitance, fanout                | met                        | met                                    | 12 slew pins on scan_mode and scan_en (partial, on 1f87ce7), open                                        | r21 |
+| Skew within each domain, SS              | 80 ps or less              | 35.9 / 18.7 / 9.5 ps                   | 52.8 / 57.0 / 45.8 ps (core, tsv, mgt)                    | r21 |
+| Insertion delay, SS                      | 350 / 420 / 420 ps or less | 302.6 / 322.5 / 299.2 ps               | 325.3 / 341.1 / 332.7 ps (core, tsv, mgt)                     | r21 |
+| Crossing difference, every pair          | 60 ps or less              | 3.0 to 37.7 SS, -3.2 to 24.6 FF        | 3.2 to 18.7 SS, 2.3 to 15.9 FF                                       | r21 |
+| Crossing window (plan), pairs outside    | 0 to 20 ps                 | 3,733 SS, 365 FF of 7,540              | 0 SS, 0 FF of 7,572                             | r21 |
+| Hold buffers, all / on crossing paths    | no more than release 1.1   | 16,270 / 489                           | 19,064 / 27                                     | r21 |
+| Power, workload at SS, est.              | measured                   | 104.3 mW                               | 106.2 mW (partial, on 1f87ce7)                          | r21 |
+| Static IR drop, est.                     | 3% a rail                  | 2.64% VDD, 1.50% VSS                   | not measured in r21                             | \-  |
+| SLVT share of cells                      | 28% or less                | 1.9%                                   | 6.1%                                        | r21 |
+| Die area                                 | 55,710 um2 or less         | 55,706.6 um2                           | 55,707 um2 (same outline)                       | r21 |
+| Cells, synthesized                       | about 50,000               | 64,033                                 | 65,001 (64,989 counted by sign-off)             | r21 |
+| Spare cells                              | about 1% of logic          | none                                   | 58 clusters, 870 cells, 1.15%, within 21.6 um   | r21 |
+| Scan chains                              | at most 800 each           | 24 chains, 419 to 733                  | 24 chains, 419 to 739, 37,542 bits (r19 layout)                                        | r21 |
+| Router violations                        | none                       | 0                                      | 0                                               | r21 |
+| Coverage, mutants (CI)                   | 90%; 26 of 30, 14 of 20    | met                                    | passed (`make ci` on commit 81d041a, same RTL)  | CI  |
 
 ## Closed and open
 
-Closed: the specification, interface and design review documents, the
-reference model, the full RTL (frozen at commit 9980324 for release 1.0),
-the self-checking testbench, the model of the die link, the divider phase
-and four-state reset simulations, constraints for both modes, and the layout
-flow from synthesis through floorplan, placement, clock trees, repair,
-routing, fill, the ECO stage and GDS. Release 1.0 was signed off by run r13,
-and r15 rebuilt it from the same scripts to the same figures. Release 1.0's
-fault (case F1) is fixed by ECO 1: its RTL and bench patches are in
-`eco/eco1`, `make eco-layout` applies them to a copy under the build folder
-and implements the patch on release 1.0's routed database, and
-`signoff/xbar_slice_eco1.toml` signs it off with release 1.0's database as
-its frozen start. The equivalence of the ECO's routed netlist with the
-patched RTL is proved (`make eco-equivalence`), and release 1.0's netlist is
-found not equivalent to it (`make eco-equivalence-case`). The interface
-document's reset section now states which configuration packets rst_mgt_n
-can cut and follows the release table for the handshake outputs (case F2).
-The hand-off is in `doc/integration.rst`.
+Closed: the release 2.0 specification, interface and design review
+documents, with the review of the release 2.0 plan (V1 to V5) and of its
+rewrite (W1 to W11); the lane RTL with ECO 1 folded in and its bench case
+(`make bench-f1-case` shows it failing on a copy without the fix); the STATUS
+link timing check in test=link; the fixed floorplan; lanes, clusters and the
+per-corner cell choice; spare cells; the crossing window at every pair; and
+the own reports on the layout of r21 (clock, crossing, SLVT share,
+placement check; scan shift and the reset and divider simulations on the
+same flow's r19 and r21 layouts). The integration notes
+describe release 2.0 with the figures of run r19's views and pair timing.
 
 Open:
 
-- The plan's crossing window of 0 to 20 ps (specification, clock tree
-  section) is missed at 3,733 of 7,540 pairs at SS and 365 at FF; the
-  specification's 60 ps limit is met at every pair, and hold is met. Three
-  clock tree attempts (run r10) did not meet the window at both corners, and
-  ECO 1 leaves the clock tree unchanged. It stays in `signoff/pending`, so
-  the release runs did not use `--release`.
-- The ECO configuration's record was written by r15 and compared by a
-  partial run, which matched 22 of its 26 figures (`runs/r15_release.rst`,
-  section 5). The four figures of the constraint audit were not compared,
-  because no second whole run of it was made.
-- With both of port 0's input registers holding waiting configuration
-  packets, release 1.1 takes port 0's first beat after rst_mgt_n at edge
-  F + 3, one edge later than release 1.0 (interface document, section 7.1).
-- The kit has one set of RC extraction rules, so the corners differ in cells
-  only.
-- SRAM timing and power rest on a typical-only view and an abstract (the
-  "est." rows).
-- The timing models were compared with flat timing only at the pass-through
-  of two abutted copies (`make pair-timing`, within 3.6 ps at every bit and
-  corner, on the release 1.0 views of run r13 and the release 1.1 views of
-  run r14). No top with sixteen copies has been timed.
+- Release 2.0 has no whole sign-off run, so it is not signed off and
+  `--release` was not run. The partial run of r21 covered lock, design,
+  bench, size, placement, power, slack and electrical on 1f87ce7, and that
+  of r20 crossings, gatesim and rtl on an earlier rebuild. DRC, LVS,
+  antenna, IR drop, the constraint audits, structure, clocks and corners
+  were run on no release 2.0 layout.
+- Slew on scan_mode and scan_en (12 pins up to 0.355 ns against 0.32 ns)
+  fails sign-off's electrical check (`signoff/pending`). Case analysis hides
+  these nets from the flow's repair, and a first fix broke the shift skew
+  and was reverted (`runs/r21_rebuilds.rst`).
+  Equivalence, coverage and mutants passed in CI on the same RTL, and
+  crossings, gatesim and rtl passed in the partial run of r20 on the first
+  rebuilt layout.
+- The record (`runs/signoff.csv`) still holds release 1.x figures; release
+  2.0's must be written by a `--record` run of their own (`signoff/pending`).
+- The sign-off tables of the integration notes (port budgets, power and IR)
+  still give release 1.x figures and say so.
+- Bench weaknesses, listed in the design review: the ABORT rule is applied
+  only with rsp_ready kept high, rst_n fall edges are checked only by edges 6
+  and 8, the bench connects 20 of 24 scan bits, and test=link cannot tell a
+  status copy one edge late from the right one.
+- One RC rule set serves every corner; SRAM timing and power are estimates;
+  no top with sixteen copies has been timed.
 
 ## Use
 
@@ -123,56 +124,36 @@ The test command, which CI runs, is
 It runs the sign-off command on the lock, design, bench, goals, coverage and
 placement, the mutants, the project's own simulations and model check, the
 flow to the routed layout with its placement check, SLVT share, equivalence
-and the early sign-off check, and the ECO's bench on the patched copy
-(`make eco-bench`) with its new case shown failing on release 1.0's RTL
-(`make eco-bench-case`).
+and the early sign-off check, and `make bench-f1-case`.
 
 The full run is
 
     make signoff
 
-From an empty build folder it builds release 1.0 to GDS, applies ECO 1 to
-GDS, runs the whole sign-off command on `signoff/xbar_slice.toml` and
-`signoff/xbar_slice_eco1.toml` side by side (five threads each, the ECO run
-started 20 minutes later to keep the two first phases apart in memory), and
-runs the project's own reports on the ECO database (clock report, crossing
-report, scan shift through every chain, four-state reset and divider phase
-simulations on the patched RTL, SLVT share and the placement check). It ends
-with a verdict for each item and configuration in
-`build/full_run/summary.txt`, and fails when any item fails or cannot run.
-In r15 it took 179 minutes on fifteen cores, 6 of them to the two GDS files,
-most of the rest in the single-threaded constraint audits.
-`SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass options such as `--record` to the
-release and the ECO run.
+From an empty build folder it lays the slice out to GDS, runs the whole
+sign-off command on `signoff/xbar_slice.toml` in the background, and beside
+it the own reports (clock report, crossing report with its table per lane,
+scan shift through every chain, four-state reset and divider phase
+simulations, SLVT share, placement check), the hand-off views and pair
+timing. It ends with a verdict for each item in `build/full_run/summary.txt`
+and fails when any item fails or cannot run. `SIGNOFF_ARGS` passes options
+such as `--release` or `--record`; the sign-off command takes the two only in
+separate runs.
 
-Other targets: `make bench`, `make mutants`, `make sims`, `make model` (the
-Murphi protocol model, outside CI), `make synth`, `make place`, `make gds`,
-`make eco` and `make eco-case`, `make clock-report`, `make crossing-report`,
-`make scan-shift`, `make pin-order`, `make views` and `make pair-timing`
-(the pass-through of two abutted copies, timed flat and with the models),
-and for the ECO `make eco-source`, `make eco-synth`, `make eco-patch`,
-`make eco-layout`, `make eco-equivalence`, `make eco-equivalence-case` and
-`make eco-mutants`.
+Other targets: `make bench`, `make mutants`, `make sims`, `make model`,
+`make synth`, `make place`, `make gds`, `make eco` and `make eco-case`,
+`make clock-report`, `make crossing-report`, `make scan-shift`,
+`make pin-order`, `make views`, `make pair-timing`, and for a later
+functional ECO (`ECO_NAME`) `make eco-source`, `make eco-synth`,
+`make eco-patch`, `make eco-layout`, `make eco-bench`, `make eco-equivalence`.
 
 ## Views
 
-`make views` writes the hand-off views of release 1.1 from the ECO 1
-database `build/eco1/layout/6_final.odb`, each timing model in a session of
-its own. Views are built, never committed. They were built from the ECO 1
-layout of run r14, which r15 rebuilt byte for byte, in about a minute.
-
-| View                                  | Path under `build/views/`                     | Target              |
-|---------------------------------------|-----------------------------------------------|---------------------|
-| Layout                                | `xbar_slice.gds`                              | `make view-gds`     |
-| Abstract                              | `xbar_slice.lef`                              | `make view-lef`     |
-| Netlist                               | `xbar_slice.v`                                | `make view-netlist` |
-| Liberty, func and shift at SS, TT, FF | `xbar_slice_{func,shift}_{SS,TT,FF}.lib`      | `make view-liberty` |
-| Parasitics per corner                 | `xbar_slice_{SS,TT,FF}.spef`                  | `make view-spef`    |
-| Constraints per mode                  | `xbar_slice_{func,shift}.sdc`                 | `make view-sdc`     |
-| Pin order per edge                    | `xbar_slice_{north,south,west,east}_pins.txt` | `make view-pins`    |
-
-`make views` builds them all. The pin order tables of `doc/pin_order.rst`
-are generated from the same DEF by `make pin-order`.
+`make views` writes the hand-off views from `build/layout/6_final.odb`, each
+timing model in a session of its own: GDS, LEF, netlist, Liberty for each
+mode at SS, TT and FF, SPEF per corner, SDC per mode and the pin order of
+each edge, under `build/views/`. Views are built, never committed. The pin
+order tables of `doc/pin_order.rst` are generated by `make pin-order`.
 
 ## Tools
 
@@ -184,13 +165,11 @@ Python 3. `build/` holds every result and is never committed.
 
 ## Documents
 
-- `doc/specification.rst`: clocks, divider, pipeline, resets, floorplan,
-  clock tree, scan, power.
+- `doc/specification.rst`: clocks, lanes, pipeline, resets, floorplan, spare
+  cells, clock tree and lane budget, scan, power.
 - `doc/interface.rst`: ports, protocols, registers, resets, latency,
   ordering.
-- `doc/integration.rst`: the datasheet for chip integration: outline,
-  placement of sixteen copies, pin order, clocks, timing models, power,
-  resets, scan, and what was not checked.
-- `doc/design_review.rst`: review findings, the fault of release 1.0, and
-  the tests that cover them.
+- `doc/integration.rst`: the datasheet for chip integration and what changed
+  in release 2.0.
+- `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/README.rst`: the table of runs and their records.
