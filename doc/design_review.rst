@@ -240,7 +240,8 @@ divider gate and one for its ck_core crossing registers. It was reviewed once,
 by a review that received only the requirements and the plan and recomputed
 its budgets from release 1.1's run records. The findings of the following
 table were shown, and the plan was rewritten for them. Runs r16 to r18 are
-the three layout attempts of release 2.0, and r19 its release run.
+the three layout attempts of release 2.0, and r19 to r21 its first release
+run and rebuilds. Release 2.0 has had no whole sign-off run yet.
 
 .. list-table::
    :header-rows: 1
@@ -255,31 +256,31 @@ the three layout attempts of release 2.0, and r19 its release run.
      - ``send_valid`` pairs with 298 ck_tsv registers and ``read_valid_q`` with 266 ck_core registers, so the offsets under one gate span its subtree skew plus its partners' skew. Equal sibling subtrees at release 1.1's ck_tsv skews (10.8 to 16.0 ps) span 21.6 to 32.0 ps before routing against the 20 ps window, and run r10's attempt 3, which built this structure, spread 17.9 to 33.2 ps
      - high
      - crossing lanes of 32 bits, each with its own control register copies and its own gate, the gate and the lane's ck_core leaf on one parent net, and a lane budget of 6.6 ps at SS and 6.8 ps at FF (specification, sections 2.2, 6.2 and 6.5)
-     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r19)
+     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r18 and r21)
    * - V2
      - A trunk of doubled width is 0.048 um on M5 and 0.064 um on M6, which the kit's LEF width tables do not allow and its DRC deck flags, so every trunk segment fails DRC
      - medium
      - the clock routing rule keeps the minimum width and doubles the spacing (specification, section 6.4)
-     - DRC of the sign-off run on the routed release 2.0 (run r19)
+     - DRC of the whole sign-off run of release 2.0, not yet made; r16 to r21 routed with no router violation
    * - V3
      - Routing only a tree that meets the window at the tree stage leaves nothing to ship when no attempt meets it, and release 1.1's database cannot stand in for the changed RTL
      - medium
      - the best attempt is routed in any case and judged again after extraction, and a missed window stays in signoff/pending with its figure
-     - the records of runs r16 to r19: each attempt was judged at global route, and the third was routed and judged after extraction
+     - the records of runs r16 to r18: each attempt was judged at global route, and the third was routed and judged after extraction
    * - V4
      - ``u_ingress<g>.link_up`` is read by the configuration unit's status register, so it pairs with a die gate and with the configuration gate. A copy per gate loaded from the same source still pairs with both, at about 9 to 51 ps at SS at the configuration gate or -31 to +11 ps at the die gate
      - medium
      - the configuration unit reads its own ``link_up_q``, loaded one ck_core cycle later, and STATUS[7:4] follows the link one cycle later (specification, section 2.2)
-     - the crossing report on the ``link_up_q`` pairs (run r19), and test=link, which sweeps a link change across STATUS reads and checks each answer against the link state at A + 3 (it prints status_link_lag_cycles)
+     - the crossing report on the ``link_up_q`` pairs (run r21), and test=link, which sweeps a link change across STATUS reads and checks each answer against the link state at A + 3 (it prints status_link_lag_cycles)
    * - V5
      - A core width derived from the synthesized area keeps release 1.1's 6,043 sites only within an area band of 8.1 um2. One more site column gives 55,715.7 um2 against the die area goal of 55,710 um2
      - medium
      - core and die sizes fixed at release 1.1's figures (specification, section 5.1)
-     - the die_area_um2 goal of the sign-off run (run r19) and make check-place
+     - the die_area_um2 goal of the partial sign-off run of r21 and make check-place
 
 The review did not check hold at the pass-through tap, the IR drop of the
 compact lane clusters, hold in shift mode after the tree change, or setup from
-the deeper crossing registers. The records of runs r16 to r19 give each of
+the deeper crossing registers. The records of runs r16 to r21 give each of
 these. test=link sees a status copy one edge early, but not one edge late:
 every ck_mgt edge is also a ck_tsv edge, so M - A is always even and a copy
 loaded at A + 3 answers as one loaded at A + 2. This weakness stays listed.

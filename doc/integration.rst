@@ -18,8 +18,12 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 2.0, built from commit bc64660 and laid out
-by run r19 with ``make signoff`` on a clean checkout. It contains the RTL of
+This document describes release 2.0 as laid out by run r19 with ``make
+signoff`` on a clean checkout of commit bc64660. Main now builds the layout of
+commit 422cc6e, which differs from it in the port buffers of ck_core,
+scan_mode and scan_en and in the trim of two lanes (run r21). Release 2.0 is
+not signed off: its sign-off run was refused, and a partial run found slew
+misses on the test nets (README, "Open"). It contains the RTL of
 release 1.1, in which ECO 1 (design review, case F1) is now part of the host
 port, and a new clock structure. Every crossing between ck_core and a divided
 clock is cut into lanes, each with its own divider gate and its own copies of
