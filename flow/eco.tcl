@@ -19,11 +19,33 @@ read_tree_constraints $::env(SDC) extracted
 # Figures
 # ------------------------------------------------------------------------------
 
+# The test ports are held by case analysis in both modes, and a net that
+# carries a constant gets no slew, so their trees' slew, capacitance and
+# fanout are counted and repaired with the case analysis lifted. Sign-off's
+# electrical check counts those nets.
+set test_ports {scan_mode scan_en}
+
+proc lift_test_case {} {
+    set values {}
+    foreach port $::test_ports {
+        set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+        if {$value ni {0 1}} { error "ECO: $port has no case value in the mode's constraints" }
+        lappend values $port $value
+    }
+    unset_case_analysis [get_ports $::test_ports]
+    return $values
+}
+
+proc restore_test_case {values} {
+    foreach {port value} $values { set_case_analysis $value [get_ports $port] }
+}
+
 # One line of the summary table for the single corner of a measuring session.
 if {$step eq "measure"} {
+    set timing [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+    lift_test_case
     set line [format "%-7s %-6s %-6s %9.1f %9.1f %9.1f %9.1f %6d %6d %6d" $::env(LABEL) $mode $corners \
-        [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        {*}$timing [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [sta::max_fanout_violation_count]]
     puts "ECO figures: $line"
     set channel [open $figures a]
@@ -98,7 +120,9 @@ if {$edit_list ne ""} {
 }
 
 if {"design" in $failing} {
+    set case_values [lift_test_case]
     repair_design -case_ports
+    restore_test_case $case_values
 }
 if {"setup" in $failing} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
