@@ -1,5 +1,5 @@
 name,figure,value
-xbar_slice,bench_abort_offsets,4
+xbar_slice,bench_abort_offsets,1
 xbar_slice,bench_group_gbps,136
 xbar_slice,bench_minshare_answer_cycles,134
 xbar_slice,bench_mixed_gbps,544
@@ -8,46 +8,21 @@ xbar_slice,bench_read_gbps,544
 xbar_slice,bench_read_latency_cycles,5
 xbar_slice,bench_request_latency_cycles,8
 xbar_slice,bench_reset_link_cycles,18
-xbar_slice,bench_reset_mgt_ready_cycles,14
+xbar_slice,bench_reset_mgt_ready_cycles,15
 xbar_slice,bench_reset_ready_cycles,17
+xbar_slice,bench_status_link_lag_cycles,4
 xbar_slice,bench_throttle_share_pct,28.12
 xbar_slice,bench_write_gbps,544
-xbar_slice,cell_area_um2,13105.7
+xbar_slice,cell_area_um2,13596.2
 xbar_slice,core_area_um2,53569
 xbar_slice,die_area_um2,55706.6
 xbar_slice,excepted_endpoints,24
 xbar_slice,exceptions,10
-xbar_slice,hold_slack_ns,0.009409
+xbar_slice,hold_slack_ns,0.012542
 xbar_slice,max_delays_ns,4.9412
 xbar_slice,period_ns,0.9412
-xbar_slice,power_mw,104.314
-xbar_slice,setup_slack_ns,0.039041
-xbar_slice,synth_cells,64377
+xbar_slice,power_mw,106.181
+xbar_slice,setup_slack_ns,0.058453
+xbar_slice,synth_cells,64989
 xbar_slice,timed_endpoints,73968
-xbar_slice,wire_length_um,1.06421e+06
-xbar_slice-eco1,bench_abort_offsets,1
-xbar_slice-eco1,bench_group_gbps,136
-xbar_slice-eco1,bench_minshare_answer_cycles,134
-xbar_slice-eco1,bench_mixed_gbps,544
-xbar_slice-eco1,bench_random_gbps,347.6
-xbar_slice-eco1,bench_read_gbps,544
-xbar_slice-eco1,bench_read_latency_cycles,5
-xbar_slice-eco1,bench_request_latency_cycles,8
-xbar_slice-eco1,bench_reset_link_cycles,18
-xbar_slice-eco1,bench_reset_mgt_ready_cycles,15
-xbar_slice-eco1,bench_reset_ready_cycles,17
-xbar_slice-eco1,bench_throttle_share_pct,28.12
-xbar_slice-eco1,bench_write_gbps,544
-xbar_slice-eco1,cell_area_um2,13105.9
-xbar_slice-eco1,core_area_um2,53569
-xbar_slice-eco1,die_area_um2,55706.6
-xbar_slice-eco1,excepted_endpoints,24
-xbar_slice-eco1,exceptions,10
-xbar_slice-eco1,hold_slack_ns,0.009379
-xbar_slice-eco1,max_delays_ns,4.9412
-xbar_slice-eco1,period_ns,0.9412
-xbar_slice-eco1,power_mw,104.315
-xbar_slice-eco1,setup_slack_ns,0.038756
-xbar_slice-eco1,synth_cells,64033
-xbar_slice-eco1,timed_endpoints,73968
-xbar_slice-eco1,wire_length_um,1.06436e+06
+xbar_slice,wire_length_um,1.21286e+06
