@@ -240,8 +240,10 @@ divider gate and one for its ck_core crossing registers. It was reviewed once,
 by a review that received only the requirements and the plan and recomputed
 its budgets from release 1.1's run records. The findings of the following
 table were shown, and the plan was rewritten for them. Runs r16 to r18 are
-the three layout attempts of release 2.0, and r19 to r21 its first release
-run and rebuilds. Release 2.0 has had no whole sign-off run yet.
+the three layout attempts of release 2.0, r19 to r21 its first release
+run and rebuilds, and r22 its release run, ``make signoff`` with
+``--release`` on a clean checkout, which failed only the clock slew bar at
+TT.
 
 .. list-table::
    :header-rows: 1
@@ -256,12 +258,12 @@ run and rebuilds. Release 2.0 has had no whole sign-off run yet.
      - ``send_valid`` pairs with 298 ck_tsv registers and ``read_valid_q`` with 266 ck_core registers, so the offsets under one gate span its subtree skew plus its partners' skew. Equal sibling subtrees at release 1.1's ck_tsv skews (10.8 to 16.0 ps) span 21.6 to 32.0 ps before routing against the 20 ps window, and run r10's attempt 3, which built this structure, spread 17.9 to 33.2 ps
      - high
      - crossing lanes of 32 bits, each with its own control register copies and its own gate, the gate and the lane's ck_core leaf on one parent net, and a lane budget of 6.6 ps at SS and 6.8 ps at FF (specification, sections 2.2, 6.2 and 6.5)
-     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r18 and r21)
+     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r18, r21 and r22)
    * - V2
      - A trunk of doubled width is 0.048 um on M5 and 0.064 um on M6, which the kit's LEF width tables do not allow and its DRC deck flags, so every trunk segment fails DRC
      - medium
      - the clock routing rule keeps the minimum width and doubles the spacing (specification, section 6.4)
-     - DRC of the whole sign-off run of release 2.0, not yet made; r16 to r21 routed with no router violation
+     - DRC of the release run r22 (0 violations), and r16 to r22 routed with no router violation
    * - V3
      - Routing only a tree that meets the window at the tree stage leaves nothing to ship when no attempt meets it, and release 1.1's database cannot stand in for the changed RTL
      - medium
@@ -276,12 +278,17 @@ run and rebuilds. Release 2.0 has had no whole sign-off run yet.
      - A core width derived from the synthesized area keeps release 1.1's 6,043 sites only within an area band of 8.1 um2. One more site column gives 55,715.7 um2 against the die area goal of 55,710 um2
      - medium
      - core and die sizes fixed at release 1.1's figures (specification, section 5.1)
-     - the die_area_um2 goal of the partial sign-off run of r21 and make check-place
+     - the die_area_um2 goal of the release run r22 and make check-place
 
 The review did not check hold at the pass-through tap, the IR drop of the
 compact lane clusters, hold in shift mode after the tree change, or setup from
-the deeper crossing registers. The records of runs r16 to r21 give each of
-these. test=link sees a status copy one edge early, but not one edge late:
+the deeper crossing registers. The records of runs r16 to r22 give each of
+these; the IR drop of the release run r22 is 2.73% on VDD and 2.02% on VSS
+against 3%. Neither the review nor the plan bounded the clock slew of the
+lane gates and leaf buffers, which drive 33 to 128 registers each with no
+tree below them: the release run r22 found 850 clock pins over sign-off's
+60 ps at TT, up to 79.9 ps at the mapping table gates. This finding is open
+and listed in signoff/pending. test=link sees a status copy one edge early, but not one edge late:
 every ck_mgt edge is also a ck_tsv edge, so M - A is always even and a copy
 loaded at A + 3 answers as one loaded at A + 2. This weakness stays listed.
 

@@ -18,12 +18,12 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 2.0 as laid out by run r19 with ``make
-signoff`` on a clean checkout of commit bc64660. Main now builds the layout of
-commit 422cc6e, which differs from it in the port buffers of ck_core,
-scan_mode and scan_en and in the trim of two lanes (run r21). Release 2.0 is
-not signed off: its sign-off run was refused, and a partial run found slew
-misses on the test nets (README, "Open"). It contains the RTL of
+This document describes release 2.0 as laid out by run r22, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of commit 06925f7. Release 2.0
+is not signed off: that run failed sign-off's clock slew bar at TT (79.9 ps
+against 60 ps at the lane gates, section 9), and passed every other check. Tables that still come from run r19's layout, which differs
+from r22's in the port buffers of ck_core, scan_mode and scan_en, the trim of
+two lanes and the repair of the test nets' slew, say so. It contains the RTL of
 release 1.1, in which ECO 1 (design review, case F1) is now part of the host
 port, and a new clock structure. Every crossing between ck_core and a divided
 clock is cut into lanes, each with its own divider gate and its own copies of
@@ -41,8 +41,7 @@ Release 1.1 is release 1.0 (commit 39fcfa1, signed off by run r13) with
 ECO 1, a functional patch of six gates in the configuration hand-over of host
 port 0. It is built from commit 4a56831 and was signed off by run r15. Each
 table names the run and release of its figures: r12 and r13 measured release
-1.0, r15 release 1.1 and r19 release 2.0. Release 2.0 has no sign-off figures
-yet (section 9).
+1.0, r15 release 1.1, and r19 and r22 release 2.0.
 
 The hand-off views are written by ``make views`` from the routed database
 (``build/layout/6_final.odb``), as listed in the following table.
@@ -70,12 +69,12 @@ Release 2.0 changes the following items at the boundary against release
 Item                   Release 2.0                     Action at the top
 =====================  ==============================  ===========================
 Outline and abstract   LEF equal to release 1.1's      none
-                       byte for byte (run r19)
+                       byte for byte (runs r19, r22)
 Pin order              that of release 1.1             none
                        (section 3)
 dg multicycle lines    unchanged (section 4.2)         none
 Timing models          new, from the layout of         read all six models again
-                       run r19
+                       run r22
 Clock insertion, skew  new tree (section 4.1)          use the new clock tree arcs
 Forwarded clocks       new gates, arrivals not yet     take release 1.1's figures
                        measured (section 4.2)          as estimates
@@ -149,24 +148,26 @@ Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
 takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and for
 the difference in ck_core arrival between the two copies. The worst port
-slacks of release 1.0 (run r12) leave more, as the following table shows. A
+slacks of release 2.0 (run r22) leave more, as the following table shows. A
 positive skew means that the eastern copy receives ck_core later than the
 western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
 ================================  ==========  ==========================  =====
-pass_east output setup slack, SS  +96.7       pass_east[203]              r12
-pass_west input setup slack, SS   +93.2       pass_west[86]               r12
-Wire delay minus skew, at most    216.9       both, plus 27.0 of budget   r12
-pass_east output hold slack, FF   +58.3       pass_east[66]               r12
-pass_west input hold slack, FF    +9.4        pass_west[170]              r12
-Skew minus wire delay, at most    75.7        both, plus 8.0 uncertainty  r12
+pass_east output setup slack, SS  +152.7      pass_east[270]              r22
+pass_west input setup slack, SS   +115.5      pass_west[282]              r22
+Wire delay minus skew, at most    295.2       both, plus 27.0 of budget   r22
+pass_east output hold slack, FF   +51.2       pass_east[71]               r22
+pass_west input hold slack, FF    +22.0       pass_west[104]              r22
+Skew minus wire delay, at most    81.2        both, plus 8.0 uncertainty  r22
 ================================  ==========  ==========================  =====
 
 The worst bits differ on the two sides, so the sums are conservative. They
 hold for the sign-off driver and load, and the top's own timing replaces
-them.
+them. The port slacks come from the sign-off timing tables of run r22 by
+``scripts/port_budgets.py`` (section 5.1). Release 1.0 left +9.4 ps of hold
+at pass_west (run r12).
 
 2.4 Two copies side by side
 ---------------------------
@@ -184,24 +185,24 @@ the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
 flat timing by more than 5 ps. The results, from the views of release 2.0
-(run r19), are given in the following table, in ps.
+(run r22), are given in the following table, in ps.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
                                                       minus flat
 ======  =====  ==========  =====  ===========  =====  ================
-SS      setup  +294.4      233    +294.1       233    -4.5 (bit 32)
-SS      hold   +234.4      109    +234.0       109    +3.4 (bit 32)
-TT      setup  +502.2      286    +502.3       286    -4.0 (bit 32)
-TT      hold   +161.1      109    +160.7       109    +4.1 (bit 32)
-FF      setup  +617.9      286    +618.0       286    -3.7 (bit 32)
-FF      hold   +111.2      14     +111.1       14     +3.5 (bit 32)
+SS      setup  +356.2      36     +355.8       36     -4.3 (bit 32)
+SS      hold   +169.6      104    +169.3       104    +3.6 (bit 32)
+TT      setup  +533.3      36     +532.4       36     -4.0 (bit 32)
+TT      hold   +119.7      104    +119.4       104    +3.2 (bit 32)
+FF      setup  +633.5      36     +632.8       36     -3.2 (bit 32)
+FF      hold   +85.1       104    +84.5        104    +2.5 (bit 32)
 ======  =====  ==========  =====  ===========  =====  ================
 
 With equal ck_core arrival at both copies, the pass-through between
-neighbours has 294.4 ps of setup slack at SS and 111.2 ps of hold slack at
-FF (run r19). To first order, the eastern copy may receive ck_core up to about
-110 ps later than its western neighbour, or up to about 290 ps earlier. These
+neighbours has 356.2 ps of setup slack at SS and 85.1 ps of hold slack at
+FF (run r22). To first order, the eastern copy may receive ck_core up to about
+85 ps later than its western neighbour, or up to about 355 ps earlier. These
 margins are wider than the budget sums of section 2.3. There, the budgets'
 minimum of 0 ps stands for the western copy's clock-to-output and wire
 delay; here their real values count. Sixteen copies repeat the same junction
@@ -213,9 +214,9 @@ fifteen times. No top with sixteen copies was timed.
 Signal pins use M5 on the north and south edges and M4 on the west and east
 edges, with their shapes at the die edge. The abstract gives every pin's
 shape. The tables below are generated from the routed DEF by ``make
-pin-order``, here from the layout of run r19. The order is that of release
-1.1. The tables of run r19 equal those of run r12 apart from the header, and
-the abstract of run r19 equals release 1.1's byte for byte.
+pin-order``, here from the layout of run r22. The order is that of release
+1.1. The tables of runs r19 and r22 equal those of run r12 apart from the
+header, and the abstract of run r22 equals release 1.1's byte for byte.
 
 .. include:: pin_order.rst
 
@@ -235,42 +236,42 @@ The spare flops have their clock pins tied low and are left out.
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   263.6     315.7      52.1  350    r19
-SS       ck_tsv    277.3     327.0      49.7  420    r19
-SS       ck_mgt    288.6     325.2      36.6  420    r19
-SS       scan_clk  281.9     345.3      63.4  \-     r19
-FF       ck_core   153.4     194.7      41.3  350    r19
-FF       ck_tsv    163.5     201.2      37.6  420    r19
-FF       ck_mgt    174.0     196.6      22.7  420    r19
-FF       scan_clk  164.7     212.5      47.8  \-     r19
+SS       ck_core   272.2     325.0      52.9  350    r22
+SS       ck_tsv    283.9     340.9      57.0  420    r22
+SS       ck_mgt    286.7     332.4      45.8  420    r22
+SS       scan_clk  270.9     339.7      68.7  \-     r22
+FF       ck_core   161.8     204.7      42.9  350    r22
+FF       ck_tsv    168.2     212.8      44.5  420    r22
+FF       ck_mgt    177.1     201.5      24.4  420    r22
+FF       scan_clk  160.9     211.9      51.0  \-     r22
 =======  ========  ========  =========  ====  =====  =====
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps, from run r12. ECO 1 kept the clock tree, so these are the
-arrivals of releases 1.0 and 1.1. Those of release 2.0 have not yet been
-measured.
+table, in ps, from sign-off's clocks check of release 2.0 (run r22).
+Release 1.1 had 262.5, 286.5 and 250.2 ps at SS (run r12).
 
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
 ========  ======  ======  ======  =====
-ck_core   262.5   201.0   168.5   r12
-ck_tsv    286.5   219.2   183.4   r12
-scan_clk  250.2   191.1   159.8   r12
+ck_core   268.0   201.9   166.2   r22
+ck_tsv    289.4   216.7   177.7   r22
+ck_mgt    284.6   213.2   174.6   r22
+scan_clk  269.4   202.6   166.6   r22
 ========  ======  ======  ======  =====
 
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps, from the models of release 2.0 (run r19).
+following table, in ps, from the models of release 2.0 (run r22).
 
 ======  ========  =====  =====  =====  =====
 Mode    Pin       Arc    SS     TT     FF
 ======  ========  =====  =====  =====  =====
-func    ck_core   min    227.6  169.3  136.4
-func    ck_core   max    309.7  232.5  192.1
-shift   scan_clk  min    235.8  175.2  141.7
-shift   scan_clk  max    320.1  240.1  198.3
+func    ck_core   min    228.7  170.6  138.8
+func    ck_core   max    316.5  239.5  198.7
+shift   scan_clk  min    224.9  167.7  136.4
+shift   scan_clk  max    315.3  238.6  197.9
 ======  ========  =====  =====  =====  =====
 
 4.2 Forwarded clocks
@@ -361,34 +362,29 @@ it leaves on ck_tsv_out{g}. scan_clk is asynchronous to ck_core.
 ck_core and a divided clock, with both clock arrivals, in one table for SS and
 one for FF. The difference is the divided clock's late arrival minus that of
 ck_core, with the sign-off derates. Its range for each direction on the
-layout of release 2.0 is given in the following table, in ps. In run r19 the
-report failed after its timing sessions had written their arrival tables,
-because the script had not been updated when the table reader gained the
-spare flops. The figures were therefore summarized from those tables of run
-r19 with the report's own rules. Run r18 reported the same totals for both
-corners on a layout built from the same RTL and flow.
+layout of release 2.0 is given in the following table, in ps, from run r22.
 
 ======  ==================  =====  ======  =======  ========  ===============
 Corner  Direction           Pairs  Lowest  Highest  Over 60   Outside 0 to 20
 ======  ==================  =====  ======  =======  ========  ===============
-SS      ck_core to ck_mgt   1,365  3.8     15.7     0         0
-SS      ck_core to ck_tsv   3,472  4.7     17.3     0         0
-SS      ck_mgt to ck_core   611    3.8     16.0     0         0
-SS      ck_tsv to ck_core   2,124  2.3     17.1     0         0
-SS      all                 7,572  2.3     17.3     0         0
-FF      ck_core to ck_mgt   1,365  3.1     14.2     0         0
-FF      ck_core to ck_tsv   3,472  3.2     14.1     0         0
-FF      ck_mgt to ck_core   611    3.2     15.2     0         0
-FF      ck_tsv to ck_core   2,124  0.9     12.6     0         0
-FF      all                 7,572  0.9     15.2     0         0
+SS      ck_core to ck_mgt   1,365  3.2     15.5     0         0
+SS      ck_core to ck_tsv   3,472  7.6     16.7     0         0
+SS      ck_mgt to ck_core   611    5.6     15.9     0         0
+SS      ck_tsv to ck_core   2,124  6.6     18.7     0         0
+SS      all                 7,572  3.2     18.7     0         0
+FF      ck_core to ck_mgt   1,365  2.9     14.1     0         0
+FF      ck_core to ck_tsv   3,472  3.4     11.2     0         0
+FF      ck_mgt to ck_core   611    2.2     15.9     0         0
+FF      ck_tsv to ck_core   2,124  2.4     12.9     0         0
+FF      all                 7,572  2.2     15.9     0         0
 ======  ==================  =====  ======  =======  ========  ===============
 
 Every pair lies inside the window of 0 to 20 ps that the specification's
 clock tree section sets, at both corners, and so within the limit of 60 ps.
 Release 1.1 left 3,733 pairs outside the window at SS and 365 at FF (run
-r12). The worst pair at SS is u_egress1.send_cmd[30] into u_die1.cmd_q[30]
-at 17.3 ps, and at FF u_config.rsp_valid into
-u_host0.g_config.local_value[7] at 15.2 ps. The crossings are internal, so
+r12). The worst pair at SS is u_die0.read_data_q[246] into
+u_ingress0.cross_data[246] at 18.7 ps, and at FF u_config.rsp_valid into
+u_host0.g_config.local_value[13] at 15.9 ps. The crossings are internal, so
 the top needs no constraint for them.
 
 5 Timing
@@ -398,7 +394,8 @@ the top needs no constraint for them.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table, from sign-off of release 1.0 (run r12). Setup slack is at SS
+following table, from sign-off of release 2.0 (run r22), by
+``scripts/port_budgets.py`` on sign-off's timing tables. Setup slack is at SS
 and hold slack at FF, with the sign-off driver, load, derates and uncertainty.
 Each figure is the worst of the endpoints whose worst path in the sign-off
 timing starts or ends at those ports.
@@ -406,14 +403,14 @@ timing starts or ends at those ports.
 =============  ========  ======  ==========  ==========  ====================
 Ports          Clock     Budget  Setup (ps)  Hold (ps)   Worst setup at
 =============  ========  ======  ==========  ==========  ====================
-host inputs    ck_core   375 ps  +39.0       +25.4       host2_req_valid
-host outputs   ck_core   375 ps  +168.6      +55.2       host0_req_ready
-dg inputs      ck_tsv    850 ps  +436.3      +33.0       dg0_rdata_valid
-dg outputs     ck_tsv    850 ps  +620.2      +48.5       dg2_wdata[105]
-pass_west      ck_core   470 ps  +93.2       +9.4        pass_west[86]
-pass_east      ck_core   470 ps  +96.7       +58.3       pass_east[203]
-scan_in        ck_core   235 ps  +358.9      +12.8       scan_in[21]
-scan_out       ck_core   235 ps  +214.5      +104.3      scan_out[17]
+host inputs    ck_core   375 ps  +58.5       +22.8       host0_req_valid
+host outputs   ck_core   375 ps  +196.1      +50.8       host0_rsp_data[120]
+dg inputs      ck_tsv    850 ps  +306.1      +36.6       dg1_rdata_valid
+dg outputs     ck_tsv    850 ps  +538.7      +47.2       dg0_wdata[90]
+pass_west      ck_core   470 ps  +115.5      +22.0       pass_west[282]
+pass_east      ck_core   470 ps  +152.7      +51.2       pass_east[270]
+scan_in        ck_core   235 ps  +319.8      +26.1       scan_in[19]
+scan_out       ck_core   235 ps  +209.6      +88.8       scan_out[12]
 =============  ========  ======  ==========  ==========  ====================
 
 The scan ports are idle in functional mode, and are timed there at a quarter
@@ -437,40 +434,38 @@ few ps either way, because the sessions and sign-off each extract and time
 the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
-The worst slack of each model session of release 2.0 (run r19) is given in
-the following table, in ps, beside sign-off of release 1.1 (run r15).
+The worst slack of each model session of release 2.0 is given in the
+following table, in ps, beside sign-off of the same layout (both run r22).
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
-                (2.0, r19)       (2.0, r19)      (1.1, r15)        (1.1, r15)
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +9.2             +16.8           +38.8             +24.5
-func    TT      +198.4           +13.0           +195.4            +16.4
-func    FF      +277.7           +9.2            +254.8            +9.4
-shift   SS      +2235.9          -2.4            +2323.2           +29.6
-shift   TT      +2441.7          +2.6            +2503.4           +19.1
-shift   FF      +2553.8          -0.1            +2601.5           +9.9
+func    SS      +51.9            +10.8           +58.5             +47.5
+func    TT      +209.7           +7.9            +208.8            +32.4
+func    FF      +284.6           +3.9            +276.8            +18.2
+shift   SS      +2222.1          -7.0            +2203.7           +26.8
+shift   TT      +2429.7          -5.2            +2416.6           +18.4
+shift   FF      +2541.5          -6.4            +2532.2           +12.5
 ======  ======  ===============  ==============  ================  ===============
 
-At func SS the worst model setup path lies inside the egress of group 1, from
-u_egress1.cmd_write_ptr[5] to u_egress1.send_data[236], and the flow's timing
-report of the final layout of run r19 gives it the same slack. No model hold
-in func mode is negative. In shift mode the worst model hold is at the die
-port input registers of group 1, which load from the dg1 pins:
-u_die1.read_tag_q[6] at SS and u_die1.read_data_q[51] at FF. The flow's
-report of run r19, which drives every input with BUFx2_ASAP7_75t_R, gives
-u_die1.read_data_q[51] +16.7 ps in shift at FF. The model carries the hold
-requirement of each input as an arc, so the top's timing gives the true
-figure with the real driver and wire. Between two copies the driver of
-pass_west is the pass_east output of the western copy. Section 2.3 gives the
-margin that the sign-off figures leave there, and section 2.4 the margin of
-two copies timed together.
+At func SS the worst model setup path ends at u_egress1.credits[6], inside
+the slice. No model hold in func mode is negative; the worst, +3.9 ps at FF,
+is at the die port input register u_die1.read_data_q[51]. In shift mode the worst model hold is at the die
+port input registers, which load from the dg pins: u_die2.cmd_credit_q at SS
+and u_die1.read_data_q[51] at FF. These are the input paths that the ideal
+input edge of the model sessions makes faster. Sign-off, which drives every
+input with BUFx2_ASAP7_75t_R, gives shift mode +26.8 ps of hold at SS and
++12.5 ps at FF. The model carries the hold requirement of each input as an
+arc, so the top's timing gives the true figure with the real driver and
+wire. Between two copies the driver of pass_west is the pass_east output of
+the western copy. Section 2.3 gives the margin that the sign-off figures
+leave there, and section 2.4 the margin of two copies timed together.
 
 The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
 1.05) to the model instances as well, as it does to its own cells. With those
 derates, the models agree with the flat timing within 4.5 ps at every bit and
-corner at the pass-through of two copies (section 2.4, run r19). Without them,
+corner at the pass-through of two copies (section 2.4, run r22). Without them,
 the models read 18 to 30 ps more slack than the flat timing (run r13).
 
 6 Power
@@ -480,34 +475,34 @@ VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
 with ideal supplies at its M7 pins, are given in the following table, from
-sign-off of release 1.0 (run r12).
+sign-off of release 2.0 (run r22).
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-Power, workload at SS           104.3 mW, 71.8 mW of it in the SRAMs,
-                                1.91 mW leakage (estimate)
-Supply current at 0.63 V        166 mA (estimate)
-Static drop, VDD                16.6 mV, 2.64% of 0.63 V, at hold19552
-                                (202.4, 147.2 um) in the channel of group 2
-                                (estimate)
-Static drop, VSS                9.45 mV, 1.50% of 0.63 V (estimate)
+Power, workload at SS           106.2 mW, 71.8 mW of it in the SRAMs,
+                                2.29 mW leakage (estimate)
+Supply current at 0.63 V        169 mA (estimate)
+Static drop, VDD                17.2 mV, 2.73% of 0.63 V, at _068147_
+                                (202.3, 125.0 um) (estimate)
+Static drop, VSS                12.7 mV, 2.02% of 0.63 V, at _089067_
+                                (209.7, 123.7 um) (estimate)
 ==============================  ============================================
 
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
-limit that the slice uses is given in the following table (release 1.0, run
-r12).
+limit that the slice uses is given in the following table (release 2.0, run
+r22). Release 1.0 used 2.64% on VDD and 1.50% on VSS (run r12).
 
 ======  ===========  ==================  ===================================
 Rail    Slice drop   Share of the limit  Left for the top, to the M7 pins
 ======  ===========  ==================  ===================================
-VDD     2.64%        88%                 0.36%, 2.3 mV
-VSS     1.50%        50%                 1.50%, 9.45 mV
+VDD     2.73%        91%                 0.27%, 1.7 mV
+VSS     2.02%        67%                 0.98%, 6.2 mV
 ======  ===========  ==================  ===================================
 
 The VDD drop therefore sets the top's grid. The base die must lose no more
-than 2.3 mV on VDD up to the M7 pins of every copy, with all sixteen copies
+than 1.7 mV on VDD up to the M7 pins of every copy, with all sixteen copies
 drawing their current at once. The slice's figure counts each SRAM at its
 Liberty power plus the specification's macro power, about twice what the
 macros draw (run r09), so it is pessimistic, and a top that budgets with it
@@ -547,7 +542,7 @@ because req_ready is low until its port takes requests again.
 The slice has 24 scan chains, each from scan_in[i] to scan_out[i], stitched
 by location after placement and each within one clock domain. They are given
 in the following table, from the shift simulation of ``make scan-shift`` on
-the routed netlist of run r19 (24 chains, 2,249 shifts, 37,542 bits checked,
+the routed netlist of run r22 (24 chains, 2,249 shifts, 37,542 bits checked,
 no error) and the placement check of the same run, which found every one of
 the 16,434 scan registers stitched. An inverting chain gives at scan_out the
 complement of the bit shifted in.
@@ -603,10 +598,12 @@ The following points were not checked, or rest on an estimate.
   counts each SRAM at its Liberty power plus the specification's 4 mW
   (64x256) or 1 mW (128x64), so the macros draw about twice that count and
   the drop is pessimistic (run r09).
-* Release 2.0 has not been signed off. The port slacks, power and IR drop of
-  sections 2.3, 5.1 and 6 and the sign-off columns of section 5.2 are those
-  of releases 1.0 and 1.1, and so are the reference and forwarded clock
-  arrivals of sections 4.1 and 4.2.
+* Release 2.0 is not signed off. Sign-off's clocks check of run r22 found
+  850 of 16,533 clock pins over its slew bar of 60 ps at TT, up to 79.9 ps,
+  all behind lane gates and leaf buffers that drive 33 to 128 registers
+  directly. Every other sign-off check passed in that run.
+* The forwarded clock arrivals of section 4.2 are those of releases 1.0 and
+  1.1 (run r12).
 * The models were compared with flat timing only at the pass-through of two
   abutted copies (section 2.4). Their other arcs were not compared with a
   flat timing in a top, and no top with sixteen copies has been timed.

@@ -13,32 +13,33 @@ Every run that decided something is listed in the following table, failed
 ones too. Setup slack is at SS with the sign-off derates and uncertainty, and
 hold at FF. A dash means that the stage did not produce the figure.
 
-=====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
-Run    Commit      Stage      Cells (synth)     WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area (um2), outline (um)
-=====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
-r01    9980324     synthesis  71,815 / 67,173   \-        \-         \-       \-        \-     cells 10,063 at MAP_DEPTH 64
+=====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
+Run    Commit      Stage      Cells (synth)     WNS (ps)  TNS (ps)   Hold     Overflow   DRC    Area (um2), outline (um)
+=====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
+r01    9980324     synthesis  71,815 / 67,173   \-        \-         \-       \-         \-     cells 10,063 at MAP_DEPTH 64
                               / 64,515
-r02    9980324     placement  64,389            +13.7     0.0        \-       \-        \-     53,304; 326.32 x 163.35
-r03    2f6b2e0     mutants    \-                \-        \-         \-       \-        \-     29 of 30 and 15 of 20 caught
-r04    d910ab4     sign-off   64,377            +49.3     0.0        +10.2    21 edges  68     55,707; 330.64 x 168.48 die
-r05    3d520b0     sign-off   64,377            +53.6     0.0        +11.5    21 edges  0      55,707; 330.64 x 168.48 die
-r06    40364d3     sign-off   64,377            +53.6     0.0        +11.5    20 edges  0      55,707; 330.64 x 168.48 die
-r07    ed9ccc8     sign-off   64,377            +53.6     0.0        +11.5    20 edges  0      28 of 29 checks; record failed
-r08    dbdfd64     groute     64,377            +32.9     0.0        \-       0         \-     channel 12 um, mouth blockages
-r09    28bc566     ir         \-                \-        \-         \-       \-        \-     cause of the r05 IR figure
-r10    28bc566     tree       \-                \-        \-         \-       \-        \-     3 crossing-window attempts
-r11    e7abb95     full run   64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS with --record
-r12    e30aa95     release    64,377            +39.0     0.0        +9.4     0         0      audit time-out; 24 checks passed
-r13    39fcfa1     release    64,377            +39.0     0.0        +9.4     0         0      SIGNOFF PASS, release 1.0
-r14    120edd5     ECO 1      64,045            \-        \-         \-       \-        0      6 cells added, 3 removed
-r15    4a56831     release    64,033            +38.8     0.0        +9.4     \-        0      SIGNOFF PASS, both releases
-r16    3963c74     groute     65,001            +31.5     0.0        +19.9    35 edges  \-     lanes: 1,293 / 96 pairs outside
-r17    3963c74     groute     65,001            +23.3     0.0        +20.0    176 edges \-     trunk: skew 124.7, 1,949 / 0
-r18    b3f2c59     layout     65,001            +9.2      0.0        +19.6    200 edges 0      window met, 0 / 0 pairs outside
-r19    bc64660     full run   65,001            \-        \-         \-       200 edges 0      SIGNOFF ERROR: --release --record
-r20    211399a     partial    65,001            +42.7     0.0        +18.4    \-        \-     electrical: slew on test nets
-r21    422cc6e     layout     65,001            +49.3     0.0        +19.6    \-        0      window met; slew open (1f87ce7)
-=====  ==========  =========  ================  ========  =========  =======  ========  =====  ==============================
+r02    9980324     placement  64,389            +13.7     0.0        \-       \-         \-     53,304; 326.32 x 163.35
+r03    2f6b2e0     mutants    \-                \-        \-         \-       \-         \-     29 of 30 and 15 of 20 caught
+r04    d910ab4     sign-off   64,377            +49.3     0.0        +10.2    21 edges   68     55,707; 330.64 x 168.48 die
+r05    3d520b0     sign-off   64,377            +53.6     0.0        +11.5    21 edges   0      55,707; 330.64 x 168.48 die
+r06    40364d3     sign-off   64,377            +53.6     0.0        +11.5    20 edges   0      55,707; 330.64 x 168.48 die
+r07    ed9ccc8     sign-off   64,377            +53.6     0.0        +11.5    20 edges   0      28 of 29 checks; record failed
+r08    dbdfd64     groute     64,377            +32.9     0.0        \-       0          \-     channel 12 um, mouth blockages
+r09    28bc566     ir         \-                \-        \-         \-       \-         \-     cause of the r05 IR figure
+r10    28bc566     tree       \-                \-        \-         \-       \-         \-     3 crossing-window attempts
+r11    e7abb95     full run   64,377            +39.0     0.0        +9.4     0          0      SIGNOFF PASS with --record
+r12    e30aa95     release    64,377            +39.0     0.0        +9.4     0          0      audit time-out; 24 checks passed
+r13    39fcfa1     release    64,377            +39.0     0.0        +9.4     0          0      SIGNOFF PASS, release 1.0
+r14    120edd5     ECO 1      64,045            \-        \-         \-       \-         0      6 cells added, 3 removed
+r15    4a56831     release    64,033            +38.8     0.0        +9.4     \-         0      SIGNOFF PASS, both releases
+r16    3963c74     groute     65,001            +31.5     0.0        +19.9    35 edges   \-     lanes: 1,293 / 96 pairs outside
+r17    3963c74     groute     65,001            +23.3     0.0        +20.0    176 edges  \-     trunk: skew 124.7, 1,949 / 0
+r18    b3f2c59     layout     65,001            +9.2      0.0        +19.6    200 edges  0      window met, 0 / 0 pairs outside
+r19    bc64660     full run   65,001            \-        \-         \-       200 edges  0      SIGNOFF ERROR: --release --record
+r20    211399a     partial    65,001            +42.7     0.0        +18.4    \-         \-     electrical: slew on test nets
+r21    422cc6e     layout     65,001            +49.3     0.0        +19.6    \-         0      window met; slew open (1f87ce7)
+r22    06925f7     release    64,989            +58.5     0.0        +12.5    \-         0      SIGNOFF FAIL: clock slew at TT
+=====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
 =========
@@ -98,3 +99,8 @@ Each run with a record of its own is listed below.
 * ``r21_rebuilds.rst``: three more rebuilds, the trim that keeps footprints,
   the test net slew still open, and the crossing table per lane of the
   release 2.0 candidate.
+* ``r22_release.rst``: the test net slew repaired on the extracted layout,
+  the record written by partial runs, and the release 2.0 run, ``make
+  signoff SIGNOFF_ARGS=--release`` on a clean checkout of 06925f7, which
+  failed only the clock slew at TT, with the crossing table per lane and the
+  port budgets.

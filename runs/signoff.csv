@@ -24,5 +24,5 @@ xbar_slice,period_ns,0.9412
 xbar_slice,power_mw,106.181
 xbar_slice,setup_slack_ns,0.058453
 xbar_slice,synth_cells,64989
-xbar_slice,timed_endpoints,73968
+xbar_slice,timed_endpoints,74804
 xbar_slice,wire_length_um,1.21286e+06

@@ -9,111 +9,114 @@ ports and ck_mgt (4:1) for configuration, balance and mapping, plus scan_clk in
 shift mode. It is hardened flat in ASAP7 on M1 to M7, with 12 SRAM macros, and
 is placed 16 times on the base die.
 
-![Routed layout of the release 2.0 candidate, run r21](runs/r21_final.png)
+![Routed layout of release 2.0, run r22](runs/r22_final.png)
 
-## Status: release 2.0, not yet signed off as a whole
+## Status: release 2.0, not signed off (clock slew at TT)
 
-Release 2.0 is built from commit 8b3f3c1 (the layout of 422cc6e). It is release 1.1 with ECO 1 in
-its RTL (`rtl/host_port.sv`), every crossing between ck_core and a divided
-clock cut into 73 lanes, each with its own divider gate, leaf buffer and
-copies of the control registers it pairs with, the configuration unit's link
-status retimed by one ck_core cycle, spare cell clusters, and a clock tree
-that meets the plan's crossing window of 0 to 20 ps at every one of the 7,572
+Release 2.0 is built from commit 06925f7. Run r22, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of that commit with an empty
+build folder, passed 28 of the sign-off command's checks, the record and
+every own report, and failed one check: clocks, whose clock slew at TT is
+79.9 ps against 60 ps at 850 of 16,533 clock pins (`runs/r22_release.rst`).
+The result is SIGNOFF FAIL and FULL RUN FAIL, so release 2.0 is not signed
+off and release 1.1 (run r15) stays the signed-off release.
+
+Release 2.0 is release 1.1 with ECO 1 in its RTL
+(`rtl/host_port.sv`), every crossing between ck_core and a divided clock cut
+into 73 lanes, each with its own divider gate, leaf buffer and copies of the
+control registers it pairs with, the configuration unit's link status
+retimed by one ck_core cycle, spare cell clusters, and a clock tree that
+meets the plan's crossing window of 0 to 20 ps at every one of the 7,572
 crossing pairs at SS and FF on the extracted layout. The outline, pin boxes,
 macro placement and power grid are release 1.1's, and its abstract and pin
-order are unchanged (run r19). Release 1.1 is rebuilt from commit 4a56831 and
-release 1.0 from commit 39fcfa1; release 1.1 stays the signed-off release
-(run r15) until release 2.0 has its whole sign-off run.
+order are unchanged. Release 1.1 is rebuilt from commit 4a56831 and release
+1.0 from commit 39fcfa1.
 
 Three layout attempts were made (`runs/r16_attempt1.rst` to
-`runs/r18_attempt3.rst`): lanes under the tree builder's top, a designed trunk
-with lane clusters (it missed the insertion and skew limits and is not used),
-and clustered, fixed lanes under the builder's top with their cells chosen per
-corner at the tree stage, on the global routes and once more on the routed
-layout. The third meets the window.
-
-The first release run, r19, was refused by the sign-off command, which takes
-no `--release` with `--record`, and partial runs then found a netlist naming
-fault of the spare cells and slew misses on the test nets (runs r19 and r20).
-Run r21 rebuilt three fixed commits from clean checkouts (`runs/r21_rebuilds.rst`).
-The layout of commit 422cc6e, which main builds, meets the window at every
-pair and passes the clock, crossing, SLVT and placement reports. A partial sign-off run on the layout just
-before it (1f87ce7) passed lock, design, bench, size, placement, slack and
-power, and failed electrical on 12 pins of the test nets' slew, which stays
-open in `signoff/pending`. No whole `make signoff` run of release 2.0 was
-made, so release 2.0 is not signed off; see "Open".
+`runs/r18_attempt3.rst`): lanes under the tree builder's top, a designed
+trunk with lane clusters (it missed the insertion and skew limits and is not
+used), and clustered, fixed lanes under the builder's top with their cells
+chosen per corner at the tree stage, on the global routes and once more on
+the routed layout. The third meets the window and is release 2.0. Runs r19
+to r21 found and fixed a refused option pair, a spare tie net name, missing
+port buffers and the trim's footprint; run r22 repaired the slew of the test
+nets, which case analysis had hidden from the flow, on the extracted layout.
+Its release run then found the lane gates and leaf buffers too weak for
+their loads at TT.
 
 ## Targets and results
 
-Figures marked "est." rest on the SRAMs' typical-only timing view or on their
-abstract. Release 2.0 figures are of the layout of commit 422cc6e (run r21)
-unless marked: "partial" figures come from the partial sign-off run of r21 on
-commit 1f87ce7, whose layout differs from it only in the trim of two lanes,
-and "flow" figures from the flow's extracted stage reports, one session per
-mode and corner.
+Release 2.0 figures come from run r22 (sign-off and the own reports of the
+release run on commit 06925f7) unless marked "flow", which are the
+flow's extracted stage reports of the same layout. Figures marked "est."
+rest on the SRAMs' typical-only timing view or on their abstract.
 
-| Target                                   | Specification              | Release 1.1 (r15)                      | Release 2.0                                     | Run |
-|------------------------------------------|----------------------------|----------------------------------------|-------------------------------------------------|-----|
-| Write and read bandwidth, spread traffic | 544 Gb/s or more           | 544.0, 544.0 Gb/s                      | 544.0, 544.0 Gb/s (partial)                     | r21 |
-| One group, with host back-pressure       | 136 Gb/s or more           | 136.0 Gb/s                             | 136.0 Gb/s (partial)                            | r21 |
-| Request / read latency                   | 10 / 8 cycles or less      | 8 / 5 cycles                           | 8 / 5 cycles (partial)                          | r21 |
-| Setup, func, SS (sign-off)               | met                        | +38.8 ps                               | +57.1 ps (partial, on 1f87ce7); +49.3 ps flow                          | r21 |
-| Hold, func, FF (sign-off)                | met                        | +9.4 ps                                | +12.9 ps (partial, on 1f87ce7); +19.6 ps flow                           | r21 |
-| Setup / hold, shift, SS / FF (flow)      | met                        | +2323.2 / +9.9 ps (sign-off)           | +2196.1 / +10.7 ps (flow, extracted)          | r21 |
-| Slew, capacitance, fanout                | met                        | met                                    | 12 slew pins on scan_mode and scan_en (partial, on 1f87ce7), open                                        | r21 |
-| Skew within each domain, SS              | 80 ps or less              | 35.9 / 18.7 / 9.5 ps                   | 52.8 / 57.0 / 45.8 ps (core, tsv, mgt)                    | r21 |
-| Insertion delay, SS                      | 350 / 420 / 420 ps or less | 302.6 / 322.5 / 299.2 ps               | 325.3 / 341.1 / 332.7 ps (core, tsv, mgt)                     | r21 |
-| Crossing difference, every pair          | 60 ps or less              | 3.0 to 37.7 SS, -3.2 to 24.6 FF        | 3.2 to 18.7 SS, 2.3 to 15.9 FF                                       | r21 |
-| Crossing window (plan), pairs outside    | 0 to 20 ps                 | 3,733 SS, 365 FF of 7,540              | 0 SS, 0 FF of 7,572                             | r21 |
-| Hold buffers, all / on crossing paths    | no more than release 1.1   | 16,270 / 489                           | 19,064 / 27                                     | r21 |
-| Power, workload at SS, est.              | measured                   | 104.3 mW                               | 106.2 mW (partial, on 1f87ce7)                          | r21 |
-| Static IR drop, est.                     | 3% a rail                  | 2.64% VDD, 1.50% VSS                   | not measured in r21                             | \-  |
-| SLVT share of cells                      | 28% or less                | 1.9%                                   | 6.1%                                        | r21 |
-| Die area                                 | 55,710 um2 or less         | 55,706.6 um2                           | 55,707 um2 (same outline)                       | r21 |
-| Cells, synthesized                       | about 50,000               | 64,033                                 | 65,001 (64,989 counted by sign-off)             | r21 |
-| Spare cells                              | about 1% of logic          | none                                   | 58 clusters, 870 cells, 1.15%, within 21.6 um   | r21 |
-| Scan chains                              | at most 800 each           | 24 chains, 419 to 733                  | 24 chains, 419 to 739, 37,542 bits (r19 layout)                                        | r21 |
-| Router violations                        | none                       | 0                                      | 0                                               | r21 |
-| Coverage, mutants (CI)                   | 90%; 26 of 30, 14 of 20    | met                                    | passed (`make ci` on commit 81d041a, same RTL)  | CI  |
+| Target                                   | Specification              | Release 1.1 (r15)                      | Release 2.0 (r22)                               |
+|------------------------------------------|----------------------------|----------------------------------------|-------------------------------------------------|
+| Write and read bandwidth, spread traffic | 544 Gb/s or more           | 544.0, 544.0 Gb/s                      | 544.0, 544.0 Gb/s                               |
+| One group, with host back-pressure       | 136 Gb/s or more           | 136.0 Gb/s                             | 136.0 Gb/s                                      |
+| Request / read latency                   | 10 / 8 cycles or less      | 8 / 5 cycles                           | 8 / 5 cycles                                    |
+| Setup, func, SS / TT / FF                | met                        | +38.8 / +195.4 / +254.8 ps             | +58.5 / +208.8 / +276.8 ps                      |
+| Hold, func, SS / TT / FF                 | met                        | +24.5 / +16.4 / +9.4 ps                | +47.5 / +32.4 / +18.2 ps                        |
+| Setup / hold, shift, SS / FF             | met                        | +2323.2 / +9.9 ps                      | +2203.7 / +12.5 ps                              |
+| Slew, capacitance, fanout                | met                        | met                                    | met (electrical 13 of 13)                       |
+| Clock slew at TT (sign-off clocks check) | 60 ps or less              | 34.2 ps (r11)                          | 79.9 ps, 850 of 16,533 pins over: **open**      |
+| Skew within each domain, SS              | 80 ps or less              | 35.9 / 18.7 / 9.5 ps                   | 52.9 / 57.0 / 45.8 ps (core, tsv, mgt)          |
+| Insertion delay, SS                      | 350 / 420 / 420 ps or less | 302.6 / 322.5 / 299.2 ps               | 325.0 / 340.9 / 332.4 ps (core, tsv, mgt)       |
+| Crossing difference, every pair          | 60 ps or less              | 3.0 to 37.7 SS, -3.2 to 24.6 FF        | 3.2 to 18.7 SS, 2.2 to 15.9 FF                  |
+| Crossing window (plan), pairs outside    | 0 to 20 ps                 | 3,733 SS, 365 FF of 7,540              | 0 SS, 0 FF of 7,572                             |
+| Hold buffers, all / on crossing paths    | no more than release 1.1   | 16,270 / 489                           | 19,064 / 27                                     |
+| Power, workload at SS, est.              | measured                   | 104.3 mW                               | 106.2 mW                                        |
+| Static IR drop, est.                     | 3% a rail                  | 2.64% VDD, 1.50% VSS                   | 2.73% VDD, 2.02% VSS                            |
+| SLVT share of cells                      | 28% or less                | 1.9%                                   | 6.1% (6,231 of 101,409)                         |
+| Die area                                 | 55,710 um2 or less         | 55,706.6 um2                           | 55,706.6 um2 (same outline)                     |
+| Cells, synthesized                       | about 50,000               | 64,033                                 | 64,989 (sign-off count)                         |
+| Spare cells                              | about 1% of logic          | none                                   | 58 clusters, 870 cells, 1.15%, within 21.6 um   |
+| Scan chains                              | at most 800 each           | 24 chains, 419 to 733                  | 24 chains, 419 to 739, 37,542 bits flushed      |
+| Wire length                              | measured                   | 1,064,362 um                           | 1,212,856 um                                    |
+| DRC, router violations                   | none                       | 0, 0                                   | 0, 0                                            |
+| Coverage, mutants                        | 90%; 26 of 30, 14 of 20    | met                                    | lines 100%, branches 99.3%; 29 of 30, 14 of 20  |
+
+The hold buffer and spare cell figures come from `scripts/hold_buffers.py`
+and the placement stage of run r22's layout; the spare cell reach was
+measured on the same flow in run r19.
 
 ## Closed and open
 
-Closed: the release 2.0 specification, interface and design review
+Closed in release 2.0: the specification, interface and design review
 documents, with the review of the release 2.0 plan (V1 to V5) and of its
 rewrite (W1 to W11); the lane RTL with ECO 1 folded in and its bench case
-(`make bench-f1-case` shows it failing on a copy without the fix); the STATUS
-link timing check in test=link; the fixed floorplan; lanes, clusters and the
-per-corner cell choice; spare cells; the crossing window at every pair; and
-the own reports on the layout of r21 (clock, crossing, SLVT share,
-placement check; scan shift and the reset and divider simulations on the
-same flow's r19 and r21 layouts). The integration notes
-describe release 2.0 with the figures of run r19's views and pair timing.
+(`make bench-f1-case` shows it failing on a copy without the fix); the
+STATUS link timing check in test=link; the fixed floorplan; lanes, clusters
+and the per-corner cell choice; spare cells; the crossing window at every
+pair; the test net slew; the record (`runs/signoff.csv`, written by partial
+`--record` runs before the release run); and, in the release run r22, 28
+sign-off checks, the record check and every own report.
 
 Open:
 
-- Release 2.0 has no whole sign-off run, so it is not signed off and
-  `--release` was not run. The partial run of r21 covered lock, design,
-  bench, size, placement, power, slack and electrical on 1f87ce7, and that
-  of r20 crossings, gatesim and rtl on an earlier rebuild. DRC, LVS,
-  antenna, IR drop, the constraint audits, structure, clocks and corners
-  were run on no release 2.0 layout.
-- Slew on scan_mode and scan_en (12 pins up to 0.355 ns against 0.32 ns)
-  fails sign-off's electrical check (`signoff/pending`). Case analysis hides
-  these nets from the flow's repair, and a first fix broke the shift skew
-  and was reverted (`runs/r21_rebuilds.rst`).
-  Equivalence, coverage and mutants passed in CI on the same RTL, and
-  crossings, gatesim and rtl passed in the partial run of r20 on the first
-  rebuilt layout.
-- The record (`runs/signoff.csv`) still holds release 1.x figures; release
-  2.0's must be written by a `--record` run of their own (`signoff/pending`).
-- The sign-off tables of the integration notes (port budgets, power and IR)
-  still give release 1.x figures and say so.
+- Clock slew at TT (`signoff/pending`, row `xbar_slice:clocks`). Every net
+  over 60 ps is a lane gate's output or a lane leaf net that drives its
+  registers directly: the four mapping table gates (ICGx8DC, 128 registers
+  each, up to 81.7 ps), the configuration lane's leaf (BUFx12f, 109
+  registers), the four die control gates (ICGx5, 57 registers) and two read
+  lane gates (ICGx3 and ICGx4, 33 registers) (`scripts/clock_slew.tcl`, run
+  r22). The lane choice picks these cells for the crossing window only. The
+  fix needs mapping table and configuration lanes of fewer registers and a
+  slew bound in the lane choice, then a new release run. Until then release
+  2.0 is not signed off and `--release` does not pass.
+- The integration notes give release 2.0's port budget, model, pair timing,
+  clock, power and IR figures from run r22; the forwarded clock arrivals of
+  section 4.2 are still release 1.x's.
 - Bench weaknesses, listed in the design review: the ABORT rule is applied
   only with rsp_ready kept high, rst_n fall edges are checked only by edges 6
   and 8, the bench connects 20 of 24 scan bits, and test=link cannot tell a
   status copy one edge late from the right one.
 - One RC rule set serves every corner; SRAM timing and power are estimates;
   no top with sixteen copies has been timed.
+- The VDD drop of 2.73% leaves the top 0.27% (1.7 mV) of the 3% limit up
+  to the slice's M7 pins, against 0.36% in release 1.1 (integration notes,
+  section 6).
 
 ## Use
 
