@@ -186,7 +186,10 @@ of the kit, ICGx8DC, cannot drive a mapping table's 128 registers within 60
 ps. The fix needs smaller loads per gate, such as mapping table lanes of 32
 registers like the die lanes, and a slew bound in the lane choice for the
 other nets. It was not made in this run. The item is listed in
-``signoff/pending``.
+``signoff/pending``. A partial run with ``--only clocks`` on the release
+layout started the constraint audit sessions of both modes as well, so a
+check of a fix by sign-off takes about as long as the audit (it was stopped
+after 15 minutes); ``scripts/clock_slew.tcl`` takes about a minute.
 
 4 Own reports
 =============
