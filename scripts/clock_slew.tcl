@@ -6,6 +6,7 @@
 # (CORNERS, such as TT) and the mode's constraints (SDC), and lists every net
 # that drives a register clock pin with a rise slew over LIMIT ps (default
 # 60), with its driver, the driver's cell, its pin count and its worst slew.
+# Registers are the flip-flops; the clock pins of clock gates are left out.
 # A database with no register clock pin stops the session.
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
@@ -22,6 +23,7 @@ set over [dict create]
 set pins 0
 set total 0
 foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
     set slew [get_property $pin slew_max_rise]
     if {$slew eq "" || $slew eq "INF"} { continue }
     incr pins
