@@ -254,7 +254,8 @@ proc net_subtree {net} {
 }
 
 # Lowest, highest and mean divided-minus-ck_core latency of a lane, taking
-# every divided register against every ck_core register of the lane
+# every divided register against every ck_core register of the lane, then
+# the lowest and highest latency of its ck_core registers
 proc lane_offsets {divided core scene} {
     set divided_latencies {}
     foreach register $divided {
@@ -270,7 +271,8 @@ proc lane_offsets {divided core scene} {
     if {![llength $divided_latencies] || ![llength $core_latencies]} { return {} }
     lassign [spread $divided_latencies] divided_low divided_high divided_mean
     lassign [spread $core_latencies] core_low core_high core_mean
-    list [expr {$divided_low - $core_high}] [expr {$divided_high - $core_low}] [expr {$divided_mean - $core_mean}]
+    list [expr {$divided_low - $core_high}] [expr {$divided_high - $core_low}] [expr {$divided_mean - $core_mean}] \
+        $core_low $core_high
 }
 
 # Keeps repair and legalization off every cell of the lanes

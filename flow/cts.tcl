@@ -114,6 +114,7 @@ dict for {register gates} $owners {
 
 set root_net ""
 set tree_nets {}
+set treed_lanes {}
 set lane_registers {}
 set lane_count 0
 foreach gate [divider_gates] {
@@ -153,8 +154,10 @@ foreach gate [divider_gates] {
 
     # Large lanes get a tree below the gate and below the leaf buffer.
     set leaf_net [[$leaf_inst findITerm Y] getNet]
-    if {[llength [gate_sinks $gate]] > $lane_direct_sinks} { lappend tree_nets [$gate_net getName] }
-    if {[llength $core_pins] > $lane_direct_sinks} { lappend tree_nets [$leaf_net getName] }
+    set trees 0
+    if {[llength [gate_sinks $gate]] > $lane_direct_sinks} { lappend tree_nets [$gate_net getName]; incr trees }
+    if {[llength $core_pins] > $lane_direct_sinks} { lappend tree_nets [$leaf_net getName]; incr trees }
+    if {$trees == 2} { dict set treed_lanes [$gate getName] 1 }
     incr lane_count
     puts [format "Lanes: %-44s %4d ck_core, %4d divided registers" $gate_name [llength $core_pins] \
         [llength [gate_sinks $gate]]]
@@ -279,11 +282,23 @@ set_propagated_clock [all_clocks]
 # The lane parent buffers only kept each gate and leaf buffer together while
 # the tree was built. Both now move onto the tree net that fed the parent,
 # which saves the level that made the lane registers the latest of ck_core.
+# A lane with a tree below both its gate and its leaf buffer moves one level
+# higher still, onto the net that feeds the tree buffer above the parent: its
+# trees had put its ck_core registers some 30 to 50 ps after the rest of
+# ck_core at SS. A tree buffer left with no load goes.
 foreach gate [divider_gates] {
     set parent_net [[$gate findITerm CLK] getNet]
     set parent [[$parent_net getFirstOutput] getInst]
     if {![string match lane_parent* [$parent getName]]} continue
     set feed [[$parent findITerm A] getNet]
+    set skipped ""
+    if {[dict exists $treed_lanes [$gate getName]]} {
+        set above [$feed getFirstOutput]
+        if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+            set skipped [$above getInst]
+            set feed [[$skipped findITerm A] getNet]
+        }
+    }
     foreach iterm [$parent_net getITerms] {
         if {[$iterm getInst] eq $parent} continue
         $iterm disconnect
@@ -291,6 +306,14 @@ foreach gate [divider_gates] {
     }
     odb::dbInst_destroy $parent
     odb::dbNet_destroy $parent_net
+    if {$skipped ne ""} {
+        set skipped_net [[$skipped findITerm Y] getNet]
+        if {[llength [$skipped_net getITerms]] == 1} {
+            odb::dbInst_destroy $skipped
+            odb::dbNet_destroy $skipped_net
+        }
+        puts "Lanes: [sta_name $gate] has trees on both sides and hangs one level higher"
+    }
 }
 
 # Repair keeps its hands off the lanes, and legalization leaves them where

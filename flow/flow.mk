@@ -20,6 +20,25 @@ FINAL_SCRIPTS  := $(CLOSE_SCRIPTS) flow/final.tcl
 ECO_SCRIPTS    := $(CLOSE_SCRIPTS) flow/eco.tcl flow/lane_choice.tcl scripts/lane_choice.py
 MODES_SDC      := constraints/func.sdc constraints/shift.sdc
 
+# Bounds of the lane choice (scripts/lane_choice.py), in ps:
+# - LANE_WINDOW_PS aims at the 0 to 20 ps crossing window. The choice reads
+#   mean arrivals, and the crossing report's late arrivals with the SDC's
+#   derates read the die control lanes up to 3 ps higher at SS.
+# - LANE_SLEW_PS bounds the clock pin slew of the lane registers at TT, 5 ps
+#   inside sign-off's 60 ps bar.
+# - LANE_SKEW_PS is the span, centred on the other ck_core registers, that
+#   holds the lanes' ck_core registers and, for scan_clk, their divided ones;
+#   LANE_CAP_PS bounds the lanes' ck_core registers at SS. The
+#   specification's 80 ps of skew and 350 ps of insertion delay hold on late
+#   arrivals with a 5% derate; these bounds are on mean arrivals, with margin.
+#   In trials a span of 72 ps left scan_clk at 85.1 ps of skew at SS, and
+#   spans of 64 and 68 ps left 49 and 46 crossing pairs outside the window.
+LANE_WINDOW_PS := 1 18
+LANE_SLEW_PS   := 55
+LANE_SKEW_PS   := 68
+LANE_CAP_PS    := 328
+LANE_BOUNDS    := $(LANE_WINDOW_PS) $(LANE_SLEW_PS) $(LANE_SKEW_PS) $(LANE_CAP_PS)
+
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
 KIT_GDS        := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS       := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -43,11 +62,12 @@ gds:         $(LAYOUT_DIR)/6_final.gds
 # Content stamps
 # ------------------------------------------------------------------------------
 
-# A stamp is rewritten only when the content of its inputs or a tool version
-# changes, so a stage reruns on a real edit and not on a touch.
+# A stamp is rewritten only when the content of its inputs, a tool version
+# or a setting given as the second argument changes, so a stage reruns on a
+# real edit and not on a touch.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new
+	@{ echo '$(TOOL_VERSIONS)'; $(if $(2),echo '$(2)';) sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -62,10 +82,10 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.stamp FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.stamp constraints/func.sdc $(PLACE_SCRIPTS))
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp FORCE
-	$(call stamp,$(FLOW_DIR)/place.stamp $(MODES_SDC) $(CTS_SCRIPTS))
+	$(call stamp,$(FLOW_DIR)/place.stamp $(MODES_SDC) $(CTS_SCRIPTS),lane bounds $(LANE_BOUNDS))
 
 $(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/cts.stamp FORCE
-	$(call stamp,$(FLOW_DIR)/cts.stamp $(MODES_SDC) $(GROUTE_SCRIPTS))
+	$(call stamp,$(FLOW_DIR)/cts.stamp $(MODES_SDC) $(GROUTE_SCRIPTS),lane bounds $(LANE_BOUNDS))
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.stamp FORCE
 	$(call stamp,$(FLOW_DIR)/groute.stamp $(MODES_SDC) $(ROUTE_SCRIPTS))
@@ -74,7 +94,7 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.stamp FORCE
 	$(call stamp,$(FLOW_DIR)/route.stamp $(FINAL_SCRIPTS))
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/final.stamp FORCE
-	$(call stamp,$(FLOW_DIR)/final.stamp $(MODES_SDC) $(ECO_SCRIPTS) $(ECO_TCL))
+	$(call stamp,$(FLOW_DIR)/final.stamp $(MODES_SDC) $(ECO_SCRIPTS) $(ECO_TCL),lane bounds $(LANE_BOUNDS))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -140,13 +160,13 @@ $(LAYOUT_DIR)/4_cts.def: $(FLOW_DIR)/cts.stamp $(LAYOUT_DIR)/3_place.def
 	    $(LAYOUT) flow/cts.tcl > $(LAYOUT_DIR)/4_1_cts.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/4_1_cts.log; exit 1; }
 	@grep -h "^Clock [SF]*: ck_\\|^Clock: setup\\|^Lanes: [0-9]" $(LAYOUT_DIR)/4_1_cts.log
-	for corner in SS FF; do \
+	for corner in SS FF TT; do \
 	    CORNERS=$$corner IN_DB=$(LAYOUT_DIR)/4_1_cts.odb SDC=constraints/func.sdc \
 	        TABLE=$(LAYOUT_DIR)/4_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
 	        > $(LAYOUT_DIR)/4_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/4_1_lanes_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/lane_choice.py 0 20 $(LAYOUT_DIR)/4_1_lanes.tcl \
-	    $(LAYOUT_DIR)/4_1_lanes_SS.txt $(LAYOUT_DIR)/4_1_lanes_FF.txt > $(LAYOUT_DIR)/4_1_lanes.rpt
+	$(PYTHON) scripts/lane_choice.py $(LANE_BOUNDS) $(LAYOUT_DIR)/4_1_lanes.tcl \
+	    $(LAYOUT_DIR)/4_1_lanes_SS.txt $(LAYOUT_DIR)/4_1_lanes_FF.txt $(LAYOUT_DIR)/4_1_lanes_TT.txt > $(LAYOUT_DIR)/4_1_lanes.rpt
 	@tail -1 $(LAYOUT_DIR)/4_1_lanes.rpt
 	CORNERS="SS FF" MODE=shift PARASITICS=placement IN_DB=$(LAYOUT_DIR)/4_1_cts.odb SDC=constraints/shift.sdc \
 	    EDITS=$(LAYOUT_DIR)/4_1_lanes.tcl OUT_PREFIX=$(LAYOUT_DIR)/4_2_repair \
@@ -177,13 +197,13 @@ $(LAYOUT_DIR)/5_1_groute.def: $(FLOW_DIR)/groute.stamp $(LAYOUT_DIR)/4_cts.def
 	    OUT_PREFIX=$(LAYOUT_DIR)/5_1_shift $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/5_1_shift.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/5_1_shift.log; exit 1; }
 	@grep -h "^Repair\|GRT-9010\|GRT-9011\|GRT-9038" $(LAYOUT_DIR)/5_1_shift.log | tail -6
-	for corner in SS FF; do \
+	for corner in SS FF TT; do \
 	    CORNERS=$$corner PARASITICS=global IN_DB=$(LAYOUT_DIR)/5_1_shift.odb SDC=constraints/func.sdc \
 	        TABLE=$(LAYOUT_DIR)/5_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
 	        > $(LAYOUT_DIR)/5_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_1_lanes_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/lane_choice.py 0 20 $(LAYOUT_DIR)/5_1_lanes.tcl \
-	    $(LAYOUT_DIR)/5_1_lanes_SS.txt $(LAYOUT_DIR)/5_1_lanes_FF.txt > $(LAYOUT_DIR)/5_1_lanes.rpt
+	$(PYTHON) scripts/lane_choice.py $(LANE_BOUNDS) $(LAYOUT_DIR)/5_1_lanes.tcl \
+	    $(LAYOUT_DIR)/5_1_lanes_SS.txt $(LAYOUT_DIR)/5_1_lanes_FF.txt $(LAYOUT_DIR)/5_1_lanes_TT.txt > $(LAYOUT_DIR)/5_1_lanes.rpt
 	@tail -1 $(LAYOUT_DIR)/5_1_lanes.rpt
 	CORNERS="SS FF" MODE=func PARASITICS=global IN_DB=$(LAYOUT_DIR)/5_1_shift.odb SDC=constraints/func.sdc \
 	    EDITS=$(LAYOUT_DIR)/5_1_lanes.tcl \
@@ -249,13 +269,13 @@ $(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/eco.stamp $(LAYOUT_DIR)/6_1_fill.def $(EC
 	@rm -f $(ECO_LOG)
 	@printf '%-7s %-6s %-6s %9s %9s %9s %9s %6s %6s %6s\n' figures mode corner \
 	    setup_wns setup_tns hold_wns hold_tns slew cap fanout > $(ECO_SUMMARY)
-	for corner in SS FF; do \
+	for corner in SS FF TT; do \
 	    CORNERS=$$corner PARASITICS=extracted IN_DB=$(LAYOUT_DIR)/6_1_fill.odb SDC=constraints/func.sdc \
 	        TABLE=$(LAYOUT_DIR)/6_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
 	        > $(LAYOUT_DIR)/6_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_1_lanes_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/lane_choice.py --trim 0 20 $(LAYOUT_DIR)/6_1_lanes.tcl \
-	    $(LAYOUT_DIR)/6_1_lanes_SS.txt $(LAYOUT_DIR)/6_1_lanes_FF.txt > $(LAYOUT_DIR)/6_1_lanes.rpt
+	$(PYTHON) scripts/lane_choice.py --trim $(LANE_BOUNDS) $(LAYOUT_DIR)/6_1_lanes.tcl \
+	    $(LAYOUT_DIR)/6_1_lanes_SS.txt $(LAYOUT_DIR)/6_1_lanes_FF.txt $(LAYOUT_DIR)/6_1_lanes_TT.txt > $(LAYOUT_DIR)/6_1_lanes.rpt
 	@tail -1 $(LAYOUT_DIR)/6_1_lanes.rpt
 	@input=$(LAYOUT_DIR)/6_1_fill; \
 	if grep -q '^set_lane_cell' $(LAYOUT_DIR)/6_1_lanes.tcl; then \

@@ -26,20 +26,59 @@ if {$parasitics eq "global"} {
 if {$parasitics eq "extracted"} { set_extraction_rules_file $platform/rcx_patterns.rules }
 read_tree_constraints $::env(SDC) $parasitics
 
+# The worst rise slew at the clock pins of a lane's registers. The limit on
+# clock-pin slew holds at TT, whose session gives this column its use.
+proc lane_slew {registers} {
+    set worst ""
+    foreach register $registers {
+        set pin [get_pins -quiet $register/CLK]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max_rise]
+        if {$slew eq "" || $slew eq "INF"} continue
+        if {$worst eq "" || $slew > $worst} { set worst $slew }
+    }
+    if {$worst eq ""} { error "Lanes: no clock pin slew among [llength $registers] lane registers" }
+    return $worst
+}
+
+# The lowest and highest ck_core latency of the registers outside the lanes
+# and of the SRAM clock pins. A lane whose ck_core registers leave the band
+# widens the domain's skew.
+proc core_band {lanes scene} {
+    set in_lane {}
+    dict for {gate lane} $lanes {
+        foreach register [lindex $lane 2] { dict set in_lane $register 1 }
+    }
+    set values {}
+    dict for {register latency} [dict get [clock_latencies $scene] ck_core] {
+        if {![dict exists $in_lane $register]} { lappend values $latency }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set latency [register_latency [get_pins [sta_name $inst]/$::sram_clock_pin] $scene]
+        if {$latency eq ""} { error "Lanes: no clock latency at SRAM [sta_name $inst]" }
+        lappend values $latency
+    }
+    if {[llength $values] < 2} { error "Lanes: no ck_core latencies outside the lanes" }
+    lrange [spread $values] 0 1
+}
+
 # A session holds one corner, because with several loaded a divided clock
 # takes the slow corner's latency up to its gate at the fast one too.
 set scene [lindex [scene_names] 0]
 set lanes [crossing_lanes]
 set table [open $::env(TABLE) w]
-puts $table [format "%-44s %-20s %-22s %-22s %8s %8s %8s %s" lane leaf_buffer gate leaf low high mean now]
+puts $table [format "%-44s %-20s %-22s %-22s %8s %8s %8s %8s %8s %8s %s" lane leaf_buffer gate leaf \
+    low high mean core_low core_high slew now]
+puts $table [format "band %.1f %.1f" {*}[core_band $lanes $scene]]
 
 # The cells that the lanes have now, marked so that a trim of a routed layout
 # changes only the lanes that miss the window
 dict for {gate lane} $lanes {
     lassign $lane leaf divided core
-    puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f %s" $gate $leaf \
+    puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %s" $gate $leaf \
         [get_property [get_cells $gate] ref_name] [get_property [get_cells $leaf] ref_name] \
-        {*}[lane_offsets $divided $core $scene] 1]
+        {*}[lane_offsets $divided $core $scene] [lane_slew [concat $divided $core]] 1]
 }
 
 # On a routed layout a larger cell would be moved away from its lane by the
@@ -87,8 +126,9 @@ foreach pair $pairs {
         lassign [dict get $chosen $gate] gate_cell leaf_cell
         set offsets [lane_offsets $divided $core $scene]
         if {![llength $offsets]} { error "Lanes: no latencies for $gate" }
-        puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f %s" $gate $leaf $gate_cell $leaf_cell \
-            {*}$offsets 0]
+        puts $table [format "%-44s %-20s %-22s %-22s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %s" $gate $leaf \
+            $gate_cell $leaf_cell \
+            {*}$offsets [lane_slew [concat $divided $core]] 0]
     }
 }
 close $table

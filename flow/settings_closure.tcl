@@ -38,18 +38,27 @@ set clock_regions {
 
 # Crossing lanes: the parent buffer drives the lane's leaf buffer and gate.
 # A lane side with more registers than lane_direct_sinks gets a tree of its
-# own below its driver.
+# own below its driver. Driven directly, the mapping table gates reached
+# 81.7 ps of clock pin slew at TT in ICGx8DC with 128 registers and the
+# configuration lane's leaf 79.7 ps in BUFx12f with 109, against sign-off's
+# 60 ps bar, so the bound lies below them. The die control lanes (56 and 56)
+# stay direct: with trees on both sides, hung one level higher, their shift
+# mode hold repair on global routes stopped on congestion in a trial.
 set lane_parent_cell      BUFx4_ASAP7_75t_L
 set lane_leaf_cell        BUFx6f_ASAP7_75t_L
 set lane_gate_cell        ICGx4_ASAP7_75t_L
-set lane_direct_sinks     140
+set lane_direct_sinks     100
 
 # Each lane takes the gate and leaf cells that keep its pairs in the 0 to
-# 20 ps window at SS and FF, judged in a session of each corner.
-set lane_gate_choices     {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
-                           ICGx8DC_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+# 20 ps window at SS and FF and its clock pin slew at TT within the flow's
+# LANE_SLEW_PS, judged in a session of each corner.
+set lane_gate_choices     {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
+                           ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+                           ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 set lane_leaf_choices     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                           BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+                           BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R
+                           BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_L
+                           BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set lane_trim_vts         {R L SL}
 set window_low            0.0
 set window_high           20.0
