@@ -585,8 +585,13 @@ flow as the setting ``clock_trunk`` and is off in release 2.0.
 
 Each lane has a leaf buffer for its ck_core registers and its divider gate
 for its divided registers, with no further buffer below either, except that
-the configuration lane's two sides have trees of their own below them because
-they hold more than 140 registers each. While the tree is built, a lane
+a lane side of more than 100 registers has a tree of its own below its
+driver: the configuration lane's two sides (109 ck_core and 327 ck_mgt
+registers) and the mapping table gates (128 each). Driven directly, those
+sides reached 79.7 to 81.7 ps of clock pin slew at TT against sign-off's
+60 ps (run r22). A lane with trees on both sides hangs one tree level higher
+than the other lanes, since its trees put its registers some 50 ps later
+(run r23). While the tree is built, a lane
 buffer drives the leaf buffer and the gate, so that the tree builder sees the
 lane as one sink. After the tree is built the lane buffer is removed, and the
 leaf buffer and the gate hang on the tree net that fed it, the lane's parent
@@ -601,21 +606,30 @@ The gate cell and the leaf buffer cell are chosen for each lane from the
 candidates of the following table, in two timing sessions, one with the SS
 corner alone and one with the FF corner alone. A session with both corners
 loaded gives a divided clock the slow corner's latency up to its gate at the
-fast corner too, so it is not used for the choice. The choice keeps the pair
-whose worst crossing pair lies deepest inside the window at both corners. It
-is made at the tree stage on placement wires and made again on the global
-routes, ahead of the last repair. On the routed and extracted layout it is
-made a third time, and only the lanes whose present cells leave a pair
-outside the window at SS or FF take new cells, in an edit round of the ECO
-stage that reroutes the nets it touches.
+fast corner too, so it is not used for the choice. A third session, at TT,
+gives the clock pin slew. Each pair is judged on three bounds: its crossing
+pairs inside 1 to 18 ps at SS and FF (the choice reads mean arrivals, and
+the crossing report's derated late arrivals read up to 3 ps higher); the
+worst clock pin slew of the lane's registers within 55 ps at TT; and the
+lane's ck_core registers, and for scan_clk its divided registers, in a span
+of 68 ps centred on the ck_core registers outside the lanes, with its
+ck_core registers no later than 328 ps at SS, so that the lanes keep the
+skew and insertion limits of section 6.1 on mean arrivals with margin. The
+choice keeps the pair with the least sum of excesses over the three bounds,
+then the one deepest inside the window. It is made at the tree stage on
+placement wires and made again on the global routes, ahead of the last
+repair. On the routed and extracted layout it is made a third time, and only
+the lanes whose present cells miss a bound take new cells of the same size
+in another threshold voltage, in an edit round of the ECO stage that
+reroutes the nets it touches.
 
 ==========  ======================================================================
 Cell        Candidates
 ==========  ======================================================================
-Gate        ICGx3, ICGx4, ICGx5, ICGx6p67DC and ICGx8DC in LVT, ICGx4 and ICGx8DC
-            in RVT
-Leaf        BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f in LVT, BUFx2 and BUFx4
-            in RVT
+Gate        ICGx3, ICGx4, ICGx5, ICGx5p33DC, ICGx6p67DC and ICGx8DC in LVT,
+            ICGx4, ICGx5, ICGx6p67DC and ICGx8DC in RVT
+Leaf        BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8, BUFx10, BUFx12, BUFx12f and BUFx16f
+            in LVT, BUFx2, BUFx4, BUFx6f, BUFx12, BUFx12f and BUFx16f in RVT
 ==========  ======================================================================
 
 6.3 SRAM clocks

@@ -39,6 +39,7 @@ r19    bc64660     full run   65,001            \-        \-         \-       20
 r20    211399a     partial    65,001            +42.7     0.0        +18.4    \-         \-     electrical: slew on test nets
 r21    422cc6e     layout     65,001            +49.3     0.0        +19.6    \-         0      window met; slew open (1f87ce7)
 r22    06925f7     release    64,989            +58.5     0.0        +12.5    \-         0      SIGNOFF FAIL: clock slew at TT
+r23    9998346     layout     64,989            +38.4     0.0        +12.3    \-         \-     slew met; window 45 / 1 outside
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -104,3 +105,7 @@ Each run with a record of its own is listed below.
   signoff SIGNOFF_ARGS=--release`` on a clean checkout of 06925f7, which
   failed only the clock slew at TT, with the crossing table per lane and the
   port budgets.
+* ``r23_lane_bounds.rst``: eight layout trials on the clock slew at TT:
+  trees below the large lane sides, and a lane choice bounded by slew at TT,
+  the window and the lanes' arrival span; the record written by partial runs
+  on the committed trial.
