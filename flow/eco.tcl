@@ -146,10 +146,20 @@ dict for {name cell} $cells_after {
     }
 }
 set removed [lmap name [dict keys $cells_before] { expr {[dict exists $cells_after $name] ? [continue] : $name} }]
-set changes [expr {[llength $inserted] + [llength $removed] + [llength $resized]}]
+
+# An edit list may also move cells, which are legalized like new ones
+set moved {}
+dict for {name cell} $cells_after {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [lindex $cell 0]
+        && [dict get $cells_before $name] ne $cell} {
+        lappend moved $name
+    }
+}
+set changes [expr {[llength $inserted] + [llength $removed] + [llength $resized] + [llength $moved]}]
 set changed [dict create]
-foreach name [concat $inserted $resized] { dict set changed $name 1 }
-puts "ECO $mode: $changes changes, [llength $inserted] inserted, [llength $removed] removed, [llength $resized] resized"
+foreach name [concat $inserted $resized $moved] { dict set changed $name 1 }
+puts "ECO $mode: $changes changes, [llength $inserted] inserted, [llength $removed] removed,\
+    [llength $resized] resized, [llength $moved] moved"
 
 # A repair that changed nothing leaves the input as it is, so that no file is
 # written. An edit list may change connections alone, so it always continues.

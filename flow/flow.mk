@@ -17,7 +17,7 @@ CTS_SCRIPTS    := $(CLOSE_SCRIPTS) flow/cts.tcl flow/lane_choice.tcl scripts/lan
 GROUTE_SCRIPTS := $(CLOSE_SCRIPTS) flow/groute.tcl flow/lane_choice.tcl scripts/lane_choice.py flow/repair.tcl
 ROUTE_SCRIPTS  := $(CLOSE_SCRIPTS) flow/droute.tcl
 FINAL_SCRIPTS  := $(CLOSE_SCRIPTS) flow/final.tcl
-ECO_SCRIPTS    := $(CLOSE_SCRIPTS) flow/eco.tcl flow/lane_choice.tcl scripts/lane_choice.py
+ECO_SCRIPTS    := $(CLOSE_SCRIPTS) flow/eco.tcl flow/lane_choice.tcl scripts/lane_choice.py flow/sram_clock_spread.tcl
 MODES_SDC      := constraints/func.sdc constraints/shift.sdc
 
 # Bounds of the lane choice (scripts/lane_choice.py), in ps:
@@ -261,7 +261,8 @@ define eco_round
 endef
 
 # Lanes that miss the window on the extracted layout first take new gate and
-# leaf cells in an edit round of their own. Shift hold is then repaired first
+# leaf cells in an edit round of their own. The SRAM clock buffers then move
+# away from the SRAM row ends in another. Shift hold is then repaired first
 # and func last, as in the clock tree stage, so that func setup repair sees
 # the new hold buffers. With nothing failing and no edit, 6_final is a copy of
 # 6_1_fill.
@@ -285,6 +286,11 @@ $(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/eco.stamp $(LAYOUT_DIR)/6_1_fill.def $(EC
 	        $(LAYOUT) flow/eco.tcl >> $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }; \
 	    input=$(LAYOUT_DIR)/6_2_lanes; \
 	fi; \
+	rm -f $(LAYOUT_DIR)/6_2_sram.odb; \
+	ECO_STEP=edit ECO_TCL=flow/sram_clock_spread.tcl CORNERS="SS FF" MODE=func IN_DB=$$input.odb \
+	    SDC=constraints/func.sdc FIGURES=$(ECO_SUMMARY) OUT_PREFIX=$(LAYOUT_DIR)/6_2_sram \
+	    $(LAYOUT) flow/eco.tcl >> $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }; \
+	input=$(LAYOUT_DIR)/6_2_sram; \
 	$(if $(ECO_TCL),$(call eco_round,edit,func);) \
 	$(call eco_figures,before,$$input); \
 	for mode in shift func; do \
