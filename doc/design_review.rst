@@ -258,7 +258,7 @@ TT.
      - ``send_valid`` pairs with 298 ck_tsv registers and ``read_valid_q`` with 266 ck_core registers, so the offsets under one gate span its subtree skew plus its partners' skew. Equal sibling subtrees at release 1.1's ck_tsv skews (10.8 to 16.0 ps) span 21.6 to 32.0 ps before routing against the 20 ps window, and run r10's attempt 3, which built this structure, spread 17.9 to 33.2 ps
      - high
      - crossing lanes of 32 bits, each with its own control register copies and its own gate, the gate and the lane's ck_core leaf on one parent net, and a lane budget of 6.6 ps at SS and 6.8 ps at FF (specification, sections 2.2, 6.2 and 6.5)
-     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r18, r21 and r22)
+     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r18, r21 to r24)
    * - V2
      - A trunk of doubled width is 0.048 um on M5 and 0.064 um on M6, which the kit's LEF width tables do not allow and its DRC deck flags, so every trunk segment fails DRC
      - medium
@@ -287,8 +287,15 @@ these; the IR drop of the release run r22 is 2.73% on VDD and 2.02% on VSS
 against 3%. Neither the review nor the plan bounded the clock slew of the
 lane gates and leaf buffers, which drive 33 to 128 registers each with no
 tree below them: the release run r22 found 850 clock pins over sign-off's
-60 ps at TT, up to 79.9 ps at the mapping table gates. This finding is open
-and listed in signoff/pending. test=link sees a status copy one edge early, but not one edge late:
+60 ps at TT, up to 79.9 ps at the mapping table gates. Lane sides of more
+than 100 registers now have a tree below their driver, and the lane choice
+bounds the slew at TT and keeps the lanes' registers in a span around the
+rest of ck_core (specification, section 6.2). On that flow no flip-flop
+clock pin is over 60 ps at TT and the clock report passes at every domain
+and corner (runs r23 and r24). The die control lanes, which still drive 56
+registers per side directly, then leave 45 crossing pairs above the plan's
+window at SS and 1 below it at FF (run r24). This finding is listed in
+signoff/pending. test=link sees a status copy one edge early, but not one edge late:
 every ck_mgt edge is also a ck_tsv edge, so M - A is always even and a copy
 loaded at A + 3 answers as one loaded at A + 2. This weakness stays listed.
 

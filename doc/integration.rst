@@ -18,20 +18,24 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 2.0 as laid out by run r22, ``make signoff
-SIGNOFF_ARGS=--release`` on a clean checkout of commit 06925f7. Release 2.0
-is not signed off: that run failed sign-off's clock slew bar at TT (79.9 ps
-against 60 ps at the lane gates, section 9), and passed every other check. Tables that still come from run r19's layout, which differs
-from r22's in the port buffers of ck_core, scan_mode and scan_en, the trim of
-two lanes and the repair of the test nets' slew, say so. It contains the RTL of
+This document describes release 2.0 as laid out by run r24, ``make signoff``
+on a clean checkout of commit c2ed3aa. Release 2.0 is not signed off: that
+run failed sign-off's IR check on VDD (3.13% against 3%, section 6), which
+commit 317a92e corrects in the ECO stage (2.17% in a partial sign-off run of
+trial r25), and the plan's crossing window is missed at 46 pairs (section
+4.4). Run r24's layout differs from run r22's in the lane trees and lane
+cells of the clock tree (specification, section 6.2). Tables that still come
+from run r22's layout, or from run r19's, which also differs in the port
+buffers of ck_core, scan_mode and scan_en, the trim of two lanes and the
+repair of the test nets' slew, say so. It contains the RTL of
 release 1.1, in which ECO 1 (design review, case F1) is now part of the host
 port, and a new clock structure. Every crossing between ck_core and a divided
 clock is cut into lanes, each with its own divider gate and its own copies of
 the control and reset registers. Each die port has 17 ck_tsv gates: the
 control lane's gate, which also drives ck_tsv_out{g}, and one gate for each of
 the 8 write lanes and 8 read lanes of 32 bits. ck_mgt keeps its 5 gates. The
-new clock tree places the divided clock 0 to 20 ps after ck_core at every
-crossing pair at SS and FF (section 4.4). The configuration unit reads the
+new clock tree places the divided clock 0 to 20 ps after ck_core at all but
+46 of the 7,572 crossing pairs at SS and FF (section 4.4). The configuration unit reads the
 link state one ck_core edge later (interface document, section 6.2), and
 clusters of spare cells are placed over the core. The outline, pin boxes,
 macro placement and power grid are those of release 1.1, whose pin table
@@ -41,7 +45,9 @@ Release 1.1 is release 1.0 (commit 39fcfa1, signed off by run r13) with
 ECO 1, a functional patch of six gates in the configuration hand-over of host
 port 0. It is built from commit 4a56831 and was signed off by run r15. Each
 table names the run and release of its figures: r12 and r13 measured release
-1.0, r15 release 1.1, and r19 and r22 release 2.0.
+1.0, r15 release 1.1, and r19, r22 and r24 release 2.0. Run r24 is ``make
+signoff`` on a clean checkout of commit c2ed3aa, whose flow has the lane
+trees and the bounded lane choice of the specification, section 6.2.
 
 The hand-off views are written by ``make views`` from the routed database
 (``build/layout/6_final.odb``), as listed in the following table.
@@ -69,12 +75,13 @@ Release 2.0 changes the following items at the boundary against release
 Item                   Release 2.0                     Action at the top
 =====================  ==============================  ===========================
 Outline and abstract   LEF equal to release 1.1's      none
-                       byte for byte (runs r19, r22)
+                       byte for byte (runs r19, r22,
+                       r24)
 Pin order              that of release 1.1             none
                        (section 3)
 dg multicycle lines    unchanged (section 4.2)         none
 Timing models          new, from the layout of         read all six models again
-                       run r22
+                       run r24
 Clock insertion, skew  new tree (section 4.1)          use the new clock tree arcs
 Forwarded clocks       new gates, arrivals not yet     take release 1.1's figures
                        measured (section 4.2)          as estimates
@@ -84,7 +91,10 @@ STATUS[7:4]            follows the link one ck_core    allow the extra edge in
                        edge later (interface           software that polls the
                        document, section 6.2)          link state
 Spare cells            present and fixed (section 9)   none
-Crossings              window met (section 4.4)        none, they are internal
+Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
+                       window missed at 45 pairs
+                       at SS and 1 at FF
+                       (section 4.4)
 =====================  ==============================  ===========================
 
 2 Outline and placement
@@ -148,24 +158,24 @@ Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
 takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and for
 the difference in ck_core arrival between the two copies. The worst port
-slacks of release 2.0 (run r22) leave more, as the following table shows. A
+slacks of release 2.0 (run r24) leave more, as the following table shows. A
 positive skew means that the eastern copy receives ck_core later than the
 western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
 ================================  ==========  ==========================  =====
-pass_east output setup slack, SS  +152.7      pass_east[270]              r22
-pass_west input setup slack, SS   +115.5      pass_west[282]              r22
-Wire delay minus skew, at most    295.2       both, plus 27.0 of budget   r22
-pass_east output hold slack, FF   +51.2       pass_east[71]               r22
-pass_west input hold slack, FF    +22.0       pass_west[104]              r22
-Skew minus wire delay, at most    81.2        both, plus 8.0 uncertainty  r22
+pass_east output setup slack, SS  +155.0      pass_east[281]              r24
+pass_west input setup slack, SS   +112.8      pass_west[3]                r24
+Wire delay minus skew, at most    294.8       both, plus 27.0 of budget   r24
+pass_east output hold slack, FF   +50.1       pass_east[78]               r24
+pass_west input hold slack, FF    +19.6       pass_west[57]               r24
+Skew minus wire delay, at most    77.7        both, plus 8.0 uncertainty  r24
 ================================  ==========  ==========================  =====
 
 The worst bits differ on the two sides, so the sums are conservative. They
 hold for the sign-off driver and load, and the top's own timing replaces
-them. The port slacks come from the sign-off timing tables of run r22 by
+them. The port slacks come from the sign-off timing tables of run r24 by
 ``scripts/port_budgets.py`` (section 5.1). Release 1.0 left +9.4 ps of hold
 at pass_west (run r12).
 
@@ -185,24 +195,24 @@ the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
 flat timing by more than 5 ps. The results, from the views of release 2.0
-(run r22), are given in the following table, in ps.
+(run r24), are given in the following table, in ps.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
                                                       minus flat
 ======  =====  ==========  =====  ===========  =====  ================
-SS      setup  +356.2      36     +355.8       36     -4.3 (bit 32)
-SS      hold   +169.6      104    +169.3       104    +3.6 (bit 32)
-TT      setup  +533.3      36     +532.4       36     -4.0 (bit 32)
-TT      hold   +119.7      104    +119.4       104    +3.2 (bit 32)
-FF      setup  +633.5      36     +632.8       36     -3.2 (bit 32)
-FF      hold   +85.1       104    +84.5        104    +2.5 (bit 32)
+SS      setup  +373.3      20     +373.1       20     -2.9 (bit 32)
+SS      hold   +187.4      104    +187.2       104    +2.4 (bit 32)
+TT      setup  +546.1      20     +545.8       20     -2.8 (bit 32)
+TT      hold   +129.2      57     +130.1       57     +2.3 (bit 32)
+FF      setup  +638.0      34     +637.0       34     -2.5 (bit 32)
+FF      hold   +87.8       57     +88.5        57     +2.1 (bit 32)
 ======  =====  ==========  =====  ===========  =====  ================
 
 With equal ck_core arrival at both copies, the pass-through between
-neighbours has 356.2 ps of setup slack at SS and 85.1 ps of hold slack at
-FF (run r22). To first order, the eastern copy may receive ck_core up to about
-85 ps later than its western neighbour, or up to about 355 ps earlier. These
+neighbours has 373.3 ps of setup slack at SS and 87.8 ps of hold slack at
+FF (run r24). To first order, the eastern copy may receive ck_core up to about
+87 ps later than its western neighbour, or up to about 373 ps earlier. These
 margins are wider than the budget sums of section 2.3. There, the budgets'
 minimum of 0 ps stands for the western copy's clock-to-output and wire
 delay; here their real values count. Sixteen copies repeat the same junction
@@ -214,9 +224,12 @@ fifteen times. No top with sixteen copies was timed.
 Signal pins use M5 on the north and south edges and M4 on the west and east
 edges, with their shapes at the die edge. The abstract gives every pin's
 shape. The tables below are generated from the routed DEF by ``make
-pin-order``, here from the layout of run r22. The order is that of release
-1.1. The tables of runs r19 and r22 equal those of run r12 apart from the
-header, and the abstract of run r22 equals release 1.1's byte for byte.
+pin-order``, here from the layout of run r22, and were not generated again
+from the layout of run r24. The order is that of release 1.1. The tables of
+runs r19 and r22 equal those of run r12 apart from the header, and the
+abstract of run r22 equals release 1.1's byte for byte. In run r24 the pins
+of the routed DEF, the pin order files of the hand-off views and the abstract
+are equal byte for byte to those of run r22.
 
 .. include:: pin_order.rst
 
@@ -236,19 +249,20 @@ The spare flops have their clock pins tied low and are left out.
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   272.2     325.0      52.9  350    r22
-SS       ck_tsv    283.9     340.9      57.0  420    r22
-SS       ck_mgt    286.7     332.4      45.8  420    r22
-SS       scan_clk  270.9     339.7      68.7  \-     r22
-FF       ck_core   161.8     204.7      42.9  350    r22
-FF       ck_tsv    168.2     212.8      44.5  420    r22
-FF       ck_mgt    177.1     201.5      24.4  420    r22
-FF       scan_clk  160.9     211.9      51.0  \-     r22
+SS       ck_core   249.3     316.9      67.5  350    r24
+SS       ck_tsv    266.9     326.6      59.7  420    r24
+SS       ck_mgt    312.3     322.0      9.7   420    r24
+SS       scan_clk  248.3     325.6      77.3  \-     r24
+FF       ck_core   150.3     202.7      52.3  350    r24
+FF       ck_tsv    154.8     209.0      54.2  420    r24
+FF       ck_mgt    193.1     201.4      8.3   420    r24
+FF       scan_clk  149.5     208.2      58.7  \-     r24
 =======  ========  ========  =========  ====  =====  =====
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps, from sign-off's clocks check of release 2.0 (run r22).
+table, in ps, from sign-off's clocks check of release 2.0 (run r22). The
+clocks check of run r24 has not yet given these arrivals for its layout.
 Release 1.1 had 262.5, 286.5 and 250.2 ps at SS (run r12).
 
 ========  ======  ======  ======  =====
@@ -263,15 +277,15 @@ scan_clk  269.4   202.6   166.6   r22
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps, from the models of release 2.0 (run r22).
+following table, in ps, from the models of release 2.0 (run r24).
 
 ======  ========  =====  =====  =====  =====
 Mode    Pin       Arc    SS     TT     FF
 ======  ========  =====  =====  =====  =====
-func    ck_core   min    228.7  170.6  138.8
-func    ck_core   max    316.5  239.5  198.7
-shift   scan_clk  min    224.9  167.7  136.4
-shift   scan_clk  max    315.3  238.6  197.9
+func    ck_core   min    209.7  158.1  129.9
+func    ck_core   max    302.6  231.9  194.9
+shift   scan_clk  min    205.9  155.2  127.5
+shift   scan_clk  max    301.4  231.0  194.1
 ======  ========  =====  =====  =====  =====
 
 4.2 Forwarded clocks
@@ -362,30 +376,34 @@ it leaves on ck_tsv_out{g}. scan_clk is asynchronous to ck_core.
 ck_core and a divided clock, with both clock arrivals, in one table for SS and
 one for FF. The difference is the divided clock's late arrival minus that of
 ck_core, with the sign-off derates. Its range for each direction on the
-layout of release 2.0 is given in the following table, in ps, from run r22.
+layout of release 2.0 is given in the following table, in ps, from run r24.
 
 ======  ==================  =====  ======  =======  ========  ===============
 Corner  Direction           Pairs  Lowest  Highest  Over 60   Outside 0 to 20
 ======  ==================  =====  ======  =======  ========  ===============
-SS      ck_core to ck_mgt   1,365  3.2     15.5     0         0
-SS      ck_core to ck_tsv   3,472  7.6     16.7     0         0
-SS      ck_mgt to ck_core   611    5.6     15.9     0         0
-SS      ck_tsv to ck_core   2,124  6.6     18.7     0         0
-SS      all                 7,572  3.2     18.7     0         0
-FF      ck_core to ck_mgt   1,365  2.9     14.1     0         0
-FF      ck_core to ck_tsv   3,472  3.4     11.2     0         0
-FF      ck_mgt to ck_core   611    2.2     15.9     0         0
-FF      ck_tsv to ck_core   2,124  2.4     12.9     0         0
-FF      all                 7,572  2.2     15.9     0         0
+SS      ck_core to ck_mgt   1,365  4.4     10.7     0         0
+SS      ck_core to ck_tsv   3,472  3.8     21.8     0         45
+SS      ck_mgt to ck_core   611    4.2     11.8     0         0
+SS      ck_tsv to ck_core   2,124  1.8     20.0     0         0
+SS      all                 7,572  1.8     21.8     0         45
+FF      ck_core to ck_mgt   1,365  3.7     11.5     0         0
+FF      ck_core to ck_tsv   3,472  0.6     10.1     0         0
+FF      ck_mgt to ck_core   611    3.4     12.6     0         0
+FF      ck_tsv to ck_core   2,124  -0.1    12.4     0         1
+FF      all                 7,572  -0.1    12.6     0         1
 ======  ==================  =====  ======  =======  ========  ===============
 
-Every pair lies inside the window of 0 to 20 ps that the specification's
-clock tree section sets, at both corners, and so within the limit of 60 ps.
+Every pair is within the limit of 60 ps at both corners. The window of 0 to
+20 ps that the specification's clock tree section sets is missed at 45 of the
+7,572 pairs at SS and at 1 pair at FF. The 45 pairs at SS all belong to the
+u_die3 control lane, from u_egress3.send_cmd and u_egress3.send_valid into
+u_die3.cmd_q, at 20.2 to 21.8 ps. The pair at FF belongs to u_die0 read lane
+4, where u_die0.read_data_q[134] into u_ingress0.cross_data[134] has -0.1 ps.
 Release 1.1 left 3,733 pairs outside the window at SS and 365 at FF (run
-r12). The worst pair at SS is u_die0.read_data_q[246] into
-u_ingress0.cross_data[246] at 18.7 ps, and at FF u_config.rsp_valid into
-u_host0.g_config.local_value[13] at 15.9 ps. The crossings are internal, so
-the top needs no constraint for them.
+r12). The worst pair at SS is u_egress3.send_cmd[6] into u_die3.cmd_q[6] at
+21.8 ps, and the highest at FF is u_map1.entries[12] into
+u_steer1.slot0_cmd[26] at 12.6 ps. The crossings are internal, so the top
+needs no constraint for them.
 
 5 Timing
 ========
@@ -394,7 +412,7 @@ the top needs no constraint for them.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table, from sign-off of release 2.0 (run r22), by
+following table, from sign-off of release 2.0 (run r24), by
 ``scripts/port_budgets.py`` on sign-off's timing tables. Setup slack is at SS
 and hold slack at FF, with the sign-off driver, load, derates and uncertainty.
 Each figure is the worst of the endpoints whose worst path in the sign-off
@@ -403,14 +421,14 @@ timing starts or ends at those ports.
 =============  ========  ======  ==========  ==========  ====================
 Ports          Clock     Budget  Setup (ps)  Hold (ps)   Worst setup at
 =============  ========  ======  ==========  ==========  ====================
-host inputs    ck_core   375 ps  +58.5       +22.8       host0_req_valid
-host outputs   ck_core   375 ps  +196.1      +50.8       host0_rsp_data[120]
-dg inputs      ck_tsv    850 ps  +306.1      +36.6       dg1_rdata_valid
-dg outputs     ck_tsv    850 ps  +538.7      +47.2       dg0_wdata[90]
-pass_west      ck_core   470 ps  +115.5      +22.0       pass_west[282]
-pass_east      ck_core   470 ps  +152.7      +51.2       pass_east[270]
-scan_in        ck_core   235 ps  +319.8      +26.1       scan_in[19]
-scan_out       ck_core   235 ps  +209.6      +88.8       scan_out[12]
+host inputs    ck_core   375 ps  +38.4       +22.0       host0_req_valid
+host outputs   ck_core   375 ps  +200.4      +42.9       host0_rsp_data[59]
+dg inputs      ck_tsv    850 ps  +293.9      +38.2       dg3_rdata_valid
+dg outputs     ck_tsv    850 ps  +596.1      +36.7       dg0_wdata[90]
+pass_west      ck_core   470 ps  +112.8      +19.6       pass_west[3]
+pass_east      ck_core   470 ps  +155.0      +50.1       pass_east[281]
+scan_in        ck_core   235 ps  +315.5      +21.5       scan_in[18]
+scan_out       ck_core   235 ps  +163.0      +110.0      scan_out[0]
 =============  ========  ======  ==========  ==========  ====================
 
 The scan ports are idle in functional mode, and are timed there at a quarter
@@ -435,27 +453,30 @@ the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
 The worst slack of each model session of release 2.0 is given in the
-following table, in ps, beside sign-off of the same layout (both run r22).
+following table, in ps, beside sign-off of the same layout (both run r24).
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +51.9            +10.8           +58.5             +47.5
-func    TT      +209.7           +7.9            +208.8            +32.4
-func    FF      +284.6           +3.9            +276.8            +18.2
-shift   SS      +2222.1          -7.0            +2203.7           +26.8
-shift   TT      +2429.7          -5.2            +2416.6           +18.4
-shift   FF      +2541.5          -6.4            +2532.2           +12.5
+func    SS      +40.4            +2.6            +38.4             +41.3
+func    TT      +192.6           +4.9            +190.8            +28.3
+func    FF      +270.4           +3.3            +269.1            +15.4
+shift   SS      +2199.6          -12.3           +2192.3           +34.2
+shift   TT      +2417.9          -7.6            +2418.7           +19.9
+shift   FF      +2536.1          -5.2            +2536.0           +12.3
 ======  ======  ===============  ==============  ================  ===============
 
-At func SS the worst model setup path ends at u_egress1.credits[6], inside
-the slice. No model hold in func mode is negative; the worst, +3.9 ps at FF,
-is at the die port input register u_die1.read_data_q[51]. In shift mode the worst model hold is at the die
-port input registers, which load from the dg pins: u_die2.cmd_credit_q at SS
-and u_die1.read_data_q[51] at FF. These are the input paths that the ideal
-input edge of the model sessions makes faster. Sign-off, which drives every
-input with BUFx2_ASAP7_75t_R, gives shift mode +26.8 ps of hold at SS and
-+12.5 ps at FF. The model carries the hold requirement of each input as an
+At func SS the worst model setup path ends at u_host0.head_data[22], which
+is also the endpoint of sign-off's worst setup path, from host0_req_valid.
+No model hold in func mode is negative. The worst, +2.6 ps at SS, ends at the
+scan input of u_die1.cmd_credit_q, which sign-off times from scan_in[21], and
+at TT and FF the worst ends at the die port input register
+u_die1.read_data_q[6]. In shift mode the worst model hold is at the die port
+input registers, which load from the dg pins: u_die1.read_data_q[13] at SS
+and u_die1.read_data_q[6] at TT and FF. These are input paths, which the
+ideal input edge of the model sessions makes faster. Sign-off, which drives
+every input with BUFx2_ASAP7_75t_R, gives shift mode +34.2 ps of hold at SS
+and +12.3 ps at FF. The model carries the hold requirement of each input as an
 arc, so the top's timing gives the true figure with the real driver and
 wire. Between two copies the driver of pass_west is the pass_east output of
 the western copy. Section 2.3 gives the margin that the sign-off figures
@@ -464,8 +485,8 @@ leave there, and section 2.4 the margin of two copies timed together.
 The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
 1.05) to the model instances as well, as it does to its own cells. With those
-derates, the models agree with the flat timing within 4.5 ps at every bit and
-corner at the pass-through of two copies (section 2.4, run r22). Without them,
+derates, the models agree with the flat timing within 3.0 ps at every bit and
+corner at the pass-through of two copies (section 2.4, run r24). Without them,
 the models read 18 to 30 ps more slack than the flat timing (run r13).
 
 6 Power
@@ -475,38 +496,47 @@ VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
 with ideal supplies at its M7 pins, are given in the following table, from
-sign-off of release 2.0 (run r22).
+sign-off of release 2.0 (run r24).
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-Power, workload at SS           106.2 mW, 71.8 mW of it in the SRAMs,
-                                2.29 mW leakage (estimate)
+Power, workload at SS           106.4 mW, 71.8 mW of it in the SRAMs,
+                                2.27 mW leakage (estimate)
 Supply current at 0.63 V        169 mA (estimate)
-Static drop, VDD                17.2 mV, 2.73% of 0.63 V, at _068147_
-                                (202.3, 125.0 um) (estimate)
-Static drop, VSS                12.7 mV, 2.02% of 0.63 V, at _089067_
-                                (209.7, 123.7 um) (estimate)
+Static drop, VDD                19.7 mV, 3.13% of 0.63 V, at
+                                sram_clock18565 (202.4, 121.2 um)
+                                (estimate)
+Static drop, VSS                12.3 mV, 1.95% of 0.63 V, at
+                                sram_clock18571 (209.7, 123.7 um)
+                                (estimate)
 ==============================  ============================================
 
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
 limit that the slice uses is given in the following table (release 2.0, run
-r22). Release 1.0 used 2.64% on VDD and 1.50% on VSS (run r12).
+r24). Release 1.0 used 2.64% on VDD and 1.50% on VSS (run r12), and run r22
+of release 2.0 used 2.73% and 2.02%.
 
 ======  ===========  ==================  ===================================
 Rail    Slice drop   Share of the limit  Left for the top, to the M7 pins
 ======  ===========  ==================  ===================================
-VDD     2.73%        91%                 0.27%, 1.7 mV
-VSS     2.02%        67%                 0.98%, 6.2 mV
+VDD     3.13%        104%                none, 0.13% (0.8 mV) over the limit
+VSS     1.95%        65%                 1.05%, 6.6 mV
 ======  ===========  ==================  ===================================
 
-The VDD drop therefore sets the top's grid. The base die must lose no more
-than 1.7 mV on VDD up to the M7 pins of every copy, with all sixteen copies
-drawing their current at once. The slice's figure counts each SRAM at its
-Liberty power plus the specification's macro power, about twice what the
-macros draw (run r09), so it is pessimistic, and a top that budgets with it
-keeps that margin.
+The slice's own VDD drop is over the limit, so sign-off's IR check of run
+r24 fails on VDD, and no share of the limit is left for the base die's grid
+on that rail. The worst VDD node lies at sram_clock18565, a clock buffer of
+the SRAMs at the end of a row against an SRAM. Commit 317a92e moves the 12
+SRAM clock buffers 6 um away from their SRAMs in the ECO stage. A partial
+sign-off run of power and ir on that layout (trial r25) gives 2.17% on VDD
+(13.7 mV) and 1.85% on VSS (11.6 mV), which would leave the base die 0.83%
+(5.2 mV) on VDD; no whole sign-off run has been made of it. On VSS the base die may lose up to 6.6 mV up to the M7 pins of
+every copy, with all sixteen copies drawing their current at once. The
+slice's figure counts each SRAM at its Liberty power plus the specification's
+macro power, about twice what the macros draw (run r09), so it is
+pessimistic, and a top that budgets with it keeps that margin.
 
 7 Resets
 ========
@@ -542,7 +572,7 @@ because req_ready is low until its port takes requests again.
 The slice has 24 scan chains, each from scan_in[i] to scan_out[i], stitched
 by location after placement and each within one clock domain. They are given
 in the following table, from the shift simulation of ``make scan-shift`` on
-the routed netlist of run r22 (24 chains, 2,249 shifts, 37,542 bits checked,
+the routed netlist of run r24 (24 chains, 2,249 shifts, 37,542 bits checked,
 no error) and the placement check of the same run, which found every one of
 the 16,434 scan registers stitched. An inverting chain gives at scan_out the
 complement of the bit shifted in.
@@ -598,10 +628,14 @@ The following points were not checked, or rest on an estimate.
   counts each SRAM at its Liberty power plus the specification's 4 mW
   (64x256) or 1 mW (128x64), so the macros draw about twice that count and
   the drop is pessimistic (run r09).
-* Release 2.0 is not signed off. Sign-off's clocks check of run r22 found
-  850 of 16,533 clock pins over its slew bar of 60 ps at TT, up to 79.9 ps,
-  all behind lane gates and leaf buffers that drive 33 to 128 registers
-  directly. Every other sign-off check passed in that run.
+* Release 2.0 is not signed off. Run r24 failed sign-off's IR check on VDD.
+  The correction of commit 317a92e, which moves the SRAM clock buffers away
+  from the row ends against the SRAMs, was checked by a partial sign-off run
+  of power and ir on its ECO stage (trial r25), not by a whole run. Its
+  layout is run r24's apart from the 12 buffers and their nets.
+* The plan's crossing window is missed at 45 pairs at SS and 1 at FF in run
+  r24 (47 and 2 in trial r25). The specification's 60 ps limit is met at
+  every pair.
 * The forwarded clock arrivals of section 4.2 are those of releases 1.0 and
   1.1 (run r12).
 * The models were compared with flat timing only at the pass-through of two
