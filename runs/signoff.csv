@@ -18,11 +18,11 @@ xbar_slice,core_area_um2,53569
 xbar_slice,die_area_um2,55706.6
 xbar_slice,excepted_endpoints,24
 xbar_slice,exceptions,10
-xbar_slice,hold_slack_ns,0.012274
+xbar_slice,hold_slack_ns,0.011484
 xbar_slice,max_delays_ns,4.9412
 xbar_slice,period_ns,0.9412
-xbar_slice,power_mw,106.408
-xbar_slice,setup_slack_ns,0.038391
+xbar_slice,power_mw,106.416
+xbar_slice,setup_slack_ns,0.037348
 xbar_slice,synth_cells,64989
 xbar_slice,timed_endpoints,74804
-xbar_slice,wire_length_um,1.21024e+06
+xbar_slice,wire_length_um,1.21049e+06
