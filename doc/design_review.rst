@@ -241,9 +241,10 @@ by a review that received only the requirements and the plan and recomputed
 its budgets from release 1.1's run records. The findings of the following
 table were shown, and the plan was rewritten for them. Runs r16 to r18 are
 the three layout attempts of release 2.0, r19 to r21 its first release
-run and rebuilds, and r22 its release run, ``make signoff`` with
-``--release`` on a clean checkout, which failed only the clock slew bar at
-TT.
+run and rebuilds, r22 its release run, ``make signoff`` with ``--release``
+on a clean checkout, which failed only the clock slew bar at TT, and r24 the
+full run with the lane trees and the bounded lane choice, which failed the
+IR check on VDD, corrected in trial r25.
 
 .. list-table::
    :header-rows: 1

@@ -261,17 +261,16 @@ FF       scan_clk  149.5     208.2      58.7  \-     r24
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps, from sign-off's clocks check of release 2.0 (run r22). The
-clocks check of run r24 has not yet given these arrivals for its layout.
+table, in ps, from sign-off's clocks check of release 2.0 (run r24).
 Release 1.1 had 262.5, 286.5 and 250.2 ps at SS (run r12).
 
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
 ========  ======  ======  ======  =====
-ck_core   268.0   201.9   166.2   r22
-ck_tsv    289.4   216.7   177.7   r22
-ck_mgt    284.6   213.2   174.6   r22
-scan_clk  269.4   202.6   166.6   r22
+ck_core   256.8   193.3   159.5   r24
+ck_tsv    278.4   208.8   171.9   r24
+ck_mgt    291.5   220.5   183.0   r24
+scan_clk  259.3   195.1   160.9   r24
 ========  ======  ======  ======  =====
 
 For the top's clock tree the models carry the slice's tree as

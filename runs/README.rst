@@ -40,6 +40,8 @@ r20    211399a     partial    65,001            +42.7     0.0        +18.4    \-
 r21    422cc6e     layout     65,001            +49.3     0.0        +19.6    \-         0      window met; slew open (1f87ce7)
 r22    06925f7     release    64,989            +58.5     0.0        +12.5    \-         0      SIGNOFF FAIL: clock slew at TT
 r23    9998346     layout     64,989            +38.4     0.0        +12.3    \-         \-     slew met; window 45 / 1 outside
+r24    c2ed3aa     full run   64,989            +38.4     0.0        +12.3    \-         0      SIGNOFF FAIL: ir on VDD, 3.13%
+r25    317a92e     ECO        64,989            +37.3     0.0        +11.5    \-         \-     ir 2.17% VDD in a partial run
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -109,3 +111,8 @@ Each run with a record of its own is listed below.
   trees below the large lane sides, and a lane choice bounded by slew at TT,
   the window and the lanes' arrival span; the record written by partial runs
   on the committed trial.
+* ``r24_release.rst``: the full run on a clean checkout of c2ed3aa, with the
+  bounded lane choice, its verdict lines and the crossing table per lane.
+* ``r25_sram_clock_ir.rst``: the VDD drop at the SRAM clock buffers of run
+  r24, the move of the buffers in the ECO stage and a partial sign-off run
+  of power and ir on it.

@@ -9,77 +9,82 @@ ports and ck_mgt (4:1) for configuration, balance and mapping, plus scan_clk in
 shift mode. It is hardened flat in ASAP7 on M1 to M7, with 12 SRAM macros, and
 is placed 16 times on the base die.
 
-![Routed layout of release 2.0, run r22](runs/r22_final.png)
+![Routed layout of release 2.0, run r24](runs/r24_final.png)
 
-## Status: release 2.0, not signed off (clock slew at TT)
+## Status: release 2.0, not signed off
 
-Release 2.0 is built from commit 06925f7. Run r22, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of that commit with an empty
-build folder, passed 28 of the sign-off command's checks, the record and
-every own report, and failed one check: clocks, whose clock slew at TT is
-79.9 ps against 60 ps at 850 of 16,533 clock pins (`runs/r22_release.rst`).
-The result is SIGNOFF FAIL and FULL RUN FAIL, so release 2.0 is not signed
-off and release 1.1 (run r15) stays the signed-off release.
+Run r24, `make signoff` on a clean checkout of commit c2ed3aa with an empty
+build folder, passed 28 of the sign-off command's checks, the record (29 of
+29) and every own report, and ended in SIGNOFF FAIL and FULL RUN FAIL on one
+check. It met sign-off's clock pin slew bar at TT, which run r22 had failed
+(51.9 ps, 0 of 16,533 pins over; `runs/r24_release.rst`), and failed the IR check on VDD
+(3.13% against 3%) at two SRAM clock buffers and a leaf buffer at the end of
+a row against an SRAM. Commit 317a92e moves the SRAM clock buffers in the
+ECO stage. Trial r25, that stage alone on run r24's database, passes a
+partial sign-off run of power and ir with 2.17% on VDD
+(`runs/r25_sram_clock_ir.rst`), but no whole sign-off run has been made of
+it. Release 2.0 is therefore not signed off, and release 1.1 (run r15)
+stays the signed-off release.
 
 Release 2.0 is release 1.1 with ECO 1 in its RTL
 (`rtl/host_port.sv`), every crossing between ck_core and a divided clock cut
 into 73 lanes, each with its own divider gate, leaf buffer and copies of the
 control registers it pairs with, the configuration unit's link status
-retimed by one ck_core cycle, spare cell clusters, and a clock tree that
-meets the plan's crossing window of 0 to 20 ps at every one of the 7,572
-crossing pairs at SS and FF on the extracted layout. The outline, pin boxes,
-macro placement and power grid are release 1.1's, and its abstract and pin
-order are unchanged. Release 1.1 is rebuilt from commit 4a56831 and release
-1.0 from commit 39fcfa1.
+retimed by one ck_core cycle, spare cell clusters, and a clock tree built
+for the plan's crossing window of 0 to 20 ps. The outline, pin boxes, macro
+placement and power grid are release 1.1's, and its abstract and pin order
+are unchanged. Release 1.1 is rebuilt from commit 4a56831 and release 1.0
+from commit 39fcfa1.
 
 Three layout attempts were made (`runs/r16_attempt1.rst` to
-`runs/r18_attempt3.rst`): lanes under the tree builder's top, a designed
-trunk with lane clusters (it missed the insertion and skew limits and is not
-used), and clustered, fixed lanes under the builder's top with their cells
-chosen per corner at the tree stage, on the global routes and once more on
-the routed layout. The third meets the window and is release 2.0. Runs r19
-to r21 found and fixed a refused option pair, a spare tie net name, missing
-port buffers and the trim's footprint; run r22 repaired the slew of the test
-nets, which case analysis had hidden from the flow, on the extracted layout.
-Its release run then found the lane gates and leaf buffers too weak for
-their loads at TT.
+`runs/r18_attempt3.rst`); the third, with clustered, fixed lanes whose cells
+are chosen per corner, met the window at every pair and is the base of
+release 2.0. Runs r19 to r22 fixed a refused option pair, a spare tie net
+name, missing port buffers, the trim's footprint and the slew of the test
+nets. Run r22's release run then found the lane gates and leaf buffers too
+weak for their loads at TT. Trials r23 (`runs/r23_lane_bounds.rst`) put a
+tree below every lane side of more than 100 registers and bound the lane
+choice by the clock pin slew at TT and by the span of the lanes' arrivals.
+The die control lanes, which drive 56 registers per side directly, now
+leave 45 pairs above the window at SS and 1 below it at FF.
 
 ## Targets and results
 
-Release 2.0 figures come from run r22 (sign-off and the own reports of the
-release run on commit 06925f7) unless marked "flow", which are the
-flow's extracted stage reports of the same layout. Figures marked "est."
-rest on the SRAMs' typical-only timing view or on their abstract.
+Release 2.0 figures come from run r24 (sign-off and the own reports of the
+full run on commit c2ed3aa) unless marked r25, which is the ECO trial of
+commit 317a92e. Figures marked "est." rest on the SRAMs' typical-only
+timing view or on their abstract.
 
-| Target                                   | Specification              | Release 1.1 (r15)                      | Release 2.0 (r22)                               |
+| Target                                   | Specification              | Release 1.1 (r15)                      | Release 2.0 (r24)                               |
 |------------------------------------------|----------------------------|----------------------------------------|-------------------------------------------------|
 | Write and read bandwidth, spread traffic | 544 Gb/s or more           | 544.0, 544.0 Gb/s                      | 544.0, 544.0 Gb/s                               |
 | One group, with host back-pressure       | 136 Gb/s or more           | 136.0 Gb/s                             | 136.0 Gb/s                                      |
 | Request / read latency                   | 10 / 8 cycles or less      | 8 / 5 cycles                           | 8 / 5 cycles                                    |
-| Setup, func, SS / TT / FF                | met                        | +38.8 / +195.4 / +254.8 ps             | +58.5 / +208.8 / +276.8 ps                      |
-| Hold, func, SS / TT / FF                 | met                        | +24.5 / +16.4 / +9.4 ps                | +47.5 / +32.4 / +18.2 ps                        |
-| Setup / hold, shift, SS / FF             | met                        | +2323.2 / +9.9 ps                      | +2203.7 / +12.5 ps                              |
+| Setup, func, SS / TT / FF                | met                        | +38.8 / +195.4 / +254.8 ps             | +38.4 / +190.8 / +269.1 ps                      |
+| Hold, func, SS / TT / FF                 | met                        | +24.5 / +16.4 / +9.4 ps                | +41.3 / +28.3 / +15.4 ps                        |
+| Setup / hold, shift, SS / FF             | met                        | +2323.2 / +9.9 ps                      | +2192.3 / +12.3 ps                              |
 | Slew, capacitance, fanout                | met                        | met                                    | met (electrical 13 of 13)                       |
-| Clock slew at TT (sign-off clocks check) | 60 ps or less              | 34.2 ps (r11)                          | 79.9 ps, 850 of 16,533 pins over: **open**      |
-| Skew within each domain, SS              | 80 ps or less              | 35.9 / 18.7 / 9.5 ps                   | 52.9 / 57.0 / 45.8 ps (core, tsv, mgt)          |
-| Insertion delay, SS                      | 350 / 420 / 420 ps or less | 302.6 / 322.5 / 299.2 ps               | 325.0 / 340.9 / 332.4 ps (core, tsv, mgt)       |
-| Crossing difference, every pair          | 60 ps or less              | 3.0 to 37.7 SS, -3.2 to 24.6 FF        | 3.2 to 18.7 SS, 2.2 to 15.9 FF                  |
-| Crossing window (plan), pairs outside    | 0 to 20 ps                 | 3,733 SS, 365 FF of 7,540              | 0 SS, 0 FF of 7,572                             |
-| Hold buffers, all / on crossing paths    | no more than release 1.1   | 16,270 / 489                           | 19,064 / 27                                     |
-| Power, workload at SS, est.              | measured                   | 104.3 mW                               | 106.2 mW                                        |
-| Static IR drop, est.                     | 3% a rail                  | 2.64% VDD, 1.50% VSS                   | 2.73% VDD, 2.02% VSS                            |
-| SLVT share of cells                      | 28% or less                | 1.9%                                   | 6.1% (6,231 of 101,409)                         |
+| Clock slew at TT (sign-off clocks check) | 60 ps or less              | 34.2 ps (r11)                          | 51.9 ps, 0 of 16,533 pins over                  |
+| Skew within each domain, SS              | 80 ps or less              | 35.9 / 18.7 / 9.5 ps                   | 67.5 / 59.7 / 9.7 ps (core, tsv, mgt)           |
+| Insertion delay, SS                      | 350 / 420 / 420 ps or less | 302.6 / 322.5 / 299.2 ps               | 316.9 / 326.6 / 322.0 ps (core, tsv, mgt)       |
+| Crossing difference, every pair          | 60 ps or less              | 3.0 to 37.7 SS, -3.2 to 24.6 FF        | 1.8 to 21.8 SS, -0.1 to 12.6 FF                 |
+| Crossing window (plan), pairs outside    | 0 to 20 ps                 | 3,733 SS, 365 FF of 7,540              | 45 SS, 1 FF of 7,572: **open**                  |
+| Hold buffers, all / on crossing paths    | no more than release 1.1   | 16,270 / 489                           | 17,822 / 11                                     |
+| Power, workload at SS, est.              | measured                   | 104.3 mW                               | 106.4 mW                                        |
+| Static IR drop, est.                     | 3% a rail                  | 2.64% VDD, 1.50% VSS                   | 3.13% VDD: **fails**, 1.95% VSS; r25: 2.17%, 1.85% |
+| SLVT share of cells                      | 28% or less                | 1.9%                                   | 5.7% (5,744 of 100,188)                         |
 | Die area                                 | 55,710 um2 or less         | 55,706.6 um2                           | 55,706.6 um2 (same outline)                     |
 | Cells, synthesized                       | about 50,000               | 64,033                                 | 64,989 (sign-off count)                         |
 | Spare cells                              | about 1% of logic          | none                                   | 58 clusters, 870 cells, 1.15%, within 21.6 um   |
 | Scan chains                              | at most 800 each           | 24 chains, 419 to 733                  | 24 chains, 419 to 739, 37,542 bits flushed      |
-| Wire length                              | measured                   | 1,064,362 um                           | 1,212,856 um                                    |
+| Wire length                              | measured                   | 1,064,362 um                           | 1,210,240 um                                    |
 | DRC, router violations                   | none                       | 0, 0                                   | 0, 0                                            |
 | Coverage, mutants                        | 90%; 26 of 30, 14 of 20    | met                                    | lines 100%, branches 99.3%; 29 of 30, 14 of 20  |
 
-The hold buffer and spare cell figures come from `scripts/hold_buffers.py`
-and the placement stage of run r22's layout; the spare cell reach was
-measured on the same flow in run r19.
+The hold buffer figures come from `scripts/hold_buffers.py` on run r24's
+routed netlist and the spare cell figures from the placement stage of run
+r22's layout, which r24 shares; the spare cell reach was measured on the
+same flow in run r19.
 
 ## Closed and open
 
@@ -88,35 +93,30 @@ documents, with the review of the release 2.0 plan (V1 to V5) and of its
 rewrite (W1 to W11); the lane RTL with ECO 1 folded in and its bench case
 (`make bench-f1-case` shows it failing on a copy without the fix); the
 STATUS link timing check in test=link; the fixed floorplan; lanes, clusters
-and the per-corner cell choice; spare cells; the crossing window at every
-pair; the test net slew; the record (`runs/signoff.csv`, written by partial
-`--record` runs before the release run); and, in the release run r22, 28
-sign-off checks, the record check and every own report.
+and the per-corner cell choice; spare cells; the test net slew; the clock
+pin slew at TT, with lane trees and a bounded lane choice (run r24); and
+the record of commit 317a92e's layout (`runs/signoff.csv`, written by
+partial `--record` runs on trial r25).
 
 Open:
 
-- Clock slew at TT (`signoff/pending`, row `xbar_slice:clocks`). Every net
-  over 60 ps is a lane gate's output or a lane leaf net that drives its
-  registers directly: the four mapping table gates (ICGx8DC, 128 registers
-  each, up to 81.7 ps), the configuration lane's leaf (BUFx12f, 109
-  registers), the four die control gates (ICGx5, 57 registers) and two read
-  lane gates (ICGx3 and ICGx4, 33 registers) (`scripts/clock_slew.tcl`, run
-  r22). The lane choice picks these cells for the crossing window only. The
-  fix needs mapping table and configuration lanes of fewer registers and a
-  slew bound in the lane choice, then a new release run. Until then release
-  2.0 is not signed off and `--release` does not pass.
-- The integration notes give release 2.0's port budget, model, pair timing,
-  clock, power and IR figures from run r22; the forwarded clock arrivals of
-  section 4.2 are still release 1.x's.
+- The IR check of a whole sign-off run: run r24 failed it on VDD (3.13%);
+  the fix of commit 317a92e passes a partial run (2.17%, trial r25), and
+  `make signoff` on a clean checkout of it has not been run.
+- The plan's crossing window (`signoff/pending`, row `crossing_window`):
+  45 pairs at SS in the u_die3 control lane, up to 21.8 ps, and 1 at FF,
+  -0.1 ps (run r24; 47 and 2 in trial r25). The specification's 60 ps is met
+  at every pair. The die control lanes drive 56 registers per side
+  directly, and the cells that keep their slew at TT within bounds move
+  their offsets by about 13 ps from SS to FF.
+- The integration notes give run r24's figures; the forwarded clock
+  arrivals of section 4.2 are still release 1.x's.
 - Bench weaknesses, listed in the design review: the ABORT rule is applied
   only with rsp_ready kept high, rst_n fall edges are checked only by edges 6
   and 8, the bench connects 20 of 24 scan bits, and test=link cannot tell a
   status copy one edge late from the right one.
 - One RC rule set serves every corner; SRAM timing and power are estimates;
   no top with sixteen copies has been timed.
-- The VDD drop of 2.73% leaves the top 0.27% (1.7 mV) of the 3% limit up
-  to the slice's M7 pins, against 0.36% in release 1.1 (integration notes,
-  section 6).
 
 ## Use
 
