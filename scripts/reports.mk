@@ -17,7 +17,7 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 
 REPORT_ARGS = --def $(REPORT_DEF) --out $(REPORT_DIR) $(if $(REPORT_SPEF),--spef $(REPORT_SPEF))
 
-.PHONY: clock-report crossing-report scan-shift report-cases pin-order
+.PHONY: clock-report crossing-report scan-shift report-cases pin-order forwarded-clocks
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -31,6 +31,21 @@ crossing-report:
 
 scan-shift:
 	tests/scan_shift $(SCAN_NETLIST)
+
+# Forwarded clock arrivals for the integration notes, section 4.2, at SS and
+# FF. REPORT_SPEF_DIR names a folder of SS.spef and FF.spef, such as sign-off's
+# parasitics; without it a routed layout is extracted.
+REPORT_SPEF_DIR ?=
+forwarded-clocks:
+	@mkdir -p $(REPORT_DIR)
+	for corner in SS FF; do \
+	    DEF=$(REPORT_DEF) SDC=constraints/func.sdc CORNER=$$corner OUT=$(REPORT_DIR)/forwarded_$$corner.txt \
+	    $(if $(REPORT_SPEF_DIR),SPEF=$(REPORT_SPEF_DIR)/$$corner.spef) \
+	    $(OPENROAD) -exit -no_splash scripts/forwarded_clocks.tcl > $(REPORT_DIR)/forwarded_$$corner.log 2>&1 \
+	    && grep -q "forwarded_clocks: done" $(REPORT_DIR)/forwarded_$$corner.log \
+	    || { echo "forwarded clocks at $$corner failed, see $(REPORT_DIR)/forwarded_$$corner.log"; exit 1; }; \
+	done
+	@for corner in SS FF; do sed "s/^/$$corner\t/" $(REPORT_DIR)/forwarded_$$corner.txt; done
 
 # ------------------------------------------------------------------------------
 # Pin order of the integration notes
