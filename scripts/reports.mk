@@ -17,7 +17,7 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 
 REPORT_ARGS = --def $(REPORT_DEF) --out $(REPORT_DIR) $(if $(REPORT_SPEF),--spef $(REPORT_SPEF))
 
-.PHONY: clock-report crossing-report scan-shift report-cases pin-order forwarded-clocks
+.PHONY: clock-report crossing-report scan-shift report-cases pin-order forwarded-clocks dg-multicycle
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -46,6 +46,11 @@ forwarded-clocks:
 	    || { echo "forwarded clocks at $$corner failed, see $(REPORT_DIR)/forwarded_$$corner.log"; exit 1; }; \
 	done
 	@for corner in SS FF; do sed "s/^/$$corner\t/" $(REPORT_DIR)/forwarded_$$corner.txt; done
+
+# The dg port lines of the integration notes, section 4.2, on the func model
+# at SS from make views, with one die register on each side of group 0.
+dg-multicycle:
+	$(PYTHON) scripts/dg_multicycle.py --views $(or $(VIEWS_DIR),build/views) --out $(REPORT_DIR)/dg_multicycle
 
 # ------------------------------------------------------------------------------
 # Pin order of the integration notes
