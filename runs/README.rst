@@ -42,6 +42,7 @@ r22    06925f7     release    64,989            +58.5     0.0        +12.5    \-
 r23    9998346     layout     64,989            +38.4     0.0        +12.3    \-         \-     slew met; window 45 / 1 outside
 r24    c2ed3aa     full run   64,989            +38.4     0.0        +12.3    \-         0      SIGNOFF FAIL: ir on VDD, 3.13%
 r25    317a92e     ECO        64,989            +37.3     0.0        +11.5    \-         \-     ir 2.17% VDD in a partial run
+r26    02d5406     full run   64,989            +37.3     0.0        +11.5    \-         0      SIGNOFF PASS, FULL RUN PASS
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -116,3 +117,8 @@ Each run with a record of its own is listed below.
 * ``r25_sram_clock_ir.rst``: the VDD drop at the SRAM clock buffers of run
   r24, the move of the buffers in the ECO stage and a partial sign-off run
   of power and ir on it.
+* ``r26_release.rst``: the release 2.0 run, ``make signoff`` on a clean
+  checkout of 02d5406, with SIGNOFF PASS and FULL RUN PASS, its verdict
+  lines, the crossing table per lane, the divider phase simulation, the
+  port budgets, forwarded clock arrivals and dg lines;
+  ``r26_arrival_difference.txt`` lists every crossing pair at SS and FF.
