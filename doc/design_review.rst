@@ -242,9 +242,10 @@ its budgets from release 1.1's run records. The findings of the following
 table were shown, and the plan was rewritten for them. Runs r16 to r18 are
 the three layout attempts of release 2.0, r19 to r21 its first release
 run and rebuilds, r22 its release run, ``make signoff`` with ``--release``
-on a clean checkout, which failed only the clock slew bar at TT, and r24 the
+on a clean checkout, which failed only the clock slew bar at TT, r24 the
 full run with the lane trees and the bounded lane choice, which failed the
-IR check on VDD, corrected in trial r25.
+IR check on VDD, corrected in trial r25, and r26 the full run of that
+correction on a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +260,7 @@ IR check on VDD, corrected in trial r25.
      - ``send_valid`` pairs with 298 ck_tsv registers and ``read_valid_q`` with 266 ck_core registers, so the offsets under one gate span its subtree skew plus its partners' skew. Equal sibling subtrees at release 1.1's ck_tsv skews (10.8 to 16.0 ps) span 21.6 to 32.0 ps before routing against the 20 ps window, and run r10's attempt 3, which built this structure, spread 17.9 to 33.2 ps
      - high
      - crossing lanes of 32 bits, each with its own control register copies and its own gate, the gate and the lane's ck_core leaf on one parent net, and a lane budget of 6.6 ps at SS and 6.8 ps at FF (specification, sections 2.2, 6.2 and 6.5)
-     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r18, r21 to r24)
+     - the crossing report per lane at SS and FF at the tree stage, global route and after extraction (runs r16 to r18, r21 to r24, r26)
    * - V2
      - A trunk of doubled width is 0.048 um on M5 and 0.064 um on M6, which the kit's LEF width tables do not allow and its DRC deck flags, so every trunk segment fails DRC
      - medium
@@ -293,10 +294,11 @@ than 100 registers now have a tree below their driver, and the lane choice
 bounds the slew at TT and keeps the lanes' registers in a span around the
 rest of ck_core (specification, section 6.2). On that flow no flip-flop
 clock pin is over 60 ps at TT and the clock report passes at every domain
-and corner (runs r23 and r24). The die control lanes, which still drive 56
-registers per side directly, then leave 45 crossing pairs above the plan's
-window at SS and 1 below it at FF (run r24). This finding is listed in
-signoff/pending. test=link sees a status copy one edge early, but not one edge late:
+and corner (runs r23, r24 and r26). The die control lanes, which still
+drive 56 registers per side directly, then leave 45 crossing pairs above the
+plan's window at SS and 1 below it at FF (run r24), and 47 and 2 after the
+SRAM clock buffer move of the IR correction (run r26). This finding is
+listed in signoff/pending. test=link sees a status copy one edge early, but not one edge late:
 every ck_mgt edge is also a ck_tsv edge, so M - A is always even and a copy
 loaded at A + 3 answers as one loaded at A + 2. This weakness stays listed.
 

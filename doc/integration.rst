@@ -18,16 +18,19 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 2.0 as laid out by run r24, ``make signoff``
-on a clean checkout of commit c2ed3aa. Release 2.0 is not signed off: that
-run failed sign-off's IR check on VDD (3.13% against 3%, section 6), which
-commit 317a92e corrects in the ECO stage (2.17% in a partial sign-off run of
-trial r25), and the plan's crossing window is missed at 46 pairs (section
-4.4). Run r24's layout differs from run r22's in the lane trees and lane
-cells of the clock tree (specification, section 6.2). Tables that still come
-from run r22's layout, or from run r19's, which also differs in the port
-buffers of ck_core, scan_mode and scan_en, the trim of two lanes and the
-repair of the test nets' slew, say so. It contains the RTL of
+This document describes release 2.0 as laid out and signed off by run r26,
+``make signoff`` on a clean checkout of commit 02d5406, which ended in
+SIGNOFF PASS and FULL RUN PASS. The plan's crossing window is missed at 49
+pairs (section 4.4), which the specification's 60 ps limit does not judge
+and which stays listed as open. Run r26's layout is run r24's with the 12
+SRAM clock buffers moved 6 um away from their SRAMs in the ECO stage, which
+brought the VDD drop from 3.13% (run r24, over the limit) to
+2.17% (section 6). Run r24's layout differs from run r22's in the lane
+trees and lane cells of the clock tree (specification, section 6.2). Tables
+that still come from run r24's, run r22's or run r19's layout say so; run
+r19's also differs in the port buffers of ck_core, scan_mode and scan_en,
+the trim of two lanes and the repair of the test nets' slew.
+It contains the RTL of
 release 1.1, in which ECO 1 (design review, case F1) is now part of the host
 port, and a new clock structure. Every crossing between ck_core and a divided
 clock is cut into lanes, each with its own divider gate and its own copies of
@@ -35,7 +38,7 @@ the control and reset registers. Each die port has 17 ck_tsv gates: the
 control lane's gate, which also drives ck_tsv_out{g}, and one gate for each of
 the 8 write lanes and 8 read lanes of 32 bits. ck_mgt keeps its 5 gates. The
 new clock tree places the divided clock 0 to 20 ps after ck_core at all but
-46 of the 7,572 crossing pairs at SS and FF (section 4.4). The configuration unit reads the
+47 of the 7,572 crossing pairs at SS and 2 at FF (section 4.4). The configuration unit reads the
 link state one ck_core edge later (interface document, section 6.2), and
 clusters of spare cells are placed over the core. The outline, pin boxes,
 macro placement and power grid are those of release 1.1, whose pin table
@@ -45,9 +48,11 @@ Release 1.1 is release 1.0 (commit 39fcfa1, signed off by run r13) with
 ECO 1, a functional patch of six gates in the configuration hand-over of host
 port 0. It is built from commit 4a56831 and was signed off by run r15. Each
 table names the run and release of its figures: r12 and r13 measured release
-1.0, r15 release 1.1, and r19, r22 and r24 release 2.0. Run r24 is ``make
-signoff`` on a clean checkout of commit c2ed3aa, whose flow has the lane
-trees and the bounded lane choice of the specification, section 6.2.
+1.0, r15 release 1.1, and r19, r22, r24 and r26 release 2.0. Run r24 is
+``make signoff`` on a clean checkout of commit c2ed3aa, whose flow has the
+lane trees and the bounded lane choice of the specification, section 6.2.
+Run r26 is ``make signoff`` on a clean checkout of commit 02d5406, whose ECO
+stage also moves the SRAM clock buffers (commit 317a92e).
 
 The hand-off views are written by ``make views`` from the routed database
 (``build/layout/6_final.odb``), as listed in the following table.
@@ -76,15 +81,17 @@ Item                   Release 2.0                     Action at the top
 =====================  ==============================  ===========================
 Outline and abstract   LEF equal to release 1.1's      none
                        byte for byte (runs r19, r22,
-                       r24)
+                       r24, r26)
 Pin order              that of release 1.1             none
                        (section 3)
-dg multicycle lines    unchanged (section 4.2)         none
+dg multicycle lines    unchanged, timed again on the   none
+                       models of run r26 (section
+                       4.2)
 Timing models          new, from the layout of         read all six models again
-                       run r24
+                       run r26
 Clock insertion, skew  new tree (section 4.1)          use the new clock tree arcs
-Forwarded clocks       new gates, arrivals not yet     take release 1.1's figures
-                       measured (section 4.2)          as estimates
+Forwarded clocks       new gates, arrivals of run      use the new arrivals
+                       r26 (section 4.2)
 Hold figures           new (section 5.2)               time hold again with the
                                                        models
 STATUS[7:4]            follows the link one ck_core    allow the extra edge in
@@ -92,8 +99,8 @@ STATUS[7:4]            follows the link one ck_core    allow the extra edge in
                        document, section 6.2)          link state
 Spare cells            present and fixed (section 9)   none
 Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
-                       window missed at 45 pairs
-                       at SS and 1 at FF
+                       window missed at 47 pairs
+                       at SS and 2 at FF
                        (section 4.4)
 =====================  ==============================  ===========================
 
@@ -158,24 +165,24 @@ Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
 takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and for
 the difference in ck_core arrival between the two copies. The worst port
-slacks of release 2.0 (run r24) leave more, as the following table shows. A
+slacks of release 2.0 (run r26) leave more, as the following table shows. A
 positive skew means that the eastern copy receives ck_core later than the
 western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
 ================================  ==========  ==========================  =====
-pass_east output setup slack, SS  +155.0      pass_east[281]              r24
-pass_west input setup slack, SS   +112.8      pass_west[3]                r24
-Wire delay minus skew, at most    294.8       both, plus 27.0 of budget   r24
-pass_east output hold slack, FF   +50.1       pass_east[78]               r24
-pass_west input hold slack, FF    +19.6       pass_west[57]               r24
-Skew minus wire delay, at most    77.7        both, plus 8.0 uncertainty  r24
+pass_east output setup slack, SS  +156.1      pass_east[281]              r26
+pass_west input setup slack, SS   +111.8      pass_west[3]                r26
+Wire delay minus skew, at most    294.9       both, plus 27.0 of budget   r26
+pass_east output hold slack, FF   +49.6       pass_east[78]               r26
+pass_west input hold slack, FF    +20.1       pass_west[57]               r26
+Skew minus wire delay, at most    77.7        both, plus 8.0 uncertainty  r26
 ================================  ==========  ==========================  =====
 
 The worst bits differ on the two sides, so the sums are conservative. They
 hold for the sign-off driver and load, and the top's own timing replaces
-them. The port slacks come from the sign-off timing tables of run r24 by
+them. The port slacks come from the sign-off timing tables of run r26 by
 ``scripts/port_budgets.py`` (section 5.1). Release 1.0 left +9.4 ps of hold
 at pass_west (run r12).
 
@@ -195,7 +202,8 @@ the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
 flat timing by more than 5 ps. The results, from the views of release 2.0
-(run r24), are given in the following table, in ps.
+(run r26; run r24's were the same), are given in the following table, in
+ps.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
@@ -211,7 +219,7 @@ FF      hold   +87.8       57     +88.5        57     +2.1 (bit 32)
 
 With equal ck_core arrival at both copies, the pass-through between
 neighbours has 373.3 ps of setup slack at SS and 87.8 ps of hold slack at
-FF (run r24). To first order, the eastern copy may receive ck_core up to about
+FF (run r26). To first order, the eastern copy may receive ck_core up to about
 87 ps later than its western neighbour, or up to about 373 ps earlier. These
 margins are wider than the budget sums of section 2.3. There, the budgets'
 minimum of 0 ps stands for the western copy's clock-to-output and wire
@@ -229,7 +237,8 @@ from the layout of run r24. The order is that of release 1.1. The tables of
 runs r19 and r22 equal those of run r12 apart from the header, and the
 abstract of run r22 equals release 1.1's byte for byte. In run r24 the pins
 of the routed DEF, the pin order files of the hand-off views and the abstract
-are equal byte for byte to those of run r22.
+are equal byte for byte to those of run r22, and in run r26 the pin order
+files and the abstract are equal byte for byte to those of run r24.
 
 .. include:: pin_order.rst
 
@@ -249,42 +258,42 @@ The spare flops have their clock pins tied low and are left out.
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   249.3     316.9      67.5  350    r24
-SS       ck_tsv    266.9     326.6      59.7  420    r24
-SS       ck_mgt    312.3     322.0      9.7   420    r24
-SS       scan_clk  248.3     325.6      77.3  \-     r24
-FF       ck_core   150.3     202.7      52.3  350    r24
-FF       ck_tsv    154.8     209.0      54.2  420    r24
-FF       ck_mgt    193.1     201.4      8.3   420    r24
-FF       scan_clk  149.5     208.2      58.7  \-     r24
+SS       ck_core   249.3     318.3      68.9  350    r26
+SS       ck_tsv    266.9     328.0      61.1  420    r26
+SS       ck_mgt    312.3     322.0      9.7   420    r26
+SS       scan_clk  248.3     327.0      78.7  \-     r26
+FF       ck_core   150.3     203.8      53.5  350    r26
+FF       ck_tsv    154.8     210.2      55.4  420    r26
+FF       ck_mgt    193.1     201.4      8.3   420    r26
+FF       scan_clk  149.5     209.3      59.8  \-     r26
 =======  ========  ========  =========  ====  =====  =====
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps, from sign-off's clocks check of release 2.0 (run r24).
+table, in ps, from sign-off's clocks check of release 2.0 (run r26).
 Release 1.1 had 262.5, 286.5 and 250.2 ps at SS (run r12).
 
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
 ========  ======  ======  ======  =====
-ck_core   256.8   193.3   159.5   r24
-ck_tsv    278.4   208.8   171.9   r24
-ck_mgt    291.5   220.5   183.0   r24
-scan_clk  259.3   195.1   160.9   r24
+ck_core   257.1   193.5   159.7   r26
+ck_tsv    279.1   209.4   172.5   r26
+ck_mgt    291.5   220.5   183.0   r26
+scan_clk  259.6   195.3   161.1   r26
 ========  ======  ======  ======  =====
 
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps, from the models of release 2.0 (run r24).
+following table, in ps, from the models of release 2.0 (run r26).
 
 ======  ========  =====  =====  =====  =====
 Mode    Pin       Arc    SS     TT     FF
 ======  ========  =====  =====  =====  =====
 func    ck_core   min    209.7  158.1  129.9
-func    ck_core   max    302.6  231.9  194.9
+func    ck_core   max    304.0  233.2  196.1
 shift   scan_clk  min    205.9  155.2  127.5
-shift   scan_clk  max    301.4  231.0  194.1
+shift   scan_clk  max    302.8  232.3  195.2
 ======  ========  =====  =====  =====  =====
 
 4.2 Forwarded clocks
@@ -299,19 +308,21 @@ and samples every dg{g} port on the rising edge of ck_tsv_out{g}.
 The dg port budgets, 850 ps of input delay and 850 ps of output delay, count
 from the ck_tsv reference arrival of section 4.1, not from the ck_tsv_out{g}
 pin. The forwarded clocks leave the slice later than that reference. The
-following table gives the figures of run r12 at SS, which are those of
-releases 1.0 and 1.1. In release 2.0 each ck_tsv_out{g} comes from the control
-lane's gate of the new tree, and its arrival has not yet been measured, so
-these figures are estimates for release 2.0.
+following table gives their late arrival at the ck_tsv_out{g} pins, with the
+constraints' derates, and its difference to the ck_tsv reference arrival of
+section 4.1, in ps, from ``make forwarded-clocks`` on the routed layout of run
+r26 with sign-off's parasitics. Releases 1.0 and 1.1 had 352.5, 344.5, 335.0
+and 372.5 ps at SS (run r12).
 
-=============  =================  ===================
-Clock          Arrival (ps)       After ck_tsv (ps)
-=============  =================  ===================
-ck_tsv_out0    352.5              66.0
-ck_tsv_out1    344.5              58.0
-ck_tsv_out2    335.0              48.5
-ck_tsv_out3    372.5              86.0
-=============  =================  ===================
+=============  ======  ======  ======  ======
+Clock          SS      After   FF      After
+                       ck_tsv          ck_tsv
+=============  ======  ======  ======  ======
+ck_tsv_out0    343.5   64.4    207.4   34.9
+ck_tsv_out1    328.9   49.8    194.5   22.0
+ck_tsv_out2    326.3   47.2    190.1   17.6
+ck_tsv_out3    323.0   43.9    191.4   18.9
+=============  ======  ======  ======  ======
 
 A die register clocked from ck_tsv_out{g} therefore has that much less than
 850 ps for its path into the slice, and that much more for its path from the
@@ -336,29 +347,37 @@ group 0 of instance u_slice0 these are:
   set_multicycle_path 1 -hold  -start -through [get_pins u_slice0/dg0_*] -to [get_clocks u_slice0_tsv0]
 
 The -to lists keep to the input pins, because the output pins of a model are
-not endpoints and the timer warns on each of them. These lines were tried in
-a timing session with the func model at SS and one die register on each side
-of group 0, with the model of run r06 (without the filter) and again with
-that of run r11 (with and without it, to the same slacks). Without them the
-dg paths are timed over one ck_core period, and with them over two, with the
-hold check on the same edge. The setup slacks of that session are given in
-the following table, in ps.
+not endpoints and the timer warns on each of them. ``make dg-multicycle``
+times these lines with the func model at SS and one die register on each
+side of group 0 (``scripts/dg_multicycle.py``), with all clocks propagated
+after the lines. Without them the dg paths are timed over one ck_core
+period, and with them over two, with the hold check on the same edge. The
+slacks, in ps, are given in the following table for the models of runs r06
+and r11 (releases 1.0, without the filter and with it) and of run r26.
 
-==================================  =====  ===============  ============
-Path                                Run    Without lines    With lines
-==================================  =====  ===============  ============
-die register into dg0_rdata[0]      r06    +470.8           +1412.0
-dg0_cmd[40] into die register       r06    +742.3           +1683.5
-die register into dg0_rdata[0]      r11    +471.8           +1413.0
-dg0_cmd[40] into die register       r11    +733.2           +1674.4
-==================================  =====  ===============  ============
+==================================  =====  ======  ===============  ============
+Path                                Run    Check   Without lines    With lines
+==================================  =====  ======  ===============  ============
+die register into dg0_rdata[0]      r06    setup   +470.8           +1412.0
+dg0_cmd[40] into die register       r06    setup   +742.3           +1683.5
+die register into dg0_rdata[0]      r11    setup   +471.8           +1413.0
+dg0_cmd[40] into die register       r11    setup   +733.2           +1674.4
+die register into dg0_rdata[0]      r26    setup   +485.6           +1426.8
+dg0_cmd[40] into die register       r26    setup   +706.5           +1647.7
+die register into dg0_rdata[0]      r26    hold    +309.9           +309.9
+dg0_cmd[40] into die register       r26    hold    +112.5           +112.5
+==================================  =====  ======  ===============  ============
 
-The hold slacks were the same with and without the lines (+329.1 and +79.6 ps
-in run r11). Which ck_core edges are ck_tsv edges is set by the divider after
-each rst_n and each scan exit (specification, section 2.3), and the forwarded
-clock follows it. Release 2.0 keeps the dg ports, their constraints and the
-forwarded clock's source, so the lines are unchanged. They were not tried
-again with the models of run r19.
+The hold slacks of run r11 were the same with and without the lines (+329.1
+and +79.6 ps).
+
+Which ck_core edges are ck_tsv edges is set by the divider after each rst_n
+and each scan exit (specification, section 2.3), and the forwarded clock
+follows it. Release 2.0 keeps the dg ports, their constraints and the
+forwarded clock's source, so the lines are unchanged. A top that sets its
+clocks propagated before it creates the forwarded clock leaves that clock
+ideal, and its die registers then see an ideal edge; with the models of run
+r24 that moved the two hold slacks by 25 and 23 ps, one down and one up.
 
 4.3 scan_clk
 ------------
@@ -375,32 +394,33 @@ it leaves on ck_tsv_out{g}. scan_clk is asynchronous to ck_core.
 ck_core and a divided clock, with both clock arrivals, in one table for SS and
 one for FF. The difference is the divided clock's late arrival minus that of
 ck_core, with the sign-off derates. Its range for each direction on the
-layout of release 2.0 is given in the following table, in ps, from run r24.
+layout of release 2.0 is given in the following table, in ps, from run r26.
 
 ======  ==================  =====  ======  =======  ========  ===============
 Corner  Direction           Pairs  Lowest  Highest  Over 60   Outside 0 to 20
 ======  ==================  =====  ======  =======  ========  ===============
 SS      ck_core to ck_mgt   1,365  4.4     10.7     0         0
-SS      ck_core to ck_tsv   3,472  3.8     21.8     0         45
+SS      ck_core to ck_tsv   3,472  3.7     21.9     0         45
 SS      ck_mgt to ck_core   611    4.2     11.8     0         0
-SS      ck_tsv to ck_core   2,124  1.8     20.0     0         0
-SS      all                 7,572  1.8     21.8     0         45
+SS      ck_tsv to ck_core   2,124  1.8     20.1     0         2
+SS      all                 7,572  1.8     21.9     0         47
 FF      ck_core to ck_mgt   1,365  3.7     11.5     0         0
 FF      ck_core to ck_tsv   3,472  0.6     10.1     0         0
 FF      ck_mgt to ck_core   611    3.4     12.6     0         0
-FF      ck_tsv to ck_core   2,124  -0.1    12.4     0         1
-FF      all                 7,572  -0.1    12.6     0         1
+FF      ck_tsv to ck_core   2,124  -0.1    12.4     0         2
+FF      all                 7,572  -0.1    12.6     0         2
 ======  ==================  =====  ======  =======  ========  ===============
 
 Every pair is within the limit of 60 ps at both corners. The window of 0 to
-20 ps that the specification's clock tree section sets is missed at 45 of the
-7,572 pairs at SS and at 1 pair at FF. The 45 pairs at SS all belong to the
+20 ps that the specification's clock tree section sets is missed at 47 of the
+7,572 pairs at SS and at 2 pairs at FF. At SS, 45 pairs belong to the
 u_die3 control lane, from u_egress3.send_cmd and u_egress3.send_valid into
-u_die3.cmd_q, at 20.2 to 21.8 ps. The pair at FF belongs to u_die0 read lane
-4, where u_die0.read_data_q[134] into u_ingress0.cross_data[134] has -0.1 ps.
-Release 1.1 left 3,733 pairs outside the window at SS and 365 at FF (run
-r12). The worst pair at SS is u_egress3.send_cmd[6] into u_die3.cmd_q[6] at
-21.8 ps, and the highest at FF is u_map1.entries[12] into
+u_die3.cmd_q, at up to 21.9 ps, and 2 to the u_die0 control lane, at up to
+20.1 ps. At FF one pair each belongs to u_die0 read lane 4 and u_die3 read
+lane 3, at -0.1 ps. Run r24, before the SRAM clock buffer move, missed 45
+and 1. Release 1.1 left 3,733 pairs outside the window at SS and 365 at FF
+(run r12). The worst pair at SS is u_egress3.send_cmd[6] into
+u_die3.cmd_q[6] at 21.9 ps, and the highest at FF is u_map1.entries[12] into
 u_steer1.slot0_cmd[26] at 12.6 ps. The crossings are internal, so the top
 needs no constraint for them.
 
@@ -411,7 +431,7 @@ needs no constraint for them.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table, from sign-off of release 2.0 (run r24), by
+following table, from sign-off of release 2.0 (run r26), by
 ``scripts/port_budgets.py`` on sign-off's timing tables. Setup slack is at SS
 and hold slack at FF, with the sign-off driver, load, derates and uncertainty.
 Each figure is the worst of the endpoints whose worst path in the sign-off
@@ -420,14 +440,14 @@ timing starts or ends at those ports.
 =============  ========  ======  ==========  ==========  ====================
 Ports          Clock     Budget  Setup (ps)  Hold (ps)   Worst setup at
 =============  ========  ======  ==========  ==========  ====================
-host inputs    ck_core   375 ps  +38.4       +22.0       host0_req_valid
-host outputs   ck_core   375 ps  +200.4      +42.9       host0_rsp_data[59]
-dg inputs      ck_tsv    850 ps  +293.9      +38.2       dg3_rdata_valid
-dg outputs     ck_tsv    850 ps  +596.1      +36.7       dg0_wdata[90]
-pass_west      ck_core   470 ps  +112.8      +19.6       pass_west[3]
-pass_east      ck_core   470 ps  +155.0      +50.1       pass_east[281]
-scan_in        ck_core   235 ps  +315.5      +21.5       scan_in[18]
-scan_out       ck_core   235 ps  +163.0      +110.0      scan_out[0]
+host inputs    ck_core   375 ps  +37.3       +22.5       host0_req_valid
+host outputs   ck_core   375 ps  +201.5      +42.4       host0_rsp_data[59]
+dg inputs      ck_tsv    850 ps  +295.3      +36.7       dg3_rdata_valid
+dg outputs     ck_tsv    850 ps  +595.8      +35.8       dg0_wdata[90]
+pass_west      ck_core   470 ps  +111.8      +20.1       pass_west[3]
+pass_east      ck_core   470 ps  +156.1      +49.6       pass_east[281]
+scan_in        ck_core   235 ps  +314.4      +22.1       scan_in[18]
+scan_out       ck_core   235 ps  +162.7      +109.5      scan_out[0]
 =============  ========  ======  ==========  ==========  ====================
 
 The scan ports are idle in functional mode, and are timed there at a quarter
@@ -452,30 +472,30 @@ the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
 The worst slack of each model session of release 2.0 is given in the
-following table, in ps, beside sign-off of the same layout (both run r24).
+following table, in ps, beside sign-off of the same layout (both run r26).
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +40.4            +2.6            +38.4             +41.3
-func    TT      +192.6           +4.9            +190.8            +28.3
-func    FF      +270.4           +3.3            +269.1            +15.4
-shift   SS      +2199.6          -12.3           +2192.3           +34.2
-shift   TT      +2417.9          -7.6            +2418.7           +19.9
-shift   FF      +2536.1          -5.2            +2536.0           +12.3
+func    SS      +40.0            +2.8            +37.3             +40.8
+func    TT      +192.1           +4.0            +190.6            +27.5
+func    FF      +270.2           +3.2            +269.2            +14.5
+shift   SS      +2201.5          -13.2           +2193.3           +32.3
+shift   TT      +2418.9          -9.1            +2420.6           +18.9
+shift   FF      +2535.3          -7.6            +2536.6           +11.5
 ======  ======  ===============  ==============  ================  ===============
 
 At func SS the worst model setup path ends at u_host0.head_data[22], which
 is also the endpoint of sign-off's worst setup path, from host0_req_valid.
-No model hold in func mode is negative. The worst, +2.6 ps at SS, ends at the
+No model hold in func mode is negative. The worst, +2.8 ps at SS, ends at the
 scan input of u_die1.cmd_credit_q, which sign-off times from scan_in[21], and
 at TT and FF the worst ends at the die port input register
 u_die1.read_data_q[6]. In shift mode the worst model hold is at the die port
 input registers, which load from the dg pins: u_die1.read_data_q[13] at SS
 and u_die1.read_data_q[6] at TT and FF. These are input paths, which the
 ideal input edge of the model sessions makes faster. Sign-off, which drives
-every input with BUFx2_ASAP7_75t_R, gives shift mode +34.2 ps of hold at SS
-and +12.3 ps at FF. The model carries the hold requirement of each input as an
+every input with BUFx2_ASAP7_75t_R, gives shift mode +32.3 ps of hold at SS
+and +11.5 ps at FF. The model carries the hold requirement of each input as an
 arc, so the top's timing gives the true figure with the real driver and
 wire. Between two copies the driver of pass_west is the pass_east output of
 the western copy. Section 2.3 gives the margin that the sign-off figures
@@ -485,7 +505,7 @@ The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
 1.05) to the model instances as well, as it does to its own cells. With those
 derates, the models agree with the flat timing within 3.0 ps at every bit and
-corner at the pass-through of two copies (section 2.4, run r24). Without them,
+corner at the pass-through of two copies (section 2.4, run r26). Without them,
 the models read 18 to 30 ps more slack than the flat timing (run r13).
 
 6 Power
@@ -495,47 +515,43 @@ VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
 with ideal supplies at its M7 pins, are given in the following table, from
-sign-off of release 2.0 (run r24).
+sign-off of release 2.0 (run r26).
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
 Power, workload at SS           106.4 mW, 71.8 mW of it in the SRAMs,
-                                2.27 mW leakage (estimate)
+                                2.26 mW leakage (estimate)
 Supply current at 0.63 V        169 mA (estimate)
-Static drop, VDD                19.7 mV, 3.13% of 0.63 V, at
-                                sram_clock18565 (202.4, 121.2 um)
+Static drop, VDD                13.7 mV, 2.17% of 0.63 V, at
+                                _069538_ (283.9, 129.9 um)
                                 (estimate)
-Static drop, VSS                12.3 mV, 1.95% of 0.63 V, at
-                                sram_clock18571 (209.7, 123.7 um)
+Static drop, VSS                11.6 mV, 1.85% of 0.63 V, at
+                                _089059_ (209.7, 127.4 um)
                                 (estimate)
 ==============================  ============================================
 
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
 limit that the slice uses is given in the following table (release 2.0, run
-r24). Release 1.0 used 2.64% on VDD and 1.50% on VSS (run r12), and run r22
-of release 2.0 used 2.73% and 2.02%.
+r26). Release 1.0 used 2.64% on VDD and 1.50% on VSS (run r12), run r22 of
+release 2.0 used 2.73% and 2.02%, and run r24 3.13% and 1.95%.
 
 ======  ===========  ==================  ===================================
 Rail    Slice drop   Share of the limit  Left for the top, to the M7 pins
 ======  ===========  ==================  ===================================
-VDD     3.13%        104%                none, 0.13% (0.8 mV) over the limit
-VSS     1.95%        65%                 1.05%, 6.6 mV
+VDD     2.17%        72%                 0.83%, 5.2 mV
+VSS     1.85%        62%                 1.15%, 7.3 mV
 ======  ===========  ==================  ===================================
 
-The slice's own VDD drop is over the limit, so sign-off's IR check of run
-r24 fails on VDD, and no share of the limit is left for the base die's grid
-on that rail. The worst VDD node lies at sram_clock18565, a clock buffer of
-the SRAMs at the end of a row against an SRAM. Commit 317a92e moves the 12
-SRAM clock buffers 6 um away from their SRAMs in the ECO stage. A partial
-sign-off run of power and ir on that layout (trial r25) gives 2.17% on VDD
-(13.7 mV) and 1.85% on VSS (11.6 mV), which would leave the base die 0.83%
-(5.2 mV) on VDD; no whole sign-off run has been made of it. On VSS the base die may lose up to 6.6 mV up to the M7 pins of
-every copy, with all sixteen copies drawing their current at once. The
-slice's figure counts each SRAM at its Liberty power plus the specification's
-macro power, about twice what the macros draw (run r09), so it is
-pessimistic, and a top that budgets with it keeps that margin.
+Run r24's VDD drop, 3.13%, lay at a clock buffer of the SRAMs at the end of a
+row against an SRAM. The ECO stage of run r26 moves the 12 SRAM clock
+buffers 6 um away from their SRAMs (commit 317a92e). The base die may lose up
+to the figures of the last column up to the M7 pins of every copy, with all
+sixteen copies drawing their current at once. The slice's figure counts each
+SRAM at its Liberty power plus the specification's macro power, about twice
+what the macros draw (run r09), so it is pessimistic, and a top that budgets
+with it keeps that margin.
 
 7 Resets
 ========
@@ -571,7 +587,7 @@ because req_ready is low until its port takes requests again.
 The slice has 24 scan chains, each from scan_in[i] to scan_out[i], stitched
 by location after placement and each within one clock domain. They are given
 in the following table, from the shift simulation of ``make scan-shift`` on
-the routed netlist of run r24 (24 chains, 2,249 shifts, 37,542 bits checked,
+the routed netlist of run r26 (24 chains, 2,249 shifts, 37,542 bits checked,
 no error) and the placement check of the same run, which found every one of
 the 16,434 scan registers stitched. An inverting chain gives at scan_out the
 complement of the bit shifted in.
@@ -627,23 +643,15 @@ The following points were not checked, or rest on an estimate.
   counts each SRAM at its Liberty power plus the specification's 4 mW
   (64x256) or 1 mW (128x64), so the macros draw about twice that count and
   the drop is pessimistic (run r09).
-* Release 2.0 is not signed off. Run r24 failed sign-off's IR check on VDD.
-  The correction of commit 317a92e, which moves the SRAM clock buffers away
-  from the row ends against the SRAMs, was checked by a partial sign-off run
-  of power and ir on its ECO stage (trial r25), not by a whole run. Its
-  layout is run r24's apart from the 12 buffers and their nets.
-* The plan's crossing window is missed at 45 pairs at SS and 1 at FF in run
-  r24 (47 and 2 in trial r25). The specification's 60 ps limit is met at
-  every pair.
-* The forwarded clock arrivals of section 4.2 are those of releases 1.0 and
-  1.1 (run r12).
+* The plan's crossing window is missed at 47 pairs at SS and 2 at FF in run
+  r26. The specification's 60 ps limit is met at every pair.
 * The models were compared with flat timing only at the pass-through of two
   abutted copies (section 2.4). Their other arcs were not compared with a
   flat timing in a top, and no top with sixteen copies has been timed.
 * The pass-through margins of section 2.3 assume the sign-off driver and load
   at both sides.
 * The dg multicycle paths of section 4.2 were tried with one die register on
-  each side of group 0 only, and with the models of runs r06 and r11.
+  each side of group 0 only, with the models of runs r06, r11 and r26.
 * STATUS[7:4] follows the link one ck_core edge later than in release 1.1
   (interface document, section 6.2). The testbench finds a status copy that
   answers one edge early, but not one that answers one edge late, because
