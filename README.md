@@ -113,7 +113,7 @@ Open:
   specification's 60 ps is met at every pair. The die control lanes drive 56
   registers per side directly, and the cells that keep their slew at TT
   within bounds move their offsets by about 13 ps from SS to FF. Splitting
-  the die control lanes in the RTL was not tried; the issue allowed three
+  the die control lanes in the RTL was not tried; the release 2.0 plan allowed three
   attempts (runs r16 to r18).
 - scan_clk skew at SS is 78.7 ps against 80 ps (run r26), 1.3 ps of margin.
 - Bench weaknesses, listed in the design review: the ABORT rule is applied
