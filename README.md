@@ -112,9 +112,9 @@ Open:
   pairs at -0.1 ps (u_die0 read lane 4, u_die3 read lane 3), run r26. The
   specification's 60 ps is met at every pair. The die control lanes drive 56
   registers per side directly, and the cells that keep their slew at TT
-  within bounds move their offsets by about 13 ps from SS to FF. Splitting
-  the die control lanes in the RTL was not tried; the release 2.0 plan allowed three
-  attempts (runs r16 to r18).
+  within bounds move their offsets by about 13 ps from SS to FF. Three
+  layout attempts are recorded (runs r16 to r18); splitting the die control
+  lanes in the RTL was not tried.
 - scan_clk skew at SS is 78.7 ps against 80 ps (run r26), 1.3 ps of margin.
 - Bench weaknesses, listed in the design review: the ABORT rule is applied
   only with rsp_ready kept high, rst_n fall edges are checked only by edges 6
