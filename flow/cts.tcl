@@ -377,6 +377,14 @@ detailed_placement
 check_placement
 
 # ------------------------------------------------------------------------------
+# Scan chains by leaf
+# ------------------------------------------------------------------------------
+
+# The chains were stitched at placement, before any leaf existed. Reordered on
+# the built tree, most hops stay within one leaf net and need no hold buffer.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 
