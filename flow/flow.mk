@@ -21,9 +21,11 @@ ECO_SCRIPTS    := $(CLOSE_SCRIPTS) flow/eco.tcl flow/lane_choice.tcl scripts/lan
 MODES_SDC      := constraints/func.sdc constraints/shift.sdc
 
 # Bounds of the lane choice (scripts/lane_choice.py), in ps:
-# - LANE_WINDOW_PS aims at the 0 to 20 ps crossing window. The choice reads
-#   mean arrivals, and the crossing report's late arrivals with the SDC's
-#   derates read the die control lanes up to 3 ps higher at SS.
+# - LANE_WINDOW_PS aims at the 0 to 20 ps crossing window: the low bound at
+#   SS, the low bound at FF and the high bound. The choice reads mean
+#   arrivals, and the crossing report's late arrivals with the SDC's derates
+#   read the die control lanes up to 3 ps higher at SS, and two read lanes of
+#   run r26 1.1 ps lower at FF (-0.1 ps against a chosen 1.0 ps).
 # - LANE_SLEW_PS bounds the clock pin slew of the lane registers at TT, 5 ps
 #   inside sign-off's 60 ps bar.
 # - LANE_SKEW_PS is the span, centred on the other ck_core registers, that
@@ -33,7 +35,7 @@ MODES_SDC      := constraints/func.sdc constraints/shift.sdc
 #   arrivals with a 5% derate; these bounds are on mean arrivals, with margin.
 #   In trials a span of 72 ps left scan_clk at 85.1 ps of skew at SS, and
 #   spans of 64 and 68 ps left 49 and 46 crossing pairs outside the window.
-LANE_WINDOW_PS := 1 18
+LANE_WINDOW_PS := 1 2.5 18
 LANE_SLEW_PS   := 55
 LANE_SKEW_PS   := 68
 LANE_CAP_PS    := 328

@@ -2,11 +2,12 @@
 # ============================================================================
 # lane_choice.py : gate and leaf cells of each crossing lane
 # ============================================================================
-"""Usage: lane_choice.py [--trim] LOW HIGH SLEW SKEW CAP EDITS SS_TABLE FF_TABLE TT_TABLE
+"""Usage: lane_choice.py [--trim] LOW FF_LOW HIGH SLEW SKEW CAP EDITS SS_TABLE FF_TABLE TT_TABLE
 
 Reads the offset, latency and slew tables that flow/lane_choice.tcl wrote in
 one session per corner. Each lane has three bounds:
-- its pairs lie inside the LOW to HIGH ps window at SS and FF;
+- its pairs lie inside the LOW to HIGH ps window at SS and the FF_LOW to
+  HIGH ps window at FF;
 - the worst clock pin slew of its registers at TT is at most SLEW ps;
 - at SS and FF its ck_core registers, and in shift mode, where scan_clk
   clocks both sides, its divided registers too, lie in a span of SKEW ps
@@ -64,11 +65,11 @@ def main():
     trim = arguments[:1] == ["--trim"]
     if trim:
         arguments = arguments[1:]
-    if len(arguments) != 9:
+    if len(arguments) != 10:
         sys.exit(__doc__)
-    low, high, slew_limit, skew_limit, cap = (float(value) for value in arguments[:5])
-    edits = arguments[5]
-    (ss, ss_now, ss_band), (ff, ff_now, ff_band), (tt, tt_now, _) = (read_table(path) for path in arguments[6:])
+    low, ff_low, high, slew_limit, skew_limit, cap = (float(value) for value in arguments[:6])
+    edits = arguments[6]
+    (ss, ss_now, ss_band), (ff, ff_now, ff_band), (tt, tt_now, _) = (read_table(path) for path in arguments[7:])
     if not set(ss) == set(ff) == set(tt):
         sys.exit("lane_choice: the SS, FF and TT tables must hold the same lanes and cells")
     bands = [ss_band, ff_band]
@@ -78,7 +79,8 @@ def main():
 
     def excesses(corners, slew):
         """Window excess (negative inside), slew excess and band excess in ps"""
-        window = max(max(low - lowest, highest - high) for lowest, highest, _, _, _, _ in corners)
+        window = max(max(floor - lowest, highest - high)
+                     for floor, (lowest, highest, _, _, _, _) in zip((low, ff_low), corners))
         band = 0.0
         for (_, highest, _, core_low, core_high, _), (band_low, band_high) in zip(corners, bands):
             room = (skew_limit - (band_high - band_low)) / 2
@@ -136,10 +138,11 @@ def main():
         outside += window > 0
         over += slew_excess > 0
         off_band += band > 0
-        (ss_low, ss_high, _, ss_core_low, ss_core_high, _), (ff_low, ff_high, _, ff_core_low, ff_core_high, _) = corners
-        print(f"{lane:<44} {gate:<22} {leaf:<20} {ss_low:7.1f} {ss_high:7.1f} {ff_low:7.1f} {ff_high:7.1f}"
+        (ss_low, ss_high, _, ss_core_low, ss_core_high, _), (ff_lowest, ff_high, _, ff_core_low, ff_core_high, _) = corners
+        print(f"{lane:<44} {gate:<22} {leaf:<20} {ss_low:7.1f} {ss_high:7.1f} {ff_lowest:7.1f} {ff_high:7.1f}"
               f" {ss_core_low:7.1f}-{ss_core_high:<7.1f} {ff_core_low:7.1f}-{ff_core_high:<7.1f} {slew:7.1f}")
-    print(f"Lanes: {len(lanes)} lanes, {outside} with a pair outside {low:g} to {high:g} ps at SS or FF,"
+    print(f"Lanes: {len(lanes)} lanes, {outside} with a pair outside {low:g} ({ff_low:g} at FF) to {high:g} ps"
+          f" at SS or FF,"
           f" {over} over {slew_limit:g} ps of clock pin slew at TT, {off_band} off the ck_core band"
           + (f", {len(lanes) - len(kept)} changed" if trim else ""))
 
