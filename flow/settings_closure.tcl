@@ -73,6 +73,11 @@ set setup_margin          10.0
 set hold_margin           20.0
 set hold_buffer_percent   30
 
+# The kit's delay cells stay barred with the other fractional drives, but
+# hold repair may use them: one HB4xp67 gives about 36 ps at FF against
+# 15 ps for a BUFx2, at 1.4 times the area.
+set hold_delay_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Shift mode repairs cannot see func setup. On global routes the shift repair
 # comes after the func one and keeps only a small margin.
 set shift_hold_margin        15.0
