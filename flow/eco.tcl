@@ -128,7 +128,9 @@ if {"setup" in $failing} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 if {"hold" in $failing} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use [get_lib_cells $hold_delay_cells]
 }
 
 # ------------------------------------------------------------------------------

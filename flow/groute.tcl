@@ -43,8 +43,12 @@ puts [format "Groute before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1
 
 global_route -start_incremental
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_prefix.congestion.rpt
 check_placement

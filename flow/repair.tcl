@@ -47,10 +47,15 @@ puts [format "Repair %s before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps
 # ------------------------------------------------------------------------------
 
 # Setup is repaired in functional mode only. Shift mode runs scan_clk at
-# 4 ns, and its own repair is hold on the chains.
+# 4 ns, and its own repair is hold on the chains. A setup repair resizes
+# cells on paths that meet as well, so it runs only where setup misses its
+# margin: on the global routes of attempt 2 it resized 5,057 cells at a WNS
+# of +19.8 ps, and the hold repair after it put in 2,751 hold cells.
 if {$mode eq "func"} {
     repair_design -case_ports
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    if {[worst_slack -max] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    }
 }
 
 # ------------------------------------------------------------------------------
