@@ -150,6 +150,18 @@ define stage_reports
 	done; done
 endef
 
+# Lane tables of a stage, SS, FF and TT side by side, each corner in a
+# session of its own: DATABASE PARASITICS PREFIX
+define lane_tables
+	@sessions=""; for corner in SS FF TT; do \
+	    CORNERS=$$corner PARASITICS=$(2) IN_DB=$(LAYOUT_DIR)/$(1).odb SDC=constraints/func.sdc \
+	        TABLE=$(LAYOUT_DIR)/$(3)_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
+	        > $(LAYOUT_DIR)/$(3)_lanes_$$corner.log 2>&1 & sessions="$$sessions $$!"; \
+	done; \
+	failed=0; for session in $$sessions; do wait $$session || failed=1; done; \
+	if [ $$failed -ne 0 ]; then tail -n 5 $(LAYOUT_DIR)/$(3)_lanes_*.log; exit 1; fi
+endef
+
 # ------------------------------------------------------------------------------
 # Clock trees and repair
 # ------------------------------------------------------------------------------
@@ -162,11 +174,7 @@ $(LAYOUT_DIR)/4_cts.def: $(FLOW_DIR)/cts.stamp $(LAYOUT_DIR)/3_place.def
 	    $(LAYOUT) flow/cts.tcl > $(LAYOUT_DIR)/4_1_cts.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/4_1_cts.log; exit 1; }
 	@grep -h "^Clock [SF]*: ck_\\|^Clock: setup\\|^Lanes: [0-9]" $(LAYOUT_DIR)/4_1_cts.log
-	for corner in SS FF TT; do \
-	    CORNERS=$$corner IN_DB=$(LAYOUT_DIR)/4_1_cts.odb SDC=constraints/func.sdc \
-	        TABLE=$(LAYOUT_DIR)/4_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
-	        > $(LAYOUT_DIR)/4_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/4_1_lanes_$$corner.log; exit 1; }; \
-	done
+	$(call lane_tables,4_1_cts,placement,4_1)
 	$(PYTHON) scripts/lane_choice.py $(LANE_BOUNDS) $(LAYOUT_DIR)/4_1_lanes.tcl \
 	    $(LAYOUT_DIR)/4_1_lanes_SS.txt $(LAYOUT_DIR)/4_1_lanes_FF.txt $(LAYOUT_DIR)/4_1_lanes_TT.txt > $(LAYOUT_DIR)/4_1_lanes.rpt
 	@tail -1 $(LAYOUT_DIR)/4_1_lanes.rpt
@@ -199,11 +207,7 @@ $(LAYOUT_DIR)/5_1_groute.def: $(FLOW_DIR)/groute.stamp $(LAYOUT_DIR)/4_cts.def
 	    OUT_PREFIX=$(LAYOUT_DIR)/5_1_shift $(LAYOUT) flow/repair.tcl > $(LAYOUT_DIR)/5_1_shift.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/5_1_shift.log; exit 1; }
 	@grep -h "^Repair\|GRT-9010\|GRT-9011\|GRT-9038" $(LAYOUT_DIR)/5_1_shift.log | tail -6
-	for corner in SS FF TT; do \
-	    CORNERS=$$corner PARASITICS=global IN_DB=$(LAYOUT_DIR)/5_1_shift.odb SDC=constraints/func.sdc \
-	        TABLE=$(LAYOUT_DIR)/5_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
-	        > $(LAYOUT_DIR)/5_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_1_lanes_$$corner.log; exit 1; }; \
-	done
+	$(call lane_tables,5_1_shift,global,5_1)
 	$(PYTHON) scripts/lane_choice.py $(LANE_BOUNDS) $(LAYOUT_DIR)/5_1_lanes.tcl \
 	    $(LAYOUT_DIR)/5_1_lanes_SS.txt $(LAYOUT_DIR)/5_1_lanes_FF.txt $(LAYOUT_DIR)/5_1_lanes_TT.txt > $(LAYOUT_DIR)/5_1_lanes.rpt
 	@tail -1 $(LAYOUT_DIR)/5_1_lanes.rpt
@@ -272,11 +276,7 @@ $(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/eco.stamp $(LAYOUT_DIR)/6_1_fill.def $(EC
 	@rm -f $(ECO_LOG)
 	@printf '%-7s %-6s %-6s %9s %9s %9s %9s %6s %6s %6s\n' figures mode corner \
 	    setup_wns setup_tns hold_wns hold_tns slew cap fanout > $(ECO_SUMMARY)
-	for corner in SS FF TT; do \
-	    CORNERS=$$corner PARASITICS=extracted IN_DB=$(LAYOUT_DIR)/6_1_fill.odb SDC=constraints/func.sdc \
-	        TABLE=$(LAYOUT_DIR)/6_1_lanes_$$corner.txt $(LAYOUT) flow/lane_choice.tcl \
-	        > $(LAYOUT_DIR)/6_1_lanes_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_1_lanes_$$corner.log; exit 1; }; \
-	done
+	$(call lane_tables,6_1_fill,extracted,6_1)
 	$(PYTHON) scripts/lane_choice.py --trim $(LANE_BOUNDS) $(LAYOUT_DIR)/6_1_lanes.tcl \
 	    $(LAYOUT_DIR)/6_1_lanes_SS.txt $(LAYOUT_DIR)/6_1_lanes_FF.txt $(LAYOUT_DIR)/6_1_lanes_TT.txt > $(LAYOUT_DIR)/6_1_lanes.rpt
 	@tail -1 $(LAYOUT_DIR)/6_1_lanes.rpt
