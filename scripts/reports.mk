@@ -18,6 +18,7 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 REPORT_ARGS = --def $(REPORT_DEF) --out $(REPORT_DIR) $(if $(REPORT_SPEF),--spef $(REPORT_SPEF))
 
 .PHONY: clock-report crossing-report scan-shift report-cases pin-order forwarded-clocks dg-multicycle
+.PHONY: hold-census hold-census-case
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -88,3 +89,33 @@ report-cases:
 	    > $(CASE_DIR)/crossing_report.log 2>&1; test $$? -eq 1
 	@grep "FAIL" $(CASE_DIR)/crossing_report.log
 	@echo "report-cases: every report failed on its bad input"
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+
+# Census of the routed netlist's hold buffers by endpoint class and by the
+# repair that inserted each one, found from the stage netlists in flow order.
+HOLD_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+HOLD_STAGES  ?= 4_2_repair 4_cts 5_0_groute 5_1_shift 5_1_groute
+HOLD_STAGE_NETLISTS = $(foreach stage,$(HOLD_STAGES),$(LAYOUT_DIR)/$(stage).v)
+
+hold-census:
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --stages $(HOLD_STAGE_NETLISTS) > $(REPORT_DIR)/hold_census.txt
+	@cat $(REPORT_DIR)/hold_census.txt
+
+# The census must fail with exit code 2 on a netlist cut short at its first
+# hold buffer and on a stage netlist that is missing.
+hold-census-case:
+	@mkdir -p $(CASE_DIR)
+	sed -f tests/cases/hold_census_truncated.sed $(HOLD_NETLIST) > $(CASE_DIR)/hold_census_truncated.v
+	$(PYTHON) scripts/hold_buffers.py $(CASE_DIR)/hold_census_truncated.v --stages $(HOLD_STAGE_NETLISTS) \
+	    > $(CASE_DIR)/hold_census_truncated.log 2>&1; test $$? -eq 2
+	@grep "FAIL" $(CASE_DIR)/hold_census_truncated.log
+	rm -f $(CASE_DIR)/hold_census_missing.v
+	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) \
+	    --stages $(patsubst %/5_1_shift.v,$(CASE_DIR)/hold_census_missing.v,$(HOLD_STAGE_NETLISTS)) \
+	    > $(CASE_DIR)/hold_census_missing.log 2>&1; test $$? -eq 2
+	@grep "FAIL" $(CASE_DIR)/hold_census_missing.log
+	@echo "hold-census-case: the census failed on both bad inputs"
