@@ -409,6 +409,7 @@ def main():
     parser.add_argument("--census", action="store_true", help="class of endpoint of every hold buffer")
     parser.add_argument("--stages", nargs="+", default=[], metavar="NETLIST",
                         help="stage netlists in flow order, for the repair of every hold buffer")
+    parser.add_argument("--list", metavar="FILE", help="write each hold buffer with its repair, class and endpoints")
     args = parser.parse_args()
     try:
         for path in args.stages:
@@ -423,7 +424,7 @@ def main():
     print(f"hold buffers {len(design.holds)}, on crossing paths {sum(crossing.values())}")
     for kind, count in sorted(crossing.items()):
         print(f"  {kind:<40} {count}")
-    if not args.census and not args.stages:
+    if not args.census and not args.stages and not args.list:
         return 0
 
     try:
@@ -437,6 +438,13 @@ def main():
         return 1
     labels = [REPAIRS.get(os.path.basename(path).removesuffix(".v"), os.path.basename(path)) for path in args.stages]
     print_census(classes, inserted, removed, gone, hops, leaves, labels + [ECO])
+    if args.list:
+        with open(args.list, "w") as listing:
+            print("buffer\trepair\tclass\tendpoints", file=listing)
+            for name in design.holds:
+                ends = ",".join(sorted("/".join(endpoint) for endpoint in design.endpoints(design.cells[name][1].get("Y"))))
+                print(f"{name}\t{inserted.get(name, '-')}\t{classes[name]}\t{ends}", file=listing)
+            print(f"end {len(design.holds)}", file=listing)
     return 0
 
 
