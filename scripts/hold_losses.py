@@ -184,7 +184,7 @@ def main():
 
     # Each endpoint's pad per buffer is the slack that the stage's buffers
     # added, over their count. A lower margin keeps the buffers that still
-    # reach it. A buffer shared by several endpoints goes only as far as the
+    # reach it. A buffer that feeds several endpoints goes only as far as the
     # endpoint that keeps most of its chain.
     print()
     print("buffers of each repair that a lower margin at that repair saves (estimate)")
