@@ -43,6 +43,7 @@ r23    9998346     layout     64,989            +38.4     0.0        +12.3    \-
 r24    c2ed3aa     full run   64,989            +38.4     0.0        +12.3    \-         0      SIGNOFF FAIL: ir on VDD, 3.13%
 r25    317a92e     ECO        64,989            +37.3     0.0        +11.5    \-         \-     ir 2.17% VDD in a partial run
 r26    02d5406     full run   64,989            +37.3     0.0        +11.5    \-         0      SIGNOFF PASS, FULL RUN PASS
+r27    02d5406     census     64,989            \-        \-         \-       \-         \-     hold census, floor 14,200
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
