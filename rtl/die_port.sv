@@ -15,6 +15,7 @@ module die_port (
     input  logic [39:0]  send_cmd,
     input  logic         send_write,
     input  logic [255:0] send_data,
+    input  logic         send_valid_cmd,
     input  logic [7:0]   send_valid_lane,
     input  logic [7:0]   send_write_lane,
 
@@ -87,6 +88,8 @@ module die_port (
     // Command, write data and read credit out
     // ------------------------------------------------------------------------
 
+    localparam int CMD_LOW_BITS = 28;
+
     logic         cmd_valid_q;
     logic [39:0]  cmd_q;
     logic         wdata_valid_q;
@@ -101,8 +104,36 @@ module die_port (
 
     always_ff @(posedge ck_tsv) begin
         if (send_valid) begin
-            cmd_q <= send_cmd;
+            cmd_q[39:CMD_LOW_BITS] <= send_cmd[39:CMD_LOW_BITS];
         end
+    end
+
+    // Command lane. The low command bits take a gate and a copy of send_valid
+    // of their own, so that neither control lane drives more than about 28
+    // registers a side. The block is named so that the gate's path ends in
+    // u_tsv_gate like that of every other divider gate.
+    if (1) begin : g_cmd_lane
+
+        logic gate_enable;
+        logic ck_tsv_lane;
+
+        always_ff @(posedge clk) begin
+            gate_enable <= tsv_next_early;
+        end
+
+        clock_gate u_tsv_gate (
+            .clk         (clk),
+            .enable      (gate_enable),
+            .test_enable (scan_mode),
+            .gclk        (ck_tsv_lane)
+        );
+
+        always_ff @(posedge ck_tsv_lane) begin
+            if (send_valid_cmd) begin
+                cmd_q[CMD_LOW_BITS-1:0] <= send_cmd[CMD_LOW_BITS-1:0];
+            end
+        end
+
     end
 
     // Write lanes. Each 32-bit lane has its own gate and its own copy of

@@ -29,6 +29,7 @@ module group_egress (
     output logic         send_write,
     output logic [39:0]  send_cmd,
     output logic [255:0] send_data,
+    output logic         send_valid_cmd,
     output logic [7:0]   send_valid_lane,
     output logic [7:0]   send_write_lane
 );
@@ -202,13 +203,16 @@ module group_egress (
 
     // Loaded on B edges only and held across the A edge, where the die port
     // takes them. The lane copies of send_valid and send_write load the
-    // write data lanes, and the originals serve the control lane.
+    // write data lanes, send_valid_cmd loads the command lane, and the
+    // originals serve the control lane.
     always_ff @(posedge clk) begin
         if (core_reset) begin
             send_valid      <= 1'b0;
+            send_valid_cmd  <= 1'b0;
             send_valid_lane <= 8'd0;
         end else if (~tsv_next) begin
             send_valid      <= read_pending | bypass;
+            send_valid_cmd  <= read_pending | bypass;
             send_valid_lane <= {8{read_pending | bypass}};
         end
     end

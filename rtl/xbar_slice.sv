@@ -218,6 +218,7 @@ module xbar_slice #(
     // Groups
     logic [3:0]           send_valid;
     logic [3:0]           send_write;
+    logic [3:0]           send_valid_cmd;
     logic [3:0][7:0]      send_valid_lane;
     logic [3:0][7:0]      send_write_lane;
     logic [3:0][39:0]     send_cmd;
@@ -658,6 +659,7 @@ module xbar_slice #(
         .send_write      (send_write[0]),
         .send_cmd        (send_cmd[0]),
         .send_data       (send_data[0]),
+        .send_valid_cmd  (send_valid_cmd[0]),
         .send_valid_lane (send_valid_lane[0]),
         .send_write_lane (send_write_lane[0])
     );
@@ -673,6 +675,7 @@ module xbar_slice #(
         .send_cmd        (send_cmd[0]),
         .send_write      (send_write[0]),
         .send_data       (send_data[0]),
+        .send_valid_cmd  (send_valid_cmd[0]),
         .send_valid_lane (send_valid_lane[0]),
         .send_write_lane (send_write_lane[0]),
         .grant_credit    (grant_credit[0]),
@@ -739,6 +742,7 @@ module xbar_slice #(
         .send_write      (send_write[1]),
         .send_cmd        (send_cmd[1]),
         .send_data       (send_data[1]),
+        .send_valid_cmd  (send_valid_cmd[1]),
         .send_valid_lane (send_valid_lane[1]),
         .send_write_lane (send_write_lane[1])
     );
@@ -754,6 +758,7 @@ module xbar_slice #(
         .send_cmd        (send_cmd[1]),
         .send_write      (send_write[1]),
         .send_data       (send_data[1]),
+        .send_valid_cmd  (send_valid_cmd[1]),
         .send_valid_lane (send_valid_lane[1]),
         .send_write_lane (send_write_lane[1]),
         .grant_credit    (grant_credit[1]),
@@ -820,6 +825,7 @@ module xbar_slice #(
         .send_write      (send_write[2]),
         .send_cmd        (send_cmd[2]),
         .send_data       (send_data[2]),
+        .send_valid_cmd  (send_valid_cmd[2]),
         .send_valid_lane (send_valid_lane[2]),
         .send_write_lane (send_write_lane[2])
     );
@@ -835,6 +841,7 @@ module xbar_slice #(
         .send_cmd        (send_cmd[2]),
         .send_write      (send_write[2]),
         .send_data       (send_data[2]),
+        .send_valid_cmd  (send_valid_cmd[2]),
         .send_valid_lane (send_valid_lane[2]),
         .send_write_lane (send_write_lane[2]),
         .grant_credit    (grant_credit[2]),
@@ -901,6 +908,7 @@ module xbar_slice #(
         .send_write      (send_write[3]),
         .send_cmd        (send_cmd[3]),
         .send_data       (send_data[3]),
+        .send_valid_cmd  (send_valid_cmd[3]),
         .send_valid_lane (send_valid_lane[3]),
         .send_write_lane (send_write_lane[3])
     );
@@ -916,6 +924,7 @@ module xbar_slice #(
         .send_cmd        (send_cmd[3]),
         .send_write      (send_write[3]),
         .send_data       (send_data[3]),
+        .send_valid_cmd  (send_valid_cmd[3]),
         .send_valid_lane (send_valid_lane[3]),
         .send_write_lane (send_write_lane[3]),
         .grant_credit    (grant_credit[3]),
