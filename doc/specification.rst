@@ -86,8 +86,10 @@ g the die group, l the lane (0 to 7) and p the host port.
 ======  =============  =======================================  =====  ====================================================
 Clock   Lane           Gate                                     Count  Divided registers
 ======  =============  =======================================  =====  ====================================================
-ck_tsv  control        ``u_die<g>.u_tsv_gate``                  4      command, link state, credits, read tag and valid,
-                                                                       output hold, and the forwarded clock ck_tsv_out{g}
+ck_tsv  control        ``u_die<g>.u_tsv_gate``                  4      ``cmd_q`` bits 39 to 28, link state, credits, read
+                                                                       tag and valid, output hold, and the forwarded clock
+                                                                       ck_tsv_out{g}
+ck_tsv  command        ``u_die<g>.g_cmd_lane.u_tsv_gate``       4      ``cmd_q`` bits 27 to 0
 ck_tsv  write          ``u_die<g>.g_write_lane[l].u_tsv_gate``  32     write data bits 32l+31 to 32l
 ck_tsv  read           ``u_die<g>.g_read_lane[l].u_tsv_gate``   32     read data bits 32l+31 to 32l and
                                                                        ``read_valid_lane_q[l]``
@@ -95,11 +97,16 @@ ck_mgt  configuration  ``u_config.u_mgt_gate``                  1      configura
 ck_mgt  mapping        ``u_map<p>.u_mgt_gate``                  4      mapping table of port p
 ======  =============  =======================================  =====  ====================================================
 
-Each die port therefore has 17 ck_tsv gates, 68 in all, and ck_mgt keeps the
-5 gates of release 1.1. The control registers are copied into the lanes as the
-following table lists. Every copy is loaded from the same source on the same
-edge as its original, and synthesis keeps the copies apart, so every port and
-register behaves as in release 1.1. The originals of ``send_valid``,
+Each die port therefore has 18 ck_tsv gates, 72 in all, and ck_mgt keeps the 5
+gates of release 1.1. Release 2.0 had a single control lane with 56 registers
+a side, and the gate and leaf cells strong enough to drive them directly moved
+its offsets about 13 ps from SS to FF (run r26). The low command bits
+therefore have a lane of their own, the command lane. The control lane holds
+28 divided registers and pairs with 28 ck_core registers, and the command lane
+holds 28 and pairs with 29. The control registers are copied into the lanes as
+the following table lists. Every copy is loaded from the same source on the
+same edge as its original, and synthesis keeps the copies apart, so every port
+and register behaves as in release 1.1. The originals of ``send_valid``,
 ``send_write`` and ``read_valid_q`` serve the control lane, and those of
 ``mgt_reset`` and ``output_hold`` the ck_core registers that read them. The
 single ``tsv_reset`` and ``map_reset`` registers of release 1.1 had no ck_core
@@ -110,6 +117,7 @@ Copy                                 Unit         Clock    Copies            Pai
 ===================================  ===========  =======  ================  =============================
 ``send_valid_lane[l]``               egress       ck_core  8 a group         die port write data of lane l
 ``send_write_lane[l]``               egress       ck_core  8 a group         die port write data of lane l
+``send_valid_cmd``                   egress       ck_core  1 a group         command lane of the group
 ``read_valid_lane_q[l]``             die port     ck_tsv   8 a group         ingress crossing register
                                                                              bits of lane l
 ``tsv_reset[g]``                     reset_ctrl   ck_core  1 a group         control lane of group g
@@ -194,7 +202,7 @@ write_xbar         1       ck_core  4x4, 168 bits, burst-atomic round-robin per 
                                     grant registered one stage ahead of the data mux
 group_egress       4       ck_core  burst assembly, command and write data queues,
                                     empty-queue bypass, output registers, command credits
-die_port           4       ck_tsv   port registers, link state, 17 ck_tsv gates,
+die_port           4       ck_tsv   port registers, link state, 18 ck_tsv gates,
                                     forwarded clock
 group_ingress      4       ck_core  crossing registers, read return queue and 64x8 tag
                                     array, bypass, read credits, outstanding read tags
@@ -487,9 +495,9 @@ soft placement blockages that keep logic out of them. Macros block M1 to M4,
 so die port wires reach the band over the macros on M5 and M7.
 
 The registers of each lane (2.2) are placed as one cluster of about 8 x 6 um,
-with the lane's leaf buffer and gate inside it. A write or read lane's
-cluster lies next to the SRAM pins of its 32 bits, and the control lane's
-cluster under the group's north pins. The configuration lane sits with
+with the lane's leaf buffer and gate inside it. A write or read lane's cluster
+lies next to the SRAM pins of its 32 bits, and the clusters of the control and
+command lanes under the group's north pins. The configuration lane sits with
 configuration and balance, and each mapping table's lane beside its table.
 
 Host port p owns the south end of column p, with its steering registers and
@@ -762,9 +770,9 @@ with the width, gives the following table.
 Lane width  ck_core / ck_tsv   Leaf load    Leaf skew   Offset       Budget SS     Budget FF     ck_tsv
             registers          SS (fF)      SS (ps)     change (ps)  (ps)          (ps)          gates
 ==========  =================  ===========  ==========  ===========  ============  ============  ===========
-16          18 / 17            8.9          0.4         2.7          3.6           3.7           132
-32          34 / 33            16.9         1.1         4.4          6.6           6.8           68
-64          66 / 65            33.0         4.8         7.8          17.4          18.4          36
+16          18 / 17            8.9          0.4         2.7          3.6           3.7           136
+32          34 / 33            16.9         1.1         4.4          6.6           6.8           72
+64          66 / 65            33.0         4.8         7.8          17.4          18.4          40
 ==========  =================  ===========  ==========  ===========  ============  ============  ===========
 
 A 64-bit lane leaves no margin, and its pairs at SS reach 21.5 ps with the
@@ -786,7 +794,7 @@ reset synchronizers                 ``u_reset_ctrl.u_sync_*``
 clock generator                     every register of ``u_clock_gen``
                                     (scan_mode synchronizer, divider, scan
                                     exit flag, output hold)
-enables of all 73 divider gates     every ``gate_enable``
+enables of all 77 divider gates     every ``gate_enable``
 local copies of the output hold     every ``hold_outputs``
 spare flops                         ``spare_*``
 ==================================  ==========================================
