@@ -64,6 +64,8 @@ if {$mode eq "func"} {
 
 if {$mode eq "shift"} {
     set hold_margin [expr {$routed ? $shift_routed_hold_margin : $shift_hold_margin}]
+} elseif {$routed} {
+    set hold_margin $routed_hold_margin
 }
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

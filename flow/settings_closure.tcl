@@ -70,18 +70,22 @@ set window_high           20.0
 # Setup repair removes no buffers, so that the port buffers stay, the reset
 # ones among them.
 set setup_margin          10.0
-set hold_margin           20.0
 set hold_buffer_percent   30
+
+# Each hold margin is the worst loss of hold slack from its repair to the
+# routed, extracted layout, over the endpoints that the repair left within
+# 10 ps above its margin, measured in the repair's own kind of session and
+# rounded up to the next ps (specification, section 6.6). The margins are
+# the larger of the losses of runs r26 and r29.
+set hold_margin              13.0
+set routed_hold_margin       11.0
+set shift_hold_margin        11.0
+set shift_routed_hold_margin 14.0
 
 # The kit's delay cells stay barred with the other fractional drives, but
 # hold repair may use them: one HB4xp67 gives about 36 ps at FF against
 # 15 ps for a BUFx2, at 1.4 times the area.
 set hold_delay_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-
-# Shift mode repairs cannot see func setup. On global routes the shift repair
-# comes after the func one and keeps only a small margin.
-set shift_hold_margin        15.0
-set shift_routed_hold_margin 20.0
 
 # An ECO on the routed database pads only the ends that fail. Its repair
 # session loads both corners and so reads divided-clock hold pessimistically.

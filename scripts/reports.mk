@@ -166,7 +166,7 @@ hold-slack:
 # from the sessions of hold-slack and the buffer list of hold-census. The
 # present margins are the flow's settings.
 closure_setting = $(shell sed -n 's/^set $(1)  *\([0-9.]*\).*/\1/p' flow/settings_closure.tcl)
-loss_margin = $(if $(filter func,$(1)),$(call closure_setting,hold_margin),$(if $(filter placement,$(2)),$(call closure_setting,shift_hold_margin),$(call closure_setting,shift_routed_hold_margin)))
+loss_margin = $(if $(filter func,$(1)),$(call closure_setting,$(if $(filter placement,$(2)),hold_margin,routed_hold_margin)),$(if $(filter placement,$(2)),$(call closure_setting,shift_hold_margin),$(call closure_setting,shift_routed_hold_margin)))
 loss_pair = $(if $(filter global,$(1)),untimed,$(1))
 
 # --stage arguments of one entry of LOSS_STAGES: MODE STAGE PARASITICS INPUT ..
@@ -177,7 +177,8 @@ loss_stage = --stage $(word 1,$(1)) $(word 2,$(1)) $(call loss_margin,$(word 1,$
     $(LOSS_DIR)/$(word 2,$(1))_$(word 1,$(1))_$(call loss_pair,$(word 3,$(1)))_FF.txt
 
 hold-losses:
-	@test -n "$(call closure_setting,hold_margin)" -a -n "$(call closure_setting,shift_hold_margin)" \
+	@test -n "$(call closure_setting,hold_margin)" -a -n "$(call closure_setting,routed_hold_margin)" \
+	    -a -n "$(call closure_setting,shift_hold_margin)" \
 	    -a -n "$(call closure_setting,shift_routed_hold_margin)" \
 	    || { echo "hold-losses: no hold margins found in flow/settings_closure.tcl"; exit 1; }
 	$(PYTHON) scripts/hold_losses.py --buffers $(REPORT_DIR)/hold_buffers.txt \
