@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_closure.tcl]
+source [file join [file dirname [info script]] .. tools repair_options.tcl]
 set_thread_count $thread_count
 
 # The corners come from the caller, the slow one first.

@@ -125,7 +125,7 @@ if {"design" in $failing} {
     restore_test_case $case_values
 }
 if {"setup" in $failing} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$setup_repair_options_routed
 }
 if {"hold" in $failing} {
     unset_dont_use [get_lib_cells $hold_delay_cells]

@@ -12,7 +12,7 @@ RTL_FILES  ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 
 FLOOR_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS  := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_query.tcl flow/spare_cells.tcl
-CLOSE_SCRIPTS  := flow/settings.tcl flow/settings_closure.tcl flow/corners.tcl flow/clock_query.tcl flow/report.tcl
+CLOSE_SCRIPTS  := flow/settings.tcl flow/settings_closure.tcl tools/repair_options.tcl flow/corners.tcl flow/clock_query.tcl flow/report.tcl
 CTS_SCRIPTS    := $(CLOSE_SCRIPTS) flow/cts.tcl flow/scan_restitch.tcl flow/lane_choice.tcl scripts/lane_choice.py flow/repair.tcl
 GROUTE_SCRIPTS := $(CLOSE_SCRIPTS) flow/groute.tcl flow/lane_choice.tcl scripts/lane_choice.py flow/repair.tcl
 ROUTE_SCRIPTS  := $(CLOSE_SCRIPTS) flow/droute.tcl

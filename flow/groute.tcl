@@ -44,7 +44,7 @@ puts [format "Groute before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1
 global_route -start_incremental
 repair_design -case_ports
 if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$setup_repair_options_routed
 }
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent

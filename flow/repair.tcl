@@ -54,7 +54,8 @@ puts [format "Repair %s before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps
 if {$mode eq "func"} {
     repair_design -case_ports
     if {[worst_slack -max] < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal \
+            {*}[expr {$routed ? $setup_repair_options_routed : ""}]
     }
 }
 

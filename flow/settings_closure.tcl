@@ -74,12 +74,15 @@ set hold_buffer_percent   30
 
 # Each hold margin is the worst loss of hold slack from its repair to the
 # routed, extracted layout, over the endpoints that the repair left within
-# 10 ps above its margin, measured in the repair's own kind of session and
-# rounded up to the next ps (specification, section 6.6). The margins are
-# the larger of the losses of runs r26 and r29.
+# 10 ps above its margin, measured in the repair's own kind of session on run
+# r26 and rounded up to the next ps (specification, section 6.6). Both modes
+# time the same D and SI pins, so each stage takes the larger of its two
+# modes' figures: a shift margin above the func one had the shift repair on
+# global routes pad what func had left, with delay cells that cost func
+# setup 109 ps (attempt 3).
 set hold_margin              13.0
-set routed_hold_margin       11.0
-set shift_hold_margin        11.0
+set routed_hold_margin       14.0
+set shift_hold_margin        13.0
 set shift_routed_hold_margin 14.0
 
 # The kit's delay cells stay barred with the other fractional drives, but
