@@ -15,8 +15,9 @@ one session per corner. Each lane has three bounds:
   table's band row), so that the lanes keep each domain's skew within SKEW;
   its ck_core registers are at most CAP ps late.
 For each lane it keeps the cell pair with the least sum of excesses over the
-three bounds, then the one deepest inside the window, then the one whose mean
-offsets lie nearest the middle. It writes the cell edits and prints the
+slew and span bounds, then the one with the least excess over the window,
+then the one deepest inside the window, then the one whose mean offsets lie
+nearest the middle. It writes the cell edits and prints the
 chosen figures. With --trim, a lane whose present cells meet all three bounds
 is left as it is."""
 
@@ -90,10 +91,15 @@ def main():
             band = max(band, earliest - core_low, core_high - min(latest, cap), divided_high - latest)
         return window, max(slew - slew_limit, 0.0), band
 
+    # The slew and band bounds stand for limits of the specification, and the
+    # window is the plan's, so a pair that meets the first two is preferred to
+    # any that misses them. Summed, the excesses let attempt 2 of release 2.1
+    # trade the band for the window at five lanes, and scan_clk skew at SS
+    # reached 84.7 ps against 80 ps.
     def score(corners, slew):
         window, slew_excess, band = excesses(corners, slew)
         off_middle = sum(abs(figures[2] - middle) for figures in corners)
-        return (round(max(window, 0.0) + slew_excess + band, 1), round(window, 1), off_middle)
+        return (round(slew_excess + band, 1), round(max(window, 0.0), 1), round(window, 1), off_middle)
 
     kept = set()
     if trim:
