@@ -8,3 +8,10 @@
 # sweep resized 5,238 cells at a WNS of +4.8 ps, and the hold repair after it
 # put in 1,815 hold cells.
 set setup_repair_options_routed {-few_cells}
+
+# Its hold repair also pads ends that meet the hold margin, to keep some
+# slack in hand beyond it, unless it is given -hold_missed_only. On the
+# global routes of attempt 3 the last func repair found a hold WNS of
+# +15.9 ps against a 14 ps margin and still put in 2,744 hold cells, which
+# took the WNS to +19.3 ps.
+set hold_repair_options {-hold_missed_only}
