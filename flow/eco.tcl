@@ -129,7 +129,7 @@ if {"setup" in $failing} {
 }
 if {"hold" in $failing} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
     set_dont_use [get_lib_cells $hold_delay_cells]
 }
 

@@ -47,7 +47,7 @@ if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$setup_repair_options_routed
 }
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_prefix.congestion.rpt

@@ -69,7 +69,7 @@ if {$mode eq "shift"} {
     set hold_margin $routed_hold_margin
 }
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
