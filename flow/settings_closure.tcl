@@ -90,11 +90,12 @@ set shift_routed_hold_margin 14.0
 # 15 ps for a BUFx2, at 1.4 times the area.
 set hold_delay_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# An ECO on the routed database pads only the ends that fail. Its repair
-# session loads both corners and so reads divided-clock hold pessimistically.
-# Any margin on top padded every end below it. In the hold-buffer case, a
-# margin of 5 ps took 1,253 buffers and none took 200.
-set eco_hold_margin          0.0
+# An ECO on the routed database pads only the ends below its margin. Its
+# repair session loads both corners and so reads divided-clock hold
+# pessimistically. The margin covers the difference between the stage
+# report and sign-off: on run r26 the stage report read func hold at FF
+# 0.4 ps above sign-off.
+set eco_hold_margin          1.0
 
 # ------------------------------------------------------------------------------
 # Routing
