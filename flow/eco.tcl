@@ -227,6 +227,26 @@ set violations [regexp -all -line {^\s*violation type} $router_report]
 if {!$violations && [string trim $router_report] ne ""} {
     error "ECO $mode: no violation count in $::env(OUT_PREFIX).drc.rpt"
 }
+
+# A further call of the router goes on from its wires and may close what its
+# rounds left open. The nets that the report names are routed again from
+# their guides, up to three times: the lane edit of attempt 3 left one short
+# on M4 after the router's 17 rounds.
+for {set retry 0} {$violations && $retry < 3} {incr retry} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $router_report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $::env(OUT_PREFIX).drc.rpt -verbose 1 \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    set channel [open $::env(OUT_PREFIX).drc.rpt]
+    set router_report [read $channel]
+    close $channel
+    set violations [regexp -all -line {^\s*violation type} $router_report]
+    puts "ECO $mode: $violations router violations after routing again"
+}
 puts "ECO $mode: $violations router violations"
 
 # ------------------------------------------------------------------------------
