@@ -266,28 +266,24 @@ define eco_round
 	if [ -f $(LAYOUT_DIR)/6_2_$(1).odb ]; then input=$(LAYOUT_DIR)/6_2_$(1); fi
 endef
 
-# The SRAM clock buffers first move away from the SRAM row ends in an edit
-# round of their own, since they load the tree nets above the lanes. Lanes
-# that miss the window on that extracted layout then take new gate and leaf
-# cells in another. On attempt 3 this order left 107 pairs outside the
-# window at SS and 1 at FF, against 76 and 59 with the lane choice ahead of
-# the move. Shift hold is then repaired first and func last,
-# as in the clock tree stage, so that func setup repair sees the new hold
-# buffers. With nothing failing and no edit, 6_final is 6_1_fill with the
-# SRAM clock buffers moved.
+# Lanes that miss the window on the extracted layout first take new gate and
+# leaf cells in an edit round of their own. The SRAM clock buffers then move
+# away from the SRAM row ends in another. On attempt 3 the move ahead of the
+# lane choice left 107 pairs outside the window at SS and 1 at FF, against
+# 76 and 59, but its lane edit left router faults that three more routing
+# calls did not close, so the choice stays first. Shift hold is then
+# repaired first and func last, as in the clock tree stage, so that func
+# setup repair sees the new hold buffers. With nothing failing and no edit,
+# 6_final is 6_1_fill with the SRAM clock buffers moved.
 $(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/eco.stamp $(LAYOUT_DIR)/6_1_fill.def $(ECO_TCL)
 	@rm -f $(ECO_LOG)
 	@printf '%-7s %-6s %-6s %9s %9s %9s %9s %6s %6s %6s\n' figures mode corner \
 	    setup_wns setup_tns hold_wns hold_tns slew cap fanout > $(ECO_SUMMARY)
-	rm -f $(LAYOUT_DIR)/6_2_sram.odb
-	ECO_STEP=edit ECO_TCL=flow/sram_clock_spread.tcl CORNERS="SS FF" MODE=func IN_DB=$(LAYOUT_DIR)/6_1_fill.odb \
-	    SDC=constraints/func.sdc FIGURES=$(ECO_SUMMARY) OUT_PREFIX=$(LAYOUT_DIR)/6_2_sram \
-	    $(LAYOUT) flow/eco.tcl >> $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
-	$(call lane_tables,6_2_sram,extracted,6_1)
+	$(call lane_tables,6_1_fill,extracted,6_1)
 	$(PYTHON) scripts/lane_choice.py --trim $(LANE_BOUNDS) $(LAYOUT_DIR)/6_1_lanes.tcl \
 	    $(LAYOUT_DIR)/6_1_lanes_SS.txt $(LAYOUT_DIR)/6_1_lanes_FF.txt $(LAYOUT_DIR)/6_1_lanes_TT.txt > $(LAYOUT_DIR)/6_1_lanes.rpt
 	@tail -1 $(LAYOUT_DIR)/6_1_lanes.rpt
-	@input=$(LAYOUT_DIR)/6_2_sram; \
+	@input=$(LAYOUT_DIR)/6_1_fill; \
 	if grep -q '^set_lane_cell' $(LAYOUT_DIR)/6_1_lanes.tcl; then \
 	    rm -f $(LAYOUT_DIR)/6_2_lanes.odb; \
 	    ECO_STEP=edit ECO_TCL=$(LAYOUT_DIR)/6_1_lanes.tcl CORNERS="SS FF" MODE=func IN_DB=$$input.odb \
@@ -295,6 +291,11 @@ $(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/eco.stamp $(LAYOUT_DIR)/6_1_fill.def $(EC
 	        $(LAYOUT) flow/eco.tcl >> $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }; \
 	    input=$(LAYOUT_DIR)/6_2_lanes; \
 	fi; \
+	rm -f $(LAYOUT_DIR)/6_2_sram.odb; \
+	ECO_STEP=edit ECO_TCL=flow/sram_clock_spread.tcl CORNERS="SS FF" MODE=func IN_DB=$$input.odb \
+	    SDC=constraints/func.sdc FIGURES=$(ECO_SUMMARY) OUT_PREFIX=$(LAYOUT_DIR)/6_2_sram \
+	    $(LAYOUT) flow/eco.tcl >> $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }; \
+	input=$(LAYOUT_DIR)/6_2_sram; \
 	$(if $(ECO_TCL),$(call eco_round,edit,func);) \
 	$(call eco_figures,before,$$input); \
 	for mode in shift func; do \
