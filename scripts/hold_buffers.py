@@ -16,7 +16,9 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.MULTILINE | re
 PIN = re.compile(r"\.(\w+)\((\\\S+ |\{[^{}]*\}|[^()]*?)\)")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", re.MULTILINE)
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
-DEPTH = 24
+# Logic depth that a trace may reach. Hold chains of delay cells behind deep
+# port logic reached past 24 cells on attempt 2 of release 2.1.
+DEPTH = 256
 BUFFERS = r"^(BUF|INV|HB|CKINV)"
 
 # Repairs of the flow, by the stage netlist that each one writes
