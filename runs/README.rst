@@ -44,6 +44,8 @@ r24    c2ed3aa     full run   64,989            +38.4     0.0        +12.3    \-
 r25    317a92e     ECO        64,989            +37.3     0.0        +11.5    \-         \-     ir 2.17% VDD in a partial run
 r26    02d5406     full run   64,989            +37.3     0.0        +11.5    \-         0      SIGNOFF PASS, FULL RUN PASS
 r27    02d5406     census     64,989            \-        \-         \-       \-         \-     hold census, floor 14,200
+r28    89725a2     groute     64,989            +24.5     0.0        +14.3    288 edges  \-     restitch; 16,133 hold cells
+r29    a198adc     layout     64,989            +20.3     0.0        +4.7     \-         0      delay cells; 11,164, skew 84.7
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -123,3 +125,10 @@ Each run with a record of its own is listed below.
   lines, the crossing table per lane, the divider phase simulation, the
   port budgets, forwarded clock arrivals and dg lines;
   ``r26_arrival_difference.txt`` lists every crossing pair at SS and FF.
+* ``r27_hold_census.rst``: the census of run r26's hold buffers by class
+  and repair, the budget by lever, and the hold slack losses from each
+  repair to the routed layout, with the margins derived from them.
+* ``r28_attempt1.rst``: release 2.1 attempt 1, the scan chains restitched
+  on the built tree, judged at global route.
+* ``r29_attempt2.rst``: release 2.1 attempt 2, delay cells in hold repair,
+  routed, with the hold slack losses measured again.
