@@ -616,15 +616,20 @@ corner alone and one with the FF corner alone. A session with both corners
 loaded gives a divided clock the slow corner's latency up to its gate at the
 fast corner too, so it is not used for the choice. A third session, at TT,
 gives the clock pin slew. Each pair is judged on three bounds: its crossing
-pairs inside 1 to 18 ps at SS and FF (the choice reads mean arrivals, and
-the crossing report's derated late arrivals read up to 3 ps higher); the
+pairs inside 1 to 18 ps at SS and 2.5 to 18 ps at FF (the choice reads mean
+arrivals, and the crossing report's derated late arrivals read up to 3 ps
+higher at SS and, in two read lanes of run r26, 1.1 ps lower at FF); the
 worst clock pin slew of the lane's registers within 55 ps at TT; and the
 lane's ck_core registers, and for scan_clk its divided registers, in a span
 of 68 ps centred on the ck_core registers outside the lanes, with its
 ck_core registers no later than 328 ps at SS, so that the lanes keep the
 skew and insertion limits of section 6.1 on mean arrivals with margin. The
-choice keeps the pair with the least sum of excesses over the three bounds,
-then the one deepest inside the window. It is made at the tree stage on
+choice keeps the pair with the least sum of excesses over the slew and span
+bounds, which stand for limits of the specification, then the one with the
+least excess over the window, which is the plan's, then the one deepest
+inside the window. Summed with the window's excess, the span's let five
+lanes of run r29 leave the span, and scan_clk skew at SS reached 84.7 ps. It
+is made at the tree stage on
 placement wires and made again on the global routes, ahead of the last
 repair. On the routed and extracted layout it is made a third time, and only
 the lanes whose present cells miss a bound take new cells of the same size
@@ -779,6 +784,62 @@ A 64-bit lane leaves no margin, and its pairs at SS reach 21.5 ps with the
 nominal pair. A 16-bit lane halves the budget but doubles the gates and the
 lane copies. The lane width is therefore 32 bits.
 
+6.6 Hold repair
+---------------
+
+Hold is repaired five times before routing, each time in a session that
+loads SS and FF together: in shift mode and then in func mode on the tree
+stage's placement wires, and in func, shift and func mode again on global
+routes. The ECO stage repairs only the endpoints that still fail on the
+extracted layout, with no margin. Both modes time the same pins, because the
+kit's scan flops have a hold check on D that holds whatever the scan enable,
+and one on SI as well. A hold cell is a buffer or one of the kit's delay
+cells, HB1xp67 to HB4xp67, which are barred from every other step. At FF an
+HB4xp67 gives about 36 ps and a BUFx2 about 15 ps, at 1.4 times the area.
+
+A setup repair on this flow resizes cells on met paths as well as on the
+failing ones. Setup is therefore repaired only where func setup misses its
+10 ps margin, and on global routes and in the ECO stage only the failing
+paths are changed. On the global routes of attempt 2 (run r29) two such
+sweeps resized 6,886 and 5,057 cells at a WNS of +15.6 and +19.8 ps, and the
+hold repairs after them put in 5,183 hold cells.
+
+Each hold margin covers the hold slack that an endpoint loses between its
+repair and the routed, extracted layout. The loss is measured at every
+endpoint in the repair's own kind of session against the sign-off's, one
+corner a session with the sign-off SPEF (``make hold-slack hold-losses``).
+It is taken at the endpoints that the repair left within 10 ps above its
+margin, since those are the ones the margin protects. The losses of release
+2.0's layout (run r27 on run r26) and of the first restitched layout (run
+r29) are given in the following table, in ps.
+
+======  ==============  ==========  ==========  ==========  ==========  ======
+Mode    Repair          r26 worst   r26 99.9%   r29 worst   r29 99.9%   Margin
+======  ==============  ==========  ==========  ==========  ==========  ======
+shift   tree stage      10.7        8.8         17.8        17.8        13
+func    tree stage      12.1        7.8         19.2        6.6         13
+func    global route 1  10.7        7.1         16.2        7.0         14
+shift   global route    13.4        9.8         20.4        12.5        14
+func    global route 2  8.3         6.2         18.0        6.6         14
+======  ==============  ==========  ==========  ==========  ==========  ======
+
+The margin of a stage is the larger of its two modes' worst losses on run
+r26, rounded up to the next ps. One margin serves both modes at a stage,
+because a shift margin above the func one had the shift repair pad what the
+func repair had left, with delay cells that cost func setup 109 ps (run
+r30). The worst losses of run r29 are one endpoint,
+``u_die0.read_data_q[184]``/SI, whose lane took new cells in the ECO stage
+after routing, which moved its clock. It ended at +4.3 ps and needed no ECO
+repair. Without that endpoint, every loss of run r29 lies within the
+margins but one of the global-route shift repair, at an SRAM address input
+of u_ingress0 (17.3 ps). An endpoint
+that loses more than its margin is repaired in the ECO stage, whose
+insertions count in the hold cells. The two-corner session reads hold at FF
+at most 21.6 ps lower than a session with FF alone, at the 99th percentile
+2.8 ps (run r27), so the pessimism errs on the side of padding. The
+specification keeps no residual hold margin beyond the SDC's 8 ps hold
+uncertainty and 5% derate: routed hold must be 0 ps or more with both.
+
 7 Scan
 ======
 
@@ -802,6 +863,19 @@ spare flops                         ``spare_*``
 The chains are stitched by location after global placement, each within one
 clock domain's registers, with at most 800 registers each. Functional clock
 gates take scan_en as test enable, and the divider gates scan_mode.
+
+The placement stitch runs before any clock leaf exists, so most of its hops
+join registers of two leaves (5,515 of 16,410 on the tree of run r28). Each
+such hop carries the skew between its leaves into shift mode hold. Once the
+tree is built the chains are therefore restitched. Each chain keeps its
+registers, its ports and its first and last register. Between those, the
+registers of one leaf net follow each other, each leaf is walked nearest
+register first, and the next leaf is the one with the register nearest the
+last one. The leaf of the last register comes last. On the tree of run r28
+this leaves 944 hops across leaves, and the hold census of that run shows 512
+hold cells on them against 2,988 in release 2.0 (run r27). No hop needs a
+long chain of hold cells (none carries more than four), so no lockup latch is
+used.
 
 8 Power
 =======
