@@ -46,6 +46,7 @@ r26    02d5406     full run   64,989            +37.3     0.0        +11.5    \-
 r27    02d5406     census     64,989            \-        \-         \-       \-         \-     hold census, floor 14,200
 r28    89725a2     groute     64,989            +24.5     0.0        +14.3    288 edges  \-     restitch; 16,133 hold cells
 r29    a198adc     layout     64,989            +20.3     0.0        +4.7     \-         0      delay cells; 11,164, skew 84.7
+r30    f470d7a     layout     65,124            +51.7     0.0        +2.2     93 edges   0      split lanes; 5,545; 76 / 59 out
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -132,3 +133,5 @@ Each run with a record of its own is listed below.
   on the built tree, judged at global route.
 * ``r29_attempt2.rst``: release 2.1 attempt 2, delay cells in hold repair,
   routed, with the hold slack losses measured again.
+* ``r30_attempt3.rst``: release 2.1 attempt 3, the die control lanes split,
+  derived margins, hold repair on missed ends only, routed.
