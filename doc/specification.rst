@@ -787,15 +787,20 @@ lane copies. The lane width is therefore 32 bits.
 6.6 Hold repair
 ---------------
 
-Hold is repaired five times before routing, each time in a session that
-loads SS and FF together: in shift mode and then in func mode on the tree
-stage's placement wires, and in func, shift and func mode again on global
-routes. The ECO stage repairs only the endpoints that still fail on the
-extracted layout, with no margin. Both modes time the same pins, because the
-kit's scan flops have a hold check on D that holds whatever the scan enable,
-and one on SI as well. A hold cell is a buffer or one of the kit's delay
-cells, HB1xp67 to HB4xp67, which are barred from every other step. At FF an
-HB4xp67 gives about 36 ps and a BUFx2 about 15 ps, at 1.4 times the area.
+Hold is repaired five times before routing, each time in a session that loads
+SS and FF together: in shift mode and then in func mode on the tree stage's
+placement wires, and in func, shift and func mode again on global routes. The
+ECO stage repairs only the endpoints that still fail on the extracted layout,
+below a margin of 1 ps, since on run r26 the stage report read func hold at FF
+0.4 ps above sign-off. Each repair pads only the endpoints below its margin.
+Padded further, to keep slack in hand, every later repair padded again what
+the earlier ones had left, and attempt 3 had 11,991 and 13,294 hold cells at
+global route in two of its steps against 5,545 with this rule (run r30). Both
+modes time the same pins, because the kit's scan flops have a hold check on D
+that holds whatever the scan enable, and one on SI as well. A hold cell is a
+buffer or one of the kit's delay cells, HB1xp67 to HB4xp67, which are barred
+from every other step. At FF an HB4xp67 gives about 36 ps and a BUFx2 about 15
+ps, at 1.4 times the area.
 
 A setup repair on this flow resizes cells on met paths as well as on the
 failing ones. Setup is therefore repaired only where func setup misses its
