@@ -837,7 +837,12 @@ r30). The worst losses of run r29 are one endpoint,
 after routing, which moved its clock. It ended at +4.3 ps and needed no ECO
 repair. Without that endpoint, every loss of run r29 lies within the
 margins but one of the global-route shift repair, at an SRAM address input
-of u_ingress0 (17.3 ps). An endpoint
+of u_ingress0 (17.3 ps). On the release 2.1 layout (run r30), whose repairs
+pad only to the margins, the worst near-margin losses are 13.2 to 18.8 ps and
+their 99.9th percentiles 9.8 to 13.3 ps. The losses above the margins are at
+five endpoints, pass-through registers (``u_pass.stage_west`` and ``stage_east``) and
+read tag registers of u_die3, which end between +0.4 and +8.7 ps at FF with
+the sign-off SPEF, so none needs an ECO repair. An endpoint
 that loses more than its margin is repaired in the ECO stage, whose
 insertions count in the hold cells. The two-corner session reads hold at FF
 at most 21.6 ps lower than a session with FF alone, at the 99th percentile

@@ -143,6 +143,27 @@ to 22.6 ps in the crossing report: about 2 ps come from the ECO stage's
 later edits, whose SRAM clock move put the lane's ck_core registers 1.3 ps
 later, and about 2.4 ps from the report's late arrivals with derates.
 
+The hold slack losses from each repair to the routed layout of step e,
+measured with run r31's sign-off SPEF of the same layout (``make hold-slack
+hold-losses``), are given in the following table, in ps.
+
+======  ==============  ======  ======  ==========  ==========
+Mode    Repair          Margin  Near    Near worst  Near 99.9%
+======  ==============  ======  ======  ==========  ==========
+shift   tree stage      13      3,080   17.7        13.3
+func    tree stage      13      3,214   16.8        10.2
+func    global route 1  14      4,416   15.5        9.8
+shift   global route    14      4,492   13.2        11.7
+func    global route 2  14      4,422   18.8        10.6
+======  ==============  ======  ======  ==========  ==========
+
+The endpoints that lose more than their margin are five: pass-through
+input registers (``u_pass.stage_west[216]`` and ``[11]``, shift register
+``u_pass.stage_east[267]``) and read tag registers of u_die3. The worst,
+``u_pass.stage_west[216]``/D, ends at +0.4 ps at FF in func mode with the
+sign-off SPEF, so none of them needed an ECO repair, but the margin leaves
+func hold at FF with less than 1 ps.
+
 4 Next
 ======
 
