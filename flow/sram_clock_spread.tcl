@@ -1,5 +1,5 @@
 # ==============================================================================
-# sram_clock_spread.tcl    SRAM clock buffers away from the SRAM row ends
+# sram_clock_spread.tcl    Clock buffers away from the SRAM row ends
 # ==============================================================================
 
 # Sourced as an edit list of the ECO stage. The clock tree stage puts each
@@ -26,4 +26,32 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {round($x + $sram_clock_offset * $dbu * $away_x / $away)}] \
         [expr {round($y + $sram_clock_offset * $dbu * $away_y / $away)}]
     puts "ECO: [$inst getName] moved $sram_clock_offset um away from [$sram getName]"
+}
+
+# Lane leaf buffers and gates that legalization left at the end of a row
+# against an SRAM move the same distance along the row, away from it. Run r31
+# found 3.26% of VSS drop against 3% at the leaf buffers of u_die0 read lanes
+# 4 and 5, side by side at the east end of a row beside an SRAM. A moved cell
+# is legalized, and its lane's pairs move by the length of wire it adds.
+set dbu [$block getDbUnitsPerMicron]
+set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match lane_leaf_* $name] && ![string match {*_gate.u_cell} $name]} continue
+    set box [$inst getBBox]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift 0
+    foreach sram $srams {
+        set sram_box [$sram getBBox]
+        if {$middle_y < [$sram_box yMin] || $middle_y > [$sram_box yMax]} continue
+        set gap_east [expr {[$sram_box xMin] - [$box xMax]}]
+        set gap_west [expr {[$box xMin] - [$sram_box xMax]}]
+        if {$gap_east >= 0 && $gap_east < $sram_clock_offset * $dbu} { set shift -1 }
+        if {$gap_west >= 0 && $gap_west < $sram_clock_offset * $dbu} { set shift 1 }
+    }
+    if {!$shift} continue
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($x + $shift * $sram_clock_offset * $dbu)}] $y
+    puts "ECO: $name moved $sram_clock_offset um along its row, away from an SRAM"
 }
