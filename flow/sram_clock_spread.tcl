@@ -29,10 +29,14 @@ foreach inst [$block getInsts] {
 }
 
 # Lane leaf buffers and gates that legalization left at the end of a row
-# against an SRAM move the same distance along the row, away from it. Run r31
-# found 3.26% of VSS drop against 3% at the leaf buffers of u_die0 read lanes
-# 4 and 5, side by side at the east end of a row beside an SRAM. A moved cell
-# is legalized, and its lane's pairs move by the length of wire it adds.
+# against an SRAM, within row_end_gap um of it, move the same distance along
+# the row, away from it. Run r31 found 3.26% of VSS drop against 3% at the
+# leaf buffers of u_die0 read lanes 4 and 5, side by side at the east end of
+# a row beside an SRAM. Moving every lane cell within 6 um of an SRAM (45
+# cells) brought the drop to 2.09%, but moved the offsets of their lanes and
+# left 232 pairs outside the window at SS against 76, so only the cells at
+# the row end move. A moved cell is legalized.
+set row_end_gap 3.0
 set dbu [$block getDbUnitsPerMicron]
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 foreach inst [$block getInsts] {
@@ -46,8 +50,8 @@ foreach inst [$block getInsts] {
         if {$middle_y < [$sram_box yMin] || $middle_y > [$sram_box yMax]} continue
         set gap_east [expr {[$sram_box xMin] - [$box xMax]}]
         set gap_west [expr {[$box xMin] - [$sram_box xMax]}]
-        if {$gap_east >= 0 && $gap_east < $sram_clock_offset * $dbu} { set shift -1 }
-        if {$gap_west >= 0 && $gap_west < $sram_clock_offset * $dbu} { set shift 1 }
+        if {$gap_east >= 0 && $gap_east < $row_end_gap * $dbu} { set shift -1 }
+        if {$gap_west >= 0 && $gap_west < $row_end_gap * $dbu} { set shift 1 }
     }
     if {!$shift} continue
     lassign [$inst getLocation] x y
