@@ -13,16 +13,16 @@ xbar_slice,bench_reset_ready_cycles,17
 xbar_slice,bench_status_link_lag_cycles,4
 xbar_slice,bench_throttle_share_pct,28.12
 xbar_slice,bench_write_gbps,544
-xbar_slice,cell_area_um2,13542.2
+xbar_slice,cell_area_um2,12428
 xbar_slice,core_area_um2,53569
 xbar_slice,die_area_um2,55706.6
 xbar_slice,excepted_endpoints,24
 xbar_slice,exceptions,10
-xbar_slice,hold_slack_ns,0.011484
+xbar_slice,hold_slack_ns,0.001708
 xbar_slice,max_delays_ns,4.9412
 xbar_slice,period_ns,0.9412
-xbar_slice,power_mw,106.416
-xbar_slice,setup_slack_ns,0.037348
-xbar_slice,synth_cells,64989
-xbar_slice,timed_endpoints,74804
-xbar_slice,wire_length_um,1.21049e+06
+xbar_slice,power_mw,105.638
+xbar_slice,setup_slack_ns,0.060784
+xbar_slice,synth_cells,65112
+xbar_slice,timed_endpoints,74836
+xbar_slice,wire_length_um,1.15272e+06
