@@ -258,15 +258,21 @@ The spare flops have their clock pins tied low and are left out.
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   249.3     318.3      68.9  350    r26
-SS       ck_tsv    266.9     328.0      61.1  420    r26
-SS       ck_mgt    312.3     322.0      9.7   420    r26
-SS       scan_clk  248.3     327.0      78.7  \-     r26
-FF       ck_core   150.3     203.8      53.5  350    r26
-FF       ck_tsv    154.8     210.2      55.4  420    r26
-FF       ck_mgt    193.1     201.4      8.3   420    r26
-FF       scan_clk  149.5     209.3      59.8  \-     r26
+SS       ck_core   261.8     319.1      57.3  350    r31
+SS       ck_tsv    285.9     335.9      50.1  420    r31
+SS       ck_mgt    309.6     322.2      12.6  420    r31
+SS       scan_clk  261.2     335.3      74.1  \-     r31
+FF       ck_core   160.3     209.9      49.7  350    r31
+FF       ck_tsv    170.1     216.4      46.2  420    r31
+FF       ck_mgt    187.8     199.5      11.7  420    r31
+FF       scan_clk  159.6     215.7      56.1  \-     r31
 =======  ========  ========  =========  ====  =====  =====
+
+Against release 2.0 (run r26) the earliest ck_core sink at SS is 12.5 ps
+later and the latest 0.8 ps later, so the ck_core skew fell from 68.9 to
+57.3 ps and the scan_clk skew from 78.7 to 74.1 ps. The ck_tsv insertion
+rose from 328.0 to 335.9 ps. A top that balanced its tree against the
+slice's must take the new clock tree arcs given below.
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
@@ -285,16 +291,17 @@ scan_clk  259.6   195.3   161.1   r26
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps, from the models of release 2.0 (run r26).
+following table, in ps, from the models of release 2.1 (run r31), with
+release 2.0's at SS for comparison (run r26).
 
-======  ========  =====  =====  =====  =====
-Mode    Pin       Arc    SS     TT     FF
-======  ========  =====  =====  =====  =====
-func    ck_core   min    209.7  158.1  129.9
-func    ck_core   max    304.0  233.2  196.1
-shift   scan_clk  min    205.9  155.2  127.5
-shift   scan_clk  max    302.8  232.3  195.2
-======  ========  =====  =====  =====  =====
+======  ========  =====  =====  =====  =====  ==========
+Mode    Pin       Arc    SS     TT     FF     SS, r26
+======  ========  =====  =====  =====  =====  ==========
+func    ck_core   min    223.3  169.9  140.5  209.7
+func    ck_core   max    313.1  241.3  203.3  304.0
+shift   scan_clk  min    219.6  167.0  138.2  205.9
+shift   scan_clk  max    312.1  240.5  202.5  302.8
+======  ========  =====  =====  =====  =====  ==========
 
 4.2 Forwarded clocks
 --------------------
