@@ -359,29 +359,31 @@ times these lines with the func model at SS and one die register on each
 side of group 0 (``scripts/dg_multicycle.py``), with all clocks propagated
 after the lines. Without them the dg paths are timed over one ck_core
 period, and with them over two, with the hold check on the same edge. The
-slacks, in ps, are given in the following table for the models of runs r06
-and r11 (releases 1.0, without the filter and with it) and of run r26.
+slacks, in ps, are given in the following table for the func model at SS of
+release 2.1 (run r31), with those of release 2.0 (run r26) for comparison.
 
 ==================================  =====  ======  ===============  ============
 Path                                Run    Check   Without lines    With lines
 ==================================  =====  ======  ===============  ============
-die register into dg0_rdata[0]      r06    setup   +470.8           +1412.0
-dg0_cmd[40] into die register       r06    setup   +742.3           +1683.5
-die register into dg0_rdata[0]      r11    setup   +471.8           +1413.0
-dg0_cmd[40] into die register       r11    setup   +733.2           +1674.4
+die register into dg0_rdata[0]      r31    setup   +495.1           +1436.3
+dg0_cmd[40] into die register       r31    setup   +746.9           +1688.1
+die register into dg0_rdata[0]      r31    hold    +304.0           +304.0
+dg0_cmd[40] into die register       r31    hold    +70.9            +70.9
 die register into dg0_rdata[0]      r26    setup   +485.6           +1426.8
 dg0_cmd[40] into die register       r26    setup   +706.5           +1647.7
 die register into dg0_rdata[0]      r26    hold    +309.9           +309.9
 dg0_cmd[40] into die register       r26    hold    +112.5           +112.5
 ==================================  =====  ======  ===============  ============
 
-The hold slacks of run r11 were the same with and without the lines (+329.1
-and +79.6 ps).
+dg0_cmd[40] is driven by ``u_die0.cmd_q[16]``, one of the low command bits
+that release 2.1 moves to the command lane. These bits no longer launch from
+the gate that drives ck_tsv_out0, and the hold slack of their path is
+now 70.9 ps, against 112.5 ps in release 2.0.
 
 Which ck_core edges are ck_tsv edges is set by the divider after each rst_n
 and each scan exit (specification, section 2.3), and the forwarded clock
-follows it. Release 2.0 keeps the dg ports, their constraints and the
-forwarded clock's source, so the lines are unchanged. A top that sets its
+follows it. Releases 2.0 and 2.1 keep the dg ports, their constraints and
+the forwarded clock's source, so the lines are unchanged. A top that sets its
 clocks propagated before it creates the forwarded clock leaves that clock
 ideal, and its die registers then see an ideal edge; with the models of run
 r24 that moved the two hold slacks by 25 and 23 ps, one down and one up.
@@ -658,7 +660,7 @@ The following points were not checked, or rest on an estimate.
 * The pass-through margins of section 2.3 assume the sign-off driver and load
   at both sides.
 * The dg multicycle paths of section 4.2 were tried with one die register on
-  each side of group 0 only, with the models of runs r06, r11 and r26.
+  each side of group 0 only, with the models of runs r06, r11, r26 and r31.
 * STATUS[7:4] follows the link one ck_core edge later than in release 1.1
   (interface document, section 6.2). The testbench finds a status copy that
   answers one edge early, but not one that answers one edge late, because
