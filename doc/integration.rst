@@ -201,26 +201,26 @@ func model of that corner. Both sessions take ck_core as ideal and equal at
 the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
-flat timing by more than 5 ps. The results, from the views of release 2.0
-(run r26; run r24's were the same), are given in the following table, in
-ps.
+flat timing by more than 5 ps. The results, from the views of release 2.1
+(run r31), are given in the following table, in ps.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
                                                       minus flat
 ======  =====  ==========  =====  ===========  =====  ================
-SS      setup  +373.3      20     +373.1       20     -2.9 (bit 32)
-SS      hold   +187.4      104    +187.2       104    +2.4 (bit 32)
-TT      setup  +546.1      20     +545.8       20     -2.8 (bit 32)
-TT      hold   +129.2      57     +130.1       57     +2.3 (bit 32)
-FF      setup  +638.0      34     +637.0       34     -2.5 (bit 32)
-FF      hold   +87.8       57     +88.5        57     +2.1 (bit 32)
+SS      setup  +381.9      252    +381.8       252    -2.1 (bit 52)
+SS      hold   +158.1      146    +158.1       146    -1.2 (bit 127)
+TT      setup  +547.9      252    +547.7       252    +1.3 (bit 147)
+TT      hold   +110.2      146    +109.8       146    -1.2 (bit 147)
+FF      setup  +640.5      263    +640.9       263    +1.0 (bit 147)
+FF      hold   +81.4       146    +80.8        146    -1.2 (bit 147)
 ======  =====  ==========  =====  ===========  =====  ================
 
 With equal ck_core arrival at both copies, the pass-through between
-neighbours has 373.3 ps of setup slack at SS and 87.8 ps of hold slack at
-FF (run r26). To first order, the eastern copy may receive ck_core up to about
-87 ps later than its western neighbour, or up to about 373 ps earlier. These
+neighbours has 381.9 ps of setup slack at SS and 81.4 ps of hold slack at
+FF (run r31), against 373.3 and 87.8 ps in release 2.0 (run r26). To first
+order, the eastern copy may receive ck_core up to about 81 ps later than its
+western neighbour, or up to about 381 ps earlier. These
 margins are wider than the budget sums of section 2.3. There, the budgets'
 minimum of 0 ps stands for the western copy's clock-to-output and wire
 delay; here their real values count. Sixteen copies repeat the same junction
@@ -536,8 +536,8 @@ leave there, and section 2.4 the margin of two copies timed together.
 The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
 1.05) to the model instances as well, as it does to its own cells. With those
-derates, the models agree with the flat timing within 3.0 ps at every bit and
-corner at the pass-through of two copies (section 2.4, run r26). Without them,
+derates, the models agree with the flat timing within 2.1 ps at every bit and
+corner at the pass-through of two copies (section 2.4, run r31). Without them,
 the models read 18 to 30 ps more slack than the flat timing (run r13).
 
 6 Power
