@@ -111,7 +111,7 @@ Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
 -----------
 
 The outline of the routed DEF is given in the following table (run r12). The
-DEF of run r19 has the same die, rows and site.
+DEFs of runs r19 and r31 have the same die, rows and site.
 
 ==============================  ============================================
 Item                            Value
@@ -232,13 +232,12 @@ fifteen times. No top with sixteen copies was timed.
 Signal pins use M5 on the north and south edges and M4 on the west and east
 edges, with their shapes at the die edge. The abstract gives every pin's
 shape. The tables below are generated from the routed DEF by ``make
-pin-order``, here from the layout of run r22, and were not generated again
-from the layout of run r24. The order is that of release 1.1. The tables of
-runs r19 and r22 equal those of run r12 apart from the header, and the
-abstract of run r22 equals release 1.1's byte for byte. In run r24 the pins
-of the routed DEF, the pin order files of the hand-off views and the abstract
-are equal byte for byte to those of run r22, and in run r26 the pin order
-files and the abstract are equal byte for byte to those of run r24.
+pin-order``, here from the layout of run r31, and equal those of runs r12,
+r19 and r22 apart from the header. The order is that of release 1.1. In run
+r31 the pins of the routed DEF, the pin order files of the hand-off views
+and the abstract are equal byte for byte to those of run r26, so the
+abstract is still release 1.1's byte for byte (runs r19, r22, r24, r26 and
+r31).
 
 .. include:: pin_order.rst
 
@@ -616,23 +615,25 @@ because req_ready is low until its port takes requests again.
 8 Scan
 ======
 
-The slice has 24 scan chains, each from scan_in[i] to scan_out[i], stitched
-by location after placement and each within one clock domain. They are given
-in the following table, from the shift simulation of ``make scan-shift`` on
-the routed netlist of run r26 (24 chains, 2,249 shifts, 37,542 bits checked,
-no error) and the placement check of the same run, which found every one of
-the 16,434 scan registers stitched. An inverting chain gives at scan_out the
-complement of the bit shifted in.
+The slice has 24 scan chains, each from scan_in[i] to scan_out[i] and each
+within one clock domain. They are stitched by location after placement, and
+in release 2.1 stitched again once the clock tree is built, so that the
+registers of one clock leaf follow each other (specification, section 7).
+The chains are given in the following table, from the shift simulation of
+``make scan-shift`` on the routed netlist of run r31 (24 chains, 2,249
+shifts, 37,538 bits checked, no error) and the placement check of the same
+run, which found every one of the 16,438 scan registers stitched. An
+inverting chain gives at scan_out the complement of the bit shifted in.
 
 ============  ========  =============  ================================
 Chains        Domain    Length         Polarity
 ============  ========  =============  ================================
 0 to 16       ck_core   739 each       inverting
-17            ck_core   732            non-inverting
+17            ck_core   736            non-inverting
 18            ck_mgt    420            non-inverting
 19            ck_mgt    419            inverting
 20 to 23      ck_tsv    575 each       inverting, one a die group
-Total                   16,434
+Total                   16,438
 ============  ========  =============  ================================
 
 The scan ports and the shift-mode settings are given in the following table.
@@ -689,10 +690,10 @@ The following points were not checked, or rest on an estimate.
   (interface document, section 6.2). The testbench finds a status copy that
   answers one edge early, but not one that answers one edge late, because
   every ck_mgt edge is also a ck_tsv edge.
-* The 58 spare cell clusters hold 870 cells, of which 116 are flops (run
-  r19). Every spare input is tied low, including the flops' clock and data,
-  and every spare output is open. The spare flops are left out of the clock
-  reports and the scan chains. A change that uses a spare flop on a crossing
-  must choose the lane's gate and leaf cells again (specification, section
-  5.4).
+* The 48 spare cell clusters hold 720 cells, of which 96 are flops, and
+  every logic cell lies within 23.1 um of a cluster (run r31). Every spare
+  input is tied low, including the flops' clock and data, and every spare
+  output is open. The spare flops are left out of the clock reports and the
+  scan chains. A change that uses a spare flop on a crossing must choose the
+  lane's gate and leaf cells again (specification, section 5.4).
 * Capture with scan_mode high and scan_en low is not timed.
