@@ -165,26 +165,29 @@ Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
 takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and for
 the difference in ck_core arrival between the two copies. The worst port
-slacks of release 2.0 (run r26) leave more, as the following table shows. A
+slacks of release 2.1 (run r31) leave more, as the following table shows. A
 positive skew means that the eastern copy receives ck_core later than the
 western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
 ================================  ==========  ==========================  =====
-pass_east output setup slack, SS  +156.1      pass_east[281]              r26
-pass_west input setup slack, SS   +111.8      pass_west[3]                r26
-Wire delay minus skew, at most    294.9       both, plus 27.0 of budget   r26
-pass_east output hold slack, FF   +49.6       pass_east[78]               r26
-pass_west input hold slack, FF    +20.1       pass_west[57]               r26
-Skew minus wire delay, at most    77.7        both, plus 8.0 uncertainty  r26
+pass_east output setup slack, SS  +153.4      pass_east[263]              r31
+pass_west input setup slack, SS   +121.0      pass_west[84]               r31
+Wire delay minus skew, at most    301.4       both, plus 27.0 of budget   r31
+pass_east output hold slack, FF   +53.6       pass_east[165]              r31
+pass_west input hold slack, FF    +1.7        pass_west[216]              r31
+Skew minus wire delay, at most    63.3        both, plus 8.0 uncertainty  r31
 ================================  ==========  ==========================  =====
 
 The worst bits differ on the two sides, so the sums are conservative. They
 hold for the sign-off driver and load, and the top's own timing replaces
-them. The port slacks come from the sign-off timing tables of run r26 by
-``scripts/port_budgets.py`` (section 5.1). Release 1.0 left +9.4 ps of hold
-at pass_west (run r12).
+them. The port slacks come from the sign-off timing tables of run r31 by
+``scripts/port_budgets.py`` (section 5.1). Release 2.1 repairs hold to lower
+margins than release 2.0 (specification, section 6.6), and pass_west keeps
+1.7 ps of hold at FF, against 20.1 ps in release 2.0 (run r26) and 9.4 ps in
+release 1.0 (run r12). The sum of 63.3 ps is 14.4 ps less than release
+2.0's.
 
 2.4 Two copies side by side
 ---------------------------
@@ -275,16 +278,16 @@ slice's must take the new clock tree arcs given below.
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps, from sign-off's clocks check of release 2.0 (run r26).
-Release 1.1 had 262.5, 286.5 and 250.2 ps at SS (run r12).
+table, in ps, from sign-off's clocks check of release 2.1 (run r31).
+Release 2.0 had 257.1, 279.1, 291.5 and 259.6 ps at SS (run r26).
 
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
 ========  ======  ======  ======  =====
-ck_core   257.1   193.5   159.7   r26
-ck_tsv    279.1   209.4   172.5   r26
-ck_mgt    291.5   220.5   183.0   r26
-scan_clk  259.6   195.3   161.1   r26
+ck_core   257.5   193.4   159.2   r31
+ck_tsv    280.4   210.1   172.7   r31
+ck_mgt    291.3   218.3   179.1   r31
+scan_clk  260.5   195.5   160.7   r31
 ========  ======  ======  ======  =====
 
 For the top's clock tree the models carry the slice's tree as
@@ -317,22 +320,25 @@ pin. The forwarded clocks leave the slice later than that reference. The
 following table gives their late arrival at the ck_tsv_out{g} pins, with the
 constraints' derates, and its difference to the ck_tsv reference arrival of
 section 4.1, in ps, from ``make forwarded-clocks`` on the routed layout of run
-r26 with sign-off's parasitics. Releases 1.0 and 1.1 had 352.5, 344.5, 335.0
-and 372.5 ps at SS (run r12).
+r31 with sign-off's parasitics. The last column gives the difference at SS of
+release 2.0 (run r26).
 
-=============  ======  ======  ======  ======
-Clock          SS      After   FF      After
-                       ck_tsv          ck_tsv
-=============  ======  ======  ======  ======
-ck_tsv_out0    343.5   64.4    207.4   34.9
-ck_tsv_out1    328.9   49.8    194.5   22.0
-ck_tsv_out2    326.3   47.2    190.1   17.6
-ck_tsv_out3    323.0   43.9    191.4   18.9
-=============  ======  ======  ======  ======
+=============  ======  ======  ======  ======  ==========
+Clock          SS      After   FF      After   After at
+                       ck_tsv          ck_tsv  SS, r26
+=============  ======  ======  ======  ======  ==========
+ck_tsv_out0    363.7   83.3    218.2   45.5    64.4
+ck_tsv_out1    347.2   66.8    206.5   33.8    49.8
+ck_tsv_out2    353.4   73.0    211.9   39.2    47.2
+ck_tsv_out3    339.8   59.4    201.0   28.3    43.9
+=============  ======  ======  ======  ======  ==========
 
 A die register clocked from ck_tsv_out{g} therefore has that much less than
 850 ps for its path into the slice, and that much more for its path from the
-slice.
+slice. The control lane gates that drive the forwarded clocks are ICGx3 and
+ICGx5 cells in release 2.1, where release 2.0 used ICGx8DC, and the
+forwarded clocks leave 17 to 27 ps later at SS than in release 2.0 (runs r26
+and r31).
 
 The registers behind every dg port are ck_tsv registers, which load on every
 second ck_core edge. Every arc of the models refers to the ck_core pin, so
@@ -462,24 +468,31 @@ are internal, so the top needs no constraint for them.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table, from sign-off of release 2.0 (run r26), by
+following table, from sign-off of release 2.1 (run r31), by
 ``scripts/port_budgets.py`` on sign-off's timing tables. Setup slack is at SS
 and hold slack at FF, with the sign-off driver, load, derates and uncertainty.
 Each figure is the worst of the endpoints whose worst path in the sign-off
-timing starts or ends at those ports.
+timing starts or ends at those ports. The hold slack of release 2.0 is given
+beside it (run r26).
 
-=============  ========  ======  ==========  ==========  ====================
-Ports          Clock     Budget  Setup (ps)  Hold (ps)   Worst setup at
-=============  ========  ======  ==========  ==========  ====================
-host inputs    ck_core   375 ps  +37.3       +22.5       host0_req_valid
-host outputs   ck_core   375 ps  +201.5      +42.4       host0_rsp_data[59]
-dg inputs      ck_tsv    850 ps  +295.3      +36.7       dg3_rdata_valid
-dg outputs     ck_tsv    850 ps  +595.8      +35.8       dg0_wdata[90]
-pass_west      ck_core   470 ps  +111.8      +20.1       pass_west[3]
-pass_east      ck_core   470 ps  +156.1      +49.6       pass_east[281]
-scan_in        ck_core   235 ps  +314.4      +22.1       scan_in[18]
-scan_out       ck_core   235 ps  +162.7      +109.5      scan_out[0]
-=============  ========  ======  ==========  ==========  ====================
+=============  ========  ======  ==========  =========  =========  ==================  ==================
+Ports          Clock     Budget  Setup (ps)  Hold (ps)  Hold, r26  Worst setup at      Worst hold at
+=============  ========  ======  ==========  =========  =========  ==================  ==================
+host inputs    ck_core   375 ps  +74.1       +12.8      +22.5      host1_req_valid     host2_req_cmd[39]
+host outputs   ck_core   375 ps  +176.1      +46.6      +42.4      host3_req_ready     host2_rsp_data[66]
+dg inputs      ck_tsv    850 ps  +398.7      +32.7      +36.7      dg0_rdata_valid     dg2_rdata[151]
+dg outputs     ck_tsv    850 ps  +606.0      +40.4      +35.8      dg2_wdata[83]       dg3_rdata_credit
+pass_west      ck_core   470 ps  +121.0      +1.7       +20.1      pass_west[84]       pass_west[216]
+pass_east      ck_core   470 ps  +153.4      +53.6      +49.6      pass_east[263]      pass_east[165]
+scan_in        ck_core   235 ps  +353.3      +8.4       +22.1      scan_in[19]         scan_in[17]
+scan_out       ck_core   235 ps  +216.0      +98.3      +109.5     scan_out[20]        scan_out[10]
+=============  ========  ======  ==========  =========  =========  ==================  ==================
+
+Every budget is met. Release 2.1 repairs hold to lower margins than release
+2.0 (specification, section 6.6), and every input group keeps less hold
+slack than in release 2.0. pass_west[216] has the worst hold slack of the
+slice in both modes and at every corner, 1.7 ps at FF in func mode (section
+5.2).
 
 The scan ports are idle in functional mode, and are timed there at a quarter
 period only so that the first and last register of each chain keep a checked
@@ -502,35 +515,41 @@ few ps either way, because the sessions and sign-off each extract and time
 the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
-The worst slack of each model session of release 2.0 is given in the
-following table, in ps, beside sign-off of the same layout (both run r26).
+The worst slack of each model session of release 2.1 is given in the
+following table, in ps, beside sign-off of the same layout (both run r31).
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +40.0            +2.8            +37.3             +40.8
-func    TT      +192.1           +4.0            +190.6            +27.5
-func    FF      +270.2           +3.2            +269.2            +14.5
-shift   SS      +2201.5          -13.2           +2193.3           +32.3
-shift   TT      +2418.9          -9.1            +2420.6           +18.9
-shift   FF      +2535.3          -7.6            +2536.6           +11.5
+func    SS      +51.7            -10.4           +60.8             +12.9
+func    TT      +218.4           -8.2            +216.1            +6.1
+func    FF      +286.0           -10.3           +269.5            +1.7
+shift   SS      +2286.5          -26.8           +2290.1           +15.9
+shift   TT      +2474.7          -15.2           +2476.5           +8.0
+shift   FF      +2575.7          -9.4            +2576.3           +2.4
 ======  ======  ===============  ==============  ================  ===============
 
-At func SS the worst model setup path ends at u_host0.head_data[22], which
-is also the endpoint of sign-off's worst setup path, from host0_req_valid.
-No model hold in func mode is negative. The worst, +2.8 ps at SS, ends at the
-scan input of u_die1.cmd_credit_q, which sign-off times from scan_in[21], and
-at TT and FF the worst ends at the die port input register
-u_die1.read_data_q[6]. In shift mode the worst model hold is at the die port
-input registers, which load from the dg pins: u_die1.read_data_q[13] at SS
-and u_die1.read_data_q[6] at TT and FF. These are input paths, which the
-ideal input edge of the model sessions makes faster. Sign-off, which drives
-every input with BUFx2_ASAP7_75t_R, gives shift mode +32.3 ps of hold at SS
-and +11.5 ps at FF. The model carries the hold requirement of each input as an
-arc, so the top's timing gives the true figure with the real driver and
-wire. Between two copies the driver of pass_west is the pass_east output of
-the western copy. Section 2.3 gives the margin that the sign-off figures
-leave there, and section 2.4 the margin of two copies timed together.
+At func SS the worst model setup path ends at u_ingress2.owed[4], which is
+also the endpoint of sign-off's worst setup path, from
+u_ingress1.read_ptr[0]. Every negative model hold lies on an input path,
+which the ideal input edge of the model sessions makes faster. In func mode
+the worst ends at u_die1.read_tag_q[0] at SS, loaded from dg1_rdata_tag[0],
+at u_pass.stage_west[216] at TT, loaded from pass_west[216], and at the scan
+input of u_host0.skid_data[77] at FF, the first register of chain 2, loaded
+from scan_in[2]. In shift mode it ends at u_die1.read_tag_q[0] at every
+corner. Sign-off, which drives every input with BUFx2_ASAP7_75t_R, gives
+every mode and corner 1.7 ps of hold or more, the worst at pass_west[216]
+throughout. Release 2.0's models read +2.8 to +4.0 ps of hold in func mode
+and -13.2 to -7.6 ps in shift mode (run r26).
+
+The model carries the hold requirement of each input as an arc, so the top's
+timing gives the true figure with the real driver and wire. A driver faster
+than BUFx2_ASAP7_75t_R at pass_west or scan_in can use up the few ps of hold
+that sign-off leaves there (section 5.1), so the top must time hold at those
+pins with the models.
+Between two copies the driver of pass_west is the pass_east output of the
+western copy. Section 2.3 gives the margin that the sign-off figures leave
+there, and section 2.4 the margin of two copies timed together.
 
 The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
