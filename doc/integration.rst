@@ -565,43 +565,47 @@ VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
 with ideal supplies at its M7 pins, are given in the following table, from
-sign-off of release 2.0 (run r26).
+sign-off of release 2.1 (run r31).
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-Power, workload at SS           106.4 mW, 71.8 mW of it in the SRAMs,
-                                2.26 mW leakage (estimate)
-Supply current at 0.63 V        169 mA (estimate)
-Static drop, VDD                13.7 mV, 2.17% of 0.63 V, at
-                                _069538_ (283.9, 129.9 um)
+Power, workload at SS           105.6 mW, 71.8 mW of it in the SRAMs,
+                                2.28 mW leakage (estimate)
+Supply current at 0.63 V        168 mA (estimate)
+Static drop, VDD                11.6 mV, 1.85% of 0.63 V, at
+                                sram_clock17709 (202.4, 128.3 um)
                                 (estimate)
-Static drop, VSS                11.6 mV, 1.85% of 0.63 V, at
-                                _089059_ (209.7, 127.4 um)
-                                (estimate)
+Static drop, VSS                20.5 mV, 3.26% of 0.63 V, at
+                                lane_leaf_u_die0_g_read_lane_4_u_tsv_gate_u_cell
+                                (46.4, 126.9 um) (estimate)
 ==============================  ============================================
+
+Release 2.0 drew 106.4 mW on the same workload (run r26).
 
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
-limit that the slice uses is given in the following table (release 2.0, run
-r26). Release 1.0 used 2.64% on VDD and 1.50% on VSS (run r12), run r22 of
-release 2.0 used 2.73% and 2.02%, and run r24 3.13% and 1.95%.
+limit that the slice uses is given in the following table (release 2.1, run
+r31), with release 2.0's drop beside it (run r26).
 
-======  ===========  ==================  ===================================
-Rail    Slice drop   Share of the limit  Left for the top, to the M7 pins
-======  ===========  ==================  ===================================
-VDD     2.17%        72%                 0.83%, 5.2 mV
-VSS     1.85%        62%                 1.15%, 7.3 mV
-======  ===========  ==================  ===================================
+======  ===========  ==================  ===============================  ===========
+Rail    Slice drop   Share of the limit  Left for the top, to the M7      Slice drop,
+                                         pins                             r26
+======  ===========  ==================  ===============================  ===========
+VDD     1.85%        62%                 1.15%, 7.3 mV                    2.17%
+VSS     3.26%        109%                none, 1.6 mV over the limit      1.85%
+======  ===========  ==================  ===============================  ===========
 
-Run r24's VDD drop, 3.13%, lay at a clock buffer of the SRAMs at the end of a
-row against an SRAM. The ECO stage of run r26 moves the 12 SRAM clock
-buffers 6 um away from their SRAMs (commit 317a92e). The base die may lose up
-to the figures of the last column up to the M7 pins of every copy, with all
-sixteen copies drawing their current at once. The slice's figure counts each
-SRAM at its Liberty power plus the specification's macro power, about twice
-what the macros draw (run r09), so it is pessimistic, and a top that budgets
-with it keeps that margin.
+The VSS drop of run r31 is over the specification's limit, and sign-off's IR
+check failed on it (section 1). It lies at the ck_core leaf buffers of
+u_die0 read lanes 4 and 5 (BUFx8 and BUFx10), which sit side by side at the
+east end of a row, against the read queue SRAM of u_ingress0. Until the slice's own VSS drop is below the
+limit, the base die has no VSS drop left for it. On VDD the base die may lose
+up to 1.15% up to the M7 pins of every copy, with all sixteen copies drawing
+their current at once. The slice's figure counts each SRAM at its Liberty
+power plus the specification's macro power, about twice what the macros
+draw (run r09), so it is pessimistic, and a top that budgets with it keeps
+that margin.
 
 7 Resets
 ========
