@@ -18,41 +18,40 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 2.0 as laid out and signed off by run r26,
-``make signoff`` on a clean checkout of commit 02d5406, which ended in
-SIGNOFF PASS and FULL RUN PASS. The plan's crossing window is missed at 49
-pairs (section 4.4), which the specification's 60 ps limit does not judge
-and which stays listed as open. Run r26's layout is run r24's with the 12
-SRAM clock buffers moved 6 um away from their SRAMs in the ECO stage, which
-brought the VDD drop from 3.13% (run r24, over the limit) to
-2.17% (section 6). Run r24's layout differs from run r22's in the lane
-trees and lane cells of the clock tree (specification, section 6.2). Tables
-that still come from run r24's, run r22's or run r19's layout say so; run
-r19's also differs in the port buffers of ck_core, scan_mode and scan_en,
-the trim of two lanes and the repair of the test nets' slew.
-It contains the RTL of
-release 1.1, in which ECO 1 (design review, case F1) is now part of the host
-port, and a new clock structure. Every crossing between ck_core and a divided
-clock is cut into lanes, each with its own divider gate and its own copies of
-the control and reset registers. Each die port has 17 ck_tsv gates: the
-control lane's gate, which also drives ck_tsv_out{g}, and one gate for each of
-the 8 write lanes and 8 read lanes of 32 bits. ck_mgt keeps its 5 gates. The
-new clock tree places the divided clock 0 to 20 ps after ck_core at all but
-47 of the 7,572 crossing pairs at SS and 2 at FF (section 4.4). The configuration unit reads the
-link state one ck_core edge later (interface document, section 6.2), and
-clusters of spare cells are placed over the core. The outline, pin boxes,
-macro placement and power grid are those of release 1.1, whose pin table
-(``flow/pin_table.txt``) places every pin.
+This document describes release 2.1 as laid out by run r31, ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit d781d68. The run ended
+in SIGNOFF FAIL and FULL RUN FAIL. Sign-off passed 27 checks and failed only
+the IR check, on a VSS drop of 3.26% against the specification's 3% (section
+6), so release 2.1 is not signed off. The plan's crossing window is missed at
+76 pairs at SS and 59 at FF (section 4.4), which the specification's 60 ps
+limit does not judge and which stays listed as open.
 
-Release 1.1 is release 1.0 (commit 39fcfa1, signed off by run r13) with
-ECO 1, a functional patch of six gates in the configuration hand-over of host
-port 0. It is built from commit 4a56831 and was signed off by run r15. Each
-table names the run and release of its figures: r12 and r13 measured release
-1.0, r15 release 1.1, and r19, r22, r24 and r26 release 2.0. Run r24 is
-``make signoff`` on a clean checkout of commit c2ed3aa, whose flow has the
-lane trees and the bounded lane choice of the specification, section 6.2.
-Run r26 is ``make signoff`` on a clean checkout of commit 02d5406, whose ECO
-stage also moves the SRAM clock buffers (commit 317a92e).
+Release 2.1 is a new layout of the RTL of release 2.0, in which only the die
+control lanes are split (specification, section 2.2), and every port and
+register behaves as in release 2.0. The outline, pin boxes, macro placement
+and power grid are those of release 1.1, whose pin table
+(``flow/pin_table.txt``) places every pin. Every crossing between ck_core and
+a divided clock is cut into lanes, each with its own divider gate and its own
+copies of the control and reset registers. Each die port has 18 ck_tsv gates:
+the control lane's gate, which also drives ck_tsv_out{g}, the command lane's
+gate, which clocks the low command bits (``cmd_q[27:0]``), and one gate for
+each of the 8 write lanes and 8 read lanes of 32 bits. ck_mgt keeps its 5
+gates, so the slice has 77 divider gates. The scan chains are stitched again
+on the built clock tree, and hold is repaired with the kit's delay cells to
+margins derived from measured losses (specification, sections 6.6 and 7). The
+routed netlist of run r31 holds 5,545 hold cells, against 17,822 in release
+2.0 (run r26), as counted by ``scripts/hold_buffers.py``. The configuration
+unit reads the link state one ck_core edge later than release 1.1 (interface
+document, section 6.2), and clusters of spare cells are placed over the core.
+
+Release 2.0 (commit 02d5406) was signed off by run r26, release 1.1 (commit
+4a56831) by run r15, and release 1.0 (commit 39fcfa1) by run r13. Release
+1.1 is release 1.0 with ECO 1, a functional patch of six gates in the
+configuration hand-over of host port 0, which release 2.0 took into the RTL.
+Each table names the run of its figures: r12 and r13 measured release 1.0,
+r15 release 1.1, r19 to r26 release 2.0 and r31 release 2.1. Release 2.0's
+figures (run r26) are given beside release 2.1's where the change matters at
+the top.
 
 The hand-off views are written by ``make views`` from the routed database
 (``build/layout/6_final.odb``), as listed in the following table.
@@ -73,35 +72,38 @@ Pin order                       xbar_slice_EDGE_pins.txt, one for each edge
 1.1 Changes for the integrator
 ------------------------------
 
-Release 2.0 changes the following items at the boundary against release
-1.1.
+Release 2.1 changes the following items at the boundary against release
+2.0.
 
 =====================  ==============================  ===========================
-Item                   Release 2.0                     Action at the top
+Item                   Release 2.1                     Action at the top
 =====================  ==============================  ===========================
-Outline and abstract   LEF equal to release 1.1's      none
-                       byte for byte (runs r19, r22,
-                       r24, r26)
-Pin order              that of release 1.1             none
+Outline and abstract   LEF equal to release 2.0's      none
+                       byte for byte, and so to
+                       release 1.1's (runs r26, r31)
+Pin order              that of releases 1.1 and 2.0    none
                        (section 3)
+Ports and behaviour    unchanged                       none
 dg multicycle lines    unchanged, timed again on the   none
-                       models of run r26 (section
+                       models of run r31 (section
                        4.2)
 Timing models          new, from the layout of         read all six models again
-                       run r26
-Clock insertion, skew  new tree (section 4.1)          use the new clock tree arcs
-Forwarded clocks       new gates, arrivals of run      use the new arrivals
-                       r26 (section 4.2)
-Hold figures           new (section 5.2)               time hold again with the
-                                                       models
-STATUS[7:4]            follows the link one ck_core    allow the extra edge in
-                       edge later (interface           software that polls the
-                       document, section 6.2)          link state
-Spare cells            present and fixed (section 9)   none
+                       run r31
+Clock insertion, skew  clock tree arcs 9 to 14 ps      use the new clock tree arcs
+                       later at SS (section 4.1)
+Forwarded clocks       smaller gates, 17 to 27 ps      use the new arrivals
+                       later at SS (section 4.2)
+Hold figures           lower, 1.7 ps at pass_west      time hold again with the
+                       and 8.4 ps at scan_in at FF     models
+                       in sign-off (section 5)
+IR drop                VSS drop 3.26%, over the        the base die has no VSS
+                       limit (section 6)               drop left to budget
+Spare cells            48 clusters of 720 cells, in    none
+                       place of 58 of 870 (section 9)
 Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
-                       window missed at 47 pairs
-                       at SS and 2 at FF
-                       (section 4.4)
+                       window missed at 76 pairs
+                       at SS and 59 at FF, all in
+                       read lanes (section 4.4)
 =====================  ==============================  ===========================
 
 2 Outline and placement
@@ -625,7 +627,7 @@ section 4.
 
 Release 1.0 aborts a configuration packet that waits in port 0's input
 registers when rst_mgt_n falls, where the interface document performs it
-after the reset. Releases 1.1 and 2.0 perform it. When both input registers
+after the reset. Releases 1.1, 2.0 and 2.1 perform it. When both input registers
 of port 0 hold waiting packets, they take port 0's first beat at edge F + 3
 of the release table, one edge later than release 1.0.
 
