@@ -146,7 +146,7 @@ kit's track offsets at the top. Sixteen copies without gaps are 5,290.272 um
 wide, and at the smallest such pitch (330.912 um) they span 5,294.322 um.
 
 Every pass_east pin sits at the height of the same bit of pass_west, and in
-runs r12 and r19 none of the 288 bits is out of line (section 3). Copies
+runs r12, r19 and r31 none of the 288 bits is out of line (section 3). Copies
 placed side by side therefore join the bus bit for bit. At the pitch of
 330.912 um they stand 0.270 um apart, and each bit is closed by a straight M4
 wire at its own height.
@@ -222,14 +222,14 @@ FF      hold   +81.4       146    +80.8        146    -1.2 (bit 147)
 ======  =====  ==========  =====  ===========  =====  ================
 
 With equal ck_core arrival at both copies, the pass-through between
-neighbours has 381.9 ps of setup slack at SS and 81.4 ps of hold slack at
-FF (run r31), against 373.3 and 87.8 ps in release 2.0 (run r26). To first
+neighbours has 381.9 ps of setup slack at SS and 81.4 ps of hold slack at FF
+(run r31), against 373.3 and 87.8 ps in release 2.0 (run r26). To first
 order, the eastern copy may receive ck_core up to about 81 ps later than its
-western neighbour, or up to about 381 ps earlier. These
-margins are wider than the budget sums of section 2.3. There, the budgets'
-minimum of 0 ps stands for the western copy's clock-to-output and wire
-delay; here their real values count. Sixteen copies repeat the same junction
-fifteen times. No top with sixteen copies was timed.
+western neighbour, or up to about 381 ps earlier. These margins are wider
+than the budget sums of section 2.3. There, the budgets' minimum of 0 ps
+stands for the western copy's clock-to-output and wire delay, and here their
+real values count. Sixteen copies repeat the same junction fifteen times. No
+top with sixteen copies was timed.
 
 3 Pin order
 ===========
@@ -453,13 +453,13 @@ u_die0 read lane 7     65     9.7 to 18.8 (0)       -0.6 to 8.6 (1)
 u_die1 read lane 4     65     14.9 to 20.6 (7)      4.6 to 10.2 (0)
 =====================  =====  ====================  ====================
 
-In release 2.0 each group had one control lane of 111 pairs, and 45 pairs of
+In release 2.0 each group had one control lane of 111 pairs, and 45 pairs in
 u_die3's lay above the window at SS, at up to 21.9 ps (run r26). That
 release missed the window at 47 pairs at SS and 2 at FF, and release 1.1 at
 3,733 and 365 (run r12). The worst pair at SS is
 u_die0.read_valid_lane_q[1] into u_ingress0.cross_data[35] at 22.6 ps, and
-the lowest at FF is u_die0.read_valid_lane_q[6] into
-u_ingress0.cross_data[209] at -1.9 ps. The highest at FF is
+the lowest at FF are u_die0.read_valid_lane_q[6] into
+u_ingress0.cross_data[209] and [217] at -1.9 ps. The highest at FF is
 u_map0.entries[111] into u_steer0.slot0_group[1] at 13.3 ps. The crossings
 are internal, so the top needs no constraint for them.
 
@@ -490,9 +490,8 @@ scan_in        ck_core   235 ps  +353.3      +8.4       +22.1      scan_in[19]  
 scan_out       ck_core   235 ps  +216.0      +98.3      +109.5     scan_out[20]        scan_out[10]
 =============  ========  ======  ==========  =========  =========  ==================  ==================
 
-Every budget is met. Release 2.1 repairs hold to lower margins than release
-2.0 (specification, section 6.6), and every input group keeps less hold
-slack than in release 2.0. pass_west[216] has the worst hold slack of the
+Every budget is met, and every input group keeps less hold slack than in
+release 2.0 (section 2.3). pass_west[216] has the worst hold slack of the
 slice in both modes and at every corner, 1.7 ps at FF in func mode (section
 5.2).
 
@@ -548,10 +547,10 @@ The model carries the hold requirement of each input as an arc, so the top's
 timing gives the true figure with the real driver and wire. A driver faster
 than BUFx2_ASAP7_75t_R at pass_west or scan_in can use up the few ps of hold
 that sign-off leaves there (section 5.1), so the top must time hold at those
-pins with the models.
-Between two copies the driver of pass_west is the pass_east output of the
-western copy. Section 2.3 gives the margin that the sign-off figures leave
-there, and section 2.4 the margin of two copies timed together.
+pins with the models. Between two copies the driver of pass_west is the
+pass_east output of the western copy. Section 2.3 gives the margin that the
+sign-off figures leave there, and section 2.4 the margin of two copies timed
+together.
 
 The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
@@ -599,15 +598,15 @@ VSS     3.26%        109%                none, 1.6 mV over the limit      1.85%
 ======  ===========  ==================  ===============================  ===========
 
 The VSS drop of run r31 is over the specification's limit, and sign-off's IR
-check failed on it (section 1). It lies at the ck_core leaf buffers of
-u_die0 read lanes 4 and 5 (BUFx8 and BUFx10), which sit side by side at the
-east end of a row, against the read queue SRAM of u_ingress0. Until the slice's own VSS drop is below the
-limit, the base die has no VSS drop left for it. On VDD the base die may lose
-up to 1.15% up to the M7 pins of every copy, with all sixteen copies drawing
-their current at once. The slice's figure counts each SRAM at its Liberty
-power plus the specification's macro power, about twice what the macros
-draw (run r09), so it is pessimistic, and a top that budgets with it keeps
-that margin.
+check failed on it (section 1). It lies at the ck_core leaf buffers of u_die0
+read lanes 4 and 5 (BUFx8 and BUFx10), which sit side by side at the east end
+of a row, against the read queue SRAM of u_ingress0. Until the slice's own
+VSS drop is below the limit, the base die has no VSS drop left for it. On VDD
+the base die may lose up to 1.15% up to the M7 pins of every copy, with all
+sixteen copies drawing their current at once. The slice's figure counts each
+SRAM at its Liberty power plus the specification's macro power, about twice
+what the macros draw (run r09), so it is pessimistic, and a top that budgets
+with it keeps that margin.
 
 7 Resets
 ========
@@ -627,9 +626,9 @@ section 4.
 
 Release 1.0 aborts a configuration packet that waits in port 0's input
 registers when rst_mgt_n falls, where the interface document performs it
-after the reset. Releases 1.1, 2.0 and 2.1 perform it. When both input registers
-of port 0 hold waiting packets, they take port 0's first beat at edge F + 3
-of the release table, one edge later than release 1.0.
+after the reset. Releases 1.1, 2.0 and 2.1 perform it. When both input
+registers of port 0 hold waiting packets, they take port 0's first beat at
+edge F + 3 of the release table, one edge later than release 1.0.
 
 Each copy synchronizes its reset pins alone, so one rst_n net that releases
 all sixteen copies can end their resets in different ck_core cycles. The
@@ -681,8 +680,9 @@ scan_mode changes only while scan_clk is low (interface document, section
 7.2). The reset synchronizers, the clock generator, the divider gate enables,
 the output hold copies and the spare flops are not scanned (specification,
 section 7). After a scan session every handshake output stays low until an
-rst_n sequence has ended. Only the functional and shift modes are timed, and a capture cycle
-with scan_mode high and scan_en low has no constraints of its own.
+rst_n sequence has ended. Only the functional and shift modes are timed, and
+a capture cycle with scan_mode high and scan_en low has no constraints of its
+own.
 
 9 Not checked, and estimates
 ============================
