@@ -47,6 +47,7 @@ r27    02d5406     census     64,989            \-        \-         \-       \-
 r28    89725a2     groute     64,989            +24.5     0.0        +14.3    288 edges  \-     restitch; 16,133 hold cells
 r29    a198adc     layout     64,989            +20.3     0.0        +4.7     \-         0      delay cells; 11,164, skew 84.7
 r30    f470d7a     layout     65,124            +51.7     0.0        +2.2     93 edges   0      split lanes; 5,545; 76 / 59 out
+r31    d781d68     full run   65,112            +60.8     0.0        +1.7     \-         0      SIGNOFF FAIL: ir on VSS, 3.26%
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -135,3 +136,7 @@ Each run with a record of its own is listed below.
   routed, with the hold slack losses measured again.
 * ``r30_attempt3.rst``: release 2.1 attempt 3, the die control lanes split,
   derived margins, hold repair on missed ends only, routed.
+* ``r31_release.rst``: the full run of release 2.1 on a clean checkout of
+  d781d68 with ``--record``, which failed the VSS drop at two lane leaf
+  buffers at a row end, with the ECO fix and its partial runs;
+  ``r31_arrival_difference.txt`` lists every crossing pair at SS and FF.
