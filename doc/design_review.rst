@@ -383,8 +383,8 @@ higher aim at FF) was reviewed once, by a review that received only the
 requirements and the plan and worked its cases from release 2.0's run
 records. Its findings are listed in the following table, and each fix is in
 the specification. Run r27 is the census of release 2.0's layout, r28 to
-r30 are the three layout attempts of release 2.1, and r31 is its release
-run.
+r30 are the three layout attempts of release 2.1, r31 its first full run,
+which failed the VSS drop at a row end, and r32 its release run.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ run.
      - A target of half of release 2.0's 17,822 hold buffers conflicts with keeping hold slack at release 2.0's figures: its 20 ps margins left routed hold at FF at +14.5 ps (func) and +11.5 ps (shift), so the worst endpoints lose at least 5.5 and 8.5 ps to extraction, and any margin cut that removes thousands of buffers lowers those figures and the port hold figures near 20 ps. Release 1.0's first routed layout, with about half the skew, still had 11,828 hold buffers, so the restitch alone is unlikely to reach half
      - high
      - hold is judged at 0 ps or more with the sign-off derates and the SDC's uncertainty, with no residual margin beyond them, and not against release 2.0's figures. The census budgets the removals by class and lever before the first attempt and states the floor (specification, section 6.6)
-     - the census of run r27 and the census by class of each attempt (runs r28 to r30) and of the release run r31
+     - the census of run r27 and the census by class of each attempt (runs r28 to r30) and of the release run r32
    * - H2
      - A scan_clk skew goal of 75 ps reopens the window: in the release 2.0 trials a lane span of 64 ps gave 74.7 ps of scan_clk skew with 42 to 122 pairs outside the window at SS and 7 to 16 at FF, and 60 ps gave 60 at FF. Release 2.0's two FF misses lie in u_die0 read lane 4 and u_die3 read lane 3, which the control lane split does not touch
      - high
@@ -409,12 +409,12 @@ run.
      - The margin derivation measured a different slack from the one the repair acts on: the repairs load SS and FF in one session, which gives a divided clock the slow latency at FF, while the stage reports and sign-off read one corner a session. The loss also varies by layout (8.9 and 11.3 ps in release 1.0's first layout), and a shift margin of 8.5 ps taken from release 2.0 alone leaves endpoints of that kind at about -2.8 ps for the ECO stage, which pads far more per endpoint
      - medium
      - each margin comes from the worst loss at the endpoints near it, measured in the repair's own kind of session against the sign-off's sessions, on release 2.0's layout and again on the first restitched layout, and the ECO stage's insertions count in the total (specification, section 6.6)
-     - the loss tables of runs r27 and r29, and the census of the release run r31
+     - the loss tables of runs r27 and r29, and the census of the release run r32
    * - H4
      - Holding the TT clock pin slew and the IR drop to release 2.0's figures rejects layouts within their limits: release 2.0's worst TT slew is 51.9 ps, a weaker gate on the control lane half that also drives ck_tsv_out and its 4 fF port load is likely to land between 51.9 and 55 ps, and moving 12 buffers by 6 um moved the VDD drop from 3.13% to 2.17%
      - medium
      - TT slew is held to the lane choice's 55 ps and the IR drop to below 3% a rail (specification, sections 6.2 and 8)
-     - the clocks and ir checks of the release run r31
+     - the clocks and ir checks of runs r31 (VSS 3.26%, corrected in the ECO stage) and r32
 
 The review did not check the per-endpoint hold slack of release 2.0 at each
 repair stage, the size of the two-corner pessimism at the repairs, whether
