@@ -48,6 +48,7 @@ r28    89725a2     groute     64,989            +24.5     0.0        +14.3    28
 r29    a198adc     layout     64,989            +20.3     0.0        +4.7     \-         0      delay cells; 11,164, skew 84.7
 r30    f470d7a     layout     65,124            +51.7     0.0        +2.2     93 edges   0      split lanes; 5,545; 76 / 59 out
 r31    d781d68     full run   65,112            +60.8     0.0        +1.7     \-         0      SIGNOFF FAIL: ir on VSS, 3.26%
+r32    c009cfa     full run   65,112            +60.5     0.0        +1.4     \-         0      SIGNOFF PASS, FULL RUN PASS
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -140,3 +141,7 @@ Each run with a record of its own is listed below.
   d781d68 with ``--record``, which failed the VSS drop at two lane leaf
   buffers at a row end, with the ECO fix and its partial runs;
   ``r31_arrival_difference.txt`` lists every crossing pair at SS and FF.
+* ``r32_release.rst``: the release 2.1 run, ``make signoff`` on a clean
+  checkout of c009cfa, with SIGNOFF PASS and FULL RUN PASS, its verdict
+  lines, the crossing table per lane and the divider phase simulation;
+  ``r32_arrival_difference.txt`` lists every crossing pair at SS and FF.
