@@ -262,20 +262,20 @@ The spare flops have their clock pins tied low and are left out.
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   261.8     319.1      57.3  350    r31
-SS       ck_tsv    285.9     335.9      50.1  420    r31
-SS       ck_mgt    309.6     322.2      12.6  420    r31
-SS       scan_clk  261.2     335.3      74.1  \-     r31
-FF       ck_core   160.3     209.9      49.7  350    r31
-FF       ck_tsv    170.1     216.4      46.2  420    r31
-FF       ck_mgt    187.8     199.5      11.7  420    r31
-FF       scan_clk  159.6     215.7      56.1  \-     r31
+SS       ck_core   261.8     319.4      57.6  350    r32
+SS       ck_tsv    286.0     336.5      50.5  420    r32
+SS       ck_mgt    309.6     322.2      12.6  420    r32
+SS       scan_clk  261.2     335.8      74.6  \-     r32
+FF       ck_core   160.3     210.2      49.9  350    r32
+FF       ck_tsv    170.2     216.8      46.6  420    r32
+FF       ck_mgt    187.8     199.5      11.7  420    r32
+FF       scan_clk  159.6     216.1      56.5  \-     r32
 =======  ========  ========  =========  ====  =====  =====
 
 Against release 2.0 (run r26) the earliest ck_core sink at SS is 12.5 ps
-later and the latest 0.8 ps later, so the ck_core skew fell from 68.9 to
-57.3 ps and the scan_clk skew from 78.7 to 74.1 ps. The ck_tsv insertion
-rose from 328.0 to 335.9 ps. A top that balanced its tree against the
+later and the latest 1.1 ps later, so the ck_core skew fell from 68.9 to
+57.6 ps and the scan_clk skew from 78.7 to 74.6 ps. The ck_tsv insertion
+rose from 328.0 to 336.5 ps. A top that balanced its tree against the
 slice's must take the new clock tree arcs given below.
 
 Port budgets count from the register whose clock arrival is nearest the mean
