@@ -295,16 +295,16 @@ scan_clk  260.5   195.5   160.7   r31
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps, from the models of release 2.1 (run r31), with
+following table, in ps, from the models of release 2.1 (run r32), with
 release 2.0's at SS for comparison (run r26).
 
 ======  ========  =====  =====  =====  =====  ==========
 Mode    Pin       Arc    SS     TT     FF     SS, r26
 ======  ========  =====  =====  =====  =====  ==========
 func    ck_core   min    223.3  169.9  140.5  209.7
-func    ck_core   max    313.1  241.3  203.3  304.0
-shift   scan_clk  min    219.6  167.0  138.2  205.9
-shift   scan_clk  max    312.1  240.5  202.5  302.8
+func    ck_core   max    313.6  241.7  203.7  304.0
+shift   scan_clk  min    219.6  167.0  138.1  205.9
+shift   scan_clk  max    312.6  240.9  202.9  302.8
 ======  ========  =====  =====  =====  =====  ==========
 
 4.2 Forwarded clocks
