@@ -207,13 +207,13 @@ the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
 flat timing by more than 5 ps. The results, from the views of release 2.1
-(run r31), are given in the following table, in ps.
+(run r32), are given in the following table, in ps.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
                                                       minus flat
 ======  =====  ==========  =====  ===========  =====  ================
-SS      setup  +381.9      252    +381.8       252    -2.1 (bit 52)
+SS      setup  +381.9      252    +381.7       252    -2.1 (bit 52)
 SS      hold   +158.1      146    +158.1       146    -1.2 (bit 127)
 TT      setup  +547.9      252    +547.7       252    +1.3 (bit 147)
 TT      hold   +110.2      146    +109.8       146    -1.2 (bit 147)
@@ -223,7 +223,7 @@ FF      hold   +81.4       146    +80.8        146    -1.2 (bit 147)
 
 With equal ck_core arrival at both copies, the pass-through between
 neighbours has 381.9 ps of setup slack at SS and 81.4 ps of hold slack at FF
-(run r31), against 373.3 and 87.8 ps in release 2.0 (run r26). To first
+(run r32), against 373.3 and 87.8 ps in release 2.0 (run r26). To first
 order, the eastern copy may receive ck_core up to about 81 ps later than its
 western neighbour, or up to about 381 ps earlier. These margins are wider
 than the budget sums of section 2.3. There, the budgets' minimum of 0 ps
