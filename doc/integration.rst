@@ -367,15 +367,15 @@ side of group 0 (``scripts/dg_multicycle.py``), with all clocks propagated
 after the lines. Without them the dg paths are timed over one ck_core
 period, and with them over two, with the hold check on the same edge. The
 slacks, in ps, are given in the following table for the func model at SS of
-release 2.1 (run r31), with those of release 2.0 (run r26) for comparison.
+release 2.1 (run r32), with those of release 2.0 (run r26) for comparison.
 
 ==================================  =====  ======  ===============  ============
 Path                                Run    Check   Without lines    With lines
 ==================================  =====  ======  ===============  ============
-die register into dg0_rdata[0]      r31    setup   +495.1           +1436.3
-dg0_cmd[40] into die register       r31    setup   +746.9           +1688.1
-die register into dg0_rdata[0]      r31    hold    +304.0           +304.0
-dg0_cmd[40] into die register       r31    hold    +70.9            +70.9
+die register into dg0_rdata[0]      r32    setup   +496.4           +1437.6
+dg0_cmd[40] into die register       r32    setup   +745.8           +1687.0
+die register into dg0_rdata[0]      r32    hold    +302.7           +302.7
+dg0_cmd[40] into die register       r32    hold    +72.1            +72.1
 die register into dg0_rdata[0]      r26    setup   +485.6           +1426.8
 dg0_cmd[40] into die register       r26    setup   +706.5           +1647.7
 die register into dg0_rdata[0]      r26    hold    +309.9           +309.9
@@ -385,7 +385,7 @@ dg0_cmd[40] into die register       r26    hold    +112.5           +112.5
 dg0_cmd[40] is driven by ``u_die0.cmd_q[16]``, one of the low command bits
 that release 2.1 moves to the command lane. These bits no longer launch from
 the gate that drives ck_tsv_out0, and the hold slack of their path is
-now 70.9 ps, against 112.5 ps in release 2.0.
+now 72.1 ps, against 112.5 ps in release 2.0.
 
 Which ck_core edges are ck_tsv edges is set by the divider after each rst_n
 and each scan exit (specification, section 2.3), and the forwarded clock
@@ -716,7 +716,8 @@ The following points were not checked, or rest on an estimate.
 * The pass-through margins of section 2.3 assume the sign-off driver and load
   at both sides.
 * The dg multicycle paths of section 4.2 were tried with one die register on
-  each side of group 0 only, with the models of runs r06, r11, r26 and r31.
+  each side of group 0 only, with the models of runs r06, r11, r26, r31 and
+  r32.
 * STATUS[7:4] follows the link one ck_core edge later than in release 1.1
   (interface document, section 6.2). The testbench finds a status copy that
   answers one edge early, but not one that answers one edge late, because
