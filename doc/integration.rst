@@ -113,7 +113,7 @@ Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
 -----------
 
 The outline of the routed DEF is given in the following table (run r12). The
-DEFs of runs r19 and r31 have the same die, rows and site.
+DEFs of runs r19 and r32 have the same die, rows and site.
 
 ==============================  ============================================
 Item                            Value
@@ -146,7 +146,7 @@ kit's track offsets at the top. Sixteen copies without gaps are 5,290.272 um
 wide, and at the smallest such pitch (330.912 um) they span 5,294.322 um.
 
 Every pass_east pin sits at the height of the same bit of pass_west, and in
-runs r12, r19 and r31 none of the 288 bits is out of line (section 3). Copies
+runs r12, r19 and r32 none of the 288 bits is out of line (section 3). Copies
 placed side by side therefore join the bus bit for bit. At the pitch of
 330.912 um they stand 0.270 um apart, and each bit is closed by a straight M4
 wire at its own height.
@@ -237,12 +237,12 @@ top with sixteen copies was timed.
 Signal pins use M5 on the north and south edges and M4 on the west and east
 edges, with their shapes at the die edge. The abstract gives every pin's
 shape. The tables below are generated from the routed DEF by ``make
-pin-order``, here from the layout of run r31, and equal those of runs r12,
+pin-order``, here from the layout of run r32, and equal those of runs r12,
 r19 and r22 apart from the header. The order is that of release 1.1. In run
-r31 the pins of the routed DEF, the pin order files of the hand-off views
+r32 the pins of the routed DEF, the pin order files of the hand-off views
 and the abstract are equal byte for byte to those of run r26, so the
-abstract is still release 1.1's byte for byte (runs r19, r22, r24, r26 and
-r31).
+abstract is still release 1.1's byte for byte (runs r19, r22, r24, r26, r31
+and r32).
 
 .. include:: pin_order.rst
 
@@ -650,7 +650,7 @@ within one clock domain. They are stitched by location after placement, and
 in release 2.1 stitched again once the clock tree is built, so that the
 registers of one clock leaf follow each other (specification, section 7).
 The chains are given in the following table, from the shift simulation of
-``make scan-shift`` on the routed netlist of run r31 (24 chains, 2,249
+``make scan-shift`` on the routed netlist of run r32 (24 chains, 2,249
 shifts, 37,538 bits checked, no error) and the placement check of the same
 run, which found every one of the 16,438 scan registers stitched. An
 inverting chain gives at scan_out the complement of the bit shifted in.
@@ -723,7 +723,7 @@ The following points were not checked, or rest on an estimate.
   answers one edge early, but not one that answers one edge late, because
   every ck_mgt edge is also a ck_tsv edge.
 * The 48 spare cell clusters hold 720 cells, of which 96 are flops, and
-  every logic cell lies within 23.1 um of a cluster (run r31). Every spare
+  every logic cell lies within 23.1 um of a cluster (run r32). Every spare
   input is tied low, including the flops' clock and data, and every spare
   output is open. The spare flops are left out of the clock reports and the
   scan chains. A change that uses a spare flop on a crossing must choose the
