@@ -167,27 +167,27 @@ Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
 takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and for
 the difference in ck_core arrival between the two copies. The worst port
-slacks of release 2.1 (run r31) leave more, as the following table shows. A
+slacks of release 2.1 (run r32) leave more, as the following table shows. A
 positive skew means that the eastern copy receives ck_core later than the
 western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
 ================================  ==========  ==========================  =====
-pass_east output setup slack, SS  +153.4      pass_east[263]              r31
-pass_west input setup slack, SS   +121.0      pass_west[84]               r31
-Wire delay minus skew, at most    301.4       both, plus 27.0 of budget   r31
-pass_east output hold slack, FF   +53.6       pass_east[165]              r31
-pass_west input hold slack, FF    +1.7        pass_west[216]              r31
-Skew minus wire delay, at most    63.3        both, plus 8.0 uncertainty  r31
+pass_east output setup slack, SS  +153.5      pass_east[263]              r32
+pass_west input setup slack, SS   +120.9      pass_west[84]               r32
+Wire delay minus skew, at most    301.4       both, plus 27.0 of budget   r32
+pass_east output hold slack, FF   +53.9       pass_east[165]              r32
+pass_west input hold slack, FF    +1.4        pass_west[216]              r32
+Skew minus wire delay, at most    63.3        both, plus 8.0 uncertainty  r32
 ================================  ==========  ==========================  =====
 
 The worst bits differ on the two sides, so the sums are conservative. They
 hold for the sign-off driver and load, and the top's own timing replaces
-them. The port slacks come from the sign-off timing tables of run r31 by
+them. The port slacks come from the sign-off timing tables of run r32 by
 ``scripts/port_budgets.py`` (section 5.1). Release 2.1 repairs hold to lower
 margins than release 2.0 (specification, section 6.6), and pass_west keeps
-1.7 ps of hold at FF, against 20.1 ps in release 2.0 (run r26) and 9.4 ps in
+1.4 ps of hold at FF, against 20.1 ps in release 2.0 (run r26) and 9.4 ps in
 release 1.0 (run r12). The sum of 63.3 ps is 14.4 ps less than release
 2.0's.
 
@@ -476,7 +476,7 @@ are internal, so the top needs no constraint for them.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table, from sign-off of release 2.1 (run r31), by
+following table, from sign-off of release 2.1 (run r32), by
 ``scripts/port_budgets.py`` on sign-off's timing tables. Setup slack is at SS
 and hold slack at FF, with the sign-off driver, load, derates and uncertainty.
 Each figure is the worst of the endpoints whose worst path in the sign-off
@@ -486,19 +486,19 @@ beside it (run r26).
 =============  ========  ======  ==========  =========  =========  ==================  ==================
 Ports          Clock     Budget  Setup (ps)  Hold (ps)  Hold, r26  Worst setup at      Worst hold at
 =============  ========  ======  ==========  =========  =========  ==================  ==================
-host inputs    ck_core   375 ps  +74.1       +12.8      +22.5      host1_req_valid     host2_req_cmd[39]
-host outputs   ck_core   375 ps  +176.1      +46.6      +42.4      host3_req_ready     host2_rsp_data[66]
-dg inputs      ck_tsv    850 ps  +398.7      +32.7      +36.7      dg0_rdata_valid     dg2_rdata[151]
-dg outputs     ck_tsv    850 ps  +606.0      +40.4      +35.8      dg2_wdata[83]       dg3_rdata_credit
-pass_west      ck_core   470 ps  +121.0      +1.7       +20.1      pass_west[84]       pass_west[216]
-pass_east      ck_core   470 ps  +153.4      +53.6      +49.6      pass_east[263]      pass_east[165]
-scan_in        ck_core   235 ps  +353.3      +8.4       +22.1      scan_in[19]         scan_in[17]
-scan_out       ck_core   235 ps  +216.0      +98.3      +109.5     scan_out[20]        scan_out[10]
+host inputs    ck_core   375 ps  +73.9       +12.5      +22.5      host1_req_valid     host2_req_cmd[39]
+host outputs   ck_core   375 ps  +176.3      +46.9      +42.4      host3_req_ready     host2_rsp_data[66]
+dg inputs      ck_tsv    850 ps  +397.4      +32.9      +36.7      dg0_rdata_valid     dg2_rdata[151]
+dg outputs     ck_tsv    850 ps  +606.0      +40.0      +35.8      dg2_wdata[83]       dg3_rdata_credit
+pass_west      ck_core   470 ps  +120.9      +1.4       +20.1      pass_west[84]       pass_west[216]
+pass_east      ck_core   470 ps  +153.5      +53.9      +49.6      pass_east[263]      pass_east[165]
+scan_in        ck_core   235 ps  +353.2      +8.0       +22.1      scan_in[19]         scan_in[17]
+scan_out       ck_core   235 ps  +212.8      +98.5      +109.5     scan_out[21]        scan_out[10]
 =============  ========  ======  ==========  =========  =========  ==================  ==================
 
 Every budget is met, and every input group keeps less hold slack than in
 release 2.0 (section 2.3). pass_west[216] has the worst hold slack of the
-slice in both modes and at every corner, 1.7 ps at FF in func mode (section
+slice in both modes and at every corner, 1.4 ps at FF in func mode (section
 5.2).
 
 The scan ports are idle in functional mode, and are timed there at a quarter
