@@ -523,17 +523,17 @@ the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
 The worst slack of each model session of release 2.1 is given in the
-following table, in ps, beside sign-off of the same layout (both run r31).
+following table, in ps, beside sign-off of the same layout (both run r32).
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +51.7            -10.4           +60.8             +12.9
-func    TT      +218.4           -8.2            +216.1            +6.1
-func    FF      +286.0           -10.3           +269.5            +1.7
-shift   SS      +2286.5          -26.8           +2290.1           +15.9
-shift   TT      +2474.7          -15.2           +2476.5           +8.0
-shift   FF      +2575.7          -9.4            +2576.3           +2.4
+func    SS      +51.4            -11.2           +60.5             +13.0
+func    TT      +218.5           -7.8            +215.8            +6.0
+func    FF      +286.4           -9.7            +269.1            +1.4
+shift   SS      +2285.6          -27.1           +2289.3           +16.0
+shift   TT      +2474.6          -15.4           +2475.3           +6.9
+shift   FF      +2575.4          -10.1           +2576.5           +2.4
 ======  ======  ===============  ==============  ================  ===============
 
 At func SS the worst model setup path ends at u_ingress2.owed[4], which is
@@ -545,7 +545,7 @@ at u_pass.stage_west[216] at TT, loaded from pass_west[216], and at the scan
 input of u_host0.skid_data[77] at FF, the first register of chain 2, loaded
 from scan_in[2]. In shift mode it ends at u_die1.read_tag_q[0] at every
 corner. Sign-off, which drives every input with BUFx2_ASAP7_75t_R, gives
-every mode and corner 1.7 ps of hold or more, the worst at pass_west[216]
+every mode and corner 1.4 ps of hold or more, the worst at pass_west[216]
 throughout. Release 2.0's models read +2.8 to +4.0 ps of hold in func mode
 and -13.2 to -7.6 ps in shift mode (run r26).
 
@@ -562,7 +562,7 @@ The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
 1.05) to the model instances as well, as it does to its own cells. With those
 derates, the models agree with the flat timing within 2.1 ps at every bit and
-corner at the pass-through of two copies (section 2.4, run r31). Without them,
+corner at the pass-through of two copies (section 2.4, run r32). Without them,
 the models read 18 to 30 ps more slack than the flat timing (run r13).
 
 6 Power
