@@ -280,16 +280,16 @@ slice's must take the new clock tree arcs given below.
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps, from sign-off's clocks check of release 2.1 (run r31).
+table, in ps, from sign-off's clocks check of release 2.1 (run r32).
 Release 2.0 had 257.1, 279.1, 291.5 and 259.6 ps at SS (run r26).
 
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
 ========  ======  ======  ======  =====
-ck_core   257.5   193.4   159.2   r31
-ck_tsv    280.4   210.1   172.7   r31
-ck_mgt    291.3   218.3   179.1   r31
-scan_clk  260.5   195.5   160.7   r31
+ck_core   257.6   193.5   159.3   r32
+ck_tsv    280.8   210.5   173.0   r32
+ck_mgt    291.3   218.3   179.1   r32
+scan_clk  260.7   195.6   160.8   r32
 ========  ======  ======  ======  =====
 
 For the top's clock tree the models carry the slice's tree as
@@ -322,17 +322,17 @@ pin. The forwarded clocks leave the slice later than that reference. The
 following table gives their late arrival at the ck_tsv_out{g} pins, with the
 constraints' derates, and its difference to the ck_tsv reference arrival of
 section 4.1, in ps, from ``make forwarded-clocks`` on the routed layout of run
-r31 with sign-off's parasitics. The last column gives the difference at SS of
+r32 with sign-off's parasitics. The last column gives the difference at SS of
 release 2.0 (run r26).
 
 =============  ======  ======  ======  ======  ==========
 Clock          SS      After   FF      After   After at
                        ck_tsv          ck_tsv  SS, r26
 =============  ======  ======  ======  ======  ==========
-ck_tsv_out0    363.7   83.3    218.2   45.5    64.4
-ck_tsv_out1    347.2   66.8    206.5   33.8    49.8
-ck_tsv_out2    353.4   73.0    211.9   39.2    47.2
-ck_tsv_out3    339.8   59.4    201.0   28.3    43.9
+ck_tsv_out0    363.6   82.8    218.0   45.0    64.4
+ck_tsv_out1    347.4   66.6    206.7   33.7    49.8
+ck_tsv_out2    353.4   72.6    211.9   38.9    47.2
+ck_tsv_out3    340.0   59.2    201.0   28.0    43.9
 =============  ======  ======  ======  ======  ==========
 
 A die register clocked from ck_tsv_out{g} therefore has that much less than
@@ -340,7 +340,7 @@ A die register clocked from ck_tsv_out{g} therefore has that much less than
 slice. The control lane gates that drive the forwarded clocks are ICGx3 and
 ICGx5 cells in release 2.1, where release 2.0 used ICGx8DC, and the
 forwarded clocks leave 17 to 27 ps later at SS than in release 2.0 (runs r26
-and r31).
+and r32).
 
 The registers behind every dg port are ck_tsv registers, which load on every
 second ck_core edge. Every arc of the models refers to the ck_core pin, so
