@@ -572,7 +572,7 @@ VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
 with ideal supplies at its M7 pins, are given in the following table, from
-sign-off of release 2.1 (run r31).
+sign-off of release 2.1 (run r32).
 
 ==============================  ============================================
 Item                            Value
@@ -580,12 +580,11 @@ Item                            Value
 Power, workload at SS           105.6 mW, 71.8 mW of it in the SRAMs,
                                 2.28 mW leakage (estimate)
 Supply current at 0.63 V        168 mA (estimate)
-Static drop, VDD                11.6 mV, 1.85% of 0.63 V, at
-                                sram_clock17709 (202.4, 128.3 um)
+Static drop, VDD                12.6 mV, 2.01% of 0.63 V, at _068635_
+                                (202.3, 130.4 um) (estimate)
+Static drop, VSS                13.0 mV, 2.07% of 0.63 V, at
+                                sram_clock17700 (46.5, 126.9 um)
                                 (estimate)
-Static drop, VSS                20.5 mV, 3.26% of 0.63 V, at
-                                lane_leaf_u_die0_g_read_lane_4_u_tsv_gate_u_cell
-                                (46.4, 126.9 um) (estimate)
 ==============================  ============================================
 
 Release 2.0 drew 106.4 mW on the same workload (run r26).
@@ -593,26 +592,34 @@ Release 2.0 drew 106.4 mW on the same workload (run r26).
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
 limit that the slice uses is given in the following table (release 2.1, run
-r31), with release 2.0's drop beside it (run r26).
+r32), with release 2.0's drop beside it (run r26).
 
 ======  ===========  ==================  ===============================  ===========
 Rail    Slice drop   Share of the limit  Left for the top, to the M7      Slice drop,
                                          pins                             r26
 ======  ===========  ==================  ===============================  ===========
-VDD     1.85%        62%                 1.15%, 7.3 mV                    2.17%
-VSS     3.26%        109%                none, 1.6 mV over the limit      1.85%
+VDD     2.01%        67%                 0.99%, 6.3 mV                    2.17%
+VSS     2.07%        69%                 0.93%, 5.9 mV                    1.85%
 ======  ===========  ==================  ===============================  ===========
 
-The VSS drop of run r31 is over the specification's limit, and sign-off's IR
-check failed on it (section 1). It lies at the ck_core leaf buffers of u_die0
-read lanes 4 and 5 (BUFx8 and BUFx10), which sit side by side at the east end
-of a row, against the read queue SRAM of u_ingress0. Until the slice's own
-VSS drop is below the limit, the base die has no VSS drop left for it. On VDD
-the base die may lose up to 1.15% up to the M7 pins of every copy, with all
-sixteen copies drawing their current at once. The slice's figure counts each
-SRAM at its Liberty power plus the specification's macro power, about twice
-what the macros draw (run r09), so it is pessimistic, and a top that budgets
-with it keeps that margin.
+The base die may lose up to 0.99% on VDD and 0.93% on VSS up to the M7 pins
+of every copy, with all sixteen copies drawing their current at once. The
+slice's figure counts each SRAM at its Liberty power plus the
+specification's macro power, about twice what the macros draw (run r09), so
+it is pessimistic, and a top that budgets with it keeps that margin.
+
+The first full run of release 2.1 (run r31) found 3.26% (20.5 mV) on VSS, over
+the specification's limit, and its IR check failed. The worst point was at the
+ck_core leaf buffers of u_die0 read lanes 4 and 5 (BUFx8 and BUFx10), which
+stood side by side in the last sites of a row whose east end meets the read
+queue SRAM of u_ingress0. That end of the row's M1 rail lies farthest from the
+straps. The ECO stage therefore moves every lane leaf buffer and gate that
+stands at a row end within 3 um of an SRAM 6 um along its row, as it already
+did for the SRAM clock buffers. It moved 13 lane cells in run r32, which
+brought the VSS drop to 2.07% and moved the VDD drop from 1.85% to 2.01%, at
+the same power. The worst VSS point is now the clock buffer of the write data
+queue SRAM of u_egress0, at nearly the same place in that row. The move costs
+37 more crossing pairs outside the window at FF (section 4.4).
 
 7 Resets
 ========
