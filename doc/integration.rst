@@ -18,13 +18,17 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 2.1 as laid out by run r31, ``make signoff
-SIGNOFF_ARGS=--record`` on a clean checkout of commit d781d68. The run ended
-in SIGNOFF FAIL and FULL RUN FAIL. Sign-off passed 27 checks and failed only
-the IR check, on a VSS drop of 3.26% against the specification's 3% (section
-6), so release 2.1 is not signed off. The plan's crossing window is missed at
-76 pairs at SS and 59 at FF (section 4.4), which the specification's 60 ps
-limit does not judge and which stays listed as open.
+This document describes release 2.1 as laid out by run r32, ``make signoff``
+on a clean checkout of commit c009cfa. The run ended in SIGNOFF PASS and FULL
+RUN PASS. Every sign-off check passed or had nothing to judge, and every own
+report passed, so release 2.1 is signed off by run r32. Its layout differs
+from that of run r31, the first full run of release 2.1, only in the ECO
+stage, which now moves the lane cells at a row end beside an SRAM. Run r31
+failed sign-off on a VSS drop of 3.26% against the specification's 3%, and
+run r32 has 2.07% (section 6). Run r32 was made without ``--release``. The
+plan's crossing window is missed at 64 pairs at SS and 96 at FF (section
+4.4), which the specification's 60 ps limit does not judge and which stays
+listed as open.
 
 Release 2.1 is a new layout of the RTL of release 2.0, in which only the die
 control lanes are split (specification, section 2.2), and every port and
@@ -39,19 +43,20 @@ each of the 8 write lanes and 8 read lanes of 32 bits. ck_mgt keeps its 5
 gates, so the slice has 77 divider gates. The scan chains are stitched again
 on the built clock tree, and hold is repaired with the kit's delay cells to
 margins derived from measured losses (specification, sections 6.6 and 7). The
-routed netlist of run r31 holds 5,545 hold cells, against 17,822 in release
+routed netlist of run r32 holds 5,545 hold cells, against 17,822 in release
 2.0 (run r26), as counted by ``scripts/hold_buffers.py``. The configuration
 unit reads the link state one ck_core edge later than release 1.1 (interface
 document, section 6.2), and clusters of spare cells are placed over the core.
 
-Release 2.0 (commit 02d5406) was signed off by run r26, release 1.1 (commit
-4a56831) by run r15, and release 1.0 (commit 39fcfa1) by run r13. Release
-1.1 is release 1.0 with ECO 1, a functional patch of six gates in the
-configuration hand-over of host port 0, which release 2.0 took into the RTL.
-Each table names the run of its figures: r12 and r13 measured release 1.0,
-r15 release 1.1, r19 to r26 release 2.0 and r31 release 2.1. Release 2.0's
-figures (run r26) are given beside release 2.1's where the change matters at
-the top.
+Release 2.1 (commit c009cfa) is signed off by run r32, release 2.0 (commit
+02d5406) by run r26, release 1.1 (commit 4a56831) by run r15, and release 1.0
+(commit 39fcfa1) by run r13. Release 1.1 is release 1.0 with ECO 1, a
+functional patch of six gates in the configuration hand-over of host port 0,
+which release 2.0 took into the RTL. Each table names the run of its figures:
+r12 and r13 measured release 1.0, r15 release 1.1, r19 to r26 release 2.0 and
+r31 and r32 release 2.1. Run r31's figures are given only where they explain
+the ECO stage's correction (sections 4.4 and 6). Release 2.0's figures (run
+r26) are given beside release 2.1's where the change matters at the top.
 
 The hand-off views are written by ``make views`` from the routed database
 (``build/layout/6_final.odb``), as listed in the following table.
@@ -80,29 +85,30 @@ Item                   Release 2.1                     Action at the top
 =====================  ==============================  ===========================
 Outline and abstract   LEF equal to release 2.0's      none
                        byte for byte, and so to
-                       release 1.1's (runs r26, r31)
+                       release 1.1's (runs r26, r32)
 Pin order              that of releases 1.1 and 2.0    none
                        (section 3)
 Ports and behaviour    unchanged                       none
 dg multicycle lines    unchanged, timed again on the   none
-                       models of run r31 (section
+                       models of run r32 (section
                        4.2)
 Timing models          new, from the layout of         read all six models again
-                       run r31
-Clock insertion, skew  clock tree arcs 9 to 14 ps      use the new clock tree arcs
+                       run r32
+Clock insertion, skew  clock tree arcs 10 to 14 ps     use the new clock tree arcs
                        later at SS (section 4.1)
 Forwarded clocks       smaller gates, 17 to 27 ps      use the new arrivals
                        later at SS (section 4.2)
-Hold figures           lower, 1.7 ps at pass_west      time hold again with the
-                       and 8.4 ps at scan_in at FF     models
+Hold figures           lower, 1.4 ps at pass_west      time hold again with the
+                       and 8.0 ps at scan_in at FF     models
                        in sign-off (section 5)
-IR drop                VSS drop 3.26%, over the        the base die has no VSS
-                       limit (section 6)               drop left to budget
+IR drop                VDD 2.01% and VSS 2.07%,        budget the base die with
+                       against 2.17% and 1.85% in      0.99% on VDD and 0.93% on
+                       release 2.0 (section 6)         VSS
 Spare cells            48 clusters of 720 cells, in    none
                        place of 58 of 870 (section 9)
 Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
-                       window missed at 76 pairs
-                       at SS and 59 at FF, all in
+                       window missed at 64 pairs
+                       at SS and 96 at FF, all in
                        read lanes (section 4.4)
 =====================  ==============================  ===========================
 
