@@ -654,6 +654,14 @@ that is not a lane's. The branch keeps the pin's clock early, which meets the
 SRAM's 50 ps input hold without long buffer chains, and keeps the macro's load
 off the lane nets.
 
+A strong clock cell in the last sites of a row that ends at an SRAM draws its
+current from the far end of the row's M1 rail. The ECO stage therefore moves
+each SRAM clock buffer 6 um further from its SRAM's centre (VDD drop 3.13% in
+run r24, 2.17% in run r26), and each lane leaf buffer and gate within 3 um of
+an SRAM 6 um along its row, away from it (VSS drop 3.26% in run r31, 2.07% in
+run r32). The move comes after the lane choice, and put the clock pin slew at
+TT of u_die1 write lane 6 at 57.0 ps (run r32).
+
 6.4 Routing rule
 ----------------
 
