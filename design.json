@@ -2,6 +2,7 @@
   "top": "xbar_slice",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/mode_buffer.sv",
     "rtl/clock_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_2ff.sv",

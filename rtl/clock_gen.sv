@@ -9,6 +9,7 @@ module clock_gen (
     input  logic       rst_sync_n,
     input  logic       reset_done,
     output logic       clk_root,
+    output logic       scan_mode_held,
     output logic       tsv_next_early,
     output logic       mgt_next_early,
     output logic       output_hold,
@@ -29,16 +30,25 @@ module clock_gen (
     // Root clock
     // ------------------------------------------------------------------------
 
+    // The root switch alone takes scan_mode as an asynchronous pin. Every
+    // other reader takes it behind this buffer, where each mode's
+    // constraints hold it.
+    mode_buffer u_scan_mode_buffer (
+        .a (scan_mode),
+        .y (scan_mode_held)
+    );
+
     clock_mux u_root_mux (
-        .clk0   (ck_core),
-        .clk1   (scan_clk),
-        .select (scan_mode),
-        .clk    (clk_root)
+        .clk0        (ck_core),
+        .clk1        (scan_clk),
+        .select      (scan_mode),
+        .select_held (scan_mode_held),
+        .clk         (clk_root)
     );
 
     sync_2ff u_scan_sync (
         .clk (clk_root),
-        .d   (scan_mode),
+        .d   (scan_mode_held),
         .q   (scan_sync)
     );
 

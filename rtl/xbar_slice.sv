@@ -131,6 +131,7 @@ module xbar_slice #(
     // ------------------------------------------------------------------------
 
     logic            clk_root;
+    logic            scan_mode_held;
     logic            tsv_next_early;
     logic            mgt_next_early;
     logic            output_hold;
@@ -154,6 +155,7 @@ module xbar_slice #(
         .rst_sync_n        (rst_sync_n),
         .reset_done        (reset_done),
         .clk_root          (clk_root),
+        .scan_mode_held    (scan_mode_held),
         .tsv_next_early    (tsv_next_early),
         .mgt_next_early    (mgt_next_early),
         .output_hold       (output_hold),
@@ -281,7 +283,7 @@ module xbar_slice #(
         .host_hold       (host_hold),
         .mgt_reset       (mgt_reset),
         .mgt_next_early  (mgt_next_early),
-        .scan_mode       (scan_mode),
+        .scan_mode       (scan_mode_held),
         .output_hold     (output_hold),
         .req_valid       (host0_req_valid),
         .req_ready       (host0_req_ready),
@@ -328,7 +330,7 @@ module xbar_slice #(
         .host_hold       (host_hold),
         .mgt_reset       (mgt_reset),
         .mgt_next_early  (mgt_next_early),
-        .scan_mode       (scan_mode),
+        .scan_mode       (scan_mode_held),
         .output_hold     (output_hold),
         .req_valid       (host1_req_valid),
         .req_ready       (host1_req_ready),
@@ -375,7 +377,7 @@ module xbar_slice #(
         .host_hold       (host_hold),
         .mgt_reset       (mgt_reset),
         .mgt_next_early  (mgt_next_early),
-        .scan_mode       (scan_mode),
+        .scan_mode       (scan_mode_held),
         .output_hold     (output_hold),
         .req_valid       (host2_req_valid),
         .req_ready       (host2_req_ready),
@@ -422,7 +424,7 @@ module xbar_slice #(
         .host_hold       (host_hold),
         .mgt_reset       (mgt_reset),
         .mgt_next_early  (mgt_next_early),
-        .scan_mode       (scan_mode),
+        .scan_mode       (scan_mode_held),
         .output_hold     (output_hold),
         .req_valid       (host3_req_valid),
         .req_ready       (host3_req_ready),
@@ -470,7 +472,7 @@ module xbar_slice #(
     ) u_map0 (
         .clk            (clk_root),
         .mgt_next_early (mgt_next_early),
-        .scan_mode      (scan_mode),
+        .scan_mode      (scan_mode_held),
         .map_reset      (map_reset[0]),
         .write          (map_write[0]),
         .index          (map_index),
@@ -506,7 +508,7 @@ module xbar_slice #(
     ) u_map1 (
         .clk            (clk_root),
         .mgt_next_early (mgt_next_early),
-        .scan_mode      (scan_mode),
+        .scan_mode      (scan_mode_held),
         .map_reset      (map_reset[1]),
         .write          (map_write[1]),
         .index          (map_index),
@@ -542,7 +544,7 @@ module xbar_slice #(
     ) u_map2 (
         .clk            (clk_root),
         .mgt_next_early (mgt_next_early),
-        .scan_mode      (scan_mode),
+        .scan_mode      (scan_mode_held),
         .map_reset      (map_reset[2]),
         .write          (map_write[2]),
         .index          (map_index),
@@ -578,7 +580,7 @@ module xbar_slice #(
     ) u_map3 (
         .clk            (clk_root),
         .mgt_next_early (mgt_next_early),
-        .scan_mode      (scan_mode),
+        .scan_mode      (scan_mode_held),
         .map_reset      (map_reset[3]),
         .write          (map_write[3]),
         .index          (map_index),
@@ -667,7 +669,7 @@ module xbar_slice #(
     die_port u_die0 (
         .clk             (clk_root),
         .tsv_next_early  (tsv_next_early),
-        .scan_mode       (scan_mode),
+        .scan_mode       (scan_mode_held),
         .output_hold     (output_hold_group[0]),
         .tsv_reset       (tsv_reset[0]),
         .tsv_reset_lane  (tsv_reset_lane[0]),
@@ -750,7 +752,7 @@ module xbar_slice #(
     die_port u_die1 (
         .clk             (clk_root),
         .tsv_next_early  (tsv_next_early),
-        .scan_mode       (scan_mode),
+        .scan_mode       (scan_mode_held),
         .output_hold     (output_hold_group[1]),
         .tsv_reset       (tsv_reset[1]),
         .tsv_reset_lane  (tsv_reset_lane[1]),
@@ -833,7 +835,7 @@ module xbar_slice #(
     die_port u_die2 (
         .clk             (clk_root),
         .tsv_next_early  (tsv_next_early),
-        .scan_mode       (scan_mode),
+        .scan_mode       (scan_mode_held),
         .output_hold     (output_hold_group[2]),
         .tsv_reset       (tsv_reset[2]),
         .tsv_reset_lane  (tsv_reset_lane[2]),
@@ -916,7 +918,7 @@ module xbar_slice #(
     die_port u_die3 (
         .clk             (clk_root),
         .tsv_next_early  (tsv_next_early),
-        .scan_mode       (scan_mode),
+        .scan_mode       (scan_mode_held),
         .output_hold     (output_hold_group[3]),
         .tsv_reset       (tsv_reset[3]),
         .tsv_reset_lane  (tsv_reset_lane[3]),
@@ -1007,7 +1009,7 @@ module xbar_slice #(
         .clk            (clk_root),
         .tsv_next_early (tsv_next_early),
         .mgt_next_early (mgt_next_early),
-        .scan_mode      (scan_mode),
+        .scan_mode      (scan_mode_held),
         .ck_mgt         (ck_mgt),
         .mgt_reset      (mgt_reset_config),
         .mgt_reset_map  (mgt_reset_map),

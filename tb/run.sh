@@ -59,13 +59,16 @@ fi
 bench=(tb/xbar_tb_pkg.sv tb/host_agent.sv tb/die_agent.sv tb/xbar_slice_tb.sv)
 
 # The kit's own model of the clock gate relies on timing checks that the
-# simulator ignores, so a behavioural one stands in for it.
+# simulator ignores, so a behavioural one stands in for it, beside a buffer.
 cat > "$build/cells.sv" <<'EOF'
 `timescale 1ns/1ps
 module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable;
   always_latch if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+endmodule
+module BUFx2_ASAP7_75t_R (output logic Y, input logic A);
+  assign Y = A;
 endmodule
 EOF
 

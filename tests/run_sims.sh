@@ -16,6 +16,7 @@ OUT=${OUT:-build/sims}
 SEEDS=${SEEDS:-"1 2 3 4 5 6 7 8"}
 KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 CELLS=$KIT/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BUFFERS=$KIT/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 RAMS="$ROOT/tb/models/fakeram7_64x256.sv $ROOT/tb/models/fakeram7_128x64.sv"
 
 passed=0
@@ -50,7 +51,7 @@ divider() {
     if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
             --x-initial unique --x-assign unique -Mdir "$work/obj" -I"$ROOT/tests" \
             --top-module divider_phase_tb -o divider \
-            "$ROOT/tests/divider_phase_tb.sv" "$rtl"/*.sv $RAMS -v "$CELLS" \
+            "$ROOT/tests/divider_phase_tb.sv" "$rtl"/*.sv $RAMS -v "$CELLS" -v "$BUFFERS" \
             > "$work/build.log" 2>&1; then
         echo "divider phase build failed, see $work/build.log"
         return 1
@@ -88,6 +89,8 @@ four_state() {
         echo $RAMS | tr ' ' '\n'
         echo "-v"
         echo "$CELLS"
+        echo "-v"
+        echo "$BUFFERS"
     } > "$work/files.f"
     if [ -n "${FOUR_STATE_SIM:-}" ]; then
         command=$(make -s -f /dev/null --eval 'print-four-state-sim: ; @echo $(FOUR_STATE_SIM)' print-four-state-sim \
