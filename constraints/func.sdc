@@ -6,13 +6,15 @@
 # Mode
 # ------------------------------------------------------------------------------
 
-# Functional mode holds the root mux on ck_core and the divider gates on their
-# enables, and keeps every scan flop on its functional data input.
-set_case_analysis 0 [get_ports scan_mode]
+# Functional mode keeps the divider gates on their enables and every scan
+# flop on its functional data input. scan_mode is held at its buffer in
+# clock_gen, which every reader but the root switch sits behind, so that the
+# switch's synchronizer keeps its asynchronous input.
+set_case_analysis 0 [get_pins u_clock_gen.u_scan_mode_buffer.u_cell/Y]
 set_case_analysis 0 [get_ports scan_en]
 
-# scan_clk must be held low outside scan test. The root mux stops it in this
-# mode in any case, so the value changes no path.
+# scan_clk must be held low outside scan test. The root switch passes it only
+# in scan mode in any case, so the value changes no path.
 set_case_analysis 0 [get_ports scan_clk]
 
 # ------------------------------------------------------------------------------
@@ -29,7 +31,7 @@ set_clock_uncertainty -hold  8.0  [get_clocks ck_core]
 # ck_tsv
 # ------------------------------------------------------------------------------
 
-# ck_tsv is the output of the 68 local die-port gates, one for each crossing
+# ck_tsv is the output of the 72 local die-port gates, one for each crossing
 # lane, each passing every second ck_core pulse, so it rises on ck_core rising
 # edges with one ck_core high phase. The pattern finds the lane gates too.
 create_generated_clock -name ck_tsv -source [get_ports ck_core] -master_clock ck_core \
@@ -129,3 +131,14 @@ set_output_delay {*}$tsv -min 0.0   $die_out
 set resets [get_ports {rst_n rst_mgt_n rst_tsv_n}]
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# ------------------------------------------------------------------------------
+# Root switch
+# ------------------------------------------------------------------------------
+
+# scan_mode clears the root switch's ck_core enable synchronizer at once and
+# its release is taken on the second ck_core edge, like a reset. The path is
+# bounded to one ck_core period without the clock tree, and its hold check is
+# dropped.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_mode]
+set_false_path -hold -from [get_ports scan_mode]

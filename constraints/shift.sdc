@@ -6,12 +6,12 @@
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode selects scan_clk at the root mux, opens every divider gate through
-# its test enable and puts every scan flop on its scan input.
+# Shift mode selects scan_clk at the root switch, opens every divider gate
+# through its test enable and puts every scan flop on its scan input.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The root mux stops ck_core in this mode, so it is taken as held low. The
+# The root switch stops ck_core in this mode, so it is taken as held low. The
 # value changes no path.
 set_case_analysis 0 [get_ports ck_core]
 

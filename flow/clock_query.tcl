@@ -70,6 +70,7 @@ proc clock_latencies {scene} {
             set inst [$pin instance]
             if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
             if {[string match ICG* [get_property [get_lib_cells -of_objects $inst] name]]} continue
+            if {[string match $::root_switch_pattern [get_full_name $inst]]} continue
             set latency [register_latency $pin $scene]
             if {$latency ne ""} { dict set found [get_name $clock] [get_full_name $inst] $latency }
         }

@@ -19,25 +19,32 @@ read_tree_constraints $::env(SDC) extracted
 # Figures
 # ------------------------------------------------------------------------------
 
-# The test ports are held by case analysis in both modes, and a net that
+# The test inputs are held by case analysis in both modes, and a net that
 # carries a constant gets no slew, so their trees' slew, capacitance and
 # fanout are counted and repaired with the case analysis lifted. Sign-off's
-# electrical check counts those nets.
-set test_ports {scan_mode scan_en}
+# electrical check counts those nets. The func constraints hold scan_mode at
+# its buffer in clock_gen, behind the root switch, and shift at the port.
+set test_points [list [get_ports scan_en] [get_ports scan_mode] \
+                     [get_pins u_clock_gen.u_scan_mode_buffer.u_cell/Y]]
+
+proc test_point_pin {object} {
+    if {[get_property $object object_type] eq "port"} { return [sta::get_port_pin $object] }
+    return $object
+}
 
 proc lift_test_case {} {
     set values {}
-    foreach port $::test_ports {
-        set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
-        if {$value ni {0 1}} { error "ECO: $port has no case value in the mode's constraints" }
-        lappend values $port $value
+    foreach object $::test_points {
+        set value [sta::pin_case_logic_value [test_point_pin $object]]
+        if {$value in {0 1}} { lappend values $object $value }
     }
-    unset_case_analysis [get_ports $::test_ports]
+    if {[llength $values] < 4} { error "ECO: scan_en and scan_mode need case values in the mode's constraints" }
+    foreach {object value} $values { unset_case_analysis $object }
     return $values
 }
 
 proc restore_test_case {values} {
-    foreach {port value} $values { set_case_analysis $value [get_ports $port] }
+    foreach {object value} $values { set_case_analysis $value $object }
 }
 
 # One line of the summary table for the single corner of a measuring session.

@@ -93,4 +93,8 @@ set place_density 0.60
 # to the lane's centroid before legalization, so that every lane is one
 # cluster under a single leaf buffer and gate.
 set divider_gate_patterns {*.u_tsv_gate.u_cell *.u_mgt_gate.u_cell}
+
+# The root switch's enable synchronizer is clocked ahead of the root and
+# talks only to the switch's own gate, so no tree figure counts it.
+set root_switch_pattern {u_clock_gen.u_root_mux.*}
 set lane_pull     0.7

@@ -41,9 +41,8 @@ set clock_regions {
 # own below its driver. Driven directly, the mapping table gates reached
 # 81.7 ps of clock pin slew at TT in ICGx8DC with 128 registers and the
 # configuration lane's leaf 79.7 ps in BUFx12f with 109, against sign-off's
-# 60 ps bar, so the bound lies below them. The die control lanes (56 and 56)
-# stay direct: with trees on both sides, hung one level higher, their shift
-# mode hold repair on global routes stopped on congestion in a trial.
+# 60 ps bar, so the bound lies below them. The die control and command lanes,
+# with 28 or 29 registers a side, stay direct.
 set lane_parent_cell      BUFx4_ASAP7_75t_L
 set lane_leaf_cell        BUFx6f_ASAP7_75t_L
 set lane_gate_cell        ICGx4_ASAP7_75t_L

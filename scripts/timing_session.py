@@ -74,8 +74,18 @@ def read(table):
     return sinks, unclocked, pairs, endpoints, missed, spares
 
 
+# The root switch's enable synchronizer is clocked ahead of the root and
+# talks only to the switch's own gate, so no tree figure counts it.
+ROOT_SWITCH_PREFIX = "u_clock_gen.u_root_mux."
+
+
+def ahead_of_root(register):
+    return register.replace("\\", "").startswith(ROOT_SWITCH_PREFIX)
+
+
 def domains(sinks):
     grouped = defaultdict(list)
     for register, sink in sinks.items():
-        grouped[sink["clock"]].append(register)
+        if not ahead_of_root(register):
+            grouped[sink["clock"]].append(register)
     return grouped

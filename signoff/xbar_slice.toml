@@ -80,6 +80,12 @@ from   = ["rst_n", "rst_tsv_n", "rst_mgt_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into its own 2-stage reset synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from   = ["scan_mode"]
+modes  = ["func"]
+reason = "scan_mode clears the root switch's 2-stage ck_core enable synchronizer at once, which releases it on ck_core edges; every other reader takes the pin behind the buffer that the func constraints hold"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
