@@ -56,9 +56,33 @@ scan_clk  port, south edge                4.0          every scan register, shif
 ========  ==============================  ===========  ==============================================
 
 The clock generator ``clock_gen`` sits at the south edge beside the ck_core
-pin. Its clock mux (``clock_mux``) gives the root clock, which is scan_clk
-while scan_mode is high and ck_core otherwise. The root drives the ck_core
-tree directly.
+pin. Its root switch (``clock_mux``) gives the root clock, which is scan_clk
+while scan_mode is high and ck_core otherwise, and which drives the ck_core
+tree directly. Each clock passes the switch through a gate that takes its
+enable only while that clock is low, so the switch never cuts a pulse or adds
+an edge, and it completes with ck_core running or stopped low.
+
+* ck_core passes an integrated clock gate. Its enable comes from a 2-stage
+  synchronizer (``reset_sync``) that scan_mode clears at once and that is
+  released on the second ck_core rising edge after scan_mode falls. A rise of
+  scan_mode therefore drops ck_core at once while it is low and otherwise at
+  its next falling edge. Counting the first ck_core rising edge after
+  scan_mode falls as edge 1, the first ck_core edge on the root is edge 3.
+  The synchronizer is clocked by ck_core or scan_clk, which is low outside
+  scan, while scan_mode holds it clear inside scan.
+* scan_clk passes an AND gate enabled by scan_mode. This is clean because
+  scan_mode changes only while scan_clk is low. The first scan_clk rising
+  edge comes at least 1 ns after scan_mode rises, when the last ck_core pulse
+  has ended, and scan_clk stays low for at least 1 ns after scan_mode falls
+  (interface document, section 7.2).
+
+scan_mode is asynchronous to ck_core. The switch takes it directly, and every
+other reader takes it behind the buffer ``u_scan_mode_buffer``, at which the
+func constraints hold it (2.4). A rise of scan_mode within the setup and hold
+window of the ck_core gate's latch at a ck_core rising edge can shorten that
+last ck_core pulse, as at any clock gate with an asynchronous enable. The scan
+session that follows leaves every register arbitrary until rst_n in any case
+(4.3).
 
 2.2 Divider and local gates
 ---------------------------
@@ -159,9 +183,11 @@ the gates act as if the edge before the new phase had been a coincident ck_tsv
 and ck_mgt edge. The realigning edge is never a divided edge. From any phase
 this load only lengthens the current ck_tsv and ck_mgt periods, by 0 to 3
 ck_core cycles, and never shortens one. Counting the first ck_core edge after
-the pin rises (or after scan_mode falls) as edge 1, the new phase starts at
-edge 5, the first ck_tsv edge is edge 6 and the first ck_mgt edge is edge 8,
-the same after reset and after scan. The reset controller releases every domain
+the pin rises as edge 1, the new phase starts at edge 5, the first ck_tsv edge
+is edge 6 and the first ck_mgt edge is edge 8. After scan_mode falls the root
+starts at edge 3 (2.1), so the new phase starts at edge 7, the first ck_tsv
+edge is edge 8 and the first ck_mgt edge is edge 10, in whichever ck_core
+phase scan_mode falls. The reset controller releases every domain
 on a fixed phase (4.2), so the slice's behaviour after reset is the same from
 any start state.
 
@@ -169,7 +195,10 @@ any start state.
 -------------------------
 
 The two modes are ``func`` (scan_mode 0, scan_en 0) and ``shift`` (scan_mode 1,
-scan_en 1), each with its own SDC. ck_tsv and ck_mgt are created once each as
+scan_en 1), each with its own SDC. The func SDC holds scan_mode at
+``u_scan_mode_buffer``, so the pin's path into the root switch's synchronizer
+stays timed as an asynchronous input, bounded to one ck_core period without
+the clock tree and with no hold check, like the reset pins. ck_tsv and ck_mgt are created once each as
 generated clocks on all their gate outputs with ``-edges {1 2 5}`` and
 ``{1 2 9}`` of ck_core, and ck_tsv_out0 to ck_tsv_out3 as generated clocks on
 their output ports. Setup uncertainty is 3% of each period and hold
