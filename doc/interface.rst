@@ -373,10 +373,12 @@ pass_east              \-          \-          \-
 
 The release of each reset follows exact rules, so that the first access
 after it can be placed on its edge. Edges are ck_core rising edges, and edge 1
-after a pin change is the first rising edge after it. After rst_n the ck_mgt
-edges are edges 8, 12, 16 and so on after the rst_n pin rose (section 2.3 of
-the specification), and the ck_tsv edges are every second edge from edge 6,
-so the host can count both. The rules are given in the following table.
+after a pin change is the first rising edge after it. An output is low or high
+from edge n, and appears at edge n, when edge n is the first edge that samples
+it so. After rst_n the ck_mgt edges are edges 8, 12, 16 and so on after the
+rst_n pin rose (section 2.3 of the specification), and the ck_tsv edges are
+every second edge from edge 6, so the host can count both. The rules are given
+in the following table.
 
 ===========  ==============================================================================
 Reset        Release
