@@ -377,8 +377,9 @@ after a pin change is the first rising edge after it. An output is low or high
 from edge n, and appears at edge n, when edge n is the first edge that samples
 it so. After rst_n the ck_mgt edges are edges 8, 12, 16 and so on after the
 rst_n pin rose (section 2.3 of the specification), and the ck_tsv edges are
-every second edge from edge 6, so the host can count both. The rules are given
-in the following table.
+every second edge from edge 6, so the host can count both. An rst_n pin that
+falls again before edge 3 leaves the divider phase as it was. The rules are
+given in the following table.
 
 ===========  ==============================================================================
 Reset        Release
@@ -387,7 +388,8 @@ rst_n        The first beat can be taken at edge 18 after the pin rises, whateve
              length and the divider phase. After a scan session the output hold is released
              one edge later, and the first beat can be taken at edge 19. The output hold
              powers up unknown, so after the first rst_n from power-up the first beat can
-             be taken at edge 18 or 19.
+             be taken at edge 18 or 19. In all these cases dg{g}_link_ready is high again
+             after the ck_tsv edge 18.
 rst_tsv_n    The die link reset rises at the first ck_tsv edge at or after edge 5 after the
              pin falls (edge E), and falls at the first ck_tsv edge (edge F) that is both at
              least 4 edges after E and at or after edge 4 after the pin rises.
