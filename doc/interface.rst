@@ -403,6 +403,10 @@ rst_mgt_n    The management reset rises at the first ck_mgt edge at or after edg
 ===========  ==============================================================================
 
 With rst_tsv_n the host ports keep taking requests until the queues are full.
+A group without command credits takes commands until it holds 128 of them or
+64 writes, and each port's own registers then hold up to three more requests,
+four beats at most.
+
 With rst_mgt_n a configuration packet that had reached the configuration unit
 and was not yet answered is answered exactly once, with CFG_OK if it finished
 before the domain reset and with ABORT otherwise. A packet reaches the
