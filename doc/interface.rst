@@ -243,9 +243,10 @@ The link is up while both are high at a ck_tsv edge. The rules are:
 * When the link comes up, the die grants its command credits afresh and the
   slice grants its free read queue space (5.3).
 * When the link goes down, every read sent on it and not answered is lost.
-  The slice answers each such read on its host port with LINK_ABORT, before
-  the group sends a new command. A write sent before the link went down may
-  or may not have been performed.
+  The slice answers each such read with LINK_ABORT, which reaches its host
+  port before the group sends a new command, and appears once the host has
+  taken the beats ahead of it. A write sent before the link went down may or
+  may not have been performed.
 * Commands still queued in the slice when the link goes down are kept, and are
   sent once the link is up again.
 
@@ -258,11 +259,12 @@ cycles. The die side must hold these rules of its own:
 * When it sees the link down, it discards every command that it has not yet
   performed, and later grants credits for its whole command buffer.
 
-Each side judges the link from its own level and the other side's level as
-taken at the previous ck_tsv edge. A command already in the slice's output
-registers when the link goes down is not sent: a read there is answered with
-LINK_ABORT, and a write there is lost, like any write whose performance the
-link down leaves open.
+The slice takes a command credit or read data at a ck_tsv edge, and launches a
+command or a read data credit at it, only when it samples dg{g}_die_ready high
+at that edge and drives dg{g}_link_ready high both before and after it. A
+command already in the slice's output registers when the link goes down is
+not sent: a read there is answered with LINK_ABORT, and a write there is lost,
+like any write whose performance the link down leaves open.
 
 5.5 Forwarded clock
 -------------------
