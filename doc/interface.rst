@@ -307,13 +307,22 @@ Address                        Name       Access  Reset         Content
 0x100 + 0x40 p + i             MAP{p}[i]  RW      see 3.3       [7:6] group, [5:0] bank, for i < MAP_DEPTH
 =============================  =========  ======  ============  ===============================================
 
+A framing error enters STATUS at the first ck_mgt edge after the edge that
+took the beat. A write to STATUS clears only the bits that entered before the
+ck_mgt edge that registers its answer, so an error that enters at that edge
+stays set.
+
 STATUS[7:4] shows the link state through the slice's own registers. A
 change of group g's link at a ck_tsv edge A is taken by the ingress at the B
 edge A + 1 and by a status copy in the configuration unit at A + 2, so a
 STATUS read shows it when the configuration unit registers the answer at a
-ck_mgt edge at or after A + 3. Release 1.1 read the ingress register itself
-and showed the change from A + 2. The extra edge keeps every register that
-pairs with the configuration unit's gate out of the die ports' lanes.
+ck_mgt edge at or after A + 3. An answer is launched on port 0's pins 3 edges
+after the ck_mgt edge that registers it, when port 0 has no other beat
+waiting, so a STATUS answer launched at A + 7 or later shows the change and
+one launched at A + 5 or earlier does not. Release 1.1 read the ingress
+register itself and showed the change from A + 2. The extra edge keeps every
+register that pairs with the configuration unit's gate out of the die ports'
+lanes.
 
 A write of WINDOW below 16 stores 16, and a write of SHARE{g} of zero stores
 1, because a zero share would block port 0 and with it the packet that could
