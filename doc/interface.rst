@@ -164,7 +164,9 @@ A read is answered with a two-beat response: rsp_data of beat 0 is bits 127:0
 of the die's burst and beat 1 bits 255:128, rsp_tag is the request's tag on
 both beats, and rsp_last is high on beat 1 only. The two beats of a response
 are never separated by a beat of another response, although rsp_valid may
-drop between them while the slice waits for rsp_ready.
+drop between them while the slice waits for rsp_ready. Once rsp_valid is high,
+it stays high with rsp_data, rsp_tag and rsp_last unchanged until the host
+takes the beat, except under rst_n and in scan mode.
 
 4.2 One-beat responses
 ----------------------
@@ -283,7 +285,8 @@ mode it carries scan_clk.
 
 A configuration packet is one beat on port 0 with opcode 15. Bit 27 of the
 command is 1 for a write and 0 for a read, bits 11:0 hold the register address
-and req_data[31:0] the write data. The packet is answered on port 0 with
+and req_data[31:0] the write data. Bits 26:12 of the command and
+req_data[127:32] are ignored. The packet is answered on port 0 with
 CFG_OK and the register's value after the access, or with BAD_ADDRESS. Port 0
 performs one configuration packet at a time. Packets behind it are taken into
 the port's two input registers while these have room, and wait there, with
@@ -504,9 +507,10 @@ requests of one port to different groups            order free
 requests of two ports to one address                order free; each port's own order kept
 reads of one group to one port                      answered in the order the die returned them
 responses of two groups to one port                 order free, two-beat responses never interleaved
-mapping change with traffic to the remapped bank    requests taken after the CFG_OK use the new entry; requests
-                                                    taken before it may use either, and if the group changes
-                                                    their order against later requests is free
+mapping change with traffic to the remapped bank    requests taken at or after the edge that launches the
+                                                    CFG_OK use the new entry; requests taken before it may
+                                                    use either, and if the group changes their order against
+                                                    later requests is free
 configuration packet and traffic on port 0          requests behind the packet are not held once it is taken
 rst_tsv_n with transfers in flight                  5.4 and 7.1: reads answered with LINK_ABORT, queue kept
 rst_mgt_n with a configuration packet in flight     answered once, CFG_OK or ABORT
