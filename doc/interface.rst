@@ -447,7 +447,16 @@ state.
 
 While scan_mode is high, every register is clocked by scan_clk and shifts from
 scan_in to scan_out while scan_en is high. scan_mode changes only while
-scan_clk is low. host{p}_req_ready, host{p}_rsp_valid, dg{g}_cmd_valid,
+scan_clk is low, the first scan_clk rising edge comes at least 1 ns after
+scan_mode rises, and scan_clk stays low for at least 1 ns after scan_mode
+falls. scan_mode can change in either ck_core phase, with ck_core running or
+stopped low. The ck_core pulse in progress when scan_mode rises is the last
+one that the slice passes, and it is passed whole. After scan_mode falls, the
+slice's clocks and ck_tsv_out{g} start at edge 3 (edge 1 is the first ck_core
+rising edge after the fall, or after ck_core starts again), the ck_tsv edges
+are every second edge from edge 8, and the ck_mgt edges are edges 10, 14, 18
+and so on. The edge counts of section 7.1 hold for an rst_n pin that rises at
+edge 3 or later. host{p}_req_ready, host{p}_rsp_valid, dg{g}_cmd_valid,
 dg{g}_wdata_valid, dg{g}_rdata_credit and dg{g}_link_ready are low while
 scan_mode is high, and stay low after it falls until an rst_n sequence has
 ended, because the scanned state is arbitrary.
