@@ -259,7 +259,7 @@ and r32).
 -----------
 
 ck_core enters on the south edge, next to scan_clk, at the position given in
-section 3. It drives the clock mux at the pin, the ck_core tree and the local
+section 3. It drives the root switch at the pin, the ck_core tree and the local
 gates of ck_tsv and ck_mgt. The insertion delay and skew of each domain,
 measured by ``make clock-report`` on the routed layout with extracted
 parasitics and the sign-off derates, are given in the following table, in ps.
@@ -405,7 +405,7 @@ r24 that moved the two hold slacks by 25 and 23 ps, one down and one up.
 ------------
 
 scan_clk runs at 250 MHz in shift mode only, and must be held low outside
-scan test. In shift mode the clock mux selects it as the root, so it clocks
+scan test. In shift mode the root switch passes it as the root, so it clocks
 every register and SRAM through the ck_core tree and every local gate, and
 it leaves on ck_tsv_out{g}. scan_clk is asynchronous to ck_core.
 
@@ -687,7 +687,7 @@ Item                            Setting
 scan_mode                       1 (selects scan_clk, opens every clock gate)
 scan_en                         1 (shifts the chains)
 scan_clk                        4.0 ns, setup uncertainty 120 ps
-ck_core                         stopped at the clock mux, taken as low
+ck_core                         stopped at the root switch, taken as low
 Reset pins                      bounded to 4.0 ns, as in section 5.1
 scan_in, scan_out               1000 ps input and output delay against
                                 scan_clk
@@ -695,8 +695,12 @@ Functional ports                idle, 1000 ps against scan_clk
 Longest load                    739 scan_clk cycles
 ==============================  ============================================
 
-scan_mode changes only while scan_clk is low (interface document, section
-7.2). The reset synchronizers, the clock generator, the divider gate enables,
+scan_mode changes only while scan_clk is low, and the root switch needs 1 ns
+of scan_clk low after each change: the first scan_clk rising edge comes at
+least 1 ns after scan_mode rises, and scan_clk stays low for at least 1 ns
+after it falls (interface document, section 7.2). ck_core can run through a
+scan session or stop low. After scan_mode falls the slice's clocks start at
+the third ck_core edge. The reset synchronizers, the clock generator, the divider gate enables,
 the output hold copies and the spare flops are not scanned (specification,
 section 7). After a scan session every handshake output stays low until an
 rst_n sequence has ended. Only the functional and shift modes are timed, and

@@ -240,12 +240,13 @@ read_xbar          1       ck_core  4x4 on the tag port field, burst-atomic, gra
 balance            1       ck_mgt   burst meters, shares, throttle
 config             1       ck_mgt   packet decode, registers, responses to port 0
 pass_through       1       ck_core  288 bits, two registers, no reset
-clock_gen          1       root     clock mux, divider, scan_mode synchronizer
+clock_gen          1       root     root switch, divider, scan_mode synchronizer
 reset_ctrl         1       ck_core  reset synchronizers, quiesce, domain reset sequence
 sram_128x64,       4, 8    ck_core  wrappers of fakeram7_128x64 and fakeram7_64x256
 sram_64x256
-clock_gate,        -       -        wrappers of the ICG cell, the clock mux, the reset
-clock_mux,                          synchronizer and the 2-stage synchronizer
+clock_gate,        -       -        wrappers of the ICG cell, the root switch, the
+clock_mux,                          buffer that holds scan_mode, the reset
+mode_buffer,                        synchronizer and the 2-stage synchronizer
 reset_sync,
 sync_2ff
 =================  ======  =======  ======================================================
@@ -590,7 +591,7 @@ again.
 6.1 Tree top
 ------------
 
-The tree builder builds the ck_core tree from the clock mux at the south edge
+The tree builder builds the ck_core tree from the root switch at the south edge
 centre down to the registers and to one sink for each lane, and balances the
 lanes against the rest of the tree. The insertion budget at SS is given in
 the following table.
@@ -598,7 +599,7 @@ the following table.
 ==============================================  =========  ===============
 Segment                                         ck_core    ck_tsv, ck_mgt
 ==============================================  =========  ===============
-port buffer and clock mux                       30 ps      30 ps
+port buffer and root switch                     30 ps      30 ps
 tree to the lane's parent net                   270 ps     270 ps
 leaf buffer or gate, with its net               40 ps      60 ps
 insertion limit                                 350 ps     420 ps
