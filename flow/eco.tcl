@@ -24,27 +24,22 @@ read_tree_constraints $::env(SDC) extracted
 # fanout are counted and repaired with the case analysis lifted. Sign-off's
 # electrical check counts those nets. The func constraints hold scan_mode at
 # its buffer in clock_gen, behind the root switch, and shift at the port.
-set test_points [list [get_ports scan_en] [get_ports scan_mode] \
-                     [get_pins u_clock_gen.u_scan_mode_buffer.u_cell/Y]]
-
-proc test_point_pin {object} {
-    if {[get_property $object object_type] eq "port"} { return [sta::get_port_pin $object] }
-    return $object
-}
+set test_pins [list [sta::get_port_pin [get_ports scan_en]] [sta::get_port_pin [get_ports scan_mode]] \
+                   [get_pins u_clock_gen.u_scan_mode_buffer.u_cell/Y]]
 
 proc lift_test_case {} {
     set values {}
-    foreach object $::test_points {
-        set value [sta::pin_case_logic_value [test_point_pin $object]]
-        if {$value in {0 1}} { lappend values $object $value }
+    foreach pin $::test_pins {
+        set value [sta::pin_case_logic_value $pin]
+        if {$value in {0 1}} { lappend values $pin $value }
     }
     if {[llength $values] < 4} { error "ECO: scan_en and scan_mode need case values in the mode's constraints" }
-    foreach {object value} $values { unset_case_analysis $object }
+    foreach {pin value} $values { unset_case_analysis $pin }
     return $values
 }
 
 proc restore_test_case {values} {
-    foreach {object value} $values { set_case_analysis $value $object }
+    foreach {pin value} $values { set_case_analysis $value $pin }
 }
 
 # One line of the summary table for the single corner of a measuring session.
