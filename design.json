@@ -5,7 +5,6 @@
     "rtl/mode_buffer.sv",
     "rtl/clock_mux.sv",
     "rtl/reset_sync.sv",
-    "rtl/sync_2ff.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_128x64.sv",
     "rtl/clock_gen.sv",

@@ -187,7 +187,9 @@ the pin rises as edge 1, the new phase starts at edge 5, the first ck_tsv edge
 is edge 6 and the first ck_mgt edge is edge 8. After scan_mode falls the root
 starts at edge 3 (2.1), so the new phase starts at edge 7, the first ck_tsv
 edge is edge 8 and the first ck_mgt edge is edge 10, in whichever ck_core
-phase scan_mode falls. The reset controller releases every domain
+phase scan_mode falls. The scan_mode synchronizer is a reset synchronizer on
+the root that scan_mode sets at once, so a scan session without a scan_clk
+edge realigns the phase too. The reset controller releases every domain
 on a fixed phase (4.2), so the slice's behaviour after reset is the same from
 any start state.
 
@@ -245,10 +247,9 @@ reset_ctrl         1       ck_core  reset synchronizers, quiesce, domain reset s
 sram_128x64,       4, 8    ck_core  wrappers of fakeram7_128x64 and fakeram7_64x256
 sram_64x256
 clock_gate,        -       -        wrappers of the ICG cell, the root switch, the
-clock_mux,                          buffer that holds scan_mode, the reset
-mode_buffer,                        synchronizer and the 2-stage synchronizer
-reset_sync,
-sync_2ff
+clock_mux,                          buffer that holds scan_mode and the reset
+mode_buffer,                        synchronizer
+reset_sync
 =================  ======  =======  ======================================================
 
 3.2 Request path

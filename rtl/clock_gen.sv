@@ -1,5 +1,5 @@
 // ============================================================================
-// clock_gen.sv : root clock mux, divider phase and scan exit hold
+// clock_gen.sv : root clock switch, divider phase and scan exit hold
 // ============================================================================
 
 module clock_gen (
@@ -17,6 +17,7 @@ module clock_gen (
 );
 
     logic       scan_sync;
+    logic       scan_done;
     logic       scan_last;
     logic       reset_last;
     logic       realign;
@@ -46,11 +47,16 @@ module clock_gen (
         .clk         (clk_root)
     );
 
-    sync_2ff u_scan_sync (
-        .clk (clk_root),
-        .d   (scan_mode_held),
-        .q   (scan_sync)
+    // The root carries no clock between scan entry and the first scan_clk
+    // edge, or between scan exit and the switch's ck_core edge 3, so scan
+    // entry must reach the divider without a root edge.
+    reset_sync u_scan_sync (
+        .clk        (clk_root),
+        .rst_n      (~scan_mode_held),
+        .rst_sync_n (scan_done)
     );
+
+    assign scan_sync = ~scan_done;
 
     // ------------------------------------------------------------------------
     // Divider
