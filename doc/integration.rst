@@ -695,10 +695,11 @@ Functional ports                idle, 1000 ps against scan_clk
 Longest load                    739 scan_clk cycles
 ==============================  ============================================
 
-scan_mode changes only while scan_clk is low, and the root switch needs 1 ns
-of scan_clk low after each change: the first scan_clk rising edge comes at
-least 1 ns after scan_mode rises, and scan_clk stays low for at least 1 ns
-after it falls (interface document, section 7.2). ck_core can run through a
+scan_mode changes only while scan_clk is low, and the root switch needs
+scan_clk low after each change: the first scan_clk rising edge comes at least
+2 ns after scan_mode rises, and scan_clk stays low for at least 1 ns after it
+falls. A session holds at least two scan_clk edges (interface document,
+section 7.2). ck_core can run through a
 scan session or stop low. After scan_mode falls the slice's clocks start at
 the third ck_core edge. The reset synchronizers, the clock generator, the divider gate enables,
 the output hold copies and the spare flops are not scanned (specification,

@@ -447,9 +447,9 @@ state.
 
 While scan_mode is high, every register is clocked by scan_clk and shifts from
 scan_in to scan_out while scan_en is high. scan_mode changes only while
-scan_clk is low, the first scan_clk rising edge comes at least 1 ns after
-scan_mode rises, and scan_clk stays low for at least 1 ns after scan_mode
-falls. scan_mode can change in either ck_core phase, with ck_core running or
+scan_clk is low, the first scan_clk rising edge comes at least 2 ns after
+scan_mode rises, at least two scan_clk rising edges come before scan_mode
+falls, and scan_clk stays low for at least 1 ns after scan_mode falls. scan_mode can change in either ck_core phase, with ck_core running or
 stopped low. The ck_core pulse in progress when scan_mode rises is the last
 one that the slice passes, and it is passed whole. After scan_mode falls, the
 slice's clocks and ck_tsv_out{g} start at edge 3 (edge 1 is the first ck_core

@@ -72,9 +72,12 @@ an edge, and it completes with ck_core running or stopped low.
   scan, while scan_mode holds it clear inside scan.
 * scan_clk passes an AND gate enabled by scan_mode. This is clean because
   scan_mode changes only while scan_clk is low. The first scan_clk rising
-  edge comes at least 1 ns after scan_mode rises, when the last ck_core pulse
-  has ended, and scan_clk stays low for at least 1 ns after scan_mode falls
-  (interface document, section 7.2).
+  edge comes at least 2 ns after scan_mode rises, when the last ck_core pulse
+  has ended and ck_tsv_out{g} keeps its 1.8824 ns least period, and scan_clk
+  stays low for at least 1 ns after scan_mode falls (interface document,
+  section 7.2). A session holds at least two scan_clk edges, which realign the divider
+  and load every divider gate enable with the closed value that scan exit
+  needs.
 
 scan_mode is asynchronous to ck_core. The switch takes it directly, and every
 other reader takes it behind the buffer ``u_scan_mode_buffer``, at which the

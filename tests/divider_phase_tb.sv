@@ -30,8 +30,11 @@ module divider_phase_tb;
     // the first core edges may be dropped and start no period.
     localparam int POWER_UP_EDGES = 3;
 
-    // No pin rule asks for a scan_clk edge between the scan_mode changes
-    localparam int MIN_SHIFTS = 0;
+    // A scan session holds at least two scan_clk rising edges
+    localparam int MIN_SHIFTS = 2;
+
+    // The first scan_clk edge comes at least this long after scan_mode rises
+    localparam realtime ENTRY_SPACING = 2000.0;
 
     localparam int WINDOW_END  = 40;
     localparam int SESSIONS    = 12;
@@ -317,7 +320,7 @@ module divider_phase_tb;
             end
 
             // Period against the source. Across a change of source the
-            // pin rules give at least one ck_core period.
+            // pin rules give at least the entry spacing.
             if (edges[c] > 0 && last_core[c] > POWER_UP_EDGES) begin
                 period = now - last_rise[c];
                 if (source == CORE_SOURCE && last_source[c] == CORE_SOURCE) begin
@@ -325,7 +328,7 @@ module divider_phase_tb;
                 end else if (source == SCAN_SOURCE && last_source[c] == SCAN_SOURCE) begin
                     limit = SCAN_PERIOD;
                 end else begin
-                    limit = CORE_PERIOD;
+                    limit = ENTRY_SPACING;
                 end
                 if (period < min_period[c]) begin
                     min_period[c] = period;
@@ -469,7 +472,7 @@ module divider_phase_tb;
         string   name;
         entry_kind = number % 4;
         exit_kind  = number % 3;
-        first_rise = ((number / 4) % 2 == 0) ? 1000.0 : 1000.0 + $urandom_range(0, 3000);
+        first_rise = ((number / 4) % 2 == 0) ? ENTRY_SPACING : ENTRY_SPACING + $urandom_range(0, 3000);
 
         random_offset();
         if (reset_through) begin

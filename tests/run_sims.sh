@@ -158,6 +158,16 @@ run_broken() {
     else
         result fail "divider_wrong_realign.patch"
     fi
+    echo "== divider phase on tests/cases/root_plain_mux.patch (must fail)"
+    if rtl=$(broken tests/cases/root_plain_mux.patch); then
+        if divider "$rtl" "$OUT/broken/plain_mux_run"; then
+            result fail "divider phase check missed the plain root mux"
+        else
+            result pass "divider phase check fails on the plain root mux"
+        fi
+    else
+        result fail "root_plain_mux.patch"
+    fi
     echo "== four-state reset on tests/cases/divider_no_reset_load.patch (must fail)"
     if rtl=$(broken tests/cases/divider_no_reset_load.patch); then
         if four_state "$rtl" "$OUT/broken/four_state_run"; then
