@@ -170,6 +170,8 @@ module host_port #(
     logic head_config;
     logic head_error;
     logic cfg_pending;
+    logic cfg_unanswered;
+    logic answer_launch;
     logic cfg_take;
     logic error_take;
 
@@ -178,8 +180,11 @@ module host_port #(
     assign head_error   = ~head_second & ~head_forward & ~head_config;
 
     // The response slot is kept free while a packet is pending, so its
-    // answer always has a place to land.
-    assign cfg_take   = head_valid & head_config & ~cfg_pending & ~local_valid & ~mgt_reset & ~host_hold;
+    // answer always has a place to land. A packet is handed over only at the
+    // edge that loads the answer ahead of it into the response register, so
+    // that an rst_mgt_n while rsp_ready holds that answer back finds the
+    // packet still waiting here and it is performed after the reset.
+    assign cfg_take   = head_valid & head_config & (~cfg_unanswered | answer_launch) & ~local_valid & ~mgt_reset & ~host_hold;
     assign error_take = head_valid & head_error & ~cfg_pending & ~local_valid;
     assign local_take = cfg_take | error_take;
 
@@ -365,5 +370,55 @@ module host_port #(
     assign rsp_data  = out_data;
     assign rsp_tag   = out_tag;
     assign rsp_last  = out_last;
+
+    // ------------------------------------------------------------------------
+    // Configuration answer to the pins
+    // ------------------------------------------------------------------------
+
+    if (PORT == 0) begin : g_answer
+
+        logic            local_answer;
+        logic            push_answer;
+        logic [SKID-1:0] skid_answer;
+        logic            answer_next;
+
+        always_ff @(posedge clk) begin
+            if (error_take) begin
+                local_answer <= 1'b0;
+            end else if (local_port0) begin
+                local_answer <= 1'b1;
+            end
+        end
+
+        // The read crossbar pushes a granted slot beat at the next edge
+        always_ff @(posedge clk) begin
+            push_answer <= local_taken & local_answer;
+        end
+
+        always_ff @(posedge clk) begin
+            if (skid_push) begin
+                skid_answer[skid_write] <= push_answer;
+            end
+        end
+
+        assign answer_next   = skid_empty ? push_answer : skid_answer[skid_read];
+        assign answer_launch = answer_next & out_free;
+
+        always_ff @(posedge clk) begin
+            if (core_reset) begin
+                cfg_unanswered <= 1'b0;
+            end else if (cfg_take) begin
+                cfg_unanswered <= 1'b1;
+            end else if (answer_launch) begin
+                cfg_unanswered <= 1'b0;
+            end
+        end
+
+    end else begin : g_no_answer
+
+        assign cfg_unanswered = 1'b0;
+        assign answer_launch  = 1'b0;
+
+    end
 
 endmodule
