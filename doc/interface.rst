@@ -431,7 +431,9 @@ configuration unit after edge 2, so only a packet taken by edge 1 whose packet
 ahead was answered by edge 3 can be answered ABORT. Every other configuration
 packet waits in port 0's input registers, is performed after the reset in the
 order taken, and is answered CFG_OK. When both input registers hold waiting
-packets, port 0 takes its first beat at edge F + 3.
+packets, port 0 takes its first beat at edge F + 3, or later if the answer
+ahead of them has not yet appeared on the pins, because rsp_ready holds it
+back.
 
 The handshake outputs of the outputs table go low as follows and stay low
 until the reset's own sequence has ended, which can be after the pin rises.
