@@ -216,17 +216,21 @@ in its testbench.
      - the document follows the release table, which the RTL implements
      - test=reset_tsv of the ECO's bench: dg{g}_link_ready checked high at every edge up to E + 2 and low after it, with a queued command leaving during the drain
 
-The following weaknesses of these tests are known. The ABORT rule is applied
-only while the host keeps rsp_ready high, and no run applies rst_mgt_n with
-port 0's responses held back. The fall edges of rst_n are checked only by
-edge 6 at the host ports and edge 8 at the die ports. With two packets
-waiting in port 0's input registers, release 1.1 takes port 0's first beat at
-edge F + 3 of the release table, one edge later than release 1.0, and the
-bench accepts F + 3 in that case only. The testbench declares 20 scan chains
-and connects 20 of the 24 scan_in and scan_out bits. The RTL does not read
-scan_in, because the chains are stitched in the layout, so no run depends on
-the other four bits, and the shift through all 24 chains is simulated on the
-routed netlist by ``make scan-shift``.
+The following weaknesses of these tests are known. Port 0's responses are held
+back across rst_mgt_n only behind an ERROR beat, with one to three
+configuration packets behind it and rsp_ready raised once, at edge 2, 3 or 6
+of the pin or at edge F + 2 of the release table, and never behind read data.
+The fall edges of rst_n are checked only by edge 6 at the host ports and edge
+8 at the die ports. With two packets waiting in port 0's input registers,
+release 1.1 takes port 0's first beat at edge F + 3 of the release table, one
+edge later than release 1.0, and the bench accepts F + 3 in that case only.
+While the host holds port 0's responses back, port 0's req_ready is not
+checked at F + 3, because the waiting packets move on only once the answer
+ahead reaches the pins. The testbench declares 20 scan chains and connects 20
+of the 24 scan_in and scan_out bits. The RTL does not read scan_in, because
+the chains are stitched in the layout, so no run depends on the other four
+bits, and the shift through all 24 chains is simulated on the routed netlist
+by ``make scan-shift``.
 
 6 Release 2.0
 =============

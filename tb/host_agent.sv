@@ -145,6 +145,7 @@ module host_agent #(
   // ==========================================================================
 
   function automatic bit choose_ready(int at);
+    if (PORT == 0 && response_held && at < response_release) return 0;
     case (ready_mode)
       1:       return ((at + 2 * PORT) % 8) >= 2;
       2:       return $urandom_range(1) == 1;
@@ -272,6 +273,13 @@ module host_agent #(
       at    = edge_now();
       if (!checking || scan_hold || held_flush != flush_count) held_record = -1;
       held_flush = flush_count;
+
+      // first edge at which each answer is on the pins
+      if (checking && !scan_hold && valid && held_record < 0) begin
+        number = outstanding[PORT][tag[5:0]];
+        if (number >= 0 && shown_edge[number] < 0) shown_edge[number] = at;
+      end
+
       if (!checking || scan_hold) ;
       else if (valid && ready) begin
         if (tag[7:6] != PORT[1:0])

@@ -449,8 +449,10 @@ module xbar_slice_tb;
           fail($sformatf("req_ready not high after ck_mgt edge F + 1 (F = %0d, E = %0d)", mgt_end, mgt_start));
         if (!port0_late) mgt_start = -1;
       end
+      // Behind an answer that the host holds back the waiting packets move
+      // on only once it reaches the pins, so F + 3 is not checked then.
       if (mgt_end >= 0 && at == mgt_end + 3) begin
-        if (ready_before[0] !== 1'b1)
+        if (ready_before[0] !== 1'b1 && !response_held)
           fail($sformatf("port 0 req_ready not high after edge F + 2 with two packets waiting (F = %0d)", mgt_end));
         mgt_start = -1;
       end
@@ -1220,6 +1222,251 @@ module xbar_slice_tb;
   endfunction
 
   // ==========================================================================
+  // Configuration packets behind an answer held back through rst_mgt_n
+  // ==========================================================================
+
+  // Port 0 holds rsp_ready low and sends a request with the reserved opcode
+  // 7, answered ERROR, then one to three configuration packets. The answer
+  // of the first packet waits behind the ERROR beat, so the packets behind
+  // it wait in the input registers until that answer reaches the pins. With
+  // three packets an ID read follows, which must wait for room. The first
+  // packet is due from edge 3 of the pin back to 79 edges before edge 1,
+  // and rsp_ready rises at edge F + 2 of the release table or, with the
+  // first packet 30 edges ahead, at edge 2, 3 or 6 of the pin. A check
+  // phase reads every written register back and writes its reset value
+  // again.
+  localparam int HELD_NEAR     = 8;
+  localparam int HELD_CASES    = HELD_NEAR + 4;
+  localparam int HELD_STEPS    = 3 * HELD_CASES;
+  localparam int HELD_GAP      = 4;
+  localparam int HELD_OPCODE   = 7;
+  localparam int HELD_FAR      = 30;
+  localparam int HELD_LONG     = 80;
+  localparam int HELD_FINISHED = 24;   // edges, twice the answer time of an idle port 0
+  localparam int ID_VALUE      = 32'h5842_0110;
+  localparam int WINDOW_RESET  = 256;
+  localparam int SHARE_RESET   = 16'hFFFF;
+
+  localparam int HELD_OFFSETS [HELD_NEAR] = '{-2, -1, 0, 1, 2, 3, 4, 8};
+  localparam int HELD_RISES   [3]         = '{2, 3, 6};
+
+  // registers in the order of variant 0, with the value written to each
+  localparam int HELD_ADDRESS [4] = '{12'h000, 12'h002, 12'h107, 12'h004};
+  localparam int HELD_DATA    [4] = '{0, 100, 8'h25, 16'h0300};
+
+  int held_phase    [HELD_STEPS];
+  int held_count    [HELD_STEPS];
+  int held_offset   [HELD_STEPS];
+  int held_rise     [HELD_STEPS];
+  int held_mgt      [HELD_STEPS];
+  int held_variant  [HELD_STEPS];
+  int held_released [HELD_STEPS];
+  int held_blocker  [HELD_STEPS];
+  int held_packet   [HELD_STEPS][4];
+  int held_read     [HELD_STEPS][3];
+
+  function automatic int held_slot(int step, int position);
+    return (held_variant[step] + position) % 4;
+  endfunction
+
+  // value after rst_mgt_n, which keeps the mapping tables (7.1)
+  function automatic int held_reset_value(int slot);
+    case (HELD_ADDRESS[slot])
+      12'h002: return WINDOW_RESET;
+      12'h004: return SHARE_RESET;
+      default: return map_reset(HELD_ADDRESS[slot]);
+    endcase
+  endfunction
+
+  function automatic bit held_cleared(int slot);
+    return HELD_ADDRESS[slot] == 12'h002 || HELD_ADDRESS[slot] == 12'h004;
+  endfunction
+
+  function automatic string held_where(int step);
+    string rise;
+    rise = held_rise[step] == 0 ? "edge F + 2" : $sformatf("edge %0d of the pin", held_rise[step]);
+    return $sformatf("held answer case, packets %0d, first due at edge %0d of rst_mgt_n, rsp_ready high at %s",
+                     held_count[step], 1 - held_offset[step], rise);
+  endfunction
+
+  function automatic void add_held_sweep();
+    int phase;
+    int step;
+    int delay;
+    int slot;
+    bit write;
+
+    // cases
+    step = 0;
+    for (int count = 1; count <= 3; count++) begin
+      for (int i = 0; i < HELD_CASES; i++) begin
+        held_count[step]   = count;
+        held_offset[step]  = i < HELD_NEAR ? HELD_OFFSETS[i] : i == HELD_NEAR ? HELD_LONG : HELD_FAR;
+        held_rise[step]    = i <= HELD_NEAR ? 0 : HELD_RISES[i - HELD_NEAR - 1];
+        held_mgt[step]     = (i + 2 * count) % 4;
+        held_variant[step] = i == HELD_NEAR ? (count == 1 ? 1 : 0) : (i + count) % 4;
+        step++;
+      end
+    end
+
+    // mapping entry at its reset value
+    phase = last_phase + 1;
+    void'(add_config(phase, 8, 1, HELD_ADDRESS[2], map_reset(HELD_ADDRESS[2]), 0, 0));
+
+    for (step = 0; step < HELD_STEPS; step++) begin
+      phase++;
+      held_phase[step] = phase;
+      foreach (held_packet[step][i]) held_packet[step][i] = -1;
+      foreach (held_read[step][i]) held_read[step][i] = -1;
+
+      // The ERROR request is taken at edge HELD_GAP + 1 of the phase and the
+      // first packet one edge later. Port 1 offers a request at edge 6 of
+      // the reset, so that one waits when req_ready rises.
+      held_blocker[step] = add_record(REQUEST, phase, 0, RESPONSE, HELD_GAP, {4'(HELD_OPCODE), 8'd8, 28'd0}, '0,
+                                      {128'd0, 8'(ERROR), 120'd0});
+      for (int i = 0; i < held_count[step]; i++) begin
+        slot  = held_slot(step, i);
+        write = HELD_ADDRESS[slot] != 12'h000;
+        held_packet[step][i] = add_config(phase, 9 + i, write, HELD_ADDRESS[slot],
+                                          write ? HELD_DATA[slot] : ID_VALUE, 0, 0);
+      end
+      if (held_count[step] == 3) held_packet[step][3] = add_config(phase, 12, 0, 12'h000, ID_VALUE, 0, 0);
+      delay = held_offset[step] + HELD_GAP + 1;
+      void'(add_record(EVENT, phase, 0, RESET_MANAGEMENT, 0, 40'((delay << 20) | (FROM_START << 16) | 4), '0, '0));
+      void'(add_record(REQUEST, phase, 1, RESPONSE, delay + 5, {4'(HELD_OPCODE), 8'd1, 28'd0}, '0,
+                       {128'd0, 8'(ERROR), 120'd0}));
+
+      // read back and restore
+      phase++;
+      for (int i = 0; i < held_count[step]; i++) begin
+        slot = held_slot(step, i);
+        if (HELD_ADDRESS[slot] == 12'h000) continue;
+        held_read[step][i] = add_config(phase, 13 + i, 0, HELD_ADDRESS[slot], 0, 0, VALUE_FREE);
+        void'(add_config(phase, 16 + i, 1, HELD_ADDRESS[slot], held_reset_value(slot), 0, 0));
+      end
+    end
+  endfunction
+
+  // rsp_ready of port 0 rises at edge F + 2, or at the given edge of the pin
+  task automatic release_responses(int falls, int rise);
+    wait (mgt_fall_count > falls || !response_held);
+    if (!response_held) return;
+    if (rise > 0) begin
+      response_release = mgt_fall_edge + rise;
+      return;
+    end
+    wait ((mgt_fall == mgt_fall_edge + 1 && mgt_end >= 0) || !response_held);
+    if (response_held) response_release = mgt_end + 2;
+  endtask
+
+  task automatic run_held_sweep();
+    int delay;
+    run_phase(held_phase[0] - 1);
+    for (int step = 0; step < HELD_STEPS; step++) begin
+      // the domain reset rises at edge 6 + held_mgt of rst_mgt_n
+      delay = held_offset[step] + HELD_GAP + 1;
+      @(posedge ck_core);
+      while (!mgt_edge(edge_now() + 1 + delay + 6 + held_mgt[step])) @(posedge ck_core);
+      response_held    = 1;
+      response_release = 1 << 30;
+      fork
+        release_responses(mgt_fall_count, held_rise[step]);
+      join_none
+      run_phase(held_phase[step]);
+      held_released[step] = response_release;
+      response_held = 0;
+      run_phase(held_phase[step] + 1);
+    end
+  endtask
+
+  // Each packet is handed to the configuration unit at handover_edge. One
+  // handed over by edge 2 of the pin is answered CFG_OK and performed before
+  // the domain reset, or answered ABORT and not performed. Every later one
+  // waits in the input registers, is performed after the reset and is
+  // answered CFG_OK. The reset then sets WINDOW and SHARE0 and keeps MAP0[7].
+  function automatic void check_held_sweep();
+    int    edge1;
+    int    number;
+    int    handover;
+    int    slot;
+    int    value;
+    int    expected_value;
+    int    performed_early;
+    int    performed_late;
+    int    behind;
+    int    aborted;
+    bit    early;
+    string where;
+    string outcome;
+    performed_early = 0;
+    performed_late  = 0;
+    behind          = 0;
+    aborted         = 0;
+    for (int step = 0; step < HELD_STEPS; step++) begin
+      edge1 = fall_of[held_phase[step]] + 1;
+      where = held_where(step);
+      if (edge1 <= 0) begin
+        fail($sformatf("%s: no rst_mgt_n", where));
+        continue;
+      end
+
+      // alignment of the case
+      if (!mgt_edge(edge1 + 5 + held_mgt[step]))
+        fail($sformatf("%s: the ck_mgt edges are not where the case needs them", where));
+      if (accept_edge[held_blocker[step]] != edge1 - held_offset[step] - 1)
+        fail($sformatf("%s: the ERROR request taken at edge %0d of rst_mgt_n", where,
+                       accept_edge[held_blocker[step]] - edge1 + 1));
+      if (held_offset[step] >= -1 && accept_edge[held_packet[step][0]] != edge1 - held_offset[step])
+        fail($sformatf("%s: first packet taken at edge %0d of rst_mgt_n", where,
+                       accept_edge[held_packet[step][0]] - edge1 + 1));
+      if (answer_edge[held_blocker[step]] != held_released[step])
+        fail($sformatf("%s: the ERROR beat taken at edge %0d, rsp_ready rose at edge %0d", where,
+                       answer_edge[held_blocker[step]], held_released[step]));
+
+      for (int i = 0; i < held_count[step]; i++) begin
+        number = held_packet[step][i];
+        slot   = held_slot(step, i);
+        if (!answered[number] || answer_code[number] < 0) begin
+          fail($sformatf("%s: %s never answered", where, describe(number)));
+          continue;
+        end
+        handover = handover_edge(number);
+        early    = handover >= 0 && handover <= edge1 + 1;
+        outcome  = answer_code[number] == ABORT ? "ABORT" : answer_code[number] == CFG_OK ? "CFG_OK" : "another code";
+        if (handover < 0)
+          fail($sformatf("%s: the answer ahead of %s never reached the pins", where, describe(number)));
+        else if (!early && answer_code[number] != CFG_OK)
+          fail($sformatf("%s: %s waited in the input registers through the reset and was answered %s", where,
+                         describe(number), outcome));
+        else if (early && handover < edge1 - HELD_FINISHED && answer_code[number] != CFG_OK)
+          fail($sformatf("%s: %s was handed over %0d edges before the pin fell and answered %s", where,
+                         describe(number), edge1 - handover, outcome));
+        if (answer_code[number] == ABORT) aborted++;
+        else if (early) performed_early++;
+        else performed_late++;
+        if (!early && handover > accept_edge[number] + 1) behind++;
+
+        // register after the reset
+        if (held_read[step][i] < 0) continue;
+        if (answer_code[number] == CFG_OK && (!early || !held_cleared(slot))) expected_value = HELD_DATA[slot];
+        else expected_value = held_reset_value(slot);
+        value = int'(answer_value[held_read[step][i]]);
+        if (!answered[held_read[step][i]])
+          fail($sformatf("%s: the read back of %03h was never answered", where, HELD_ADDRESS[slot]));
+        else if (value != expected_value)
+          fail($sformatf("%s: %03h reads %0d, expected %0d after %s was answered %s with its hand-over due at edge %0d of rst_mgt_n",
+                         where, HELD_ADDRESS[slot], value, expected_value, describe(number), outcome,
+                         handover - edge1 + 1));
+      end
+    end
+    note($sformatf("held answer case: %0d steps, %0d packets performed before the reset, %0d after it, %0d ABORT",
+                   HELD_STEPS, performed_early, performed_late, aborted));
+    $display("FIGURE held_waiting_packets %0d", behind);
+    if (behind == 0) fail("held answer case: no packet waited through the reset behind an answer held back");
+    if (performed_early == 0) fail("held answer case: no packet was performed before the reset");
+  endfunction
+
+  // ==========================================================================
   // Long rst_tsv_n in mid-traffic
   // ==========================================================================
 
@@ -1448,6 +1695,7 @@ module xbar_slice_tb;
     load_vectors();
     vector_phases = last_phase;
     if (test_name == "reset_mgt") add_waiting_sweep();
+    if (test_name == "reset_mgt") add_held_sweep();
     if (test_name == "reset_tsv") add_link_resets();
     if (test_name == "link") add_status_sweep();
 
@@ -1468,6 +1716,7 @@ module xbar_slice_tb;
 
     for (int phase = 1; phase <= vector_phases; phase++) run_phase(phase);
     if (test_name == "reset_mgt") run_waiting_sweep();
+    if (test_name == "reset_mgt") run_held_sweep();
     if (test_name == "reset_tsv") run_link_resets();
     if (test_name == "link") run_status_sweep();
 
@@ -1481,6 +1730,7 @@ module xbar_slice_tb;
     if (pending_count() != 0) fail("requests still pending at the end");
     report_sweep();
     if (test_name == "reset_mgt") check_waiting_sweep();
+    if (test_name == "reset_mgt") check_held_sweep();
     if (test_name == "link") check_status_sweep();
     note($sformatf("%0d reset releases checked to the edge", release_checks));
     note($sformatf("req_ready and rsp_valid steady between edges through %0d req_valid rises", valid_rises));

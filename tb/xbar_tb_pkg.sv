@@ -123,6 +123,8 @@ package xbar_tb_pkg;
 
   int  current_phase = 0;
   bit  checking      = 0;
+  bit  response_held = 0;
+  int  response_release;
   bit  scan_hold     = 0;
   bit  host_abort    = 0;
   int  flush_count;
@@ -197,11 +199,14 @@ package xbar_tb_pkg;
   int           returned    [GROUPS][PORTS][$];
   int           answer_code [MAX_RECORDS];
   int           answer_edge [MAX_RECORDS];
+  int           shown_edge  [MAX_RECORDS];
   logic [31:0]  answer_value [MAX_RECORDS];
   int           config_ahead [MAX_RECORDS];
 
-  // configuration packets of port 0 in the order taken
+  // configuration packets of port 0 in the order taken, and the last
+  // request of port 0 answered with one beat
   int           config_order [$];
+  int           last_one_beat;
   int           config_depth_worst;
   int           abort_reset = -1;
 
@@ -228,6 +233,7 @@ package xbar_tb_pkg;
   // Accept a request at the host pins
   function automatic void accept(int number, int port, int at);
     int group;
+    int waiting;
     accepted[number]    = 1;
     accept_edge[number] = at;
     if (has(number, STEER)) begin
@@ -242,16 +248,20 @@ package xbar_tb_pkg;
     end
     mgt_mark[number] = (at - mgt_fall_edge <= 6) ? mgt_fall_count - 1 : mgt_fall_count;
     if (port == 0 && opcode_of(number) == OP_CONFIG) begin
-      config_ahead[number] = config_order.size() > 0 ? config_order[$] : -1;
+      config_ahead[number] = last_one_beat;
+
+      // One packet in the configuration unit and two in the input registers.
+      // An answer seen on the pins frees its packet's place, even while the
+      // host holds rsp_ready low.
+      waiting = 0;
+      foreach (config_order[i]) if (shown_edge[config_order[i]] < 0 || shown_edge[config_order[i]] > at) waiting++;
+      if (waiting > 2)
+        fail($sformatf("port 0 took %s with %0d earlier configuration packets whose answers were not yet on the pins",
+                       describe(number), waiting));
       config_order.push_back(number);
       if (config_order.size() > config_depth_worst) config_depth_worst = config_order.size();
-
-      // one in the configuration unit and two in the input registers; a
-      // response held back by the host can leave more unanswered at the pins
-      if (config_order.size() > 3 && ready_mode == 0)
-        fail($sformatf("port 0 took %s with %0d earlier configuration packets unanswered", describe(number),
-                       config_order.size() - 1));
     end
+    if (port == 0 && has(number, RESPONSE) && opcode_of(number) != OP_READ) last_one_beat = number;
   endfunction
 
   // Configuration answers of port 0 come in the order the packets were taken
@@ -276,24 +286,33 @@ package xbar_tb_pkg;
     end
   endfunction
 
-  // Port 0 hands a configuration packet to the configuration unit at the
-  // edge after the one that took it, or, behind an unanswered packet, at
-  // the edge before that packet's answer is seen. After the rst_mgt_n pin
-  // falls it hands none over past edge 2, where req_ready is driven low, so
-  // only a packet taken by edge 1, with the packet ahead of it answered by
-  // edge 3, can be cut. Every other packet waits in the input registers and
-  // is performed after the reset (7.1). A host that holds rsp_ready low
-  // hides the answer's edge, so the rule holds only while it is kept high.
+  // Edge at which port 0 hands a configuration packet to the configuration
+  // unit: the edge after the one that took it or, behind an unanswered
+  // packet or ERROR request, the edge that launches that one's answer onto
+  // the pins, one before the host first sees it there whatever rsp_ready
+  // is (7.1). -1 while that answer has not been seen.
+  function automatic int handover_edge(int number);
+    int ahead;
+    ahead = config_ahead[number];
+    if (accept_edge[number] < 0) return -1;
+    if (ahead < 0 || (shown_edge[ahead] >= 0 && shown_edge[ahead] - 1 <= accept_edge[number] + 1))
+      return accept_edge[number] + 1;
+    return shown_edge[ahead] < 0 ? -1 : shown_edge[ahead] - 1;
+  endfunction
+
+  // After the rst_mgt_n pin falls port 0 hands no packet over past edge 2,
+  // where req_ready is driven low, so only a packet handed over by edge 2
+  // can be cut. Every other packet waits in the input registers and is
+  // performed after the reset (7.1).
   function automatic bit abort_allowed(int number, int edge1, output string reason);
     int ahead;
     ahead  = config_ahead[number];
     reason = "";
-    if (ready_mode != 0) return 1;
     if (accept_edge[number] > edge1)
       reason = $sformatf("taken at edge %0d of rst_mgt_n", accept_edge[number] - edge1 + 1);
-    else if (ahead >= 0 && (answer_edge[ahead] < 0 || answer_edge[ahead] > edge1 + 2))
-      reason = $sformatf("the packet ahead of it was answered at edge %0d of rst_mgt_n",
-                         answer_edge[ahead] - edge1 + 1);
+    else if (handover_edge(number) < 0 || handover_edge(number) > edge1 + 1)
+      reason = $sformatf("the answer ahead of it reached the pins at edge %0d of rst_mgt_n",
+                         shown_edge[ahead] - edge1);
     return reason == "";
   endfunction
 
@@ -346,6 +365,7 @@ package xbar_tb_pkg;
   function automatic void flush();
     flush_count++;
     config_order.delete();
+    last_one_beat = -1;
     for (int g = 0; g < GROUPS; g++) for (int p = 0; p < PORTS; p++) returned[g][p].delete();
     for (int p = 0; p < PORTS; p++) begin
       for (int g = 0; g < GROUPS; g++) expected[p][g].delete();
@@ -383,6 +403,8 @@ package xbar_tb_pkg;
     credit_budget      = 0;
     config_depth_worst = 0;
     abort_reset        = -1;
+    response_held      = 0;
+    response_release   = 0;
     config_taken_count = 0;
     config_offer_count = 0;
     write_taken_count  = 0;
@@ -437,6 +459,7 @@ package xbar_tb_pkg;
       mgt_mark[n]    = 0;
       answer_code[n] = -1;
       answer_edge[n] = -1;
+      shown_edge[n]  = -1;
       answer_value[n] = '0;
       config_ahead[n] = -1;
     end
