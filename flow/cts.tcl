@@ -67,21 +67,20 @@ insert_buffer -buffer_cell [lindex $cts_buffers 0] -net scan_clk \
 insert_buffer -buffer_cell [lindex $cts_buffers 0] -net ck_core \
     -buffer_name ck_core_port_buffer -net_name ck_core_buffered
 
-# scan_mode and scan_en are held by case analysis in both modes and fan out
-# to every gate's test enable and every scan flop, so they get strong
-# buffers by name, behind which repair builds their trees.
-foreach port {scan_mode scan_en} {
-    insert_buffer -buffer_cell $port_buffer_strong_cell -net $port \
-        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-}
+# scan_en is held by case analysis in both modes and fans out to every scan
+# flop, so it gets a strong buffer by name, behind which repair builds its
+# tree. scan_mode is held in this mode at its buffer in clock_gen, so it is
+# buffered above with the other inputs.
+insert_buffer -buffer_cell $port_buffer_strong_cell -net scan_en \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
 # The buffers are moved to the logic they serve. Beside the pins they would
 # crowd the SRAM channels, which the die port wires reach over the macros.
 # They are also kept from repair, whose logic remapping had taken the
 # buffer of dg1_rdata_tag[6] into a gate. Repair cannot size them then, so a
-# port buffer with a wide fanout, such as that of scan_mode with its 73 gate
-# test enables, is made strong here: sign-off drives each port through a
-# BUFx2, and a weak buffer left 43 pins over the slew limit.
+# port buffer with a wide fanout is made strong here: sign-off drives each
+# port through a BUFx2, and a weak buffer on the 73 gate test enables left 43
+# pins over the slew limit.
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
     if {[llength [[[$inst findITerm Y] getNet] getITerms]] > $port_buffer_wide_fanout} {
