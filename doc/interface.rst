@@ -522,7 +522,8 @@ mapping change with traffic to the remapped bank    requests taken at or after t
                                                     CFG_OK use the new entry; requests taken before it may
                                                     use either, and if the group changes their order against
                                                     later requests is free
-configuration packet and traffic on port 0          requests behind the packet are not held once it is taken
+configuration packet and traffic on port 0          requests behind the packet are not held once it has reached
+                                                    the configuration unit (6.1)
 rst_tsv_n with transfers in flight                  5.4 and 7.1: reads answered with LINK_ABORT, queue kept
 rst_mgt_n with a configuration packet in flight     answered once, CFG_OK or ABORT
 rst_n with transfers in flight                      all lost, no response
