@@ -33,9 +33,9 @@ proc next_scan_input {net} {
                 }
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|INV)} $master]} {
+                if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                     set output [[$inst findITerm Y] getNet]
-                    if {$output ne "NULL"} { lappend next $output [expr {[string match INV* $master] ? !$odd : $odd}] }
+                    if {$output ne "NULL"} { lappend next $output [expr {[regexp {^(INV|CKINV)} $master] ? !$odd : $odd}] }
                 }
             }
         }
@@ -57,7 +57,7 @@ proc reaches_port {net port} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
-                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet] }
+                if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet] }
             }
         }
         set frontier $next
@@ -189,7 +189,7 @@ foreach name [dict keys $old_nets] {
            && [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 0]] == 0} {
         set driver [$net getFirstOutput]
         set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-        if {$inst eq "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        if {$inst eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} break
         set input [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
