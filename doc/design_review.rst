@@ -16,7 +16,8 @@ test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``); the project's own simulations and checks are named by their
 make target. Section 4 adds the faults that the model check of the die link
 found, section 5 the fault found in release 1.0, section 6 the review of
-the release 2.0 plan, and section 7 that of the release 2.1 plan.
+the release 2.0 plan, section 7 that of the release 2.1 plan, and section 8
+the two faults at the ports of release 2.1 that release 2.2 mends.
 
 2 First review
 ==============
@@ -435,3 +436,46 @@ control lanes' ck_core registers (``u_egress1.send_cmd[31]``, 248.9 ps at
 SS), not the SRAM clock pins. The die port edit moves one mutant of the
 sign-off draw onto the new command lane's clock, where it survives; it is
 listed in signoff/pending, since the testbench is locked for this release.
+
+8 Release 2.2
+=============
+
+Two faults of release 2.1 were shown at the ports with legal input. Both are
+in the RTL, so release 2.2 mends them in one change set with a new layout.
+They are listed in the following table with the test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - scan_mode changing while ck_core is high cut the root pulse and every ck_tsv_out pulse to 200 ps at scan entry, and added a root edge off the ck_core grid at scan exit, which the divider counted, so ck_tsv_out rose at edges 5, 7 and 9 after the exit. The root mux took the scan_mode pin as its select, and neither the divider phase simulation nor the constraints met the case
+     - high
+     - a glitch-free root switch: ck_core passes a clock gate enabled by a 2-stage synchronizer that scan_mode clears at once, scan_clk an AND gate on scan_mode, and the divider's scan_mode synchronizer is set at once by scan_mode. The first ck_tsv and ck_mgt edges after scan exit are edges 8 and 10, in either ck_core phase. The func constraints hold scan_mode at a buffer behind the switch and bound the pin's path into the synchronizer like a reset's (specification, sections 2.1, 2.3 and 2.4; interface document, section 7.2)
+     - make sims: the divider phase simulation changes scan_mode at random points of both ck_core phases, with ck_core running and stopped low, checks every root and divided clock pulse and period throughout, and the first edges after each exit; it fails on ``tests/cases/root_plain_mux.patch``, the plain mux. The crossings and constrained checks of the sign-off run
+   * - P2
+     - With rsp_ready low, port 0 handed a configuration packet to the configuration unit as soon as the answer ahead left its one-beat response slot, while that answer still waited in the skid behind another beat. An rst_mgt_n in that time reset a register whose write was then answered CFG_OK, and port 0 went on taking the requests behind the packet
+     - high
+     - port 0 follows its configuration answer through the read crossbar and the skid, and hands the next packet over at the edge that loads that answer into the response register, so the requests behind it wait in the input registers. With rsp_ready high the edges are those of release 2.1
+     - test=reset_mgt: a third sweep holds port 0's responses back across rst_mgt_n behind an ERROR with one to three packets and checks each packet's hand-over edge, answer and read-back against the interface document, section 7.1; it fails on release 2.1's RTL with 9 errors
+
+The following weaknesses are known. A rise of scan_mode within the setup and
+hold window of the ck_core gate's latch at a ck_core rising edge can shorten
+the last ck_core pulse, as at any clock gate with an asynchronous enable; no
+simulation can show this, because the RTL has no delays. The divider phase
+simulation loads no scan data, so the shift state that it leaves is the
+functional one. A scan session needs two scan_clk edges, which the interface
+document states as a rule rather than the design tolerating fewer. One port
+that holds rsp_ready low can stop its die group for every port while the
+group owes it LINK_ABORT answers or while its read data heads the group's
+read queue. A reserved opcode, or a configuration packet on port 0, at the
+head of the input registers is answered while the steering register waits,
+so a port can take more than the three further requests of section 7.1 of
+the interface document. No bench run places a configuration packet directly
+behind a throttled request, whose answer at once the interface document,
+section 6.3, now states from the RTL.

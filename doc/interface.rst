@@ -343,8 +343,10 @@ full load a group takes 2 bursts a ck_mgt cycle, so a share of WINDOW/2 is
 25% of the group's bandwidth.
 
 A throttled group holds up every port whose oldest request goes to it, since
-each port keeps its own order. A configuration packet behind such a request
-waits for the next window, and is then answered.
+each port keeps its own order. A configuration packet directly behind such a
+request is answered at once, because the request waits in the port's steering
+register. Behind a second forwarded request the packet waits for the next
+window, and is then answered.
 
 7 Resets and scan
 =================
