@@ -963,10 +963,13 @@ resets            each reset alone in mid-traffic and in each cycle of a
                   first cycle after each
 ================  ===============================================================
 
-The project's own simulations add the divider phase simulation (both dividers
-in phase with ck_core after reset and after scan exit, every divided period
-measured) and a four-state simulation in which no control output is unknown
-after reset.
+The project's own simulations add the divider phase simulation and a
+four-state simulation in which no control output is unknown after reset. The
+divider phase simulation changes scan_mode at random points of both ck_core
+phases, with ck_core running or stopped low, checks every pulse and period
+of the root and the divided clocks throughout, scan included, and checks the
+first edges after each rst_n release and each scan exit. It is seen to fail
+on a copy of the RTL with the plain root mux of release 2.1.
 
 9.1 Link model
 --------------
