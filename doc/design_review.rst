@@ -218,9 +218,12 @@ in its testbench.
      - test=reset_tsv of the ECO's bench: dg{g}_link_ready checked high at every edge up to E + 2 and low after it, with a queued command leaving during the drain
 
 The following weaknesses of these tests are known. Port 0's responses are held
-back across rst_mgt_n only behind an ERROR beat, with one to three
-configuration packets behind it and rsp_ready raised once, at edge 2, 3 or 6
-of the pin or at edge F + 2 of the release table, and never behind read data.
+back across rst_mgt_n behind an ERROR beat, with one to three configuration
+packets behind it and rsp_ready raised once, at edge 2, 3 or 6 of the pin or
+at edge F + 2 of the release table. Behind read data, the ERROR beat waits
+behind the two beats of a single read, and rsp_ready is raised for those two
+beats at one of edges -19 to 2 of the pin and then once more. Two or more
+reads ahead of the ERROR beat are not tested.
 The fall edges of rst_n are checked only by edge 6 at the host ports and edge
 8 at the die ports. With two packets waiting in port 0's input registers,
 release 1.1 takes port 0's first beat at edge F + 3 of the release table, one
@@ -462,7 +465,7 @@ They are listed in the following table with the test that covers each.
      - With rsp_ready low, port 0 handed a configuration packet to the configuration unit as soon as the answer ahead left its one-beat response slot, while that answer still waited in the skid behind another beat. An rst_mgt_n in that time reset a register whose write was then answered CFG_OK, and port 0 went on taking the requests behind the packet
      - high
      - port 0 follows its configuration answer through the read crossbar and the skid, and hands the next packet over at the edge that loads that answer into the response register, so the requests behind it wait in the input registers. With rsp_ready high the edges are those of release 2.1
-     - test=reset_mgt: a third sweep holds port 0's responses back across rst_mgt_n behind an ERROR with one to three packets and checks each packet's hand-over edge, answer and read-back against the interface document, section 7.1; it fails on release 2.1's RTL with 9 errors
+     - test=reset_mgt: a third sweep holds port 0's responses back across rst_mgt_n behind an ERROR with one to three packets and checks each packet's hand-over edge, answer and read-back against the interface document, sections 6.1 and 7.1. In 18 of its steps the ERROR beat waits behind a read's two beats, port 0 takes only the read beats, and the first packet's answer stays behind the ERROR beat on the pins, with and without rst_mgt_n. The run fails on release 2.1's RTL with 35 errors, and on a copy of the RTL in which the launch of an ERROR beat counts as that of a configuration answer
 
 The following weaknesses are known. A rise of scan_mode within the setup and
 hold window of the ck_core gate's latch at a ck_core rising edge can shorten

@@ -145,7 +145,7 @@ module host_agent #(
   // ==========================================================================
 
   function automatic bit choose_ready(int at);
-    if (PORT == 0 && response_held && at < response_release) return 0;
+    if (PORT == 0 && response_held && at < response_release) return at >= response_pass_from && response_pass > 0;
     case (ready_mode)
       1:       return ((at + 2 * PORT) % 8) >= 2;
       2:       return $urandom_range(1) == 1;
@@ -282,6 +282,7 @@ module host_agent #(
 
       if (!checking || scan_hold) ;
       else if (valid && ready) begin
+        if (PORT == 0 && response_held && at < response_release && response_pass > 0) response_pass--;
         if (tag[7:6] != PORT[1:0])
           fail($sformatf("port %0d response tag %02h carries port field %0d", PORT, tag, tag[7:6]));
         if (held_record >= 0) begin

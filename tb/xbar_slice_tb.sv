@@ -1235,9 +1235,22 @@ module xbar_slice_tb;
   // first packet 30 edges ahead, at edge 2, 3 or 6 of the pin. A check
   // phase reads every written register back and writes its reset value
   // again.
+  //
+  // In the steps behind read data, port 0 first reads from group 1 and
+  // sends the ERROR request once the read data wait on its pins, so that
+  // the ERROR beat queues behind them. Two or three packets follow. Port 0
+  // then takes the two read beats and holds rsp_ready low again, which
+  // leaves the ERROR beat on the pins with the first packet's answer behind
+  // it, and the second packet must wait in the input registers. The first
+  // read beat is taken at edges -19 to 2 of the pin. Four steps have no
+  // rst_mgt_n and release rsp_ready 12 edges after the read beats, with an
+  // ID read waiting for room.
   localparam int HELD_NEAR     = 8;
   localparam int HELD_CASES    = HELD_NEAR + 4;
-  localparam int HELD_STEPS    = 3 * HELD_CASES;
+  localparam int HELD_ALONE    = 3 * HELD_CASES;
+  localparam int BEHIND_NEAR   = 7;
+  localparam int BEHIND_FREE   = 4;
+  localparam int HELD_STEPS    = HELD_ALONE + 2 * BEHIND_NEAR + BEHIND_FREE;
   localparam int HELD_GAP      = 4;
   localparam int HELD_OPCODE   = 7;
   localparam int HELD_FAR      = 30;
@@ -1249,6 +1262,17 @@ module xbar_slice_tb;
 
   localparam int HELD_OFFSETS [HELD_NEAR] = '{-2, -1, 0, 1, 2, 3, 4, 8};
   localparam int HELD_RISES   [3]         = '{2, 3, 6};
+
+  // read ahead of the ERROR request, and the edges of the phase at which
+  // port 0 takes its beats
+  localparam int BEHIND_BANK   = 1;
+  localparam int BEHIND_GROUP  = 1;
+  localparam int BEHIND_TAG    = 20;
+  localparam int BEHIND_WAIT   = 32;
+  localparam int BEHIND_PASS   = HELD_GAP + BEHIND_WAIT + 20;
+  localparam int BEHIND_PAUSE  = 12;
+
+  localparam int BEHIND_EDGES [BEHIND_NEAR] = '{-19, -7, -2, -1, 0, 1, 2};
 
   // registers in the order of variant 0, with the value written to each
   localparam int HELD_ADDRESS [4] = '{12'h000, 12'h002, 12'h107, 12'h004};
@@ -1264,6 +1288,9 @@ module xbar_slice_tb;
   int held_blocker  [HELD_STEPS];
   int held_packet   [HELD_STEPS][4];
   int held_read     [HELD_STEPS][3];
+  int held_ahead    [HELD_STEPS];
+  bit held_reset    [HELD_STEPS];
+  int held_pass     [HELD_STEPS];
 
   function automatic int held_slot(int step, int position);
     return (held_variant[step] + position) % 4;
@@ -1285,8 +1312,36 @@ module xbar_slice_tb;
   function automatic string held_where(int step);
     string rise;
     rise = held_rise[step] == 0 ? "edge F + 2" : $sformatf("edge %0d of the pin", held_rise[step]);
+    if (held_ahead[step] >= 0 && !held_reset[step])
+      return $sformatf("held answer case behind read data, packets %0d, variant %0d, no rst_mgt_n", held_count[step],
+                       held_variant[step]);
+    if (held_ahead[step] >= 0)
+      return $sformatf("held answer case behind read data, packets %0d, read beats taken from edge %0d of rst_mgt_n, rsp_ready high at %s",
+                       held_count[step], 1 - held_offset[step], rise);
     return $sformatf("held answer case, packets %0d, first due at edge %0d of rst_mgt_n, rsp_ready high at %s",
                      held_count[step], 1 - held_offset[step], rise);
+  endfunction
+
+  // One read of group 1 on port 0, at a location that no run writes
+  function automatic int add_behind_read(int phase, int step);
+    logic [21:0]  location;
+    logic [255:0] burst;
+    int           number;
+    location = {2'd0, 4'(step), 2'b11, 14'h2A5A};
+    burst    = memory_init(BEHIND_GROUP, 6'(BEHIND_BANK), location);
+    number   = add_record(REQUEST, phase, 0, STEER | RESPONSE | TWO_BEAT, HELD_GAP,
+                          {4'(OP_READ), 8'(BEHIND_TAG), 6'(BEHIND_BANK), location}, '0, burst);
+    record_group[number] = BEHIND_GROUP;
+    record_die[number]   = {4'(OP_READ), 2'd0, 6'(BEHIND_TAG), 6'(BEHIND_BANK), location, 24'd0};
+    return number;
+  endfunction
+
+  // Edge of the phase after which the pin falls. Behind read data,
+  // held_offset is 1 minus the edge of the pin that takes the first read
+  // beat.
+  function automatic int held_delay(int step);
+    if (held_ahead[step] >= 0) return BEHIND_PASS + held_offset[step] - 1;
+    return held_offset[step] + HELD_GAP + 1;
   endfunction
 
   function automatic void add_held_sweep();
@@ -1305,8 +1360,22 @@ module xbar_slice_tb;
         held_rise[step]    = i <= HELD_NEAR ? 0 : HELD_RISES[i - HELD_NEAR - 1];
         held_mgt[step]     = (i + 2 * count) % 4;
         held_variant[step] = i == HELD_NEAR ? (count == 1 ? 1 : 0) : (i + count) % 4;
+        held_reset[step]   = 1;
         step++;
       end
+    end
+
+    // Behind read data with rst_mgt_n the second packet writes WINDOW
+    // (variant 0) or SHARE0 (variant 2), which the reset clears, so a
+    // hand-over before the reset shows in the read back.
+    for (int i = 0; i < 2 * BEHIND_NEAR + BEHIND_FREE; i++) begin
+      held_count[step]   = i < BEHIND_NEAR ? 2 : 3;
+      held_reset[step]   = i < 2 * BEHIND_NEAR;
+      held_offset[step]  = held_reset[step] ? 1 - BEHIND_EDGES[i % BEHIND_NEAR] : 0;
+      held_rise[step]    = i < BEHIND_NEAR || !held_reset[step] ? 0 : HELD_RISES[i % 3];
+      held_mgt[step]     = i % 4;
+      held_variant[step] = held_reset[step] ? 2 * ((i + i / BEHIND_NEAR) % 2) : i % 4;
+      step++;
     end
 
     // mapping entry at its reset value
@@ -1316,14 +1385,18 @@ module xbar_slice_tb;
     for (step = 0; step < HELD_STEPS; step++) begin
       phase++;
       held_phase[step] = phase;
+      held_ahead[step] = -1;
+      held_pass[step]  = -1;
       foreach (held_packet[step][i]) held_packet[step][i] = -1;
       foreach (held_read[step][i]) held_read[step][i] = -1;
 
       // The ERROR request is taken at edge HELD_GAP + 1 of the phase and the
       // first packet one edge later. Port 1 offers a request at edge 6 of
-      // the reset, so that one waits when req_ready rises.
-      held_blocker[step] = add_record(REQUEST, phase, 0, RESPONSE, HELD_GAP, {4'(HELD_OPCODE), 8'd8, 28'd0}, '0,
-                                      {128'd0, 8'(ERROR), 120'd0});
+      // the reset, so that one waits when req_ready rises. Behind read data
+      // everything moves BEHIND_WAIT + 1 edges later.
+      if (step >= HELD_ALONE) held_ahead[step] = add_behind_read(phase, step);
+      held_blocker[step] = add_record(REQUEST, phase, 0, RESPONSE, step >= HELD_ALONE ? BEHIND_WAIT : HELD_GAP,
+                                      {4'(HELD_OPCODE), 8'd8, 28'd0}, '0, {128'd0, 8'(ERROR), 120'd0});
       for (int i = 0; i < held_count[step]; i++) begin
         slot  = held_slot(step, i);
         write = HELD_ADDRESS[slot] != 12'h000;
@@ -1331,10 +1404,13 @@ module xbar_slice_tb;
                                           write ? HELD_DATA[slot] : ID_VALUE, 0, 0);
       end
       if (held_count[step] == 3) held_packet[step][3] = add_config(phase, 12, 0, 12'h000, ID_VALUE, 0, 0);
-      delay = held_offset[step] + HELD_GAP + 1;
-      void'(add_record(EVENT, phase, 0, RESET_MANAGEMENT, 0, 40'((delay << 20) | (FROM_START << 16) | 4), '0, '0));
-      void'(add_record(REQUEST, phase, 1, RESPONSE, delay + 5, {4'(HELD_OPCODE), 8'd1, 28'd0}, '0,
-                       {128'd0, 8'(ERROR), 120'd0}));
+      delay = held_delay(step);
+      if (held_reset[step]) begin
+        void'(add_record(EVENT, phase, 0, RESET_MANAGEMENT, 0, 40'((delay << 20) | (FROM_START << 16) | 4), '0,
+                         '0));
+        void'(add_record(REQUEST, phase, 1, RESPONSE, delay + 5, {4'(HELD_OPCODE), 8'd1, 28'd0}, '0,
+                         {128'd0, 8'(ERROR), 120'd0}));
+      end
 
       // read back and restore
       phase++;
@@ -1359,22 +1435,39 @@ module xbar_slice_tb;
     if (response_held) response_release = mgt_end + 2;
   endtask
 
+  // Port 0 takes the two read beats from the given edge of the phase and
+  // then holds rsp_ready low again
+  task automatic pass_read_beats(int step);
+    wait (current_phase == held_phase[step]);
+    response_pass_from = phase_start + BEHIND_PASS;
+    response_pass      = 2;
+    held_pass[step]    = response_pass_from;
+    if (!held_reset[step]) response_release = response_pass_from + BEHIND_PAUSE;
+  endtask
+
   task automatic run_held_sweep();
     int delay;
     run_phase(held_phase[0] - 1);
     for (int step = 0; step < HELD_STEPS; step++) begin
       // the domain reset rises at edge 6 + held_mgt of rst_mgt_n
-      delay = held_offset[step] + HELD_GAP + 1;
+      delay = held_delay(step);
       @(posedge ck_core);
       while (!mgt_edge(edge_now() + 1 + delay + 6 + held_mgt[step])) @(posedge ck_core);
       response_held    = 1;
       response_release = 1 << 30;
-      fork
-        release_responses(mgt_fall_count, held_rise[step]);
-      join_none
+      if (held_reset[step])
+        fork
+          release_responses(mgt_fall_count, held_rise[step]);
+        join_none
+      if (held_ahead[step] >= 0)
+        fork
+          pass_read_beats(step);
+        join_none
       run_phase(held_phase[step]);
       held_released[step] = response_release;
-      response_held = 0;
+      response_held      = 0;
+      response_pass      = 0;
+      response_pass_from = 1 << 30;
       run_phase(held_phase[step] + 1);
     end
   endtask
@@ -1384,6 +1477,7 @@ module xbar_slice_tb;
   // the domain reset, or answered ABORT and not performed. Every later one
   // waits in the input registers, is performed after the reset and is
   // answered CFG_OK. The reset then sets WINDOW and SHARE0 and keeps MAP0[7].
+  // Without rst_mgt_n every packet is answered CFG_OK and performed.
   function automatic void check_held_sweep();
     int    edge1;
     int    number;
@@ -1395,6 +1489,9 @@ module xbar_slice_tb;
     int    performed_late;
     int    behind;
     int    aborted;
+    int    pass;
+    int    taken_due;
+    int    first_answer;
     bit    early;
     string where;
     string outcome;
@@ -1403,7 +1500,7 @@ module xbar_slice_tb;
     behind          = 0;
     aborted         = 0;
     for (int step = 0; step < HELD_STEPS; step++) begin
-      edge1 = fall_of[held_phase[step]] + 1;
+      edge1 = held_reset[step] ? fall_of[held_phase[step]] + 1 : 1 << 30;
       where = held_where(step);
       if (edge1 <= 0) begin
         fail($sformatf("%s: no rst_mgt_n", where));
@@ -1411,17 +1508,42 @@ module xbar_slice_tb;
       end
 
       // alignment of the case
-      if (!mgt_edge(edge1 + 5 + held_mgt[step]))
+      if (held_reset[step] && !mgt_edge(edge1 + 5 + held_mgt[step]))
         fail($sformatf("%s: the ck_mgt edges are not where the case needs them", where));
-      if (accept_edge[held_blocker[step]] != edge1 - held_offset[step] - 1)
+      if (held_ahead[step] < 0 && accept_edge[held_blocker[step]] != edge1 - held_offset[step] - 1)
         fail($sformatf("%s: the ERROR request taken at edge %0d of rst_mgt_n", where,
                        accept_edge[held_blocker[step]] - edge1 + 1));
-      if (held_offset[step] >= -1 && accept_edge[held_packet[step][0]] != edge1 - held_offset[step])
+      if (held_ahead[step] < 0 && held_offset[step] >= -1 && accept_edge[held_packet[step][0]] != edge1 - held_offset[step])
         fail($sformatf("%s: first packet taken at edge %0d of rst_mgt_n", where,
                        accept_edge[held_packet[step][0]] - edge1 + 1));
-      if (answer_edge[held_blocker[step]] != held_released[step])
-        fail($sformatf("%s: the ERROR beat taken at edge %0d, rsp_ready rose at edge %0d", where,
-                       answer_edge[held_blocker[step]], held_released[step]));
+      // behind read data the two read beats go first
+      taken_due = held_released[step];
+      if (held_ahead[step] >= 0 && taken_due < held_pass[step] + 2)
+        taken_due = (taken_due < held_pass[step] ? taken_due : held_pass[step]) + 2;
+      if (answer_edge[held_blocker[step]] != taken_due)
+        fail($sformatf("%s: the ERROR beat taken at edge %0d, due at edge %0d with rsp_ready high from edge %0d", where,
+                       answer_edge[held_blocker[step]], taken_due, held_released[step]));
+
+      // Behind read data the ERROR beat must reach the pins at the edge
+      // after the second read beat was taken, with the first packet's
+      // answer still behind it.
+      if (held_ahead[step] >= 0) begin
+        pass         = held_pass[step];
+        first_answer = shown_edge[held_packet[step][0]];
+        if (shown_edge[held_ahead[step]] < 0 || shown_edge[held_ahead[step]] >= accept_edge[held_blocker[step]])
+          fail($sformatf("%s: the read data were not on the pins when port 0 took the ERROR request", where));
+        if (held_reset[step] && pass - edge1 + 1 != 1 - held_offset[step])
+          fail($sformatf("%s: the first read beat taken at edge %0d of rst_mgt_n", where, pass - edge1 + 1));
+        if (held_released[step] > pass + 2 && shown_edge[held_blocker[step]] != pass + 2)
+          fail($sformatf("%s: the ERROR beat reached the pins at edge %0d, due two edges after the first read beat was taken at edge %0d",
+                         where, shown_edge[held_blocker[step]], pass));
+        if (first_answer >= 0 && first_answer <= shown_edge[held_blocker[step]])
+          fail($sformatf("%s: the first packet's answer reached the pins at edge %0d, not behind the ERROR beat", where,
+                         first_answer));
+        if (held_count[step] == 3 && first_answer >= 0 && accept_edge[held_packet[step][3]] < first_answer)
+          fail($sformatf("%s: port 0 took the ID read at edge %0d, before the first packet's answer reached the pins at edge %0d",
+                         where, accept_edge[held_packet[step][3]], first_answer));
+      end
 
       for (int i = 0; i < held_count[step]; i++) begin
         number = held_packet[step][i];
@@ -1430,33 +1552,44 @@ module xbar_slice_tb;
           fail($sformatf("%s: %s never answered", where, describe(number)));
           continue;
         end
-        handover = handover_edge(number);
+
+        // An ERROR request is not a configuration packet, so the first
+        // packet does not wait for the ERROR beat behind the read data (7.1).
+        handover = held_ahead[step] >= 0 && i == 0 ? accept_edge[number] + 1 : handover_edge(number);
         early    = handover >= 0 && handover <= edge1 + 1;
         outcome  = answer_code[number] == ABORT ? "ABORT" : answer_code[number] == CFG_OK ? "CFG_OK" : "another code";
         if (handover < 0)
           fail($sformatf("%s: the answer ahead of %s never reached the pins", where, describe(number)));
+        else if (!held_reset[step] && answer_code[number] != CFG_OK)
+          fail($sformatf("%s: %s answered %s without a reset", where, describe(number), outcome));
         else if (!early && answer_code[number] != CFG_OK)
           fail($sformatf("%s: %s waited in the input registers through the reset and was answered %s", where,
                          describe(number), outcome));
         else if (early && handover < edge1 - HELD_FINISHED && answer_code[number] != CFG_OK)
           fail($sformatf("%s: %s was handed over %0d edges before the pin fell and answered %s", where,
                          describe(number), edge1 - handover, outcome));
-        if (answer_code[number] == ABORT) aborted++;
+        if (!held_reset[step]) ;
+        else if (answer_code[number] == ABORT) aborted++;
         else if (early) performed_early++;
         else performed_late++;
-        if (!early && handover > accept_edge[number] + 1) behind++;
+        if (held_reset[step] && !early && handover > accept_edge[number] + 1) behind++;
 
         // register after the reset
         if (held_read[step][i] < 0) continue;
-        if (answer_code[number] == CFG_OK && (!early || !held_cleared(slot))) expected_value = HELD_DATA[slot];
-        else expected_value = held_reset_value(slot);
+        if (answer_code[number] == CFG_OK && (!held_reset[step] || !early || !held_cleared(slot)))
+          expected_value = HELD_DATA[slot];
+        else
+          expected_value = held_reset_value(slot);
         value = int'(answer_value[held_read[step][i]]);
         if (!answered[held_read[step][i]])
           fail($sformatf("%s: the read back of %03h was never answered", where, HELD_ADDRESS[slot]));
-        else if (value != expected_value)
+        else if (value != expected_value && held_reset[step])
           fail($sformatf("%s: %03h reads %0d, expected %0d after %s was answered %s with its hand-over due at edge %0d of rst_mgt_n",
                          where, HELD_ADDRESS[slot], value, expected_value, describe(number), outcome,
                          handover - edge1 + 1));
+        else if (value != expected_value)
+          fail($sformatf("%s: %03h reads %0d, expected %0d after %s was answered %s", where, HELD_ADDRESS[slot], value,
+                         expected_value, describe(number), outcome));
       end
     end
     note($sformatf("held answer case: %0d steps, %0d packets performed before the reset, %0d after it, %0d ABORT",

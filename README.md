@@ -118,10 +118,10 @@ Open:
   (`signoff/pending`, row `mutant_cmd_lane_clock`); the mutants check
   passes at 28 of 30 and 14 of 20.
 - Bench weaknesses, listed in the design review: port 0's responses are held
-  back across rst_mgt_n only behind an ERROR beat, rst_n fall edges are
-  checked only by edges 6 and 8, the bench connects 20 of 24 scan bits, and
-  test=link cannot tell a status copy one edge late from the right one. The
-  testbench is locked for this release.
+  back across rst_mgt_n with one read at most ahead of the ERROR beat, rst_n
+  fall edges are checked only by edges 6 and 8, the bench connects 20 of 24
+  scan bits, and test=link cannot tell a status copy one edge late from the
+  right one. The testbench is locked for this release.
 - Shift mode times the D pins of every scan flop and the SRAM inputs, whose
   values do not matter while scan_en is high, because the kit's hold checks
   on D hold whatever the scan enable; most of the remaining hold cells are
