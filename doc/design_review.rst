@@ -460,7 +460,7 @@ They are listed in the following table with the test that covers each.
      - scan_mode changing while ck_core is high cut the root pulse and every ck_tsv_out pulse to 200 ps at scan entry, and added a root edge off the ck_core grid at scan exit, which the divider counted, so ck_tsv_out rose at edges 5, 7 and 9 after the exit. The root mux took the scan_mode pin as its select, and neither the divider phase simulation nor the constraints met the case
      - high
      - a glitch-free root switch: ck_core passes a clock gate enabled by a 2-stage synchronizer that scan_mode clears at once, scan_clk an AND gate on scan_mode, and the divider's scan_mode synchronizer is set at once by scan_mode. The first ck_tsv and ck_mgt edges after scan exit are edges 8 and 10, in either ck_core phase. The func constraints hold scan_mode at a buffer behind the switch and bound the pin's path into the synchronizer like a reset's (specification, sections 2.1, 2.3 and 2.4; interface document, section 7.2)
-     - make sims: the divider phase simulation changes scan_mode at random points of both ck_core phases, with ck_core running and stopped low, checks every root and divided clock pulse and period throughout, and the first edges after each exit; it fails on ``tests/cases/root_plain_mux.patch``, the plain mux. The crossings and constrained checks of the sign-off run
+     - make sims: the divider phase simulation changes scan_mode at random points of both ck_core phases, with ck_core running and stopped low, checks every root and divided clock pulse and period throughout, and the first edges after each exit; it fails on ``tests/cases/root_plain_mux.patch``, the plain mux. test=scan: six scan sessions change scan_mode at random points of both ck_core phases with ck_core running, and every ck_tsv_out{g} pulse, the first rise at edge 8 after each exit with every second edge after it, and pass_east from edge 5 are checked at the pins; it fails on the plain mux too. The crossings and constrained checks of the sign-off run
    * - P2
      - With rsp_ready low, port 0 handed a configuration packet to the configuration unit as soon as the answer ahead left its one-beat response slot, while that answer still waited in the skid behind another beat. An rst_mgt_n in that time reset a register whose write was then answered CFG_OK, and port 0 went on taking the requests behind the packet
      - high

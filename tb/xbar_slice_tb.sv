@@ -225,16 +225,24 @@ module xbar_slice_tb;
 
   logic [287:0] pass_history [4];
   int           pass_from = 1 << 30;
+  int           pass_restart = -1;
 
+  // After scan_mode falls the two registers take their first edge at edge 3,
+  // so pass_east follows pass_west from edge 5, and at edge 4 it must not yet
+  // show pass_west of edge 2.
   always @(posedge ck_core) begin : pass_through
     logic [287:0] seen;
     int           at;
     seen = pass_east;
     at   = edge_now();
-    if (scan_mode || scan_hold) pass_from = at + 4;
-    else if (at - 3 >= pass_from && seen !== pass_history[(at - 3) % 4])
+    if (scan_mode) begin
+      pass_from    = at + 2;
+      pass_restart = at + 4;
+    end else if (at - 3 >= pass_from && seen !== pass_history[(at - 3) % 4])
       fail($sformatf("pass_east %072h, expected pass_west of two cycles earlier %072h", seen,
                      pass_history[(at - 3) % 4]));
+    else if (checking && at == pass_restart && seen === pass_history[(at - 3) % 4])
+      fail("pass_east at edge 4 after scan_mode fell shows pass_west of edge 2, so the slice's clock ran before edge 3");
     #(drive_ns);
     for (int word = 0; word < 9; word++) pass_west[32*word +: 32] = $urandom();
     pass_history[at % 4] = pass_west;
@@ -471,6 +479,90 @@ module xbar_slice_tb;
   end
 
   // ==========================================================================
+  // Forwarded clocks across scan entry and exit
+  // ==========================================================================
+
+  // Every pulse of ck_tsv_out{g} is checked as it happens (5.5): one that
+  // rises on a ck_core rising edge is high for exactly the ck_core high
+  // phase, even when scan_mode rises during it, and in scan mode the pulses
+  // are those of scan_clk. After scan_mode falls, ck_tsv_out{g} rises first
+  // at edge 8 and then at every second edge until the rst_n pin rises
+  // (7.2). The ck_mgt edges after the exit (10, 14 and on) reach no pin,
+  // because every handshake output stays low until rst_n, which sets the
+  // ck_mgt phase again, so they are not checked.
+  localparam real TSV_PERIOD_MIN = 1.8824;
+
+  real scan_clock_rise = -1.0;
+  real scan_clock_fall = -1.0;
+  int  scan_exit_edge  = -1;
+  int  exit_rises      [GROUPS];
+  bit  exit_failed     [GROUPS];
+  int  exit_edges;
+  int  cut_checks;
+
+  initial begin
+    foreach (exit_rises[g]) exit_rises[g] = 0;
+    foreach (exit_failed[g]) exit_failed[g] = 0;
+    exit_edges = 0;
+    cut_checks = 0;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : forwarded_pulses
+    real rise_time    = -1.0;
+    bit  rose_on_core = 0;
+
+    always @(posedge ck_tsv_out[g]) begin
+      real offset;
+      offset = since_edge();
+      if (checking && !scan_mode && (offset > 0.001 || offset < -0.001))
+        fail($sformatf("ck_tsv_out%0d rose %.3f ns after a ck_core rising edge", g, offset));
+      if (checking && scan_mode && $realtime - scan_clock_rise > 0.0005)
+        fail($sformatf("ck_tsv_out%0d rose in scan mode %.3f ns after the last scan_clk rising edge", g,
+                       $realtime - scan_clock_rise));
+      if (checking && rise_time >= 0.0 && $realtime - rise_time < TSV_PERIOD_MIN - 0.0005)
+        fail($sformatf("ck_tsv_out%0d period of %.3f ns", g, $realtime - rise_time));
+      rose_on_core = !scan_mode;
+      rise_time    = $realtime;
+    end
+
+    always @(negedge ck_tsv_out[g]) begin
+      real high;
+      high = $realtime - rise_time;
+      if (checking && rose_on_core && (high > edge_ns / 2 + 0.0005 || high < edge_ns / 2 - 0.0005))
+        fail($sformatf("ck_tsv_out%0d high for %.3f ns, the ck_core high phase is %.3f ns (scan_mode %b)", g, high,
+                       edge_ns / 2, scan_mode));
+      if (checking && rose_on_core && scan_mode) cut_checks++;
+      if (checking && !rose_on_core && $realtime - scan_clock_fall > 0.0005)
+        fail($sformatf("ck_tsv_out%0d fell in scan mode %.3f ns after the last scan_clk falling edge", g,
+                       $realtime - scan_clock_fall));
+    end
+  end
+
+  // The first wrong edge of each group is reported, and the group's
+  // further edges of that exit are not.
+  always @(posedge ck_core) begin : scan_exit_phase
+    int    exit_edge;
+    int    since;
+    bit    expect_high;
+    string seen;
+    exit_edge = scan_exit_edge;
+    since     = edge_now() - exit_edge;
+    #(edge_ns / 4);
+    if (checking && exit_edge >= 0 && exit_edge == scan_exit_edge && since >= 1) begin
+      expect_high = since >= 8 && since % 2 == 0;
+      exit_edges++;
+      for (int g = 0; g < GROUPS; g++) begin
+        seen = ck_tsv_out[g] === 1'b1 ? "rose" : "did not rise";
+        if (ck_tsv_out[g] !== expect_high && !exit_failed[g])
+          fail($sformatf("ck_tsv_out%0d %s at edge %0d after scan_mode fell, the ck_tsv edges are edges 8, 10, 12 and on",
+                         g, seen, since));
+        if (ck_tsv_out[g] !== expect_high) exit_failed[g] = 1;
+        if (ck_tsv_out[g] === 1'b1) exit_rises[g]++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Pin trace, +trace=first:last
   // ==========================================================================
 
@@ -601,33 +693,91 @@ module xbar_slice_tb;
   int worst_link_cycles  = -1;
   int worst_mgt_cycles   = -1;
 
+  // Random point of a ck_core cycle, in the high or the low phase, at least
+  // 20 ps from either edge
+  function automatic real cycle_point(bit high_phase);
+    real span;
+    span = edge_ns / 2 - 0.04;
+    return (high_phase ? 0.0 : edge_ns / 2) + 0.02 + span * $urandom_range(1000) / 1000.0;
+  endfunction
+
+  int scan_count = 0;
+
+  // Sessions take turns at entry in either ck_core phase, with or without a
+  // ck_tsv pulse in progress, and at exit in either phase.
   task automatic scan_session();
+    bit    entry_high;
+    bit    on_tsv;
+    bit    exit_high;
+    int    pulses;
+    real   entry_point;
+    real   exit_point;
+    real   first_clock;
+    string entry_edge;
+    entry_high  = scan_count % 2;
+    on_tsv      = (scan_count / 2) % 2 == 0;
+    exit_high   = (scan_count / 3) % 2;
+    pulses      = scan_count == 0 ? 24 : scan_count % 3 == 1 ? 2 : 2 + $urandom_range(10);
+    first_clock = 2.0 + (scan_count % 2 ? $urandom_range(1000) / 1000.0 : 0.0);
+    entry_point = cycle_point(entry_high);
+    exit_point  = cycle_point(exit_high);
+
+    // entry
+    @(posedge ck_tsv_out[0]);
+    if (!on_tsv) @(posedge ck_core);
+    #(entry_point);
     scan_hold   = 1;
     scan_before = 1;
-    host_abort = 1;
-    #(1ns);
-    scan_mode = 1;
+    host_abort  = 1;
+    scan_mode   = 1;
     #(0.1ns);
     hold_check = 1;
-    #(2ns);
+    #(0.9ns);
     scan_en = 1;
-    repeat (24) begin
-      #(2ns);
-      scan_in  = $urandom();
+
+    // shift
+    #(first_clock - 1.0);
+    repeat (pulses) begin
+      scan_clock_rise = $realtime;
       scan_clk = 1;
       #(2ns);
+      scan_clock_fall = $realtime;
       scan_clk = 0;
+      scan_in  = $urandom();
+      #(2ns);
     end
-    #(1ns);
     scan_en = 0;
     #(1ns);
-    scan_mode = 0;
+
+    // exit
+    @(posedge ck_core);
+    #(exit_point);
+    scan_mode      = 0;
+    scan_exit_edge = edge_now();
+    foreach (exit_rises[g]) exit_rises[g] = 0;
+    foreach (exit_failed[g]) exit_failed[g] = 0;
+    exit_edges   = 0;
     recover_edge = edge_now();
+    entry_edge   = on_tsv ? "a ck_tsv edge" : "a ck_core rising edge between ck_tsv edges";
+    note($sformatf("scan session %0d: scan_mode rose %.3f ns after %s, %0d scan_clk edges from %.3f ns, fell %.3f ns after a ck_core rising edge",
+                   scan_count, entry_point, entry_edge, pulses, first_clock, exit_point));
     note("scan_mode low again; outputs must stay low until the next rst_n sequence ends");
+    scan_count++;
     cycles(40);
     @(posedge ck_core);
     #(edge_ns * 0.3);
   endtask
+
+  // The exit pattern is checked up to the rise of the rst_n pin
+  function automatic void end_scan_check();
+    if (scan_exit_edge < 0) return;
+    for (int g = 0; g < GROUPS; g++)
+      if (exit_rises[g] < 8)
+        fail($sformatf("ck_tsv_out%0d checked at only %0d rising edges after scan_mode fell", g, exit_rises[g]));
+    note($sformatf("scan exit: ck_tsv_out checked at %0d edges, %0d rising edges from edge 8", exit_edges,
+                   exit_rises[0]));
+    scan_exit_edge = -1;
+  endfunction
 
   // Wait until every port takes requests and every link is up again
   task automatic recover(int flags, int released, bit record);
@@ -754,6 +904,7 @@ module xbar_slice_tb;
     end
     if (flags & (RESET_SLICE | SCAN_SESSION | RESET_LINK | RESET_MANAGEMENT)) begin
       #(length * edge_ns);
+      end_scan_check();
       rst_n     = 1;
       rst_tsv_n = 1;
       rst_mgt_n = 1;
@@ -1797,6 +1948,48 @@ module xbar_slice_tb;
   endfunction
 
   // ==========================================================================
+  // Further scan sessions
+  // ==========================================================================
+
+  // Each session is followed by rst_n for 4 cycles, with a request of port 1
+  // offered during the session, so that one waits when req_ready rises. An
+  // ID read on port 0 follows in a phase of its own.
+  localparam int SCAN_EXTRA = 5;
+  localparam int SCAN_DELAY = 2;
+  localparam int SCAN_OFFER = 8;
+
+  int scan_phase [SCAN_EXTRA];
+
+  function automatic void add_scan_sessions();
+    int phase;
+    phase = last_phase;
+    for (int i = 0; i < SCAN_EXTRA; i++) begin
+      phase++;
+      scan_phase[i] = phase;
+      void'(add_record(EVENT, phase, 0, SCAN_SESSION, 0, 40'((SCAN_DELAY << 20) | (FROM_START << 16) | 4), '0, '0));
+      void'(add_record(REQUEST, phase, 1, RESPONSE, SCAN_OFFER, {4'(HELD_OPCODE), 8'(30 + i), 28'd0}, '0,
+                       {128'd0, 8'(ERROR), 120'd0}));
+      phase++;
+      void'(add_config(phase, 30 + i, 0, 12'h000, ID_VALUE, 0, 0));
+    end
+  endfunction
+
+  task automatic run_scan_sessions();
+    for (int i = 0; i < SCAN_EXTRA; i++) begin
+      run_phase(scan_phase[i]);
+      run_phase(scan_phase[i] + 1);
+    end
+  endtask
+
+  function automatic void check_scan_sessions();
+    note($sformatf("%0d scan sessions, %0d ck_tsv_out pulses in progress at scan entry checked whole", scan_count,
+                   cut_checks));
+    if (scan_count != SCAN_EXTRA + 1)
+      fail($sformatf("%0d scan sessions ran, %0d planned", scan_count, SCAN_EXTRA + 1));
+    if (cut_checks == 0) fail("no scan entry came during a ck_tsv_out pulse");
+  endfunction
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1831,6 +2024,7 @@ module xbar_slice_tb;
     if (test_name == "reset_mgt") add_held_sweep();
     if (test_name == "reset_tsv") add_link_resets();
     if (test_name == "link") add_status_sweep();
+    if (test_name == "scan") add_scan_sessions();
 
     // reset from whatever state the slice starts in
     cycles(10);
@@ -1852,6 +2046,7 @@ module xbar_slice_tb;
     if (test_name == "reset_mgt") run_held_sweep();
     if (test_name == "reset_tsv") run_link_resets();
     if (test_name == "link") run_status_sweep();
+    if (test_name == "scan") run_scan_sessions();
 
     // idle, then every group's die must hold all read credits again
     current_phase = last_phase + 1;
@@ -1865,6 +2060,7 @@ module xbar_slice_tb;
     if (test_name == "reset_mgt") check_waiting_sweep();
     if (test_name == "reset_mgt") check_held_sweep();
     if (test_name == "link") check_status_sweep();
+    if (test_name == "scan") check_scan_sessions();
     note($sformatf("%0d reset releases checked to the edge", release_checks));
     note($sformatf("req_ready and rsp_valid steady between edges through %0d req_valid rises", valid_rises));
     if (config_depth_worst > 1)
