@@ -481,4 +481,17 @@ head of the input registers is answered while the steering register waits,
 so a port can take more than the three further requests of section 7.1 of
 the interface document. No bench run places a configuration packet directly
 behind a throttled request, whose answer at once the interface document,
-section 6.3, now states from the RTL.
+section 6.3, now states from the RTL. The interface document does not state
+when a configuration packet directly behind a request answered ERROR reaches
+the configuration unit. The RTL hands it over once the ERROR answer has left
+port 0's answer slot, and the bench assumes the edge that launches that
+answer, which holds only while no beat waits ahead of it, so two or more
+reads ahead of the ERROR are not tested. test=scan never stops ck_core
+during a session, which the divider phase simulation covers.
+
+The sign-off draw of mutants for release 2.2 is caught at 29 of 30 over all
+modules and 14 of 20 in control logic. The survivor over all modules, the
+map table gate enable of port 1 stuck at 1, clocks the table on every
+ck_core edge, which lands a mapping write up to three edges before its ck_mgt
+edge. The interface document, section 9, leaves the entry that a request
+taken before the CFG_OK's launch uses free, so no bench can fail on it.
