@@ -28,20 +28,22 @@ foreach inst [$block getInsts] {
     puts "ECO: [$inst getName] moved $sram_clock_offset um away from [$sram getName]"
 }
 
-# Lane leaf buffers and gates that legalization left at the end of a row
-# against an SRAM, within row_end_gap um of it, move the same distance along
-# the row, away from it. Run r31 found 3.26% of VSS drop against 3% at the
-# leaf buffers of u_die0 read lanes 4 and 5, side by side at the east end of
-# a row beside an SRAM. Moving every lane cell within 6 um of an SRAM (45
-# cells) brought the drop to 2.09%, but moved the offsets of their lanes and
-# left 232 pairs outside the window at SS against 76, so only the cells at
-# the row end move. A moved cell is legalized.
+# Lane leaf buffers that legalization left at the end of a row against an
+# SRAM, within row_end_gap um of it, move the same distance along the row,
+# away from it. Run r31 found 3.26% of VSS drop against 3% at the leaf
+# buffers of u_die0 read lanes 4 and 5, side by side at the east end of a row
+# beside an SRAM. Moving every lane cell within 6 um of an SRAM (45 cells)
+# brought the drop to 2.09%, but moved the offsets of their lanes and left
+# 232 pairs outside the window at SS against 76, so only the cells at the
+# row end move. Lane gates stay: moved 6 um from their 33 or 34 registers,
+# they raised the clock pin slew at TT to 66.1 ps in run r33, over
+# sign-off's 60 ps. A moved cell is legalized.
 set row_end_gap 3.0
 set dbu [$block getDbUnitsPerMicron]
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match lane_leaf_* $name] && ![string match {*_gate.u_cell} $name]} continue
+    if {![string match lane_leaf_* $name]} continue
     set box [$inst getBBox]
     set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set shift 0
