@@ -60,20 +60,27 @@ if {$step eq "measure"} {
 # Work of this round
 # ------------------------------------------------------------------------------
 
-# The single-corner figures decide what fails. A session with both corners
-# gives the divided clocks the slow latency at the fast corner too, so it
-# would see hold misses that sign-off does not.
-set failing {}
+# The latest single-corner figures of the mode decide what fails, taken
+# before the rounds and again after each round, so that a round sees what
+# the rounds before it changed. A session with both corners gives the divided
+# clocks the slow latency at the fast corner too, so it would see hold misses
+# that sign-off does not. Hold fails below the stage's margin.
+set latest {}
 if {[file exists $figures]} {
     set channel [open $figures]
     foreach line [split [read $channel] \n] {
-        lassign $line label line_mode corner setup_wns setup_tns hold_wns hold_tns slew capacitance fanout
-        if {$label ne "before" || $line_mode ne $mode} { continue }
-        if {$slew + $capacitance + $fanout > 0} { lappend failing design }
-        if {$setup_wns < 0.0} { lappend failing setup }
-        if {$hold_wns < 0.0}  { lappend failing hold }
+        lassign $line label line_mode corner
+        if {$label ni {before between} || $line_mode ne $mode} { continue }
+        dict set latest $corner $line
     }
     close $channel
+}
+set failing {}
+dict for {corner line} $latest {
+    lassign $line label line_mode corner setup_wns setup_tns hold_wns hold_tns slew capacitance fanout
+    if {$slew + $capacitance + $fanout > 0} { lappend failing design }
+    if {$setup_wns < 0.0} { lappend failing setup }
+    if {$hold_wns < $eco_hold_margin} { lappend failing hold }
 }
 set failing [lsort -unique $failing]
 set edit_list [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : ""}]

@@ -300,6 +300,7 @@ $(LAYOUT_DIR)/6_final.def: $(FLOW_DIR)/eco.stamp $(LAYOUT_DIR)/6_1_fill.def $(EC
 	$(call eco_figures,before,$$input); \
 	for mode in shift func; do \
 	    $(call eco_round,$$mode,$$mode); \
+	    $(call eco_figures,between,$$input); \
 	done; \
 	for suffix in odb def v; do cp $$input.$$suffix $(LAYOUT_DIR)/6_final.$$suffix; done
 	@$(call eco_figures,after,$(LAYOUT_DIR)/6_final)

@@ -92,9 +92,10 @@ set hold_delay_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7
 # An ECO on the routed database pads only the ends below its margin. Its
 # repair session loads both corners and so reads divided-clock hold
 # pessimistically. The margin covers the difference between the stage
-# report and sign-off: on run r26 the stage report read func hold at FF
-# 0.4 ps above sign-off.
-set eco_hold_margin          1.0
+# report and sign-off: the stage report read func hold at FF 0.4 ps above
+# sign-off on run r26, and 1.0 ps above it at pass_west[150] on the layout
+# of run r34, which sign-off missed by 0.008 ps with a margin of 1 ps.
+set eco_hold_margin          2.0
 
 # ------------------------------------------------------------------------------
 # Routing
