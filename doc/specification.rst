@@ -691,10 +691,11 @@ off the lane nets.
 A strong clock cell in the last sites of a row that ends at an SRAM draws its
 current from the far end of the row's M1 rail. The ECO stage therefore moves
 each SRAM clock buffer 6 um further from its SRAM's centre (VDD drop 3.13% in
-run r24, 2.17% in run r26), and each lane leaf buffer and gate within 3 um of
-an SRAM 6 um along its row, away from it (VSS drop 3.26% in run r31, 2.07% in
-run r32). The move comes after the lane choice, and put the clock pin slew at
-TT of u_die1 write lane 6 at 57.0 ps (run r32).
+run r24, 2.17% in run r26), and each lane leaf buffer within 3 um of an SRAM
+6 um along its row, away from it (VSS drop 3.26% in run r31, 2.07% in run
+r32). The move comes after the lane choice. Lane gates stay, since a gate
+moved 6 um from its registers put the clock pin slew at TT at 66.1 ps, over
+sign-off's 60 ps (run r33).
 
 6.4 Routing rule
 ----------------
@@ -833,8 +834,8 @@ Hold is repaired five times before routing, each time in a session that loads
 SS and FF together: in shift mode and then in func mode on the tree stage's
 placement wires, and in func, shift and func mode again on global routes. The
 ECO stage repairs only the endpoints that still fail on the extracted layout,
-below a margin of 1 ps, since on run r26 the stage report read func hold at FF
-0.4 ps above sign-off. Each repair pads only the endpoints below its margin.
+below a margin of 2 ps, since the stage report read func hold at FF 0.4 ps
+above sign-off on run r26 and 1.0 ps above it at pass_west[150] on run r34. Each repair pads only the endpoints below its margin.
 Padded further, to keep slack in hand, every later repair padded again what
 the earlier ones had left, and attempt 3 had 11,991 and 13,294 hold cells at
 global route in two of its steps against 5,545 with this rule (run r30). Both
