@@ -49,6 +49,9 @@ r29    a198adc     layout     64,989            +20.3     0.0        +4.7     \-
 r30    f470d7a     layout     65,124            +51.7     0.0        +2.2     93 edges   0      split lanes; 5,545; 76 / 59 out
 r31    d781d68     full run   65,112            +60.8     0.0        +1.7     \-         0      SIGNOFF FAIL: ir on VSS, 3.26%
 r32    c009cfa     full run   65,112            +60.5     0.0        +1.4     \-         0      SIGNOFF PASS, FULL RUN PASS
+r33    eb07c8c     full run   65,079            +24.7     0.0        +0.1     \-         0      no verdict at commit; slew 66.1
+r34    d8552c1     partial    65,079            \-        \-         -0.008   \-         0      gates stay; slew 56.7, hold miss
+r35    a5be829     partial    65,079            +24.9     0.0        +0.4     \-         0      latest figures, 2 ps ECO margin
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -145,3 +148,14 @@ Each run with a record of its own is listed below.
   checkout of c009cfa, with SIGNOFF PASS and FULL RUN PASS, its verdict
   lines, the crossing table per lane and the divider phase simulation;
   ``r32_arrival_difference.txt`` lists every crossing pair at SS and FF.
+* ``r33_release.rst``: the first full run of release 2.2, ``make signoff
+  SIGNOFF_ARGS=--record`` on a clean checkout of eb07c8c, with the root
+  switch and port 0's hand-over, its items and sign-off checks as far as
+  they had run at commit time, the crossing table per lane and the divider
+  phase simulation, and the TT clock slew over 60 ps behind a moved lane
+  gate; ``r33_arrival_difference.txt`` lists every crossing pair at SS and
+  FF.
+* ``r34_eco_fix.rst``: runs r34 and r35, the ECO stage with the lane gates
+  kept in place and then with each round judging the latest figures and a
+  2 ps hold margin, checked by partial sign-off runs; ``r35_final.png`` is
+  run r35's routed layout.
