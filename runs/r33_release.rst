@@ -68,8 +68,8 @@ Sign-off's verdict lines by 19:00, with the notes left out:
 The crossings check lists scan_mode into the root switch's synchronizer as
 an asynchronous input of the reset scheme (4 of 4 items, 3 in release 2.1).
 The partial run q1 on the same layout passed structure and crossings as
-well. The audit, which the sdc, constrained, exceptions and clocks checks
-wait for, had checked all 4,117 ports of its first pass at func SS in about
+well. The clocks, sdc, constrained, exceptions, routing and goals checks had not
+reported. The audit had checked all 4,117 ports of its first pass at func SS in about
 105 minutes of the partial run q1, against a whole sign-off of 84 minutes in
 run r32 on another machine.
 

@@ -9,127 +9,120 @@ ports and ck_mgt (4:1) for configuration, balance and mapping, plus scan_clk in
 shift mode. It is hardened flat in ASAP7 on M1 to M7, with 12 SRAM macros, and
 is placed 16 times on the base die.
 
-![Routed layout of release 2.1, run r32](runs/r32_final.png)
+![Routed layout of release 2.2, run r33](runs/r33_final.png)
 
-## Status: release 2.1, signed off by run r32
+## Status: release 2.2 laid out, not yet signed off
 
-Run r32, `make signoff` on a clean checkout of commit c009cfa with an empty
-build folder, ended in SIGNOFF PASS (29 checks passed, 5 not applicable) and
-FULL RUN PASS (10 of 10 items: layout, clock report, crossing report, scan
-shift, reset and divider simulations, SLVT share, placement check, hand-off
-views, pair timing, sign-off) in 93 minutes (`runs/r32_release.rst`). The
-figures below come from that commit's layout. It ran without `--release`,
-because two items of the release 2.1 plan stay open in `signoff/pending`:
-the crossing window of 0 to 20 ps is missed at 64 of 7,572 pairs at SS and
-96 at FF, all in read lanes of u_die0, while every pair meets the
-specification's 60 ps limit; and the clock pin slew at TT is 57.0 ps
-against the plan's 55 ps, within sign-off's 60 ps. The run before it, r31
-on commit d781d68 with `--record`, failed only the VSS drop (3.26%) at two
-lane leaf buffers at a row end beside an SRAM, which the ECO stage now moves
-(`runs/r31_release.rst`). Release 2.0 (run r26) is rebuilt from commit
+Release 2.2 mends two faults of release 2.1 that could be shown at the ports
+with legal input:
+
+- The root clock switch. A scan_mode change while ck_core was high cut the
+  root and ck_tsv_out pulses at scan entry and added an edge off the ck_core
+  grid at scan exit. ck_core now passes a clock gate whose enable is a
+  2-stage synchronizer that scan_mode clears at once, and scan_clk passes an
+  AND gate on scan_mode, so no pulse is cut and no edge is added, with
+  ck_core running or stopped low. After scan exit the clocks start at
+  ck_core edge 3, and the first ck_tsv and ck_mgt edges are edges 8 and 10
+  (specification, sections 2.1 and 2.3). The pins keep scan_clk low for 2 ns
+  after scan_mode rises and 1 ns after it falls, with two scan_clk edges or
+  more a session (interface document, section 7.2). The func constraints
+  time scan_mode as an asynchronous input into the synchronizer.
+- Port 0's configuration hand-over. With rsp_ready low, a packet behind an
+  unanswered one was handed to the configuration unit before that answer
+  reached the pins, so an rst_mgt_n could reset a register whose write was
+  then answered CFG_OK. Port 0 now hands the packet over at the edge that
+  launches the answer ahead of it on the pins, and holds the requests behind.
+
+Run r33, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+eb07c8c, passed every item of the full run and 22 sign-off checks, among
+them bench, coverage, mutants, gatesim, equivalence, crossings, slack,
+electrical, power, IR, DRC and LVS (`runs/r33_release.rst`). Its constraint
+audit was still running when this work was committed, and the clocks, sdc,
+constrained, exceptions, routing and goals checks had not reported, so the
+run has no verdict. Its TT timing session lists 15 register clock pins over sign-off's 60 ps of
+clock slew, up to 66.1 ps, behind a lane gate that the ECO stage had moved
+6 um from its registers. Commits d8552c1 and a5be829 keep the lane gates in
+place, let each ECO round judge the latest figures and raise the ECO stage's
+hold margin from 1 to 2 ps. Their layout, run r35, passed the slack,
+electrical, power and IR checks in partial sign-off runs
+(`runs/r34_eco_fix.rst`). No whole sign-off has run on it yet, so release
+2.2 is not signed off. Release 2.1 (run
+r32) is rebuilt from commit c009cfa, release 2.0 (run r26) from commit
 02d5406, and release 1.1 from commit 4a56831.
 
-Release 2.1 is a new layout of release 2.0's RTL with one RTL change: each
-die group's control lane is cut into a control lane and a command lane of
-28 registers a side, so the slice has 77 crossing lanes. The scan chains are
-restitched by clock leaf once the tree is built, hold repair uses the kit's
-delay cells, pads only the endpoints below its margin, and takes margins
-derived from the hold slack that endpoints lose between each repair and the
-extracted layout (run r27), and setup repair on global routes changes only
-failing paths. The ECO stage also moves the lane cells that stand at a row
-end beside an SRAM 6 um along the row, which keeps the VSS drop within 3%.
-Hold cells fell from 17,822 to 5,545. The outline, pin boxes,
-macro placement, power grid, limits and testbench are release 2.0's, and the
-abstract and pin order are unchanged. Three layout attempts are recorded
-(`runs/r28_attempt1.rst` to `runs/r30_attempt3.rst`) after the census of
-release 2.0 (`runs/r27_hold_census.rst`).
+The figures below come from run r33 on commit eb07c8c, unless they name run
+r35.
 
 ## Targets and results
 
-Release 2.1 figures come from run r32 (sign-off and the own reports of the
-full run on commit c009cfa), release 2.0 figures from run r26 (commit
-02d5406). Figures marked "est." rest on the SRAMs' typical-only timing view
-or on their abstract.
+Release 2.2 figures come from run r33 (sign-off and the own reports of the
+full run on commit eb07c8c, and `make hold-census` on its netlist), release
+2.1 figures from run r32 (commit c009cfa). Figures marked "est." rest on the
+SRAMs' typical-only timing view or on their abstract.
 
-| Target | Specification or plan | Release 2.0 (r26) | Release 2.1 (r32) |
+| Target | Specification or plan | Release 2.1 (r32) | Release 2.2 (r33) |
 |------------------------------------------|----------------------------|-------------------------------------------------|-------------------------------------------------|
 | Write and read bandwidth, spread traffic | 544 Gb/s or more | 544.0, 544.0 Gb/s | 544.0, 544.0 Gb/s |
 | One group, with host back-pressure | 136 Gb/s or more | 136.0 Gb/s | 136.0 Gb/s |
 | Request / read latency | 10 / 8 cycles or less | 8 / 5 cycles | 8 / 5 cycles |
-| Setup, func, SS / TT / FF | met | +37.3 / +190.6 / +269.2 ps | +60.5 / +215.8 / +269.1 ps |
-| Hold, func, SS / TT / FF | met, no residual margin | +40.8 / +27.5 / +14.5 ps | +13.0 / +6.0 / +1.4 ps |
-| Setup / hold, shift, SS / FF | met | +2193.3 / +11.5 ps | +2289.3 / +2.4 ps |
+| Setup, func, SS / TT / FF | met | +60.5 / +215.8 / +269.1 ps | +24.7 / +189.3 / +267.9 ps |
+| Hold, func, SS / TT / FF | met, no residual margin | +13.0 / +6.0 / +1.4 ps | +11.2 / +5.4 / +0.1 ps (r35: +11.3 / +5.8 / +0.4) |
+| Setup / hold, shift, SS / FF | met | +2289.3 / +2.4 ps | +2244.7 / +1.3 ps |
 | Slew, capacitance, fanout | met | met (electrical 13 of 13) | met (electrical 13 of 13) |
-| Clock slew at TT (sign-off clocks check) | 60 ps; lane choice 55 ps | 51.9 ps, 0 of 16,533 pins over | 57.0 ps, 0 of 16,541 pins over 60: **open** against 55 (r31: 51.9) |
-| Skew within each domain, SS | 80 ps or less | 68.9 / 61.1 / 9.7 ps; scan_clk 78.7 | 57.6 / 50.5 / 12.6 ps; scan_clk 74.6 |
-| Insertion delay, SS | 350 / 420 / 420 ps or less | 318.3 / 328.0 / 322.0 ps | 319.4 / 336.5 / 322.2 ps |
-| Crossing difference, every pair | 60 ps or less | 1.8 to 21.9 SS, -0.1 to 12.6 FF | 2.1 to 22.6 SS, -2.7 to 13.3 FF |
-| Crossing window (plan), pairs outside | 0 to 20 ps | 47 SS, 2 FF of 7,572 | 64 SS, 96 FF of 7,572: **open** (r31: 76, 59) |
-| Hold cells, all / on crossing paths | 8,911 or fewer (plan) | 17,822 / 11 | 5,545 / 12 |
-| Hold cells: port paths / SRAM inputs / scan hops across, within leaves | measured | 7,714 / 4,289 / 2,988 / 2,779 | 3,886 / 1,439 / 145 / 62 |
-| Power, workload at SS, est. | below 106.42 mW (plan) | 106.4 mW | 105.64 mW |
-| Static IR drop, est. | 3% a rail | 2.17% VDD, 1.85% VSS | 2.01% VDD, 2.07% VSS (r31: 3.26% VSS, failed) |
-| SLVT share of cells | 28% or less | 5.7% (5,743 of 100,188) | 7.3% (6,349 of 86,995) |
+| Clock slew at TT | 60 ps (sign-off); 55 ps (plan) | 57.0 ps, 0 pins over 60 | 66.1 ps in sign-off's TT session, 15 pins over 60; r35: 56.7 ps (own script), **open** against 55 |
+| Skew within each domain, SS | 80 ps or less | 57.6 / 50.5 / 12.6 ps; scan_clk 74.6 | 60.4 / 57.3 / 11.8 ps; scan_clk 71.9 |
+| Insertion delay, SS | 350 / 420 / 420 ps or less | 319.4 / 336.5 / 322.2 ps | 332.0 / 343.5 / 333.9 ps |
+| Crossing difference, every pair | 60 ps or less | 2.1 to 22.6 SS, -2.7 to 13.3 FF | -0.0 to 20.9 SS, -1.6 to 16.9 FF |
+| Crossing window (plan), pairs outside | 0 to 20 ps | 64 SS, 96 FF of 7,572 | 11 SS, 29 FF of 7,573: **open** (r35: 61, 1) |
+| Hold cells, all / on crossing paths | 8,911 or fewer (plan) | 5,545 / 12 | 5,237 / 3 |
+| Power, workload at SS, est. | below 106.42 mW (plan) | 105.64 mW | 105.67 mW |
+| Static IR drop, est. | 3% a rail | 2.01% VDD, 2.07% VSS | 1.88% VDD, 1.45% VSS (r35: 2.28%, 1.76%) |
+| SLVT share of cells | 28% or less | 7.3% | 6.8% (5,886 of 86,715) |
 | Die area | 55,710 um2 or less | 55,706.6 um2 | 55,706.6 um2 (same outline) |
-| Cells, synthesized / placed | about 50,000 | 64,989 / 100,188 | 65,124 / 86,995 |
-| Spare cells | about 1%, within about 30 um | 58 clusters, 870 cells, 1.15%, 21.6 um | 48 clusters, 720 cells, 0.95%, 23.1 um |
-| Scan chains | at most 800 each | 24 chains, 419 to 739 | 24 chains, 419 to 739, restitched, 37,538 bits flushed |
-| Wire length | measured | 1,210,494 um | 1,152,815 um |
+| Cells, synthesized / placed | about 50,000 | 65,124 / 86,995 | 65,079 / 86,715 |
+| Spare cells | about 1%, within about 30 um | 48 clusters, 720 cells, 0.95%, 23.1 um | 48 clusters, 720 cells, 0.95%, 23.2 um |
+| Scan chains | at most 800 each | 24 chains, 419 to 739 | 24 chains, 419 to 740, 37,604 bits flushed |
 | DRC, router violations | none | 0, 0 | 0, 0 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 99.3%; 29 of 30, 14 of 20 | lines 100%, branches 99.3%; 28 of 30, 14 of 20 |
-
-The hold cell figures come from `make hold-census` (`scripts/hold_buffers.py`)
-on each run's routed netlist (runs r27 and r32). The spare
-cells follow the placement, and the spare cell figures come from run r32's
-placement log. The crossing and clock figures come from the full run's own
-reports (`make crossing-report`, `make clock-report`).
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 99.3%; 28 of 30, 14 of 20 | 100% / 99.3%; 29 of 30, 14 of 20 |
 
 ## Closed and open
 
-Closed in release 2.1: the hold census of release 2.0 (run r27) and the
-derived margins (specification, section 6.6); the restitch (section 7); the
-die control lane split, with the locked testbench passing unchanged (12 of
-12 runs), equivalence and `make bench-f1-case` in CI; the lane choice's FF
-aim and the order of its bounds (section 6.2); the hold cell target (5,545
-against 8,911 or fewer); the power target (105.64 mW against 106.42 mW);
-the VSS drop at row ends, with the lane cells there moved in the ECO stage;
-the design review of the release 2.1 plan (section 7, H1 to H4); and the
-whole sign-off of commit c009cfa (run r32, SIGNOFF PASS, FULL RUN PASS).
-The abstract and pin order equal release 2.0's byte for byte. The
-integration notes give run r32's figures. The crossing report per pair and
-corner of run r32 is `runs/r32_arrival_difference.txt`.
+Closed in release 2.2, on the evidence of run r33 and its partial runs: the
+glitch-free root switch with its constraints, crossing scheme and pin rules,
+seen in the divider phase simulation (`make sims`, which fails on the plain
+mux of release 2.1) and in test=scan at the ports; port 0's configuration
+hand-over, seen in test=reset_mgt, whose held-response sweep fails on
+release 2.1's RTL; the stale comments on the die-port gate and lane counts;
+the interface document's clarifications of sections 4.1, 5.4, 6.1 to 6.3, 7.1
+and 9; and the design review of both faults (section 8). The mutant that
+release 2.1 left listed is no longer drawn, and the two survivors of release
+2.2's draw that the new logic brought are caught by better tests.
 
 Open:
 
-- The plan's crossing window (`signoff/pending`, row `crossing_window`),
-  so `--release` cannot pass: 64 pairs at SS in u_die0 read lane 1, up to
-  22.6 ps, and 96 at FF in u_die0 read lanes 3 to 7, down to -2.7 ps, run
-  r32, after the three attempts of runs r28 to r30. The die control and
-  command lanes are inside the window at both corners. The lane choice reads
-  mean arrivals about 4 ps below the crossing report after the ECO stage's
-  edits, the span that keeps scan_clk within its skew limit leaves u_die0
-  read lanes 5 to 7 no room at FF, and the row-end move for the VSS drop
-  comes after the choice (`runs/r30_attempt3.rst`, `runs/r31_release.rst`).
-- The clock pin slew at TT (`signoff/pending`, row `tt_clock_slew`): 57.0 ps
-  at u_die1.wdata_q[200] against the plan's 55 ps, since the row-end move
-  puts that lane's gate 6 um further from its registers; sign-off's 60 ps
-  is met.
-- One mutant that the lane split draws survives on the locked testbench
-  (`signoff/pending`, row `mutant_cmd_lane_clock`); the mutants check
-  passes at 28 of 30 and 14 of 20.
-- Bench weaknesses, listed in the design review: port 0's responses are held
-  back across rst_mgt_n with one read at most ahead of the ERROR beat, rst_n
-  fall edges are checked only by edges 6 and 8, the bench connects 20 of 24
-  scan bits, and test=link cannot tell a status copy one edge late from the
-  right one. The testbench is locked for this release.
+- The whole sign-off of release 2.2: run r33 had no verdict at commit time,
+  and its TT session shows the clock slew failure that commits d8552c1 and
+  a5be829 mend. Their layout (run r35) passed slack, electrical, power and IR
+  in partial runs; its other checks, the clocks check among them, and the
+  whole `make signoff` on the current commit have not run.
+- The plan's crossing window (`signoff/pending`, row `crossing_window`), so
+  `--release` cannot pass: 11 pairs at SS and 29 at FF in run r33, 61 and 1
+  in run r34, all in read lanes of u_die0 and u_die3 and one configuration
+  pair; every pair meets the specification's 60 ps.
+- The plan's clock pin slew of 55 ps at TT (`signoff/pending`, row
+  `tt_clock_slew`): 56.7 ps in run r34 at a lane leaf buffer that the ECO
+  stage moves away from an SRAM after the lane choice.
+- The sign-off's constraint audit takes over 105 minutes a pass at func SS
+  on this machine, so a whole run takes about four hours.
+- Known weaknesses, listed in the design review, section 8: a scan_mode rise
+  within the ck_core gate latch's window can shorten the last ck_core pulse;
+  a scan session needs two scan_clk edges; the interface document leaves the
+  hand-over behind an ERROR answer unstated; one survivor of the mutant draw
+  changes only what section 9 of the interface document leaves free.
 - Shift mode times the D pins of every scan flop and the SRAM inputs, whose
-  values do not matter while scan_en is high, because the kit's hold checks
-  on D hold whatever the scan enable; most of the remaining hold cells are
-  on port paths and SRAM inputs (run r27). No timing exception was written
-  for them.
-- One RC rule set serves every corner; SRAM timing and power are estimates;
-  no top with sixteen copies has been timed, and the dg multicycle lines
-  were timed with one die register on each side of group 0 only.
+  values do not matter while scan_en is high; no timing exception was
+  written for them. One RC rule set serves every corner; SRAM timing and
+  power are estimates; no top with sixteen copies has been timed.
 
 ## Use
 
@@ -154,7 +147,8 @@ simulations, SLVT share, placement check), the hand-off views and pair
 timing. It ends with a verdict for each item in `build/full_run/summary.txt`
 and fails when any item fails or cannot run. `SIGNOFF_ARGS` passes options
 such as `--release` or `--record`; the sign-off command takes the two only in
-separate runs.
+separate runs. On this machine the sign-off's constraint audit makes a whole
+run take about four hours.
 
 Other targets: `make bench`, `make mutants`, `make sims`, `make model`,
 `make synth`, `make place`, `make gds`, `make eco` and `make eco-case`,
@@ -188,6 +182,6 @@ Python 3. `build/` holds every result and is never committed.
 - `doc/interface.rst`: ports, protocols, registers, resets, latency,
   ordering.
 - `doc/integration.rst`: the datasheet for chip integration and what changed
-  in release 2.1.
+  in release 2.2.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/README.rst`: the table of runs and their records.
