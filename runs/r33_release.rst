@@ -71,7 +71,7 @@ The partial run q1 on the same layout passed structure and crossings as
 well. The clocks, sdc, constrained, exceptions, routing and goals checks had not
 reported. The audit had checked all 4,117 ports of its first pass at func SS in about
 105 minutes of the partial run q1, against a whole sign-off of 84 minutes in
-run r32 on another machine.
+run r32.
 
 2 Figures
 =========
