@@ -11,9 +11,10 @@ SIGNOFF_ARGS=--record`` on a clean clone of commit eb07c8c with an empty
 build folder, started at 17:42. Every item of the full run and 22 sign-off
 checks passed by 19:00, but sign-off's constraint audit of the 4,117 ports
 was still running when the work was committed, so the run has no verdict
-line here. Its TT timing session lists register clock pins with a slew over
-sign-off's 60 ps, so the clocks check is expected to fail (section 4). Run
-r34 records the fix.
+line here. The partial run q1 on the same layout failed the clocks check on
+the clock pin slew at TT, 66.1 ps against 60 ps, and passed every other
+check that the whole run had not yet reported but routing and goals
+(section 4). Runs r34 and r35 record the fix.
 
 1 Run
 =====
@@ -67,9 +68,24 @@ Sign-off's verdict lines by 19:00, with the notes left out:
 
 The crossings check lists scan_mode into the root switch's synchronizer as
 an asynchronous input of the reset scheme (4 of 4 items, 3 in release 2.1).
-The partial run q1 on the same layout passed structure and crossings as
-well. The clocks, sdc, constrained, exceptions, routing and goals checks had not
-reported. The audit had checked all 4,117 ports of its first pass at func SS in about
+The clocks, sdc, constrained, exceptions, routing and goals checks had not
+reported at commit time. The partial run q1 (``--only
+structure,crossings,sdc,constrained,exceptions,clocks``), started at 16:05 on
+the same layout, ended after 205 minutes:
+
+::
+
+  PASS  structure    7 of 7 items passed, 73 s
+  PASS  crossings    4 of 4 items passed, 157 s
+  PASS  exceptions   3 of 3 items passed, 12299 s
+  FAIL  clocks       14 of 16 items passed, 12300 s
+        fail slew/func/TT: 66.099 ps (at most 60), u_die3.read_data_q[65]$_DFFE_PP_/CLK; 15 of 16549 pins over
+        fail slew/shift/TT: 66.099 ps (at most 60), u_die3.read_data_q[65]$_DFFE_PP_/CLK; 15 of 16549 pins over
+  PASS  constrained  19 of 19 items passed, 12300 s
+        note: timed by set_max_delay alone, with no port budget: rst_mgt_n, rst_n, rst_tsv_n, scan_mode
+  PASS  sdc          20 of 20 items passed, 12305 s
+
+So run r33 is expected to end in SIGNOFF FAIL on the clocks check alone. The audit had checked all 4,117 ports of its first pass at func SS in about
 105 minutes of the partial run q1, against a whole sign-off of 84 minutes in
 run r32.
 

@@ -37,11 +37,11 @@ Run r33, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
 eb07c8c, passed every item of the full run and 22 sign-off checks, among
 them bench, coverage, mutants, gatesim, equivalence, crossings, slack,
 electrical, power, IR, DRC and LVS (`runs/r33_release.rst`). Its constraint
-audit was still running when this work was committed, and the clocks, sdc,
-constrained, exceptions, routing and goals checks had not reported, so the
-run has no verdict. Its TT timing session lists 15 register clock pins over sign-off's 60 ps of
-clock slew, up to 66.1 ps, behind a lane gate that the ECO stage had moved
-6 um from its registers. Commits d8552c1 and a5be829 keep the lane gates in
+audit was still running when this work was committed, so the run has no
+verdict. The partial run q1 on the identical layout passed the sdc,
+constrained and exceptions checks and failed the clocks check: 15 register
+clock pins have a slew over 60 ps at TT, up to 66.1 ps, behind a lane gate
+that the ECO stage had moved 6 um from its registers. Commits d8552c1 and a5be829 keep the lane gates in
 place, let each ECO round judge the latest figures and raise the ECO stage's
 hold margin from 1 to 2 ps. Their layout, run r35, passed the slack,
 electrical, power and IR checks in partial sign-off runs
@@ -69,7 +69,7 @@ SRAMs' typical-only timing view or on their abstract.
 | Hold, func, SS / TT / FF | met, no residual margin | +13.0 / +6.0 / +1.4 ps | +11.2 / +5.4 / +0.1 ps (r35: +11.3 / +5.8 / +0.4) |
 | Setup / hold, shift, SS / FF | met | +2289.3 / +2.4 ps | +2244.7 / +1.3 ps |
 | Slew, capacitance, fanout | met | met (electrical 13 of 13) | met (electrical 13 of 13) |
-| Clock slew at TT | 60 ps (sign-off); 55 ps (plan) | 57.0 ps, 0 pins over 60 | 66.1 ps in sign-off's TT session, 15 pins over 60; r35: 56.7 ps (own script), **open** against 55 |
+| Clock slew at TT | 60 ps (sign-off); 55 ps (plan) | 57.0 ps, 0 pins over 60 | 66.1 ps, 15 pins over 60: **fails** (q1); r35: 56.7 ps (own script), **open** against 55 |
 | Skew within each domain, SS | 80 ps or less | 57.6 / 50.5 / 12.6 ps; scan_clk 74.6 | 60.4 / 57.3 / 11.8 ps; scan_clk 71.9 |
 | Insertion delay, SS | 350 / 420 / 420 ps or less | 319.4 / 336.5 / 322.2 ps | 332.0 / 343.5 / 333.9 ps |
 | Crossing difference, every pair | 60 ps or less | 2.1 to 22.6 SS, -2.7 to 13.3 FF | -0.0 to 20.9 SS, -1.6 to 16.9 FF |
@@ -101,8 +101,8 @@ release 2.1 left listed is no longer drawn, and the two survivors of release
 Open:
 
 - The whole sign-off of release 2.2: run r33 had no verdict at commit time,
-  and its TT session shows the clock slew failure that commits d8552c1 and
-  a5be829 mend. Their layout (run r35) passed slack, electrical, power and IR
+  and the clocks check failed on its layout (run q1), which commits d8552c1
+  and a5be829 mend. Their layout (run r35) passed slack, electrical, power and IR
   in partial runs; its other checks, the clocks check among them, and the
   whole `make signoff` on the current commit have not run.
 - The plan's crossing window (`signoff/pending`, row `crossing_window`), so
