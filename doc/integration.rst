@@ -119,7 +119,7 @@ Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
 -----------
 
 The outline of the routed DEF is given in the following table (run r12). The
-DEFs of runs r19 and r32 have the same die, rows and site.
+DEFs of runs r19, r32 and r33 have the same die, rows and site.
 
 ==============================  ============================================
 Item                            Value
@@ -152,10 +152,10 @@ kit's track offsets at the top. Sixteen copies without gaps are 5,290.272 um
 wide, and at the smallest such pitch (330.912 um) they span 5,294.322 um.
 
 Every pass_east pin sits at the height of the same bit of pass_west, and in
-runs r12, r19 and r32 none of the 288 bits is out of line (section 3). Copies
-placed side by side therefore join the bus bit for bit. At the pitch of
-330.912 um they stand 0.270 um apart, and each bit is closed by a straight M4
-wire at its own height.
+runs r12, r19, r32 and r33 none of the 288 bits is out of line (section 3).
+Copies placed side by side therefore join the bus bit for bit. At the pitch
+of 330.912 um they stand 0.270 um apart, and each bit is closed by a straight
+M4 wire at its own height.
 
 2.3 Pass-through
 ----------------
@@ -173,29 +173,29 @@ Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
 takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and for
 the difference in ck_core arrival between the two copies. The worst port
-slacks of release 2.1 (run r32) leave more, as the following table shows. A
+slacks of release 2.2 (run r33) leave more, as the following table shows. A
 positive skew means that the eastern copy receives ck_core later than the
 western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
 ================================  ==========  ==========================  =====
-pass_east output setup slack, SS  +153.5      pass_east[263]              r32
-pass_west input setup slack, SS   +120.9      pass_west[84]               r32
-Wire delay minus skew, at most    301.4       both, plus 27.0 of budget   r32
-pass_east output hold slack, FF   +53.9       pass_east[165]              r32
-pass_west input hold slack, FF    +1.4        pass_west[216]              r32
-Skew minus wire delay, at most    63.3        both, plus 8.0 uncertainty  r32
+pass_east output setup slack, SS  +181.2      pass_east[248]              r33
+pass_west input setup slack, SS   +111.7      pass_west[255]              r33
+Wire delay minus skew, at most    319.9       both, plus 27.0 of budget   r33
+pass_east output hold slack, FF   +59.3       pass_east[213]              r33
+pass_west input hold slack, FF    +0.1        pass_west[150]              r33
+Skew minus wire delay, at most    67.4        both, plus 8.0 uncertainty  r33
 ================================  ==========  ==========================  =====
 
 The worst bits differ on the two sides, so the sums are conservative. They
 hold for the sign-off driver and load, and the top's own timing replaces
-them. The port slacks come from the sign-off timing tables of run r32 by
-``scripts/port_budgets.py`` (section 5.1). Release 2.1 repairs hold to lower
-margins than release 2.0 (specification, section 6.6), and pass_west keeps
-1.4 ps of hold at FF, against 20.1 ps in release 2.0 (run r26) and 9.4 ps in
-release 1.0 (run r12). The sum of 63.3 ps is 14.4 ps less than release
-2.0's.
+them. The port slacks come from the sign-off timing tables of run r33 by
+``scripts/port_budgets.py`` (section 5.1). Hold is repaired to low margins
+(specification, section 6.6), and pass_west keeps 0.1 ps of hold at FF,
+against 1.4 ps in release 2.1 (run r32) and 20.1 ps in release 2.0 (run r26).
+The sum of 67.4 ps is 4.1 ps more than release 2.1's, because pass_east
+gained more hold than pass_west lost.
 
 2.4 Two copies side by side
 ---------------------------
@@ -212,26 +212,26 @@ func model of that corner. Both sessions take ck_core as ideal and equal at
 the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
-flat timing by more than 5 ps. The results, from the views of release 2.1
-(run r32), are given in the following table, in ps.
+flat timing by more than 5 ps. The results, from the views of release 2.2
+(run r33), are given in the following table, in ps.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
                                                       minus flat
 ======  =====  ==========  =====  ===========  =====  ================
-SS      setup  +381.9      252    +381.7       252    -2.1 (bit 52)
-SS      hold   +158.1      146    +158.1       146    -1.2 (bit 127)
-TT      setup  +547.9      252    +547.7       252    +1.3 (bit 147)
-TT      hold   +110.2      146    +109.8       146    -1.2 (bit 147)
-FF      setup  +640.5      263    +640.9       263    +1.0 (bit 147)
-FF      hold   +81.4       146    +80.8        146    -1.2 (bit 147)
+SS      setup  +389.0      264    +388.8       264    -1.9 (bit 4)
+SS      hold   +172.3      50     +172.3       50     -1.3 (bit 129)
+TT      setup  +557.2      264    +557.0       264    +1.3 (bit 170)
+TT      hold   +115.6      50     +115.3       50     -1.2 (bit 129)
+FF      setup  +645.7      100    +646.0       100    +0.8 (bit 12)
+FF      hold   +80.1       50     +79.7        50     -1.1 (bit 129)
 ======  =====  ==========  =====  ===========  =====  ================
 
 With equal ck_core arrival at both copies, the pass-through between
-neighbours has 381.9 ps of setup slack at SS and 81.4 ps of hold slack at FF
-(run r32), against 373.3 and 87.8 ps in release 2.0 (run r26). To first
-order, the eastern copy may receive ck_core up to about 81 ps later than its
-western neighbour, or up to about 381 ps earlier. These margins are wider
+neighbours has 389.0 ps of setup slack at SS and 80.1 ps of hold slack at FF
+(run r33), against 381.9 and 81.4 ps in release 2.1 (run r32). To first
+order, the eastern copy may receive ck_core up to about 80 ps later than its
+western neighbour, or up to about 389 ps earlier. These margins are wider
 than the budget sums of section 2.3. There, the budgets' minimum of 0 ps
 stands for the western copy's clock-to-output and wire delay, and here their
 real values count. Sixteen copies repeat the same junction fifteen times. No
