@@ -263,26 +263,29 @@ section 3. It drives the root switch at the pin, the ck_core tree and the local
 gates of ck_tsv and ck_mgt. The insertion delay and skew of each domain,
 measured by ``make clock-report`` on the routed layout with extracted
 parasitics and the sign-off derates, are given in the following table, in ps.
-The spare flops have their clock pins tied low and are left out.
+The spare flops have their clock pins tied low and are left out. The two
+registers of the root switch's synchronizer are clocked by ck_core or
+scan_clk at the pin, ahead of the root, and are left out as well.
 
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   261.8     319.4      57.6  350    r32
-SS       ck_tsv    286.0     336.5      50.5  420    r32
-SS       ck_mgt    309.6     322.2      12.6  420    r32
-SS       scan_clk  261.2     335.8      74.6  \-     r32
-FF       ck_core   160.3     210.2      49.9  350    r32
-FF       ck_tsv    170.2     216.8      46.6  420    r32
-FF       ck_mgt    187.8     199.5      11.7  420    r32
-FF       scan_clk  159.6     216.1      56.5  \-     r32
+SS       ck_core   271.6     332.0      60.4  350    r33
+SS       ck_tsv    286.3     343.5      57.3  420    r33
+SS       ck_mgt    322.1     333.9      11.8  420    r33
+SS       scan_clk  252.5     324.4      71.9  \-     r33
+FF       ck_core   164.2     210.2      46.0  350    r33
+FF       ck_tsv    171.7     214.8      43.2  420    r33
+FF       ck_mgt    198.2     207.7      9.5   420    r33
+FF       scan_clk  154.9     205.5      50.6  \-     r33
 =======  ========  ========  =========  ====  =====  =====
 
-Against release 2.0 (run r26) the earliest ck_core sink at SS is 12.5 ps
-later and the latest 1.1 ps later, so the ck_core skew fell from 68.9 to
-57.6 ps and the scan_clk skew from 78.7 to 74.6 ps. The ck_tsv insertion
-rose from 328.0 to 336.5 ps. A top that balanced its tree against the
-slice's must take the new clock tree arcs given below.
+Against release 2.1 (run r32) the earliest ck_core sink at SS is 9.8 ps
+later and the latest 12.6 ps later, so the ck_core skew rose from 57.6 to
+60.4 ps, while the scan_clk skew fell from 74.6 to 71.9 ps. The ck_tsv
+insertion rose from 336.5 to 343.5 ps and the ck_mgt insertion from 322.2 to
+333.9 ps. A top that balanced its tree against the slice's must take the new
+clock tree arcs given below.
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
@@ -301,17 +304,23 @@ scan_clk  260.7   195.6   160.8   r32
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps, from the models of release 2.1 (run r32), with
-release 2.0's at SS for comparison (run r26).
+following table, in ps, from the models of release 2.2 (run r33), with
+release 2.1's at SS for comparison (run r32).
 
 ======  ========  =====  =====  =====  =====  ==========
-Mode    Pin       Arc    SS     TT     FF     SS, r26
+Mode    Pin       Arc    SS     TT     FF     SS, r32
 ======  ========  =====  =====  =====  =====  ==========
-func    ck_core   min    223.3  169.9  140.5  209.7
-func    ck_core   max    313.6  241.7  203.7  304.0
-shift   scan_clk  min    219.6  167.0  138.1  205.9
-shift   scan_clk  max    312.6  240.9  202.9  302.8
+func    ck_core   min    40.9   30.5   24.6   223.3
+func    ck_core   max    318.9  241.5  201.0  313.6
+shift   scan_clk  min    38.9   29.0   23.2   219.6
+shift   scan_clk  max    299.5  228.7  191.7  312.6
 ======  ========  =====  =====  =====  =====  ==========
+
+The min arcs end at the two registers of the root switch's synchronizer,
+which are clocked at the pin ahead of the root, and no longer at the earliest
+register of the tree, which the table of insertion delays above gives. These
+two registers feed only the root switch's own clock gate, so a top that
+balances its tree against the slice should take the max arcs.
 
 4.2 Forwarded clocks
 --------------------
