@@ -382,29 +382,29 @@ side of group 0 (``scripts/dg_multicycle.py``), with all clocks propagated
 after the lines. Without them the dg paths are timed over one ck_core
 period, and with them over two, with the hold check on the same edge. The
 slacks, in ps, are given in the following table for the func model at SS of
-release 2.1 (run r32), with those of release 2.0 (run r26) for comparison.
+release 2.2 (run r33), with those of release 2.1 (run r32) for comparison.
 
 ==================================  =====  ======  ===============  ============
 Path                                Run    Check   Without lines    With lines
 ==================================  =====  ======  ===============  ============
+die register into dg0_rdata[0]      r33    setup   +505.5           +1446.7
+dg0_cmd[40] into die register       r33    setup   +750.9           +1692.1
+die register into dg0_rdata[0]      r33    hold    +296.7           +296.7
+dg0_cmd[40] into die register       r33    hold    +79.5            +79.5
 die register into dg0_rdata[0]      r32    setup   +496.4           +1437.6
 dg0_cmd[40] into die register       r32    setup   +745.8           +1687.0
 die register into dg0_rdata[0]      r32    hold    +302.7           +302.7
 dg0_cmd[40] into die register       r32    hold    +72.1            +72.1
-die register into dg0_rdata[0]      r26    setup   +485.6           +1426.8
-dg0_cmd[40] into die register       r26    setup   +706.5           +1647.7
-die register into dg0_rdata[0]      r26    hold    +309.9           +309.9
-dg0_cmd[40] into die register       r26    hold    +112.5           +112.5
 ==================================  =====  ======  ===============  ============
 
 dg0_cmd[40] is driven by ``u_die0.cmd_q[16]``, one of the low command bits
-that release 2.1 moves to the command lane. These bits no longer launch from
-the gate that drives ck_tsv_out0, and the hold slack of their path is
-now 72.1 ps, against 112.5 ps in release 2.0.
+of the command lane. These bits launch from the command lane's gate, not from
+the gate that drives ck_tsv_out0, and the hold slack of their path is 79.5 ps,
+against 72.1 ps in release 2.1.
 
 Which ck_core edges are ck_tsv edges is set by the divider after each rst_n
 and each scan exit (specification, section 2.3), and the forwarded clock
-follows it. Releases 2.0 and 2.1 keep the dg ports, their constraints and
+follows it. Releases 2.0 to 2.2 keep the dg ports, their constraints and
 the forwarded clock's source, so the lines are unchanged. A top that sets its
 clocks propagated before it creates the forwarded clock leaves that clock
 ideal, and its die registers then see an ideal edge; with the models of run
