@@ -425,64 +425,59 @@ it leaves on ck_tsv_out{g}. scan_clk is asynchronous to ck_core.
 ck_core and a divided clock, with both clock arrivals, in one table for SS and
 one for FF. The difference is the divided clock's late arrival minus that of
 ck_core, with the sign-off derates. Its range for each direction on the
-layout of release 2.1 is given in the following table, in ps, from the
-crossing report of run r32.
+layout of release 2.2 is given in the following table, in ps, from the
+crossing report of run r33.
 
 ======  ==================  =====  ======  =======  ========  ===============
 Corner  Direction           Pairs  Lowest  Highest  Over 60   Outside 0 to 20
 ======  ==================  =====  ======  =======  ========  ===============
-SS      ck_core to ck_mgt   1,365  5.9     13.9     0         0
-SS      ck_core to ck_tsv   3,472  2.6     21.4     0         1
-SS      ck_mgt to ck_core   611    6.1     13.1     0         0
-SS      ck_tsv to ck_core   2,124  2.1     22.6     0         63
-SS      all                 7,572  2.1     22.6     0         64
-FF      ck_core to ck_mgt   1,365  4.5     13.0     0         0
-FF      ck_core to ck_tsv   3,472  -1.3    12.3     0         2
-FF      ck_mgt to ck_core   611    4.9     13.3     0         0
-FF      ck_tsv to ck_core   2,124  -2.7    10.4     0         94
-FF      all                 7,572  -2.7    13.3     0         96
+SS      ck_core to ck_mgt   1,365  -0.0    12.3     0         0
+SS      ck_core to ck_tsv   3,472  6.7     19.1     0         0
+SS      ck_mgt to ck_core   612    1.2     12.6     0         0
+SS      ck_tsv to ck_core   2,124  8.9     20.9     0         11
+SS      all                 7,573  -0.0    20.9     0         11
+FF      ck_core to ck_mgt   1,365  -0.1    12.8     0         1
+FF      ck_core to ck_tsv   3,472  -0.8    11.7     0         1
+FF      ck_mgt to ck_core   612    1.2     13.0     0         0
+FF      ck_tsv to ck_core   2,124  -1.6    16.9     0         27
+FF      all                 7,573  -1.6    16.9     0         29
 ======  ==================  =====  ======  =======  ========  ===============
 
 Every pair is within the limit of 60 ps at both corners. The window of 0 to
-20 ps that the specification's clock tree section sets is missed at 64 of the
-7,572 pairs at SS and at 96 at FF, all of them in read lanes of u_die0. The
-die control and command lanes, and the read lanes that miss the window, are
-given in the following table, in ps, with the pairs outside 0 to 20 ps in
-parentheses (run r32).
+20 ps that the specification's clock tree section sets is missed at 11 of the
+7,573 pairs at SS and at 29 at FF, all but one of them in read lanes of u_die0
+and u_die3. The die control and command lanes, and the lanes that miss the
+window, are given in the following table, in ps, with the pairs outside 0 to
+20 ps in parentheses (run r33).
 
 =====================  =====  ====================  ====================
 Lane                   Pairs  SS                    FF
 =====================  =====  ====================  ====================
-u_die0 control         55     11.6 to 13.6 (0)      5.7 to 8.0 (0)
-u_die0 command         56     13.5 to 16.9 (0)      6.0 to 9.9 (0)
-u_die1 control         55     13.5 to 15.9 (0)      6.2 to 8.8 (0)
-u_die1 command         56     14.0 to 16.8 (0)      6.8 to 9.9 (0)
-u_die2 control         55     12.9 to 14.6 (0)      5.2 to 7.1 (0)
-u_die2 command         56     12.9 to 14.6 (0)      6.2 to 8.2 (0)
-u_die3 control         55     15.5 to 18.8 (0)      4.7 to 8.4 (0)
-u_die3 command         56     14.5 to 17.0 (0)      7.2 to 10.1 (0)
-u_die0 read lane 1     65     19.9 to 22.6 (64)     6.6 to 9.5 (0)
-u_die0 read lane 3     65     9.7 to 15.7 (0)       -0.6 to 6.0 (10)
-u_die0 read lane 4     65     2.1 to 6.0 (0)        -0.7 to 3.1 (23)
-u_die0 read lane 5     65     10.9 to 18.6 (0)      -0.7 to 7.1 (1)
-u_die0 read lane 6     65     3.2 to 8.5 (0)        -2.7 to 2.8 (61)
-u_die0 read lane 7     65     9.9 to 19.0 (0)       -0.4 to 8.7 (1)
+u_die0 control         55     9.2 to 11.5 (0)       3.8 to 6.5 (0)
+u_die0 command         56     14.0 to 16.9 (0)      6.8 to 10.0 (0)
+u_die1 control         55     14.0 to 15.9 (0)      6.6 to 8.6 (0)
+u_die1 command         56     13.9 to 16.1 (0)      5.8 to 8.2 (0)
+u_die2 control         55     13.5 to 15.1 (0)      6.9 to 8.5 (0)
+u_die2 command         56     11.3 to 13.9 (0)      4.7 to 7.6 (0)
+u_die3 control         55     14.0 to 16.0 (0)      6.4 to 8.7 (0)
+u_die3 command         56     14.0 to 15.8 (0)      6.7 to 8.8 (0)
+u_die0 read lane 5     65     10.6 to 17.6 (0)      -1.6 to 5.4 (28)
+u_die0 read lane 6     65     17.4 to 20.9 (9)      8.7 to 12.4 (0)
+u_die3 read lane 2     65     11.1 to 20.5 (2)      6.7 to 16.9 (0)
+configuration          441    -0.0 to 3.8 (0)       -0.1 to 3.6 (1)
 =====================  =====  ====================  ====================
 
-Against run r31, the layout before the ECO stage's move of lane cells away
-from the SRAMs (section 6), 12 fewer pairs miss the window at SS and 37 more
-at FF. Most of the new FF misses are in u_die0 read lanes 3 and 4, whose gate
-or leaf buffer was moved.
-
-In release 2.0 each group had one control lane of 111 pairs, and 45 pairs in
-u_die3's lay above the window at SS, at up to 21.9 ps (run r26). That
-release missed the window at 47 pairs at SS and 2 at FF, and release 1.1 at
-3,733 and 365 (run r12). The worst pair at SS is
-u_die0.read_valid_lane_q[1] into u_ingress0.cross_data[35] at 22.6 ps, and
-the lowest at FF is u_die0.read_valid_lane_q[6] into
-u_ingress0.cross_data[217] at -2.7 ps. The highest at FF is
-u_map0.entries[111] into u_steer0.slot0_group[1] at 13.3 ps. The crossings
-are internal, so the top needs no constraint for them.
+The gate or leaf buffer of u_die0 read lane 5 and of u_die3 read lane 2 is
+among the lane cells that the ECO stage moves away from an SRAM (section 6).
+The worst pair at SS is u_die0.read_data_q[193] into
+u_ingress0.cross_data[193] at 20.9 ps, and the lowest at FF is
+u_die0.read_data_q[160] into u_ingress0.cross_data[160] at -1.6 ps. The
+highest at FF is u_die3.read_valid_lane_q[2] into u_ingress3.cross_data[76]
+at 16.9 ps, and the configuration lane's pair outside the window is
+u_host2.frame_error into u_config.frame_seen[2] at -0.1 ps at FF. Release
+2.1 missed the window at 64 pairs at SS and 96 at FF (run r32), release 2.0
+at 47 and 2 (run r26), and release 1.1 at 3,733 and 365 (run r12). The
+crossings are internal, so the top needs no constraint for them.
 
 5 Timing
 ========
