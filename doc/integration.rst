@@ -486,36 +486,41 @@ crossings are internal, so the top needs no constraint for them.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table, from sign-off of release 2.1 (run r32), by
+following table, from sign-off of release 2.2 (run r33), by
 ``scripts/port_budgets.py`` on sign-off's timing tables. Setup slack is at SS
 and hold slack at FF, with the sign-off driver, load, derates and uncertainty.
 Each figure is the worst of the endpoints whose worst path in the sign-off
-timing starts or ends at those ports. The hold slack of release 2.0 is given
-beside it (run r26).
+timing starts or ends at those ports. The hold slack of release 2.1 is given
+beside it (run r32).
 
 =============  ========  ======  ==========  =========  =========  ==================  ==================
-Ports          Clock     Budget  Setup (ps)  Hold (ps)  Hold, r26  Worst setup at      Worst hold at
+Ports          Clock     Budget  Setup (ps)  Hold (ps)  Hold, r32  Worst setup at      Worst hold at
 =============  ========  ======  ==========  =========  =========  ==================  ==================
-host inputs    ck_core   375 ps  +73.9       +12.5      +22.5      host1_req_valid     host2_req_cmd[39]
-host outputs   ck_core   375 ps  +176.3      +46.9      +42.4      host3_req_ready     host2_rsp_data[66]
-dg inputs      ck_tsv    850 ps  +397.4      +32.9      +36.7      dg0_rdata_valid     dg2_rdata[151]
-dg outputs     ck_tsv    850 ps  +606.0      +40.0      +35.8      dg2_wdata[83]       dg3_rdata_credit
-pass_west      ck_core   470 ps  +120.9      +1.4       +20.1      pass_west[84]       pass_west[216]
-pass_east      ck_core   470 ps  +153.5      +53.9      +49.6      pass_east[263]      pass_east[165]
-scan_in        ck_core   235 ps  +353.2      +8.0       +22.1      scan_in[19]         scan_in[17]
-scan_out       ck_core   235 ps  +212.8      +98.5      +109.5     scan_out[21]        scan_out[10]
+host inputs    ck_core   375 ps  +24.7       +9.4       +12.5      host1_req_valid     host0_req_cmd[38]
+host outputs   ck_core   375 ps  +155.6      +47.7      +46.9      host1_req_ready     host2_rsp_tag[7]
+dg inputs      ck_tsv    850 ps  +341.8      +23.2      +32.9      dg2_rdata_valid     dg1_rdata[155]
+dg outputs     ck_tsv    850 ps  +565.1      +39.0      +40.0      dg2_wdata[107]      dg2_wdata[250]
+pass_west      ck_core   470 ps  +111.7      +0.1       +1.4       pass_west[255]      pass_west[150]
+pass_east      ck_core   470 ps  +181.2      +59.3      +53.9      pass_east[248]      pass_east[213]
+scan_in        ck_core   235 ps  +321.6      +7.0       +8.0       scan_in[18]         scan_in[13]
+scan_out       ck_core   235 ps  +189.6      +91.1      +98.5      scan_out[5]         scan_out[11]
 =============  ========  ======  ==========  =========  =========  ==================  ==================
 
 Every budget is met, and every input group keeps less hold slack than in
-release 2.0 (section 2.3). pass_west[216] has the worst hold slack of the
-slice in both modes and at every corner, 1.4 ps at FF in func mode (section
+release 2.1 (section 2.3). The host inputs keep 24.7 ps of setup at SS,
+against 73.9 ps in release 2.1, on the path from host1_req_valid into the
+head register of port 1. In func mode the worst hold slack of the slice lies
+at a pass_west bit at every corner, 0.1 ps at pass_west[150] at FF, and in
+shift mode at a dg read data bit, 1.3 ps at dg0_rdata[146] at FF (section
 5.2).
 
 The scan ports are idle in functional mode, and are timed there at a quarter
 period only so that the first and last register of each chain keep a checked
 path. The reset pins have no port budget. Each is bounded to one period of
 the mode's clock from the pin to its synchronizer, without clock latency, and
-has no hold check.
+has no hold check. In functional mode scan_mode is an asynchronous input in
+the same way, bounded to one ck_core period from the pin into the root
+switch's synchronizer (specification, section 2.4).
 
 5.2 Models
 ----------
@@ -532,32 +537,32 @@ few ps either way, because the sessions and sign-off each extract and time
 the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
-The worst slack of each model session of release 2.1 is given in the
-following table, in ps, beside sign-off of the same layout (both run r32).
+The worst slack of each model session of release 2.2 is given in the
+following table, in ps, beside sign-off of the same layout (both run r33).
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +51.4            -11.2           +60.5             +13.0
-func    TT      +218.5           -7.8            +215.8            +6.0
-func    FF      +286.4           -9.7            +269.1            +1.4
-shift   SS      +2285.6          -27.1           +2289.3           +16.0
-shift   TT      +2474.6          -15.4           +2475.3           +6.9
-shift   FF      +2575.4          -10.1           +2576.5           +2.4
+func    SS      +28.1            -13.1           +24.7             +11.2
+func    TT      +193.8           -10.5           +189.3            +5.4
+func    FF      +271.7           -10.8           +267.9            +0.1
+shift   SS      +2267.7          -18.3           +2244.7           +13.3
+shift   TT      +2463.7          -11.0           +2449.9           +8.1
+shift   FF      +2567.9          -12.4           +2558.2           +1.3
 ======  ======  ===============  ==============  ================  ===============
 
-At func SS the worst model setup path ends at u_ingress2.owed[4], which is
-also the endpoint of sign-off's worst setup path, from
-u_ingress1.read_ptr[0]. Every negative model hold lies on an input path,
-which the ideal input edge of the model sessions makes faster. In func mode
-the worst ends at u_die1.read_tag_q[0] at SS, loaded from dg1_rdata_tag[0],
-at u_pass.stage_west[216] at TT, loaded from pass_west[216], and at the scan
-input of u_host0.skid_data[77] at FF, the first register of chain 2, loaded
-from scan_in[2]. In shift mode it ends at u_die1.read_tag_q[0] at every
-corner. Sign-off, which drives every input with BUFx2_ASAP7_75t_R, gives
-every mode and corner 1.4 ps of hold or more, the worst at pass_west[216]
-throughout. Release 2.0's models read +2.8 to +4.0 ps of hold in func mode
-and -13.2 to -7.6 ps in shift mode (run r26).
+At func SS the worst model setup path ends at u_host1.head_data[76], which
+is also the endpoint of sign-off's worst setup path, from host1_req_valid.
+Every negative model hold lies on an input path, which the ideal input edge
+of the model sessions makes faster. In func mode the worst ends at the scan
+input of u_host3.skid_data[54] at every corner, the first register of chain
+13, loaded from scan_in[13]. In shift mode it ends at a die port input
+register, u_die2.read_tag_q[3] at SS, u_die1.read_data_q[17] at TT and
+u_die0.read_data_q[142] at FF. Sign-off, which drives every input with
+BUFx2_ASAP7_75t_R, gives every mode and corner 0.1 ps of hold or more, the
+worst at pass_west[150] at FF in func mode. Release 2.1's models read -11.2
+to -7.8 ps of hold in func mode and -27.1 to -10.1 ps in shift mode (run
+r32).
 
 The model carries the hold requirement of each input as an arc, so the top's
 timing gives the true figure with the real driver and wire. A driver faster
@@ -571,8 +576,8 @@ together.
 The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
 1.05) to the model instances as well, as it does to its own cells. With those
-derates, the models agree with the flat timing within 2.1 ps at every bit and
-corner at the pass-through of two copies (section 2.4, run r32). Without them,
+derates, the models agree with the flat timing within 1.9 ps at every bit and
+corner at the pass-through of two copies (section 2.4, run r33). Without them,
 the models read 18 to 30 ps more slack than the flat timing (run r13).
 
 6 Power
