@@ -587,54 +587,48 @@ VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
 with ideal supplies at its M7 pins, are given in the following table, from
-sign-off of release 2.1 (run r32).
+sign-off of release 2.2 (run r33).
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-Power, workload at SS           105.6 mW, 71.8 mW of it in the SRAMs,
-                                2.28 mW leakage (estimate)
+Power, workload at SS           105.7 mW, 71.8 mW of it in the SRAMs,
+                                2.23 mW leakage (estimate)
 Supply current at 0.63 V        168 mA (estimate)
-Static drop, VDD                12.6 mV, 2.01% of 0.63 V, at _068635_
-                                (202.3, 130.4 um) (estimate)
-Static drop, VSS                13.0 mV, 2.07% of 0.63 V, at
-                                sram_clock17700 (46.5, 126.9 um)
+Static drop, VDD                11.9 mV, 1.88% of 0.63 V, at
+                                clkbuf_leaf_4__034862_ (195.1, 108.3 um)
                                 (estimate)
+Static drop, VSS                9.1 mV, 1.45% of 0.63 V, at _066016_
+                                (46.7, 125.8 um) (estimate)
 ==============================  ============================================
 
-Release 2.0 drew 106.4 mW on the same workload (run r26).
+Release 2.1 drew 105.6 mW on the same workload (run r32).
 
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
-limit that the slice uses is given in the following table (release 2.1, run
-r32), with release 2.0's drop beside it (run r26).
+limit that the slice uses is given in the following table (release 2.2, run
+r33), with release 2.1's drop beside it (run r32).
 
 ======  ===========  ==================  ===============================  ===========
 Rail    Slice drop   Share of the limit  Left for the top, to the M7      Slice drop,
-                                         pins                             r26
+                                         pins                             r32
 ======  ===========  ==================  ===============================  ===========
-VDD     2.01%        67%                 0.99%, 6.3 mV                    2.17%
-VSS     2.07%        69%                 0.93%, 5.9 mV                    1.85%
+VDD     1.88%        63%                 1.12%, 7.0 mV                    2.01%
+VSS     1.45%        48%                 1.55%, 9.8 mV                    2.07%
 ======  ===========  ==================  ===============================  ===========
 
-The base die may lose up to 0.99% on VDD and 0.93% on VSS up to the M7 pins
+The base die may lose up to 1.12% on VDD and 1.55% on VSS up to the M7 pins
 of every copy, with all sixteen copies drawing their current at once. The
 slice's figure counts each SRAM at its Liberty power plus the
 specification's macro power, about twice what the macros draw (run r09), so
 it is pessimistic, and a top that budgets with it keeps that margin.
 
-The first full run of release 2.1 (run r31) found 3.26% (20.5 mV) on VSS, over
-the specification's limit, and its IR check failed. The worst point was at the
-ck_core leaf buffers of u_die0 read lanes 4 and 5 (BUFx8 and BUFx10), which
-stood side by side in the last sites of a row whose east end meets the read
-queue SRAM of u_ingress0. That end of the row's M1 rail lies farthest from the
-straps. The ECO stage therefore moves every lane leaf buffer and gate that
-stands at a row end within 3 um of an SRAM 6 um along its row, as it already
-did for the SRAM clock buffers. It moved 13 lane cells in run r32, which
-brought the VSS drop to 2.07% and moved the VDD drop from 1.85% to 2.01%, at
-the same power. The worst VSS point is now the clock buffer of the write data
-queue SRAM of u_egress0, at nearly the same place in that row. The move costs
-37 more crossing pairs outside the window at FF (section 4.4).
+A strong clock cell in the last sites of a row that ends at an SRAM draws its
+current from the far end of the row's M1 rail. The ECO stage therefore moves
+each SRAM clock buffer 6 um further from its SRAM's centre, and each lane leaf
+buffer and gate within 3 um of an SRAM 6 um along its row, away from it
+(specification, section 6.3). In run r33 it moved the 12 SRAM clock buffers
+and 9 lane cells.
 
 7 Resets
 ========
