@@ -648,9 +648,18 @@ section 4.
 
 Release 1.0 aborts a configuration packet that waits in port 0's input
 registers when rst_mgt_n falls, where the interface document performs it
-after the reset. Releases 1.1, 2.0 and 2.1 perform it. When both input
-registers of port 0 hold waiting packets, they take port 0's first beat at
-edge F + 3 of the release table, one edge later than release 1.0.
+after the reset. Releases 1.1 to 2.2 perform it. When both input registers of
+port 0 hold waiting packets, they take port 0's first beat at edge F + 3 of
+the release table, one edge later than release 1.0, or later while rsp_ready
+holds back the answer ahead of them.
+
+Port 0 hands a configuration packet to the configuration unit at the edge
+that loads the answer ahead of it into the response register, so while the
+host holds rsp_ready low the packet and the requests behind it wait in port
+0's input registers (interface document, sections 6.1 and 7.1). An rst_mgt_n
+in that time therefore finds the packet waiting, and it is performed after
+the reset and answered CFG_OK. With rsp_ready high the edges are those of
+release 2.1.
 
 Each copy synchronizes its reset pins alone, so one rst_n net that releases
 all sixteen copies can end their resets in different ck_core cycles. The
@@ -663,23 +672,26 @@ because req_ready is low until its port takes requests again.
 
 The slice has 24 scan chains, each from scan_in[i] to scan_out[i] and each
 within one clock domain. They are stitched by location after placement, and
-in release 2.1 stitched again once the clock tree is built, so that the
-registers of one clock leaf follow each other (specification, section 7).
-The chains are given in the following table, from the shift simulation of
-``make scan-shift`` on the routed netlist of run r32 (24 chains, 2,249
-shifts, 37,538 bits checked, no error) and the placement check of the same
-run, which found every one of the 16,438 scan registers stitched. An
-inverting chain gives at scan_out the complement of the bit shifted in.
+stitched again once the clock tree is built, so that the registers of one
+clock leaf follow each other (specification, section 7). The chains are
+given in the following table, from the shift simulation of ``make
+scan-shift`` on the routed netlist of run r33 (24 chains, 2,252 shifts,
+37,604 bits checked, no error) and the placement check of the same run,
+which found every one of the 16,444 scan registers stitched. An inverting
+chain gives at scan_out the complement of the bit shifted in. Against
+release 2.1 (run r32) chains 0 to 16 are one register longer, chain 17 is 11
+registers shorter, and chains 0 to 17 have the opposite polarity, so test
+patterns must be generated again.
 
 ============  ========  =============  ================================
 Chains        Domain    Length         Polarity
 ============  ========  =============  ================================
-0 to 16       ck_core   739 each       inverting
-17            ck_core   736            non-inverting
+0 to 16       ck_core   740 each       non-inverting
+17            ck_core   725            inverting
 18            ck_mgt    420            non-inverting
 19            ck_mgt    419            inverting
 20 to 23      ck_tsv    575 each       inverting, one a die group
-Total                   16,438
+Total                   16,444
 ============  ========  =============  ================================
 
 The scan ports and the shift-mode settings are given in the following table.
@@ -695,18 +707,22 @@ Reset pins                      bounded to 4.0 ns, as in section 5.1
 scan_in, scan_out               1000 ps input and output delay against
                                 scan_clk
 Functional ports                idle, 1000 ps against scan_clk
-Longest load                    739 scan_clk cycles
+Longest load                    740 scan_clk cycles
 ==============================  ============================================
 
 scan_mode changes only while scan_clk is low, and the root switch needs
-scan_clk low after each change: the first scan_clk rising edge comes at least
-2 ns after scan_mode rises, and scan_clk stays low for at least 1 ns after it
-falls. A session holds at least two scan_clk edges (interface document,
-section 7.2). ck_core can run through a
-scan session or stop low. After scan_mode falls the slice's clocks start at
-the third ck_core edge. The reset synchronizers, the clock generator, the divider gate enables,
-the output hold copies and the spare flops are not scanned (specification,
-section 7). After a scan session every handshake output stays low until an
+scan_clk low around each change. The first scan_clk rising edge comes at
+least 2 ns after scan_mode rises, at least two scan_clk rising edges come
+before scan_mode falls, and scan_clk stays low for at least 1 ns after
+scan_mode falls (interface document, section 7.2). scan_mode can change in
+either ck_core phase, and ck_core can run through a scan session or stop low.
+Counting the first ck_core rising edge after scan_mode falls as edge 1, the
+slice's clocks and ck_tsv_out{g} start at edge 3, the first ck_tsv edge is
+edge 8 and the first ck_mgt edge is edge 10. The divider phase simulation of
+run r33 found these edges after every scan exit, with ck_core high, low or
+stopped at entry and exit. The reset synchronizers, the clock generator, the
+divider gate enables, the output hold copies and the spare flops are not
+scanned (specification, section 7). After a scan session every handshake output stays low until an
 rst_n sequence has ended. Only the functional and shift modes are timed, and
 a capture cycle with scan_mode high and scan_en low has no constraints of its
 own.
