@@ -744,25 +744,30 @@ The following points were not checked, or rest on an estimate.
   counts each SRAM at its Liberty power plus the specification's 4 mW
   (64x256) or 1 mW (128x64), so the macros draw about twice that count and
   the drop is pessimistic (run r09).
-* The plan's crossing window is missed at 64 pairs at SS and 96 at FF in run
-  r32, all in read lanes. The specification's 60 ps limit is met at every
-  pair.
+* The plan's crossing window is missed at 11 pairs at SS and 29 at FF in run
+  r33, all but one in read lanes. The specification's 60 ps limit is met at
+  every pair.
 * The models were compared with flat timing only at the pass-through of two
   abutted copies (section 2.4). Their other arcs were not compared with a
   flat timing in a top, and no top with sixteen copies has been timed.
 * The pass-through margins of section 2.3 assume the sign-off driver and load
   at both sides.
 * The dg multicycle paths of section 4.2 were tried with one die register on
-  each side of group 0 only, with the models of runs r06, r11, r26, r31 and
-  r32.
+  each side of group 0 only, with the models of runs r06, r11, r26, r31, r32
+  and r33.
 * STATUS[7:4] follows the link one ck_core edge later than in release 1.1
   (interface document, section 6.2). The testbench finds a status copy that
   answers one edge early, but not one that answers one edge late, because
   every ck_mgt edge is also a ck_tsv edge.
 * The 48 spare cell clusters hold 720 cells, of which 96 are flops, and
-  every logic cell lies within 23.1 um of a cluster (run r32). Every spare
+  every logic cell lies within 23.2 um of a cluster (run r33). Every spare
   input is tied low, including the flops' clock and data, and every spare
   output is open. The spare flops are left out of the clock reports and the
   scan chains. A change that uses a spare flop on a crossing must choose the
   lane's gate and leaf cells again (specification, section 5.4).
 * Capture with scan_mode high and scan_en low is not timed.
+* A rise of scan_mode within the setup and hold window of the root switch's
+  ck_core gate at a ck_core rising edge can shorten the last ck_core pulse,
+  as at any clock gate with an asynchronous enable (specification, section
+  2.1). No simulation covers it, because the RTL has no delays, and the scan
+  session that follows leaves every register arbitrary until rst_n.
