@@ -18,45 +18,47 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 2.1 as laid out by run r32, ``make signoff``
-on a clean checkout of commit c009cfa. The run ended in SIGNOFF PASS and FULL
-RUN PASS. Every sign-off check passed or had nothing to judge, and every own
-report passed, so release 2.1 is signed off by run r32. Its layout differs
-from that of run r31, the first full run of release 2.1, only in the ECO
-stage, which now moves the lane cells at a row end beside an SRAM. Run r31
-failed sign-off on a VSS drop of 3.26% against the specification's 3%, and
-run r32 has 2.07% (section 6). Run r32 was made without ``--release``. The
-plan's crossing window is missed at 64 pairs at SS and 96 at FF (section
+This document describes release 2.2 as laid out by run r33, ``make signoff``
+on a clean checkout of commit eb07c8c, made without ``--release``. The
+plan's crossing window is missed at 11 pairs at SS and 29 at FF (section
 4.4), which the specification's 60 ps limit does not judge and which stays
 listed as open.
 
-Release 2.1 is a new layout of the RTL of release 2.0, in which only the die
-control lanes are split (specification, section 2.2), and every port and
-register behaves as in release 2.0. The outline, pin boxes, macro placement
-and power grid are those of release 1.1, whose pin table
-(``flow/pin_table.txt``) places every pin. Every crossing between ck_core and
-a divided clock is cut into lanes, each with its own divider gate and its own
-copies of the control and reset registers. Each die port has 18 ck_tsv gates:
-the control lane's gate, which also drives ck_tsv_out{g}, the command lane's
-gate, which clocks the low command bits (``cmd_q[27:0]``), and one gate for
-each of the 8 write lanes and 8 read lanes of 32 bits. ck_mgt keeps its 5
-gates, so the slice has 77 divider gates. The scan chains are stitched again
-on the built clock tree, and hold is repaired with the kit's delay cells to
-margins derived from measured losses (specification, sections 6.6 and 7). The
-routed netlist of run r32 holds 5,545 hold cells, against 17,822 in release
-2.0 (run r26), as counted by ``scripts/hold_buffers.py``. The configuration
-unit reads the link state one ck_core edge later than release 1.1 (interface
-document, section 6.2), and clusters of spare cells are placed over the core.
+Release 2.2 is a new layout of release 2.1 with two changes to the RTL. The
+root switch (``clock_mux``), which passes ck_core or scan_clk to the root, is
+glitch-free. ck_core passes a clock gate whose enable comes from a 2-stage
+synchronizer that scan_mode clears at once, and scan_clk passes an AND gate
+on scan_mode (specification, section 2.1). Every other reader takes
+scan_mode behind the buffer ``u_scan_mode_buffer``, and the divider's
+scan_mode synchronizer is a reset synchronizer that scan_mode sets at once
+(specification, section 2.3). Host port 0 hands a configuration packet over
+at the edge that loads the answer ahead of it into the response register
+(section 7). Every other port and register behaves as in release 2.1. The
+outline, pin boxes, macro placement and power grid are those of release 1.1,
+whose pin table (``flow/pin_table.txt``) places every pin. Every crossing
+between ck_core and a divided clock is cut into lanes, each with its own
+divider gate and its own copies of the control and reset registers. Each die
+port has 18 ck_tsv gates: the control lane's gate, which also drives
+ck_tsv_out{g}, the command lane's gate, which clocks the low command bits
+(``cmd_q[27:0]``), and one gate for each of the 8 write lanes and 8 read
+lanes of 32 bits. ck_mgt keeps its 5 gates, so the slice has 77 divider
+gates. The scan chains are stitched again on the built clock tree, and hold
+is repaired with the kit's delay cells to margins derived from measured
+losses (specification, sections 6.6 and 7). The routed netlist of run r33
+holds 5,237 hold cells, against 5,545 in release 2.1 (run r32), as counted
+by ``scripts/hold_buffers.py``. The configuration unit reads the link state
+one ck_core edge later than release 1.1 (interface document, section 6.2),
+and clusters of spare cells are placed over the core.
 
-Release 2.1 (commit c009cfa) is signed off by run r32, release 2.0 (commit
-02d5406) by run r26, release 1.1 (commit 4a56831) by run r15, and release 1.0
-(commit 39fcfa1) by run r13. Release 1.1 is release 1.0 with ECO 1, a
-functional patch of six gates in the configuration hand-over of host port 0,
-which release 2.0 took into the RTL. Each table names the run of its figures:
-r12 and r13 measured release 1.0, r15 release 1.1, r19 to r26 release 2.0 and
-r31 and r32 release 2.1. Run r31's figures are given only where they explain
-the ECO stage's correction (sections 4.4 and 6). Release 2.0's figures (run
-r26) are given beside release 2.1's where the change matters at the top.
+Release 2.2 (commit eb07c8c) is laid out by run r33. Release 2.1 (commit
+c009cfa) is signed off by run r32, release 2.0 (commit 02d5406) by run r26,
+release 1.1 (commit 4a56831) by run r15, and release 1.0 (commit 39fcfa1) by
+run r13. Release 1.1 is release 1.0 with ECO 1, a functional patch of six
+gates in the configuration hand-over of host port 0, which release 2.0 took
+into the RTL. Each table names the run of its figures: r12 and r13 measured
+release 1.0, r15 release 1.1, r19 to r26 release 2.0, r31 and r32 release
+2.1 and r33 release 2.2. Release 2.1's figures (run r32) are given beside
+release 2.2's where the change matters at the top.
 
 The hand-off views are written by ``make views`` from the routed database
 (``build/layout/6_final.odb``), as listed in the following table.
@@ -77,39 +79,64 @@ Pin order                       xbar_slice_EDGE_pins.txt, one for each edge
 1.1 Changes for the integrator
 ------------------------------
 
-Release 2.1 changes the following items at the boundary against release
-2.0.
+Release 2.2 changes the following items at the boundary against release
+2.1.
 
 =====================  ==============================  ===========================
-Item                   Release 2.1                     Action at the top
+Item                   Release 2.2                     Action at the top
 =====================  ==============================  ===========================
-Outline and abstract   LEF equal to release 2.0's      none
+Outline and abstract   LEF equal to release 2.1's      none
                        byte for byte, and so to
-                       release 1.1's (runs r26, r32)
-Pin order              that of releases 1.1 and 2.0    none
+                       release 1.1's (section 3)
+Pin order              that of releases 1.1 to 2.1     none
                        (section 3)
-Ports and behaviour    unchanged                       none
+Scan entry and exit    first scan_clk rising edge at   keep these spacings in the
+                       least 2 ns after scan_mode      test sequence
+                       rises, at least two scan_clk
+                       rising edges a session,
+                       scan_clk low for at least 1 ns
+                       after scan_mode falls, ck_core
+                       running or stopped low
+                       (section 8)
+Clocks after scan      slice clocks from edge 3,       count from these edges
+exit                   first ck_tsv edge 8 and first
+                       ck_mgt edge 10 (section 8)
+scan_mode              asynchronous input, timed in    time it like a reset pin
+                       func mode into the root
+                       switch's synchronizer (section
+                       5.1)
+Port 0 configuration   with rsp_ready low, a packet    none, req_ready shows when
+                       waits in port 0 until the       port 0 takes requests
+                       answer ahead is in the
+                       response register, and the
+                       first beat after rst_mgt_n can
+                       come later than edge F + 3
+                       (section 7)
+Scan chains            chains 0 to 17 change length    generate the test patterns
+                       and polarity (section 8)        again
 dg multicycle lines    unchanged, timed again on the   none
-                       models of run r32 (section
+                       models of run r33 (section
                        4.2)
-Timing models          new, from the layout of         read all six models again
-                       run r32
-Clock insertion, skew  clock tree arcs 10 to 14 ps     use the new clock tree arcs
-                       later at SS (section 4.1)
-Forwarded clocks       smaller gates, 17 to 27 ps      use the new arrivals
-                       later at SS (section 4.2)
-Hold figures           lower, 1.4 ps at pass_west      time hold again with the
-                       and 8.0 ps at scan_in at FF     models
+Timing models          new, from the layout of run     read all six models again
+                       r33
+Clock tree arcs        min arcs at the root switch's   balance against the new
+                       synchronizer, 40.9 ps at SS,    max arcs
+                       max arcs 5.3 ps later in func
+                       and 13.1 ps earlier in shift
+                       mode at SS (section 4.1)
+Forwarded clocks       60.2 to 74.1 ps after the       use the new arrivals
+                       ck_tsv reference at SS,
+                       against 59.2 to 82.8 ps
+                       (section 4.2)
+Hold figures           lower, 0.1 ps at pass_west      time hold again with the
+                       and 7.0 ps at scan_in at FF     models
                        in sign-off (section 5)
-IR drop                VDD 2.01% and VSS 2.07%,        budget the base die with
-                       against 2.17% and 1.85% in      0.99% on VDD and 0.93% on
-                       release 2.0 (section 6)         VSS
-Spare cells            48 clusters of 720 cells, in    none
-                       place of 58 of 870 (section 9)
+IR drop                VDD 1.88% and VSS 1.45%,        budget the base die with
+                       against 2.01% and 2.07% in      1.12% on VDD and 1.55% on
+                       release 2.1 (section 6)         VSS
 Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
-                       window missed at 64 pairs
-                       at SS and 96 at FF, all in
-                       read lanes (section 4.4)
+                       window missed at 11 pairs at
+                       SS and 29 at FF (section 4.4)
 =====================  ==============================  ===========================
 
 2 Outline and placement
