@@ -316,16 +316,16 @@ clock tree arcs given below.
 
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps, from sign-off's clocks check of release 2.1 (run r32).
-Release 2.0 had 257.1, 279.1, 291.5 and 259.6 ps at SS (run r26).
+table, in ps, from sign-off's clocks check of release 2.2 (run r33).
+Release 2.1 had 257.6, 280.8, 291.3 and 260.7 ps at SS (run r32).
 
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
 ========  ======  ======  ======  =====
-ck_core   257.6   193.5   159.3   r32
-ck_tsv    280.8   210.5   173.0   r32
-ck_mgt    291.3   218.3   179.1   r32
-scan_clk  260.7   195.6   160.8   r32
+ck_core   268.2   200.7   164.7   r33
+ck_tsv    288.6   215.8   177.1   r33
+ck_mgt    302.3   227.8   188.5   r33
+scan_clk  255.3   192.5   159.1   r33
 ========  ======  ======  ======  =====
 
 For the top's clock tree the models carry the slice's tree as
@@ -364,25 +364,25 @@ pin. The forwarded clocks leave the slice later than that reference. The
 following table gives their late arrival at the ck_tsv_out{g} pins, with the
 constraints' derates, and its difference to the ck_tsv reference arrival of
 section 4.1, in ps, from ``make forwarded-clocks`` on the routed layout of run
-r32 with sign-off's parasitics. The last column gives the difference at SS of
-release 2.0 (run r26).
+r33 with sign-off's parasitics. The last column gives the difference at SS of
+release 2.1 (run r32).
 
 =============  ======  ======  ======  ======  ==========
 Clock          SS      After   FF      After   After at
-                       ck_tsv          ck_tsv  SS, r26
+                       ck_tsv          ck_tsv  SS, r32
 =============  ======  ======  ======  ======  ==========
-ck_tsv_out0    363.6   82.8    218.0   45.0    64.4
-ck_tsv_out1    347.4   66.6    206.7   33.7    49.8
-ck_tsv_out2    353.4   72.6    211.9   38.9    47.2
-ck_tsv_out3    340.0   59.2    201.0   28.0    43.9
+ck_tsv_out0    362.7   74.1    219.8   42.7    82.8
+ck_tsv_out1    359.1   70.5    211.6   34.5    66.6
+ck_tsv_out2    361.9   73.3    215.5   38.4    72.6
+ck_tsv_out3    348.8   60.2    208.9   31.8    59.2
 =============  ======  ======  ======  ======  ==========
 
 A die register clocked from ck_tsv_out{g} therefore has that much less than
 850 ps for its path into the slice, and that much more for its path from the
 slice. The control lane gates that drive the forwarded clocks are ICGx3 and
-ICGx5 cells in release 2.1, where release 2.0 used ICGx8DC, and the
-forwarded clocks leave 17 to 27 ps later at SS than in release 2.0 (runs r26
-and r32).
+ICGx4 cells in release 2.2, and ICGx3 and ICGx5 cells in release 2.1. At SS
+ck_tsv_out0 now leaves 8.7 ps less after the ck_tsv reference than in
+release 2.1, and the other three 0.7 to 3.9 ps more.
 
 The registers behind every dg port are ck_tsv registers, which load on every
 second ck_core edge. Every arc of the models refers to the ck_core pin, so
