@@ -19,10 +19,16 @@ interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
 This document describes release 2.2 as laid out by run r33, ``make signoff``
-on a clean checkout of commit eb07c8c, made without ``--release``. The
-plan's crossing window is missed at 11 pairs at SS and 29 at FF (section
-4.4), which the specification's 60 ps limit does not judge and which stays
-listed as open.
+on a clean checkout of commit eb07c8c, made without ``--release``. Release
+2.2 is not signed off. The sign-off checks on run r33's layout passed but
+one: the clocks check failed on the clock pin slew at TT, 66.1 ps at
+``u_die3.read_data_q[65]`` against 60 ps, behind a lane gate that the ECO
+stage had moved. The ECO stage now keeps the lane gates in place, and that
+layout (run r35) differs from run r33's only in the ECO stage's cells and
+wires, has not yet had a whole sign-off run, and reads 56.7 ps there. The
+figures below are run r33's. The plan's crossing window is missed at 11
+pairs at SS and 29 at FF (section 4.4), which the specification's 60 ps
+limit does not judge and which stays listed as open.
 
 Release 2.2 is a new layout of release 2.1 with two changes to the RTL. The
 root switch (``clock_mux``), which passes ck_core or scan_clk to the root, is
@@ -50,7 +56,7 @@ by ``scripts/hold_buffers.py``. The configuration unit reads the link state
 one ck_core edge later than release 1.1 (interface document, section 6.2),
 and clusters of spare cells are placed over the core.
 
-Release 2.2 (commit eb07c8c) is laid out by run r33. Release 2.1 (commit
+Release 2.2 (commit eb07c8c) is laid out by run r33, and its ECO stage fix by run r35. Release 2.1 (commit
 c009cfa) is signed off by run r32, release 2.0 (commit 02d5406) by run r26,
 release 1.1 (commit 4a56831) by run r15, and release 1.0 (commit 39fcfa1) by
 run r13. Release 1.1 is release 1.0 with ECO 1, a functional patch of six
