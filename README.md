@@ -102,18 +102,18 @@ Open:
 
 - The whole sign-off of release 2.2: run r33 had no verdict at commit time,
   and the clocks check failed on its layout (run q1), which commits d8552c1
-  and a5be829 mend. Their layout (run r35) passed slack, electrical, power and IR
-  in partial runs; its other checks, the clocks check among them, and the
+  and a5be829 mend. Their layout (run r35) passed slack, electrical, power
+  and IR in partial runs; its other checks, the clocks check among them, and the
   whole `make signoff` on the current commit have not run.
 - The plan's crossing window (`signoff/pending`, row `crossing_window`), so
   `--release` cannot pass: 11 pairs at SS and 29 at FF in run r33, 61 and 1
-  in run r34, all in read lanes of u_die0 and u_die3 and one configuration
+  in run r35, all in read lanes of u_die0 and u_die3 and one configuration
   pair; every pair meets the specification's 60 ps.
 - The plan's clock pin slew of 55 ps at TT (`signoff/pending`, row
-  `tt_clock_slew`): 56.7 ps in run r34 at a lane leaf buffer that the ECO
+  `tt_clock_slew`): 56.7 ps in run r35 at a lane leaf buffer that the ECO
   stage moves away from an SRAM after the lane choice.
-- The sign-off's constraint audit takes over 105 minutes a pass at func SS
-  on this machine, so a whole run takes about four hours.
+- The sign-off's constraint audit took 205 minutes on run r33's layout
+  (run q1), so a whole run takes about four hours on this machine.
 - Known weaknesses, listed in the design review, section 8: a scan_mode rise
   within the ck_core gate latch's window can shorten the last ck_core pulse;
   a scan session needs two scan_clk edges; the interface document leaves the
