@@ -52,6 +52,7 @@ r32    c009cfa     full run   65,112            +60.5     0.0        +1.4     \-
 r33    eb07c8c     full run   65,079            +24.7     0.0        +0.1     \-         0      no verdict at commit; slew 66.1
 r34    d8552c1     partial    65,079            \-        \-         -0.008   \-         0      gates stay; slew 56.7, hold miss
 r35    a5be829     partial    65,079            +24.9     0.0        +0.4     \-         0      latest figures, 2 ps ECO margin
+r36    f5b4b4b     full run   65,079            +24.9     0.0        +0.4     \-         0      SIGNOFF PASS, release 2.2
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -159,3 +160,8 @@ Each run with a record of its own is listed below.
   kept in place and then with each round judging the latest figures and a
   2 ps hold margin, checked by partial sign-off runs; ``r35_final.png`` is
   run r35's routed layout.
+* ``r36_release.rst``: the release 2.2 run, ``make signoff
+  SIGNOFF_ARGS=--record`` on a clean checkout of f5b4b4b, with SIGNOFF PASS
+  and FULL RUN PASS on run r35's layout, its verdict lines, the crossing
+  table per lane and the divider phase simulation;
+  ``r36_arrival_difference.txt`` lists every crossing pair at SS and FF.
