@@ -958,6 +958,7 @@ module xbar_slice_tb;
     int    length;
     int    figure;
     real   gbps;
+    real   stated;
     string name;
     start  = record_gap[number];
     length = int'(record_cmd[number][15:0]);
@@ -973,16 +974,21 @@ module xbar_slice_tb;
     if (all_ports_done() && pending_count() == 0)
       fail("the measurement window outlasted the traffic");
     gbps = measured_beats * 128.0 / (length * period_ns);
+
+    // bandwidth of the interface document, section 8.2; random traffic has none
+    stated = 0.0;
     case (figure)
-      1:       name = "write_gbps";
-      2:       name = "read_gbps";
-      3:       name = "group_gbps";
-      4:       name = "mixed_gbps";
+      1:       begin name = "write_gbps"; stated = 544.0; end
+      2:       begin name = "read_gbps"; stated = 544.0; end
+      3:       begin name = "group_gbps"; stated = 136.0; end
+      4:       begin name = "mixed_gbps"; stated = 544.0; end
       5:       name = "random_gbps";
       default: name = "gbps";
     endcase
     $display("NOTE: %0d beats in %0d cycles", measured_beats, length);
     $display("FIGURE %s %.1f", name, gbps);
+    if (gbps < 0.99 * stated)
+      fail($sformatf("%s %.1f, the interface gives %.1f", name, gbps, stated));
   endtask
 
   task automatic drain(int limit);
