@@ -88,6 +88,7 @@ THROTTLE      = 1 << 2
 MINSHARE      = 1 << 3
 DISCARD_CHECK = 1 << 4
 PULSE_CHECK   = 1 << 5
+CONTENDED     = 1 << 6
 
 # Figures
 WRITE_GBPS  = 1
@@ -668,6 +669,23 @@ def run_config(seed):
     run.config(0, REG_WINDOW, gap=200)
     for group, bursts in [(1, 8), (3, 4), (0, 0), (2, 0)]:
         run.config(0, REG_COUNT + group, flags=VALUE_RANGE, expect=one_beat(CFG_OK) | (bursts << 32) | bursts)
+
+    # Port 0's packet behind two reads to a throttled group that ports 1 to 3 keep busy
+    contended = 3
+    share = 8
+    run.next_phase()
+    run.settings()
+    run.config(1, REG_WINDOW, WINDOW_MIN)
+    run.config(1, REG_SHARE + contended, share)
+    run.next_phase()
+    run.settings(CONTENDED, group=contended, start=WINDOW_MIN, length=share, drain=3000)
+    for burst in range(40):
+        for port in range(1, PORTS):
+            run.read(port, run.bank_of(port, contended, burst), run.location(port))
+    for burst in range(2):
+        run.read(0, run.bank_of(0, contended, burst), run.location(0), gap=100 if burst == 0 else 0)
+    run.config(0, REG_ID, flags=MARK)
+    run.config(1, REG_SHARE + contended, SHARE_RESET)
 
     # Restore
     run.next_phase()

@@ -1081,6 +1081,42 @@ module xbar_slice_tb;
       fail($sformatf("group %0d still slow %0d cycles after the share was raised", group, last - mark_answer_edge));
   endtask
 
+  // A packet behind two reads to a throttled group is answered in the next
+  // window (6.3), here while ports 1 to 3 keep that group busy. The bound
+  // holds two windows and the answer's path, and the group must still take
+  // bursts after it, or the other ports did not compete.
+  task automatic check_contended(int number);
+    int group;
+    int window;
+    int share;
+    int packet;
+    int waited;
+    int limit;
+    int later;
+    group  = record_port[number];
+    window = 4 * record_gap[number];
+    share  = int'(record_cmd[number][15:0]);
+    packet = -1;
+    for (int n = 0; n < record_count; n++)
+      if (record_kind[n] == REQUEST && record_phase[n] == current_phase && has(n, MARK)) packet = n;
+    if (packet < 0 || !accepted[packet] || mark_answer_edge < 0) begin
+      fail($sformatf("the configuration packet behind group %0d was never answered", group));
+      return;
+    end
+    waited = mark_answer_edge - accept_edge[packet];
+    limit  = 2 * window + 40;
+    later  = 0;
+    foreach (command_edges[group][i]) if (command_edges[group][i] > accept_edge[packet] + limit) later++;
+    $display("FIGURE contended_answer_cycles %0d", waited);
+    note($sformatf("group %0d took %0d bursts after the bound of %0d cycles", group, later, limit));
+    if (waited > limit)
+      fail($sformatf("port 0 answered the packet behind group %0d %0d cycles after taking it, limit %0d", group,
+                     waited, limit));
+    if (later < share)
+      fail($sformatf("group %0d took only %0d bursts after the bound, so ports 1 to 3 did not compete", group,
+                     later));
+  endtask
+
   // Withhold command credits of some groups for a window of the phase
   task automatic hold_credits();
     int waiting;
@@ -1146,6 +1182,7 @@ module xbar_slice_tb;
     if (measuring) wait (!measuring);
     if (number >= 0 && (record_flags[number] & THROTTLE)) check_throttle(number);
     if (number >= 0 && (record_flags[number] & MINSHARE)) check_minimum_share(number);
+    if (number >= 0 && (record_flags[number] & CONTENDED)) check_contended(number);
     for (int g = 0; g < GROUPS; g++)
       if (credit_hold[g]) fail($sformatf("phase %0d ended inside its credit hold", phase));
 

@@ -69,6 +69,7 @@ package xbar_tb_pkg;
   localparam int MINSHARE      = 1 << 3;
   localparam int DISCARD_CHECK = 1 << 4;
   localparam int PULSE_CHECK   = 1 << 5;
+  localparam int CONTENDED     = 1 << 6;
 
   // ==========================================================================
   // Time base
