@@ -89,6 +89,7 @@ MINSHARE      = 1 << 3
 DISCARD_CHECK = 1 << 4
 PULSE_CHECK   = 1 << 5
 CONTENDED     = 1 << 6
+REPLAY        = 1 << 7
 
 # Figures
 WRITE_GBPS  = 1
@@ -723,6 +724,23 @@ def run_reset_core(seed):
     waiting_reads(run)
     run.read(0, run.bank_of(0, 1), run.location(0, 3), gap=40)
     run.event(RESET_SLICE, FROM_START, 0, 4, delay=40)
+
+    # The same reads after each of two rst_n, with a lost read that makes
+    # group 0 answer the others with LINK_ABORT
+    requests = []
+    for step in range(4):
+        for port in range(PORTS):
+            cmd = host_command(OP_READ, run.tag(port), run.bank_of(port, 0, step), run.location(port, 3))
+            requests.append((port, cmd, 8 if step == 0 else 0, 0))
+    cmd = host_command(OP_READ, run.tag(0), run.bank_of(0, 0, 4), run.location(0, 3))
+    requests.append((0, cmd, 40, LOST_READ))
+    for _ in range(2):
+        run.next_phase()
+        run.settings(REPLAY, latency=40)
+        run.event(RESET_SLICE, FROM_START, 0, 4, delay=4)
+        for port, cmd, gap, flags in requests:
+            run.request(port, cmd, gap=gap, flags=flags)
+
     run.next_phase()
     run.settings()
     traffic(run, 8)

@@ -255,6 +255,8 @@ module die_agent #(
     end
     was_up = up;
 
+    if (replay_on && valid && ready)
+      replay_log.push_back($sformatf("%06d dg%0d %016h", at - replay_origin, GROUP, command));
     if (valid && ready) begin
       if (up) begin
         if (unused_credits == 0)

@@ -282,6 +282,9 @@ module host_agent #(
 
       if (!checking || scan_hold) ;
       else if (valid && ready) begin
+        if (replay_on)
+          replay_log.push_back($sformatf("%06d host%0d tag %02h last %0d %032h", at - replay_origin, PORT, tag, last,
+                                         data));
         if (PORT == 0 && response_held && at < response_release && response_pass > 0) response_pass--;
         if (tag[7:6] != PORT[1:0])
           fail($sformatf("port %0d response tag %02h carries port field %0d", PORT, tag, tag[7:6]));

@@ -1117,6 +1117,45 @@ module xbar_slice_tb;
                      later));
   endtask
 
+  // The same requests after rst_n give the same transfers on the same edges,
+  // because rst_n clears every register and fixes the divider phase to the
+  // pin's rise (7.1). Later replays are compared with the first, and each
+  // must lose reads to a link reset so that LINK_ABORT answers are compared.
+  string replay_first [$];
+  bit    replay_kept = 0;
+  int    replay_aborts;
+
+  function automatic void check_replay();
+    int aborts;
+    int differ;
+    int size;
+    replay_on = 0;
+    replay_log.sort();
+    aborts = code_count[LINK_ABORT] - replay_aborts;
+    if (aborts == 0) fail($sformatf("phase %0d: no read of the replay was answered with LINK_ABORT", current_phase));
+    if (!replay_kept) begin
+      replay_first = replay_log;
+      replay_kept  = 1;
+      note($sformatf("phase %0d: %0d transfers at the pins, %0d LINK_ABORT answers, kept for the replay",
+                     current_phase, replay_log.size(), aborts));
+      return;
+    end
+    differ = 0;
+    size   = replay_log.size() > replay_first.size() ? replay_log.size() : replay_first.size();
+    for (int i = 0; i < size; i++) begin
+      string seen;
+      string kept;
+      seen = i < replay_log.size() ? replay_log[i] : "nothing";
+      kept = i < replay_first.size() ? replay_first[i] : "nothing";
+      if (seen == kept) continue;
+      if (differ < 4)
+        fail($sformatf("phase %0d after rst_n: %s where the first replay had %s", current_phase, seen, kept));
+      differ++;
+    end
+    note($sformatf("phase %0d: %0d transfers at the pins, %0d LINK_ABORT answers, %0d differ from the first replay",
+                   current_phase, replay_log.size(), aborts, differ));
+  endfunction
+
   // Withhold command credits of some groups for a window of the phase
   task automatic hold_credits();
     int waiting;
@@ -1161,6 +1200,12 @@ module xbar_slice_tb;
     phase_start   = edge_now();
     current_phase = phase;
     number = settings_of[phase];
+    if (number >= 0 && (record_flags[number] & REPLAY)) begin
+      replay_log.delete();
+      replay_origin = phase_start;
+      replay_aborts = code_count[LINK_ABORT];
+      replay_on     = 1;
+    end
     if (number >= 0 && (record_flags[number] & (MEASURE_WRITE | MEASURE_READ)))
       fork
         measure(number);
@@ -1183,6 +1228,7 @@ module xbar_slice_tb;
     if (number >= 0 && (record_flags[number] & THROTTLE)) check_throttle(number);
     if (number >= 0 && (record_flags[number] & MINSHARE)) check_minimum_share(number);
     if (number >= 0 && (record_flags[number] & CONTENDED)) check_contended(number);
+    if (number >= 0 && (record_flags[number] & REPLAY)) check_replay();
     for (int g = 0; g < GROUPS; g++)
       if (credit_hold[g]) fail($sformatf("phase %0d ended inside its credit hold", phase));
 

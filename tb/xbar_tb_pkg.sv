@@ -70,6 +70,7 @@ package xbar_tb_pkg;
   localparam int DISCARD_CHECK = 1 << 4;
   localparam int PULSE_CHECK   = 1 << 5;
   localparam int CONTENDED     = 1 << 6;
+  localparam int REPLAY        = 1 << 7;
 
   // ==========================================================================
   // Time base
@@ -180,6 +181,11 @@ package xbar_tb_pkg;
   int  command_edges [GROUPS][$];
   int  mark_answer_edge;
   int  die_read_credits [GROUPS];
+
+  // transfers at the pins of a replayed phase, by edge from its start
+  bit    replay_on;
+  int    replay_origin;
+  string replay_log [$];
 
   // ==========================================================================
   // Scoreboard
@@ -418,6 +424,7 @@ package xbar_tb_pkg;
     mgt_fall_edge      = -100;
     recover_edge       = 0;
     measuring          = 0;
+    replay_on          = 0;
     measure_flags      = 0;
     measured_beats     = 0;
     mark_answer_edge   = -1;
