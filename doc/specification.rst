@@ -957,12 +957,18 @@ mixed             reads and writes together; prints mixed_gbps
 random            random ports, groups and kinds; prints random_gbps
 config            every register, ERROR on ports 1 to 3, a throttle at a 25%
                   share measured, a group at the minimum share with port 0
-                  still answered
+                  still answered, and a packet behind two reads of port 0 to
+                  a throttled group that ports 1 to 3 keep busy, answered
+                  within two windows
 resets            each reset alone in mid-traffic and in each cycle of a
                   transfer between clocks, at the minimum length, alone and
                   together, from a random start state, with an access in the
-                  first cycle after each
+                  first cycle after each, and the same reads after two rst_n,
+                  with their LINK_ABORT answers, compared edge for edge
 ================  ===============================================================
+
+The write, read, group and mixed figures must reach 99% of the bandwidth
+that the interface document gives in section 8.2.
 
 The project's own simulations add the divider phase simulation and a
 four-state simulation in which no control output is unknown after reset. The
