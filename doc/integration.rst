@@ -152,7 +152,7 @@ Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
 -----------
 
 The outline of the routed DEF is given in the following table (run r12). The
-DEFs of runs r19, r32 and r33 have the same die, rows and site.
+DEFs of runs r19, r32 and r36 have the same die, rows and site.
 
 ==============================  ============================================
 Item                            Value
@@ -185,7 +185,7 @@ kit's track offsets at the top. Sixteen copies without gaps are 5,290.272 um
 wide, and at the smallest such pitch (330.912 um) they span 5,294.322 um.
 
 Every pass_east pin sits at the height of the same bit of pass_west, and in
-runs r12, r19, r32 and r33 none of the 288 bits is out of line (section 3).
+runs r12, r19, r32 and r36 none of the 288 bits is out of line (section 3).
 Copies placed side by side therefore join the bus bit for bit. At the pitch
 of 330.912 um they stand 0.270 um apart, and each bit is closed by a straight
 M4 wire at its own height.
@@ -206,26 +206,26 @@ Between two copies the path runs from stage 2 of the western copy to stage 1
 of the eastern copy in one ck_core period. By the budgets alone, each side
 takes 941.2 - 28.2 - 470 = 443.0 ps, which leaves 27.0 ps for the wire and for
 the difference in ck_core arrival between the two copies. The worst port
-slacks of release 2.2 (run r33) leave more, as the following table shows. A
+slacks of release 2.2 (run r36) leave more, as the following table shows. A
 positive skew means that the eastern copy receives ck_core later than the
 western copy.
 
 ================================  ==========  ==========================  =====
 Item                              Value (ps)  From                        Run
 ================================  ==========  ==========================  =====
-pass_east output setup slack, SS  +181.2      pass_east[248]              r33
-pass_west input setup slack, SS   +111.7      pass_west[255]              r33
-Wire delay minus skew, at most    319.9       both, plus 27.0 of budget   r33
-pass_east output hold slack, FF   +59.3       pass_east[213]              r33
-pass_west input hold slack, FF    +0.1        pass_west[150]              r33
-Skew minus wire delay, at most    67.4        both, plus 8.0 uncertainty  r33
+pass_east output setup slack, SS  +181.0      pass_east[248]              r36
+pass_west input setup slack, SS   +111.9      pass_west[255]              r36
+Wire delay minus skew, at most    319.9       both, plus 27.0 of budget   r36
+pass_east output hold slack, FF   +59.0       pass_east[213]              r36
+pass_west input hold slack, FF    +0.4        pass_west[150]              r36
+Skew minus wire delay, at most    67.4        both, plus 8.0 uncertainty  r36
 ================================  ==========  ==========================  =====
 
 The worst bits differ on the two sides, so the sums are conservative. They
 hold for the sign-off driver and load, and the top's own timing replaces
-them. The port slacks come from the sign-off timing tables of run r33 by
+them. The port slacks come from the sign-off timing tables of run r36 by
 ``scripts/port_budgets.py`` (section 5.1). Hold is repaired to low margins
-(specification, section 6.6), and pass_west keeps 0.1 ps of hold at FF,
+(specification, section 6.6), and pass_west keeps 0.4 ps of hold at FF,
 against 1.4 ps in release 2.1 (run r32) and 20.1 ps in release 2.0 (run r26).
 The sum of 67.4 ps is 4.1 ps more than release 2.1's, because pass_east
 gained more hold than pass_west lost.
@@ -246,23 +246,23 @@ the two copies' pins, with the uncertainty and derates of the functional
 constraints. ``scripts/pair_compare.py`` compares the slack at every bit. It
 fails where a flat slack is negative, or where the model differs from the
 flat timing by more than 5 ps. The results, from the views of release 2.2
-(run r33), are given in the following table, in ps.
+(run r36), are given in the following table, in ps.
 
 ======  =====  ==========  =====  ===========  =====  ================
 Corner  Check  Flat worst  Bit    Model worst  Bit    Largest model
                                                       minus flat
 ======  =====  ==========  =====  ===========  =====  ================
 SS      setup  +389.0      264    +388.8       264    -1.9 (bit 4)
-SS      hold   +172.3      50     +172.3       50     -1.3 (bit 129)
+SS      hold   +172.3      50     +172.2       50     -1.3 (bit 129)
 TT      setup  +557.2      264    +557.0       264    +1.3 (bit 170)
 TT      hold   +115.6      50     +115.3       50     -1.2 (bit 129)
 FF      setup  +645.7      100    +646.0       100    +0.8 (bit 12)
-FF      hold   +80.1       50     +79.7        50     -1.1 (bit 129)
+FF      hold   +80.1       50     +79.6        50     -1.1 (bit 129)
 ======  =====  ==========  =====  ===========  =====  ================
 
 With equal ck_core arrival at both copies, the pass-through between
 neighbours has 389.0 ps of setup slack at SS and 80.1 ps of hold slack at FF
-(run r33), against 381.9 and 81.4 ps in release 2.1 (run r32). To first
+(run r36), against 381.9 and 81.4 ps in release 2.1 (run r32). To first
 order, the eastern copy may receive ck_core up to about 80 ps later than its
 western neighbour, or up to about 389 ps earlier. These margins are wider
 than the budget sums of section 2.3. There, the budgets' minimum of 0 ps
