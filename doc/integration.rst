@@ -276,12 +276,12 @@ top with sixteen copies was timed.
 Signal pins use M5 on the north and south edges and M4 on the west and east
 edges, with their shapes at the die edge. The abstract gives every pin's
 shape. The tables below are generated from the routed DEF by ``make
-pin-order``, here from the layout of run r33, and equal those of runs r12,
+pin-order``, here from the layout of run r36, and equal those of runs r12,
 r19, r22 and r32 apart from the header. The order is that of release 1.1. In
-run r33 the pins of the routed DEF, the pin order files of the hand-off views
+run r36 the pins of the routed DEF, the pin order files of the hand-off views
 and the abstract are equal byte for byte to those of release 2.1, rebuilt
 from commit c009cfa, so the abstract is still release 1.1's byte for byte
-(runs r19, r22, r24, r26, r31, r32 and r33).
+(runs r19, r22, r24, r26, r31, r32 and r36).
 
 .. include:: pin_order.rst
 
