@@ -121,14 +121,14 @@ Port 0 configuration   with rsp_ready low, a packet    none, req_ready shows whe
 Scan chains            chains 0 to 17 change length    generate the test patterns
                        and polarity (section 8)        again
 dg multicycle lines    unchanged, timed again on the   none
-                       models of run r33 (section
+                       models of run r36 (section
                        4.2)
 Timing models          new, from the layout of run     read all six models again
                        r33
 Clock tree arcs        min arcs at the root switch's   balance against the new
                        synchronizer, 40.9 ps at SS,    max arcs
-                       max arcs 5.3 ps later in func
-                       and 13.1 ps earlier in shift
+                       max arcs 4.9 ps later in func
+                       and 13.4 ps earlier in shift
                        mode at SS (section 4.1)
 Forwarded clocks       60.2 to 74.1 ps after the       use the new arrivals
                        ck_tsv reference at SS,
@@ -303,20 +303,20 @@ scan_clk at the pin, ahead of the root, and are left out as well.
 =======  ========  ========  =========  ====  =====  =====
 Corner   Clock     Earliest  Insertion  Skew  Limit  Run
 =======  ========  ========  =========  ====  =====  =====
-SS       ck_core   271.6     332.0      60.4  350    r33
-SS       ck_tsv    286.3     343.5      57.3  420    r33
-SS       ck_mgt    322.1     333.9      11.8  420    r33
-SS       scan_clk  252.5     324.4      71.9  \-     r33
-FF       ck_core   164.2     210.2      46.0  350    r33
-FF       ck_tsv    171.7     214.8      43.2  420    r33
-FF       ck_mgt    198.2     207.7      9.5   420    r33
-FF       scan_clk  154.9     205.5      50.6  \-     r33
+SS       ck_core   271.6     332.0      60.4  350    r36
+SS       ck_tsv    286.3     343.3      57.0  420    r36
+SS       ck_mgt    322.1     333.9      11.8  420    r36
+SS       scan_clk  252.5     324.1      71.7  \-     r36
+FF       ck_core   164.2     210.1      45.9  350    r36
+FF       ck_tsv    171.7     214.7      43.0  420    r36
+FF       ck_mgt    198.2     207.7      9.5   420    r36
+FF       scan_clk  154.9     205.4      50.5  \-     r36
 =======  ========  ========  =========  ====  =====  =====
 
 Against release 2.1 (run r32) the earliest ck_core sink at SS is 9.8 ps
 later and the latest 12.6 ps later, so the ck_core skew rose from 57.6 to
-60.4 ps, while the scan_clk skew fell from 74.6 to 71.9 ps. The ck_tsv
-insertion rose from 336.5 to 343.5 ps and the ck_mgt insertion from 322.2 to
+60.4 ps, while the scan_clk skew fell from 74.6 to 71.7 ps. The ck_tsv
+insertion rose from 336.5 to 343.3 ps and the ck_mgt insertion from 322.2 to
 333.9 ps. A top that balanced its tree against the slice's must take the new
 clock tree arcs given below.
 
@@ -337,16 +337,16 @@ scan_clk  255.3   192.5   159.1   r33
 For the top's clock tree the models carry the slice's tree as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin. Their
 values for a rising edge with a 20 ps input transition are given in the
-following table, in ps, from the models of release 2.2 (run r33), with
+following table, in ps, from the models of release 2.2 (run r36), with
 release 2.1's at SS for comparison (run r32).
 
 ======  ========  =====  =====  =====  =====  ==========
 Mode    Pin       Arc    SS     TT     FF     SS, r32
 ======  ========  =====  =====  =====  =====  ==========
 func    ck_core   min    40.9   30.5   24.6   223.3
-func    ck_core   max    318.9  241.5  201.0  313.6
+func    ck_core   max    318.5  241.2  200.7  313.6
 shift   scan_clk  min    38.9   29.0   23.2   219.6
-shift   scan_clk  max    299.5  228.7  191.7  312.6
+shift   scan_clk  max    299.2  228.4  191.5  312.6
 ======  ========  =====  =====  =====  =====  ==========
 
 The min arcs end at the two registers of the root switch's synchronizer,
@@ -415,15 +415,15 @@ side of group 0 (``scripts/dg_multicycle.py``), with all clocks propagated
 after the lines. Without them the dg paths are timed over one ck_core
 period, and with them over two, with the hold check on the same edge. The
 slacks, in ps, are given in the following table for the func model at SS of
-release 2.2 (run r33), with those of release 2.1 (run r32) for comparison.
+release 2.2 (run r36), with those of release 2.1 (run r32) for comparison.
 
 ==================================  =====  ======  ===============  ============
 Path                                Run    Check   Without lines    With lines
 ==================================  =====  ======  ===============  ============
-die register into dg0_rdata[0]      r33    setup   +505.5           +1446.7
-dg0_cmd[40] into die register       r33    setup   +750.9           +1692.1
-die register into dg0_rdata[0]      r33    hold    +296.7           +296.7
-dg0_cmd[40] into die register       r33    hold    +79.5            +79.5
+die register into dg0_rdata[0]      r36    setup   +505.5           +1446.7
+dg0_cmd[40] into die register       r36    setup   +750.9           +1692.1
+die register into dg0_rdata[0]      r36    hold    +296.6           +296.6
+dg0_cmd[40] into die register       r36    hold    +79.5            +79.5
 die register into dg0_rdata[0]      r32    setup   +496.4           +1437.6
 dg0_cmd[40] into die register       r32    setup   +745.8           +1687.0
 die register into dg0_rdata[0]      r32    hold    +302.7           +302.7
