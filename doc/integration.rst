@@ -141,8 +141,8 @@ IR drop                VDD 1.88% and VSS 1.45%,        budget the base die with
                        against 2.01% and 2.07% in      1.12% on VDD and 1.55% on
                        release 2.1 (section 6)         VSS
 Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
-                       window missed at 11 pairs at
-                       SS and 29 at FF (section 4.4)
+                       window missed at 61 pairs at
+                       SS and 1 at FF (section 4.4)
 =====================  ==============================  ===========================
 
 2 Outline and placement
@@ -459,58 +459,58 @@ ck_core and a divided clock, with both clock arrivals, in one table for SS and
 one for FF. The difference is the divided clock's late arrival minus that of
 ck_core, with the sign-off derates. Its range for each direction on the
 layout of release 2.2 is given in the following table, in ps, from the
-crossing report of run r33.
+crossing report of run r36.
 
 ======  ==================  =====  ======  =======  ========  ===============
 Corner  Direction           Pairs  Lowest  Highest  Over 60   Outside 0 to 20
 ======  ==================  =====  ======  =======  ========  ===============
 SS      ck_core to ck_mgt   1,365  -0.0    12.3     0         0
-SS      ck_core to ck_tsv   3,472  6.7     19.1     0         0
-SS      ck_mgt to ck_core   612    1.2     12.6     0         0
-SS      ck_tsv to ck_core   2,124  8.9     20.9     0         11
-SS      all                 7,573  -0.0    20.9     0         11
+SS      ck_core to ck_tsv   3,472  6.4     19.1     0         0
+SS      ck_mgt to ck_core   612    1.3     12.6     0         0
+SS      ck_tsv to ck_core   2,124  6.7     22.6     0         61
+SS      all                 7,573  -0.0    22.6     0         61
 FF      ck_core to ck_mgt   1,365  -0.1    12.8     0         1
-FF      ck_core to ck_tsv   3,472  -0.8    11.7     0         1
+FF      ck_core to ck_tsv   3,472  1.4     11.6     0         0
 FF      ck_mgt to ck_core   612    1.2     13.0     0         0
-FF      ck_tsv to ck_core   2,124  -1.6    16.9     0         27
-FF      all                 7,573  -1.6    16.9     0         29
+FF      ck_tsv to ck_core   2,124  0.6     14.0     0         0
+FF      all                 7,573  -0.1    14.0     0         1
 ======  ==================  =====  ======  =======  ========  ===============
 
 Every pair is within the limit of 60 ps at both corners. The window of 0 to
-20 ps that the specification's clock tree section sets is missed at 11 of the
-7,573 pairs at SS and at 29 at FF, all but one of them in read lanes of u_die0
-and u_die3. The die control and command lanes, and the lanes that miss the
-window, are given in the following table, in ps, with the pairs outside 0 to
-20 ps in parentheses (run r33).
+20 ps that the specification's clock tree section sets is missed at 61 of the
+7,573 pairs at SS, all in read lanes 3, 5 and 6 of u_die0, and at one pair at
+FF, in the configuration lane. The die control and command lanes, and the
+lanes that miss the window, are given in the following table, in ps, with the
+pairs outside 0 to 20 ps in parentheses (run r36).
 
 =====================  =====  ====================  ====================
 Lane                   Pairs  SS                    FF
 =====================  =====  ====================  ====================
-u_die0 control         55     9.2 to 11.5 (0)       3.8 to 6.5 (0)
-u_die0 command         56     14.0 to 16.9 (0)      6.8 to 10.0 (0)
-u_die1 control         55     14.0 to 15.9 (0)      6.6 to 8.6 (0)
+u_die0 control         55     9.2 to 11.6 (0)       3.9 to 6.5 (0)
+u_die0 command         56     14.0 to 16.8 (0)      6.8 to 10.0 (0)
+u_die1 control         55     13.9 to 15.8 (0)      6.5 to 8.6 (0)
 u_die1 command         56     13.9 to 16.1 (0)      5.8 to 8.2 (0)
 u_die2 control         55     13.5 to 15.1 (0)      6.9 to 8.5 (0)
 u_die2 command         56     11.3 to 13.9 (0)      4.7 to 7.6 (0)
 u_die3 control         55     14.0 to 16.0 (0)      6.4 to 8.7 (0)
 u_die3 command         56     14.0 to 15.8 (0)      6.7 to 8.8 (0)
-u_die0 read lane 5     65     10.6 to 17.6 (0)      -1.6 to 5.4 (28)
-u_die0 read lane 6     65     17.4 to 20.9 (9)      8.7 to 12.4 (0)
-u_die3 read lane 2     65     11.1 to 20.5 (2)      6.7 to 16.9 (0)
+u_die0 read lane 3     65     14.1 to 21.6 (15)     6.7 to 14.0 (0)
+u_die0 read lane 5     65     12.7 to 22.6 (36)     0.6 to 10.5 (0)
+u_die0 read lane 6     65     17.2 to 20.9 (10)     8.7 to 12.6 (0)
 configuration          441    -0.0 to 3.8 (0)       -0.1 to 3.6 (1)
 =====================  =====  ====================  ====================
 
-The gate or leaf buffer of u_die0 read lane 5 and of u_die3 read lane 2 is
-among the lane cells that the ECO stage moves away from an SRAM (section 6).
-The worst pair at SS is u_die0.read_data_q[193] into
-u_ingress0.cross_data[193] at 20.9 ps, and the lowest at FF is
-u_die0.read_data_q[160] into u_ingress0.cross_data[160] at -1.6 ps. The
-highest at FF is u_die3.read_valid_lane_q[2] into u_ingress3.cross_data[76]
-at 16.9 ps, and the configuration lane's pair outside the window is
-u_host2.frame_error into u_config.frame_seen[2] at -0.1 ps at FF. Release
-2.1 missed the window at 64 pairs at SS and 96 at FF (run r32), release 2.0
-at 47 and 2 (run r26), and release 1.1 at 3,733 and 365 (run r12). The
-crossings are internal, so the top needs no constraint for them.
+The leaf buffers of u_die0 read lanes 3 and 5 are among the lane cells that
+the ECO stage moves away from an SRAM after the lane choice (section 6). The
+worst pair at SS is u_die0.read_valid_lane_q[5] into
+u_ingress0.cross_data[167] at 22.6 ps, and the highest at FF is
+u_die0.read_valid_lane_q[3] into u_ingress0.cross_data[96] at 14.0 ps. The
+lowest pair at both corners, and the one outside the window at FF, is
+u_host2.frame_error into u_config.frame_seen[2], at -0.0 ps at SS and
+-0.1 ps at FF. Release 2.1 missed the window at 64 pairs at SS and 96 at FF
+(run r32), release 2.0 at 47 and 2 (run r26), and release 1.1 at 3,733 and
+365 (run r12). The crossings are internal, so the top needs no constraint for
+them.
 
 5 Timing
 ========
@@ -777,9 +777,9 @@ The following points were not checked, or rest on an estimate.
   counts each SRAM at its Liberty power plus the specification's 4 mW
   (64x256) or 1 mW (128x64), so the macros draw about twice that count and
   the drop is pessimistic (run r09).
-* The plan's crossing window is missed at 11 pairs at SS and 29 at FF in run
-  r33, all but one in read lanes. The specification's 60 ps limit is met at
-  every pair.
+* The plan's crossing window of 0 to 20 ps is missed at 61 pairs at SS, in
+  read lanes 3, 5 and 6 of u_die0, and at one configuration pair at FF (run
+  r36). The specification's 60 ps limit is met at every pair.
 * The models were compared with flat timing only at the pass-through of two
   abutted copies (section 2.4). Their other arcs were not compared with a
   flat timing in a top, and no top with sixteen copies has been timed.
