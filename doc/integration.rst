@@ -134,8 +134,8 @@ Forwarded clocks       60.2 to 74.1 ps after the       use the new arrivals
                        ck_tsv reference at SS,
                        against 59.2 to 82.8 ps
                        (section 4.2)
-Hold figures           lower, 0.1 ps at pass_west      time hold again with the
-                       and 7.0 ps at scan_in at FF     models
+Hold figures           lower, 0.4 ps at pass_west      time hold again with the
+                       and 7.3 ps at scan_in at FF     models
                        in sign-off (section 5)
 IR drop                VDD 1.88% and VSS 1.45%,        budget the base die with
                        against 2.01% and 2.07% in      1.12% on VDD and 1.55% on
@@ -519,7 +519,7 @@ them.
 ----------------
 
 The functional budgets and the worst slack inside each are given in the
-following table, from sign-off of release 2.2 (run r33), by
+following table, from sign-off of release 2.2 (run r36), by
 ``scripts/port_budgets.py`` on sign-off's timing tables. Setup slack is at SS
 and hold slack at FF, with the sign-off driver, load, derates and uncertainty.
 Each figure is the worst of the endpoints whose worst path in the sign-off
@@ -529,23 +529,24 @@ beside it (run r32).
 =============  ========  ======  ==========  =========  =========  ==================  ==================
 Ports          Clock     Budget  Setup (ps)  Hold (ps)  Hold, r32  Worst setup at      Worst hold at
 =============  ========  ======  ==========  =========  =========  ==================  ==================
-host inputs    ck_core   375 ps  +24.7       +9.4       +12.5      host1_req_valid     host0_req_cmd[38]
-host outputs   ck_core   375 ps  +155.6      +47.7      +46.9      host1_req_ready     host2_rsp_tag[7]
-dg inputs      ck_tsv    850 ps  +341.8      +23.2      +32.9      dg2_rdata_valid     dg1_rdata[155]
-dg outputs     ck_tsv    850 ps  +565.1      +39.0      +40.0      dg2_wdata[107]      dg2_wdata[250]
-pass_west      ck_core   470 ps  +111.7      +0.1       +1.4       pass_west[255]      pass_west[150]
-pass_east      ck_core   470 ps  +181.2      +59.3      +53.9      pass_east[248]      pass_east[213]
-scan_in        ck_core   235 ps  +321.6      +7.0       +8.0       scan_in[18]         scan_in[13]
-scan_out       ck_core   235 ps  +189.6      +91.1      +98.5      scan_out[5]         scan_out[11]
+host inputs    ck_core   375 ps  +24.9       +9.6       +12.5      host1_req_valid     host0_req_cmd[38]
+host outputs   ck_core   375 ps  +155.4      +47.4      +46.9      host1_req_ready     host2_rsp_tag[7]
+dg inputs      ck_tsv    850 ps  +346.2      +23.3      +32.9      dg2_rdata_valid     dg1_rdata[155]
+dg outputs     ck_tsv    850 ps  +572.8      +38.5      +40.0      dg2_wdata[107]      dg2_wdata[250]
+pass_west      ck_core   470 ps  +111.9      +0.4       +1.4       pass_west[255]      pass_west[150]
+pass_east      ck_core   470 ps  +181.0      +59.0      +53.9      pass_east[248]      pass_east[213]
+scan_in        ck_core   235 ps  +321.8      +7.3       +8.0       scan_in[18]         scan_in[13]
+scan_out       ck_core   235 ps  +189.7      +90.5      +98.5      scan_out[5]         scan_out[11]
 =============  ========  ======  ==========  =========  =========  ==================  ==================
 
 Every budget is met, and every input group keeps less hold slack than in
-release 2.1 (section 2.3). The host inputs keep 24.7 ps of setup at SS,
+release 2.1 (section 2.3). The host inputs keep 24.9 ps of setup at SS,
 against 73.9 ps in release 2.1, on the path from host1_req_valid into the
 head register of port 1. In func mode the worst hold slack of the slice lies
-at a pass_west bit at every corner, 0.1 ps at pass_west[150] at FF, and in
-shift mode at a dg read data bit, 1.3 ps at dg0_rdata[146] at FF (section
-5.2).
+at a pass_west bit at every corner, 0.4 ps at pass_west[150] at FF. In shift
+mode it lies at dg1_rdata[150] at SS and TT, and at FF at the data input
+wd_in[58] of u_ingress3's read queue SRAM, 1.2 ps from
+u_ingress3.cross_data[58] (section 5.2).
 
 The scan ports are idle in functional mode, and are timed there at a quarter
 period only so that the first and last register of each chain keep a checked
@@ -571,17 +572,17 @@ the layout on their own. Arcs through the SRAMs rest on their typical-only
 view and are estimates (section 9).
 
 The worst slack of each model session of release 2.2 is given in the
-following table, in ps, beside sign-off of the same layout (both run r33).
+following table, in ps, beside sign-off of the same layout (both run r36).
 
 ======  ======  ===============  ==============  ================  ===============
 Mode    Corner  Model setup      Model hold      Sign-off setup    Sign-off hold
 ======  ======  ===============  ==============  ================  ===============
-func    SS      +28.1            -13.1           +24.7             +11.2
-func    TT      +193.8           -10.5           +189.3            +5.4
-func    FF      +271.7           -10.8           +267.9            +0.1
-shift   SS      +2267.7          -18.3           +2244.7           +13.3
-shift   TT      +2463.7          -11.0           +2449.9           +8.1
-shift   FF      +2567.9          -12.4           +2558.2           +1.3
+func    SS      +28.4            -13.0           +24.9             +11.3
+func    TT      +194.0           -10.4           +189.8            +5.8
+func    FF      +272.0           -10.5           +268.2            +0.4
+shift   SS      +2269.7          -18.7           +2249.2           +15.7
+shift   TT      +2466.5          -10.7           +2452.3           +8.0
+shift   FF      +2570.7          -11.5           +2561.5           +1.2
 ======  ======  ===============  ==============  ================  ===============
 
 At func SS the worst model setup path ends at u_host1.head_data[76], which
@@ -590,12 +591,11 @@ Every negative model hold lies on an input path, which the ideal input edge
 of the model sessions makes faster. In func mode the worst ends at the scan
 input of u_host3.skid_data[54] at every corner, the first register of chain
 13, loaded from scan_in[13]. In shift mode it ends at a die port input
-register, u_die2.read_tag_q[3] at SS, u_die1.read_data_q[17] at TT and
-u_die0.read_data_q[142] at FF. Sign-off, which drives every input with
-BUFx2_ASAP7_75t_R, gives every mode and corner 0.1 ps of hold or more, the
-worst at pass_west[150] at FF in func mode. Release 2.1's models read -11.2
-to -7.8 ps of hold in func mode and -27.1 to -10.1 ps in shift mode (run
-r32).
+register, u_die2.read_tag_q[3] at SS and u_die1.read_data_q[17] at TT and
+FF. Sign-off, which drives every input with BUFx2_ASAP7_75t_R, gives every
+mode and corner 0.4 ps of hold or more, the worst at pass_west[150] at FF in
+func mode. Release 2.1's models read -11.2 to -7.8 ps of hold in func mode
+and -27.1 to -10.1 ps in shift mode (run r32).
 
 The model carries the hold requirement of each input as an arc, so the top's
 timing gives the true figure with the real driver and wire. A driver faster
@@ -610,7 +610,7 @@ The arcs of the models are not derated. A top that uses them applies the
 derates of the slice's constraints (set_timing_derate -early 0.95 and -late
 1.05) to the model instances as well, as it does to its own cells. With those
 derates, the models agree with the flat timing within 1.9 ps at every bit and
-corner at the pass-through of two copies (section 2.4, run r33). Without them,
+corner at the pass-through of two copies (section 2.4, run r36). Without them,
 the models read 18 to 30 ps more slack than the flat timing (run r13).
 
 6 Power
