@@ -137,8 +137,8 @@ Forwarded clocks       60.2 to 74.1 ps after the       use the new arrivals
 Hold figures           lower, 0.4 ps at pass_west      time hold again with the
                        and 7.3 ps at scan_in at FF     models
                        in sign-off (section 5)
-IR drop                VDD 1.88% and VSS 1.45%,        budget the base die with
-                       against 2.01% and 2.07% in      1.12% on VDD and 1.55% on
+IR drop                VDD 2.28% and VSS 1.76%,        budget the base die with
+                       against 2.01% and 2.07% in      0.72% on VDD and 1.24% on
                        release 2.1 (section 6)         VSS
 Crossings              60 ps limit met, 0 to 20 ps     none, they are internal
                        window missed at 61 pairs at
@@ -620,7 +620,7 @@ VDD and VSS are brought in on the M7 straps listed in the supply table of
 section 3. They run north-south over the core, alternating VSS and VDD, and
 the top connects them from M8. The slice's power and its own static drop,
 with ideal supplies at its M7 pins, are given in the following table, from
-sign-off of release 2.2 (run r33).
+sign-off of release 2.2 (run r36).
 
 ==============================  ============================================
 Item                            Value
@@ -628,10 +628,10 @@ Item                            Value
 Power, workload at SS           105.7 mW, 71.8 mW of it in the SRAMs,
                                 2.23 mW leakage (estimate)
 Supply current at 0.63 V        168 mA (estimate)
-Static drop, VDD                11.9 mV, 1.88% of 0.63 V, at
+Static drop, VDD                14.3 mV, 2.28% of 0.63 V, at
                                 clkbuf_leaf_4__034862_ (195.1, 108.3 um)
                                 (estimate)
-Static drop, VSS                9.1 mV, 1.45% of 0.63 V, at _066016_
+Static drop, VSS                11.1 mV, 1.76% of 0.63 V, at _066016_
                                 (46.7, 125.8 um) (estimate)
 ==============================  ============================================
 
@@ -640,17 +640,17 @@ Release 2.1 drew 105.6 mW on the same workload (run r32).
 The limit of 3% a rail (18.9 mV) holds from the die's supply to each cell,
 and the drops of the base die grid and of the slice add. The share of that
 limit that the slice uses is given in the following table (release 2.2, run
-r33), with release 2.1's drop beside it (run r32).
+r36), with release 2.1's drop beside it (run r32).
 
 ======  ===========  ==================  ===============================  ===========
 Rail    Slice drop   Share of the limit  Left for the top, to the M7      Slice drop,
                                          pins                             r32
 ======  ===========  ==================  ===============================  ===========
-VDD     1.88%        63%                 1.12%, 7.0 mV                    2.01%
-VSS     1.45%        48%                 1.55%, 9.8 mV                    2.07%
+VDD     2.28%        76%                 0.72%, 4.6 mV                    2.01%
+VSS     1.76%        59%                 1.24%, 7.8 mV                    2.07%
 ======  ===========  ==================  ===============================  ===========
 
-The base die may lose up to 1.12% on VDD and 1.55% on VSS up to the M7 pins
+The base die may lose up to 0.72% on VDD and 1.24% on VSS up to the M7 pins
 of every copy, with all sixteen copies drawing their current at once. The
 slice's figure counts each SRAM at its Liberty power plus the
 specification's macro power, about twice what the macros draw (run r09), so
@@ -659,9 +659,12 @@ it is pessimistic, and a top that budgets with it keeps that margin.
 A strong clock cell in the last sites of a row that ends at an SRAM draws its
 current from the far end of the row's M1 rail. The ECO stage therefore moves
 each SRAM clock buffer 6 um further from its SRAM's centre, and each lane leaf
-buffer and gate within 3 um of an SRAM 6 um along its row, away from it
-(specification, section 6.3). In run r33 it moved the 12 SRAM clock buffers
-and 9 lane cells.
+buffer within 3 um of an SRAM 6 um along its row, away from it
+(specification, section 6.3). In run r36 it moved the 12 SRAM clock buffers
+and 6 lane leaf buffers. Lane gates stay in place to keep the clock pin slew
+of their registers low, and the worst node of each rail lies beside one of
+them at such a row end, the gate of u_die2 write lane 3 for VDD and that of
+u_die0 read lane 4 for VSS.
 
 7 Resets
 ========
