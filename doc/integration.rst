@@ -711,7 +711,7 @@ within one clock domain. They are stitched by location after placement, and
 stitched again once the clock tree is built, so that the registers of one
 clock leaf follow each other (specification, section 7). The chains are
 given in the following table, from the shift simulation of ``make
-scan-shift`` on the routed netlist of run r33 (24 chains, 2,252 shifts,
+scan-shift`` on the routed netlist of run r36 (24 chains, 2,252 shifts,
 37,604 bits checked, no error) and the placement check of the same run,
 which found every one of the 16,444 scan registers stitched. An inverting
 chain gives at scan_out the complement of the bit shifted in. Against
@@ -755,7 +755,7 @@ either ck_core phase, and ck_core can run through a scan session or stop low.
 Counting the first ck_core rising edge after scan_mode falls as edge 1, the
 slice's clocks and ck_tsv_out{g} start at edge 3, the first ck_tsv edge is
 edge 8 and the first ck_mgt edge is edge 10. The divider phase simulation of
-run r33 found these edges after every scan exit, with ck_core high, low or
+run r36 found these edges after every scan exit, with ck_core high, low or
 stopped at entry and exit. The reset synchronizers, the clock generator, the
 divider gate enables, the output hold copies and the spare flops are not
 scanned (specification, section 7). After a scan session every handshake output stays low until an
@@ -790,13 +790,13 @@ The following points were not checked, or rest on an estimate.
   at both sides.
 * The dg multicycle paths of section 4.2 were tried with one die register on
   each side of group 0 only, with the models of runs r06, r11, r26, r31, r32
-  and r33.
+  and r36.
 * STATUS[7:4] follows the link one ck_core edge later than in release 1.1
   (interface document, section 6.2). The testbench finds a status copy that
   answers one edge early, but not one that answers one edge late, because
   every ck_mgt edge is also a ck_tsv edge.
 * The 48 spare cell clusters hold 720 cells, of which 96 are flops, and
-  every logic cell lies within 23.2 um of a cluster (run r33). Every spare
+  every logic cell lies within 23.2 um of a cluster (run r36). Every spare
   input is tied low, including the flops' clock and data, and every spare
   output is open. The spare flops are left out of the clock reports and the
   scan chains. A change that uses a spare flop on a crossing must choose the
