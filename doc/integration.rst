@@ -130,7 +130,7 @@ Clock tree arcs        min arcs at the root switch's   balance against the new
                        max arcs 4.9 ps later in func
                        and 13.4 ps earlier in shift
                        mode at SS (section 4.1)
-Forwarded clocks       60.2 to 74.1 ps after the       use the new arrivals
+Forwarded clocks       60.5 to 74.5 ps after the       use the new arrivals
                        ck_tsv reference at SS,
                        against 59.2 to 82.8 ps
                        (section 4.2)
@@ -320,18 +320,27 @@ insertion rose from 336.5 to 343.3 ps and the ck_mgt insertion from 322.2 to
 333.9 ps. A top that balanced its tree against the slice's must take the new
 clock tree arcs given below.
 
+Sign-off's clocks check judges the clock pin slew at TT against 60 ps, and
+reads 54.3 ps at u_egress1.send_valid_lane[7] (run r36). The plan holds the
+clock pins of the lanes' registers to 55 ps at TT, the bound of the lane
+choice (specification, section 6.2). ``scripts/clock_slew.tcl``, which
+extracts and times the layout on its own, reads up to 56.7 ps there, at 14
+register clock pins behind the leaf buffer of u_die1 write lane 7 (run r36).
+The ECO stage moves that buffer 6 um along its row, away from an SRAM, after
+the lane choice (section 6). This bound of the plan is missed and stays open.
+
 Port budgets count from the register whose clock arrival is nearest the mean
 of the port registers. Its arrival at each corner is given in the following
-table, in ps, from sign-off's clocks check of release 2.2 (run r33).
+table, in ps, from sign-off's clocks check of release 2.2 (run r36).
 Release 2.1 had 257.6, 280.8, 291.3 and 260.7 ps at SS (run r32).
 
 ========  ======  ======  ======  =====
 Clock     SS      TT      FF      Run
 ========  ======  ======  ======  =====
-ck_core   268.2   200.7   164.7   r33
-ck_tsv    288.6   215.8   177.1   r33
-ck_mgt    302.3   227.8   188.5   r33
-scan_clk  255.3   192.5   159.1   r33
+ck_core   268.1   200.7   164.7   r36
+ck_tsv    288.3   215.6   177.0   r36
+ck_mgt    302.3   227.8   188.5   r36
+scan_clk  255.2   192.5   159.0   r36
 ========  ======  ======  ======  =====
 
 For the top's clock tree the models carry the slice's tree as
@@ -370,25 +379,25 @@ pin. The forwarded clocks leave the slice later than that reference. The
 following table gives their late arrival at the ck_tsv_out{g} pins, with the
 constraints' derates, and its difference to the ck_tsv reference arrival of
 section 4.1, in ps, from ``make forwarded-clocks`` on the routed layout of run
-r33 with sign-off's parasitics. The last column gives the difference at SS of
+r36 with sign-off's parasitics. The last column gives the difference at SS of
 release 2.1 (run r32).
 
 =============  ======  ======  ======  ======  ==========
 Clock          SS      After   FF      After   After at
                        ck_tsv          ck_tsv  SS, r32
 =============  ======  ======  ======  ======  ==========
-ck_tsv_out0    362.7   74.1    219.8   42.7    82.8
-ck_tsv_out1    359.1   70.5    211.6   34.5    66.6
-ck_tsv_out2    361.9   73.3    215.5   38.4    72.6
-ck_tsv_out3    348.8   60.2    208.9   31.8    59.2
+ck_tsv_out0    362.8   74.5    219.8   42.8    82.8
+ck_tsv_out1    358.9   70.6    211.5   34.5    66.6
+ck_tsv_out2    361.9   73.6    215.5   38.5    72.6
+ck_tsv_out3    348.8   60.5    208.9   31.9    59.2
 =============  ======  ======  ======  ======  ==========
 
 A die register clocked from ck_tsv_out{g} therefore has that much less than
 850 ps for its path into the slice, and that much more for its path from the
 slice. The control lane gates that drive the forwarded clocks are ICGx3 and
 ICGx4 cells in release 2.2, and ICGx3 and ICGx5 cells in release 2.1. At SS
-ck_tsv_out0 now leaves 8.7 ps less after the ck_tsv reference than in
-release 2.1, and the other three 0.7 to 3.9 ps more.
+ck_tsv_out0 now leaves 8.3 ps less after the ck_tsv reference than in
+release 2.1, and the other three 1.0 to 4.0 ps more.
 
 The registers behind every dg port are ck_tsv registers, which load on every
 second ck_core edge. Every arc of the models refers to the ck_core pin, so
@@ -783,6 +792,9 @@ The following points were not checked, or rest on an estimate.
 * The plan's crossing window of 0 to 20 ps is missed at 61 pairs at SS, in
   read lanes 3, 5 and 6 of u_die0, and at one configuration pair at FF (run
   r36). The specification's 60 ps limit is met at every pair.
+* The plan's clock pin slew of 55 ps at TT is missed at 14 register clock
+  pins of u_die1 write lane 7, up to 56.7 ps by ``scripts/clock_slew.tcl``
+  (run r36). Sign-off's clocks check reads 54.3 ps against its bar of 60 ps.
 * The models were compared with flat timing only at the pass-through of two
   abutted copies (section 2.4). Their other arcs were not compared with a
   flat timing in a top, and no top with sixteen copies has been timed.
