@@ -18,17 +18,15 @@ specified in the document "Ulexite-XBAR slice: interface", cited here as the
 interface document, and clocking and floorplan in "Ulexite-XBAR slice:
 specification".
 
-This document describes release 2.2 as laid out by run r33, ``make signoff``
-on a clean checkout of commit eb07c8c, made without ``--release``. Release
-2.2 is not signed off. The sign-off checks on run r33's layout passed but
-one: the clocks check failed on the clock pin slew at TT, 66.1 ps at
-``u_die3.read_data_q[65]`` against 60 ps, behind a lane gate that the ECO
-stage had moved. The ECO stage now keeps the lane gates in place, and that
-layout (run r35) differs from run r33's only in the ECO stage's cells and
-wires, has not yet had a whole sign-off run, and reads 56.7 ps there. The
-figures below are run r33's. The plan's crossing window is missed at 11
-pairs at SS and 29 at FF (section 4.4), which the specification's 60 ps
-limit does not judge and which stays listed as open.
+This document describes release 2.2 as laid out by run r36, ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit f5b4b4b, made without
+``--release``. Release 2.2 is signed off. The sign-off command ended in
+SIGNOFF PASS, with 28 checks passed and the rest not applicable, and every
+one of the 10 items of the full run passed. Release 2.2's figures below are
+run r36's. The specification's limits are met, and two bounds of the plan are
+missed and stay open: the crossing window of 0 to 20 ps, missed at 61 pairs
+at SS and one at FF (section 4.4), and the clock pin slew of 55 ps at TT,
+which the project's own script reads as 56.7 ps (section 4.1).
 
 Release 2.2 is a new layout of release 2.1 with two changes to the RTL. The
 root switch (``clock_mux``), which passes ck_core or scan_clk to the root, is
@@ -50,21 +48,22 @@ ck_tsv_out{g}, the command lane's gate, which clocks the low command bits
 lanes of 32 bits. ck_mgt keeps its 5 gates, so the slice has 77 divider
 gates. The scan chains are stitched again on the built clock tree, and hold
 is repaired with the kit's delay cells to margins derived from measured
-losses (specification, sections 6.6 and 7). The routed netlist of run r33
-holds 5,237 hold cells, against 5,545 in release 2.1 (run r32), as counted
+losses (specification, sections 6.6 and 7). The routed netlist of run r36
+holds 5,240 hold cells, against 5,545 in release 2.1 (run r32), as counted
 by ``scripts/hold_buffers.py``. The configuration unit reads the link state
 one ck_core edge later than release 1.1 (interface document, section 6.2),
 and clusters of spare cells are placed over the core.
 
-Release 2.2 (commit eb07c8c) is laid out by run r33, and its ECO stage fix by run r35. Release 2.1 (commit
-c009cfa) is signed off by run r32, release 2.0 (commit 02d5406) by run r26,
-release 1.1 (commit 4a56831) by run r15, and release 1.0 (commit 39fcfa1) by
-run r13. Release 1.1 is release 1.0 with ECO 1, a functional patch of six
-gates in the configuration hand-over of host port 0, which release 2.0 took
-into the RTL. Each table names the run of its figures: r12 and r13 measured
-release 1.0, r15 release 1.1, r19 to r26 release 2.0, r31 and r32 release
-2.1 and r33 release 2.2. Release 2.1's figures (run r32) are given beside
-release 2.2's where the change matters at the top.
+Release 2.2 (commit f5b4b4b) is signed off by run r36, release 2.1 (commit
+c009cfa) by run r32, release 2.0 (commit 02d5406) by run r26, release 1.1
+(commit 4a56831) by run r15, and release 1.0 (commit 39fcfa1) by run r13.
+Release 1.1 is release 1.0 with ECO 1, a functional patch of six gates in the
+configuration hand-over of host port 0, which release 2.0 took into the RTL.
+Each table names the run of its figures: r12 and r13 measured release 1.0,
+r15 release 1.1, r19 to r26 release 2.0, r31 and r32 release 2.1, and r33 to
+r36 release 2.2, whose first layout was that of run r33 on commit eb07c8c.
+Release 2.1's figures (run r32) are given beside release 2.2's where the
+change matters at the top.
 
 The hand-off views are written by ``make views`` from the routed database
 (``build/layout/6_final.odb``), as listed in the following table.
@@ -124,7 +123,7 @@ dg multicycle lines    unchanged, timed again on the   none
                        models of run r36 (section
                        4.2)
 Timing models          new, from the layout of run     read all six models again
-                       r33
+                       r36
 Clock tree arcs        min arcs at the root switch's   balance against the new
                        synchronizer, 40.9 ps at SS,    max arcs
                        max arcs 4.9 ps later in func
