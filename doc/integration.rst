@@ -807,7 +807,7 @@ The following points were not checked, or rest on an estimate.
   answers one edge early, but not one that answers one edge late, because
   every ck_mgt edge is also a ck_tsv edge.
 * The 48 spare cell clusters hold 720 cells, of which 96 are flops, and
-  every logic cell lies within 23.2 um of a cluster (run r36). Every spare
+  every logic cell lies within 23.2 um of a cluster at placement (run r36). Every spare
   input is tied low, including the flops' clock and data, and every spare
   output is open. The spare flops are left out of the clock reports and the
   scan chains. A change that uses a spare flop on a crossing must choose the

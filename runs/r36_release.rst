@@ -34,6 +34,10 @@ The own items of the full run ended as follows:
   sign-off                             PASS, SIGNOFF PASS (156 min)
   FULL RUN PASS: 10 of 10 items passed
 
+The summary's heading reads "Full run of commit f5b4b4b with local changes,
+164 minutes". The only change in the clone was ``runs/signoff.csv``, which
+sign-off's ``--record`` writes during the run.
+
 Sign-off's verdict lines, with the notes left out:
 
 ::
