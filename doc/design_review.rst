@@ -490,7 +490,38 @@ reads ahead of the ERROR are not tested. test=scan never stops ck_core
 during a session, which the divider phase simulation covers.
 
 The sign-off draw of mutants for release 2.2 is caught at 29 of 30 over all
-modules and 14 of 20 in control logic. The survivor over all modules, the
+modules and 16 of 20 in control logic (run r37). Two control survivors of the
+draw in run r36 are caught by stronger bench checks. The LINK_ABORT sweep
+counter of u_ingress0 left out of rst_n is caught by test=reset_core, which
+replays the same reads after two rst_n and compares the pins edge for edge.
+The write crossbar's round-robin pointer cleared outside reset is caught by
+the bandwidth runs, which now hold each figure to 99% of the interface
+document, section 8.2, and by test=config, which has port 0's packet behind
+a group that ports 1 to 3 keep busy answered within two windows. That bound
+reads the interface document, section 6.3, as holding under contention,
+which the section does not state.
+
+Four control survivors change nothing at the pins under legal input. The
+pin traces of all 12 bench runs, recorded cycle by cycle, equal those of the
+true RTL for each of them.
+
+* u_egress2's send_valid loaded on every ck_core edge instead of on B edges
+  only. At each A edge it loads zero, because no command is ready in the
+  cycle before an A edge, and no register reads it in the B half that
+  follows.
+* u_egress1's hold_valid set to 1 during core_reset. core_reset is released
+  on the B edge after a ck_mgt edge, so the first cycle out of reset ends in
+  an A edge, where hold_valid takes beat_valid, which the reset held low.
+* u_steer1's slot1_leaves without its phase term. beat1_due is set only in
+  the cycle after slot 0 left on a B edge, which ends in an A edge, so the
+  phase term is high whenever beat1_due is, except while the divider
+  realigns, when grants are held low.
+* The write crossbar's throttle copy loaded on every ck_core edge instead of
+  on the B edge after each ck_mgt edge. The throttle changes only at ck_mgt
+  edges, and the crossbar reads the copy only for grants on A edges, where
+  both hold the same value.
+
+The survivor over all modules, the
 map table gate enable of port 1 stuck at 1, clocks the table on every
 ck_core edge, which lands a mapping write up to three edges before its ck_mgt
 edge. The interface document, section 9, leaves the entry that a request

@@ -53,6 +53,7 @@ r33    eb07c8c     full run   65,079            +24.7     0.0        +0.1     \-
 r34    d8552c1     partial    65,079            \-        \-         -0.008   \-         0      gates stay; slew 56.7, hold miss
 r35    a5be829     partial    65,079            +24.9     0.0        +0.4     \-         0      latest figures, 2 ps ECO margin
 r36    f5b4b4b     full run   65,079            +24.9     0.0        +0.4     \-         0      SIGNOFF PASS, release 2.2
+r37    29c799f     partial    \-                \-        \-         \-       \-         \-     bench checks; 16 of 20 mutants
 =====  ==========  =========  ================  ========  =========  =======  =========  =====  ==============================
 
 2 Records
@@ -165,3 +166,6 @@ Each run with a record of its own is listed below.
   and FULL RUN PASS on run r35's layout, its verdict lines, the crossing
   table per lane and the divider phase simulation;
   ``r36_arrival_difference.txt`` lists every crossing pair at SS and FF.
+* ``r37_mutant_tests.rst``: bench checks for two control survivors of run
+  r36's mutant draw, the four survivors that change nothing at the pins, and
+  the partial sign-off runs of the bench commits.
