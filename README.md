@@ -9,9 +9,16 @@ ports and ck_mgt (4:1) for configuration, balance and mapping, plus scan_clk in
 shift mode. It is hardened flat in ASAP7 on M1 to M7, with 12 SRAM macros, and
 is placed 16 times on the base die.
 
-![Routed layout of release 2.2, run r33](runs/r33_final.png)
+![Routed layout of release 2.2, runs r35 and r36](runs/r35_final.png)
 
-## Status: release 2.2 laid out, not yet signed off
+## Status: release 2.2 signed off
+
+Release 2.2 is signed off by run r36, `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit f5b4b4b: SIGNOFF PASS with 28 checks passed
+and the rest not applicable, and FULL RUN PASS with 10 of 10 items, in 164
+minutes (run record r36 in `runs/`). It ran without `--release`, because the
+plan's crossing window stays open (below). Its layout is byte for byte that
+of run r35, whose picture is shown above.
 
 Release 2.2 mends two faults of release 2.1 that could be shown at the ports
 with legal input:
@@ -33,92 +40,81 @@ with legal input:
   then answered CFG_OK. Port 0 now hands the packet over at the edge that
   launches the answer ahead of it on the pins, and holds the requests behind.
 
-Run r33, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-eb07c8c, passed every item of the full run and 22 sign-off checks, among
-them bench, coverage, mutants, gatesim, equivalence, crossings, slack,
-electrical, power, IR, DRC and LVS (`runs/r33_release.rst`). Its constraint
-audit was still running when this work was committed, so the run has no
-verdict. The partial run q1 on the identical layout passed the sdc,
-constrained and exceptions checks and failed the clocks check: 15 register
-clock pins have a slew over 60 ps at TT, up to 66.1 ps, behind a lane gate
-that the ECO stage had moved 6 um from its registers. Commits d8552c1 and a5be829 keep the lane gates in
-place, let each ECO round judge the latest figures and raise the ECO stage's
-hold margin from 1 to 2 ps. Their layout, run r35, passed the slack,
-electrical, power and IR checks in partial sign-off runs
-(`runs/r34_eco_fix.rst`). No whole sign-off has run on it yet, so release
-2.2 is not signed off. Release 2.1 (run
-r32) is rebuilt from commit c009cfa, release 2.0 (run r26) from commit
-02d5406, and release 1.1 from commit 4a56831.
-
-The figures below come from run r33 on commit eb07c8c, unless they name run
-r35.
+Commits after f5b4b4b change no RTL, constraint or flow file. They add the
+run records, the integration notes of run r36, and bench checks that catch
+two more mutants (run r37), on which partial sign-off runs of bench,
+coverage, mutants, design, gatesim and power passed. Release 2.1 (run r32)
+is rebuilt from commit c009cfa, release 2.0 (run r26) from commit 02d5406,
+and release 1.1 from commit 4a56831. Run r33, the first layout of release
+2.2 on commit eb07c8c, failed sign-off's TT clock slew behind a lane gate
+that the ECO stage moved, which the ECO stage no longer does.
 
 ## Targets and results
 
-Release 2.2 figures come from run r33 (sign-off and the own reports of the
-full run on commit eb07c8c, and `make hold-census` on its netlist), release
+Release 2.2 figures come from run r36 (sign-off and the own reports of the
+full run on commit f5b4b4b, and the hold census on its netlist), release
 2.1 figures from run r32 (commit c009cfa). Figures marked "est." rest on the
 SRAMs' typical-only timing view or on their abstract.
 
-| Target | Specification or plan | Release 2.1 (r32) | Release 2.2 (r33) |
+| Target | Specification or plan | Release 2.1 (r32) | Release 2.2 (r36) |
 |------------------------------------------|----------------------------|-------------------------------------------------|-------------------------------------------------|
 | Write and read bandwidth, spread traffic | 544 Gb/s or more | 544.0, 544.0 Gb/s | 544.0, 544.0 Gb/s |
 | One group, with host back-pressure | 136 Gb/s or more | 136.0 Gb/s | 136.0 Gb/s |
 | Request / read latency | 10 / 8 cycles or less | 8 / 5 cycles | 8 / 5 cycles |
-| Setup, func, SS / TT / FF | met | +60.5 / +215.8 / +269.1 ps | +24.7 / +189.3 / +267.9 ps |
-| Hold, func, SS / TT / FF | met, no residual margin | +13.0 / +6.0 / +1.4 ps | +11.2 / +5.4 / +0.1 ps (r35: +11.3 / +5.8 / +0.4) |
-| Setup / hold, shift, SS / FF | met | +2289.3 / +2.4 ps | +2244.7 / +1.3 ps |
+| Setup, func, SS / TT / FF | met | +60.5 / +215.8 / +269.1 ps | +24.9 / +189.8 / +268.2 ps |
+| Hold, func, SS / TT / FF | met, no residual margin | +13.0 / +6.0 / +1.4 ps | +11.3 / +5.8 / +0.4 ps |
+| Setup / hold, shift, SS / FF | met | +2289.3 / +2.4 ps | +2249.2 / +1.2 ps |
 | Slew, capacitance, fanout | met | met (electrical 13 of 13) | met (electrical 13 of 13) |
-| Clock slew at TT | 60 ps (sign-off); 55 ps (plan) | 57.0 ps, 0 pins over 60 | 66.1 ps, 15 pins over 60: **fails** (q1); r35: 56.7 ps (own script), **open** against 55 |
-| Skew within each domain, SS | 80 ps or less | 57.6 / 50.5 / 12.6 ps; scan_clk 74.6 | 60.4 / 57.3 / 11.8 ps; scan_clk 71.9 |
-| Insertion delay, SS | 350 / 420 / 420 ps or less | 319.4 / 336.5 / 322.2 ps | 332.0 / 343.5 / 333.9 ps |
-| Crossing difference, every pair | 60 ps or less | 2.1 to 22.6 SS, -2.7 to 13.3 FF | -0.0 to 20.9 SS, -1.6 to 16.9 FF |
-| Crossing window (plan), pairs outside | 0 to 20 ps | 64 SS, 96 FF of 7,572 | 11 SS, 29 FF of 7,573: **open** (r35: 61, 1) |
-| Hold cells, all / on crossing paths | 8,911 or fewer (plan) | 5,545 / 12 | 5,237 / 3 |
+| Clock slew at TT | 60 ps (sign-off); 55 ps (plan) | 57.0 ps, 0 pins over 60 | 54.3 ps (sign-off), 0 pins over 60; 56.7 ps (own script), **open** against 55 |
+| Skew within each domain, SS | 80 ps or less | 57.6 / 50.5 / 12.6 ps; scan_clk 74.6 | 60.4 / 57.0 / 11.8 ps; scan_clk 71.7 |
+| Insertion delay, SS | 350 / 420 / 420 ps or less | 319.4 / 336.5 / 322.2 ps | 332.0 / 343.3 / 333.9 ps |
+| Crossing difference, every pair | 60 ps or less | 2.1 to 22.6 SS, -2.7 to 13.3 FF | -0.0 to 22.6 SS, -0.1 to 14.0 FF |
+| Crossing window (plan), pairs outside | 0 to 20 ps | 64 SS, 96 FF of 7,572 | 61 SS, 1 FF of 7,573: **open** |
+| Hold cells, all / on crossing paths | 8,911 or fewer (plan) | 5,545 / 12 | 5,240 / 3 |
 | Power, workload at SS, est. | below 106.42 mW (plan) | 105.64 mW | 105.67 mW |
-| Static IR drop, est. | 3% a rail | 2.01% VDD, 2.07% VSS | 1.88% VDD, 1.45% VSS (r35: 2.28%, 1.76%) |
-| SLVT share of cells | 28% or less | 7.3% | 6.8% (5,886 of 86,715) |
+| Static IR drop, est. | 3% a rail | 2.01% VDD, 2.07% VSS | 2.28% VDD, 1.76% VSS |
+| SLVT share of cells | 28% or less | 7.3% | 6.8% (5,887 of 86,718) |
 | Die area | 55,710 um2 or less | 55,706.6 um2 | 55,706.6 um2 (same outline) |
-| Cells, synthesized / placed | about 50,000 | 65,124 / 86,995 | 65,079 / 86,715 |
-| Spare cells | about 1%, within about 30 um | 48 clusters, 720 cells, 0.95%, 23.1 um | 48 clusters, 720 cells, 0.95%, 23.2 um |
+| Cells, synthesized / placed | about 50,000 | 65,124 / 86,995 | 65,079 / 86,718 |
+| Spare cells | about 1%, within about 30 um | 48 clusters, 720 cells, 0.95%, 23.1 um | 48 clusters, 720 cells, 0.95%, 23.2 um at placement |
 | Scan chains | at most 800 each | 24 chains, 419 to 739 | 24 chains, 419 to 740, 37,604 bits flushed |
 | DRC, router violations | none | 0, 0 | 0, 0 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 99.3%; 28 of 30, 14 of 20 | 100% / 99.3%; 29 of 30, 14 of 20 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 99.3%; 28 of 30, 14 of 20 | 100% / 99.3%; 29 of 30, 14 of 20 (r37: 16 of 20) |
 
 ## Closed and open
 
-Closed in release 2.2, on the evidence of run r33 and its partial runs: the
-glitch-free root switch with its constraints, crossing scheme and pin rules,
-seen in the divider phase simulation (`make sims`, which fails on the plain
-mux of release 2.1) and in test=scan at the ports; port 0's configuration
+Closed in release 2.2, on the evidence of run r36: the glitch-free root
+switch with its constraints, crossing scheme and pin rules, seen in the
+divider phase simulation (`make sims`, which fails on the plain mux of
+release 2.1) and in test=scan at the ports; port 0's configuration
 hand-over, seen in test=reset_mgt, whose held-response sweep fails on
 release 2.1's RTL; the stale comments on the die-port gate and lane counts;
-the interface document's clarifications of sections 4.1, 5.4, 6.1 to 6.3, 7.1
-and 9; and the design review of both faults (section 8). The mutant that
-release 2.1 left listed is no longer drawn, and the two survivors of release
-2.2's draw that the new logic brought are caught by better tests.
+the interface document's clarifications of sections 4.1, 5.4, 6.1 to 6.3,
+7.1 and 9; the design review of both faults (section 8); and the whole
+sign-off with every own report of the full run. The two survivors of the
+mutant draw that the new logic brought, and two older control survivors,
+are caught by better tests (run r37).
 
 Open:
 
-- The whole sign-off of release 2.2: run r33 had no verdict at commit time,
-  and the clocks check failed on its layout (run q1), which commits d8552c1
-  and a5be829 mend. Their layout (run r35) passed slack, electrical, power
-  and IR in partial runs; its other checks, the clocks check among them, and the
-  whole `make signoff` on the current commit have not run.
 - The plan's crossing window (`signoff/pending`, row `crossing_window`), so
-  `--release` cannot pass: 11 pairs at SS and 29 at FF in run r33, 61 and 1
-  in run r35, all in read lanes of u_die0 and u_die3 and one configuration
-  pair; every pair meets the specification's 60 ps.
+  `--release` cannot pass: 61 pairs at SS and 1 at FF in run r36, in read
+  lanes 3, 5 and 6 of u_die0 and one configuration pair, up to 22.6 ps.
+  Every pair meets the specification's 60 ps.
 - The plan's clock pin slew of 55 ps at TT (`signoff/pending`, row
-  `tt_clock_slew`): 56.7 ps in run r35 at a lane leaf buffer that the ECO
-  stage moves away from an SRAM after the lane choice.
-- The sign-off's constraint audit took 205 minutes on run r33's layout
-  (run q1), so a whole run takes about four hours on this machine.
+  `tt_clock_slew`): `scripts/clock_slew.tcl` reads 56.7 ps in run r36 at a
+  lane leaf buffer that the ECO stage moves away from an SRAM after the lane
+  choice. Sign-off's clocks check reads 54.3 ps at the register clock pins
+  of the same layout, and the row stays open on the project's own figure.
+- The bench commits after f5b4b4b have had partial sign-off runs only
+  (run r37), not a whole `make signoff`.
 - Known weaknesses, listed in the design review, section 8: a scan_mode rise
   within the ck_core gate latch's window can shorten the last ck_core pulse;
   a scan session needs two scan_clk edges; the interface document leaves the
-  hand-over behind an ERROR answer unstated; one survivor of the mutant draw
-  changes only what section 9 of the interface document leaves free.
+  hand-over behind an ERROR answer unstated; five survivors of the mutant
+  draw change nothing at the pins under the interface document's rules; the
+  contended-packet bound of test=config reads the interface document,
+  section 6.3, as holding under contention.
 - Shift mode times the D pins of every scan flop and the SRAM inputs, whose
   values do not matter while scan_en is high; no timing exception was
   written for them. One RC rule set serves every corner; SRAM timing and
@@ -147,8 +143,8 @@ simulations, SLVT share, placement check), the hand-off views and pair
 timing. It ends with a verdict for each item in `build/full_run/summary.txt`
 and fails when any item fails or cannot run. `SIGNOFF_ARGS` passes options
 such as `--release` or `--record`; the sign-off command takes the two only in
-separate runs. On this machine the sign-off's constraint audit makes a whole
-run take about four hours.
+separate runs. On this machine a whole run took 164 minutes in run r36,
+most of it in the sign-off's constraint audit.
 
 Other targets: `make bench`, `make mutants`, `make sims`, `make model`,
 `make synth`, `make place`, `make gds`, `make eco` and `make eco-case`,
