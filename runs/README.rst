@@ -169,3 +169,7 @@ Each run with a record of its own is listed below.
 * ``r37_mutant_tests.rst``: bench checks for two control survivors of run
   r36's mutant draw, the four survivors that change nothing at the pins, and
   the partial sign-off runs of the bench commits.
+* ``r38_root_gate_window.rst``: the window of the root switch's ck_core
+  gate at the pins at SS, TT and FF, from ``make root-gate-window`` on run
+  r36's routed layout and sign-off parasitics, for the interface document,
+  section 7.2.

@@ -18,6 +18,7 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 REPORT_ARGS = --def $(REPORT_DEF) --out $(REPORT_DIR) $(if $(REPORT_SPEF),--spef $(REPORT_SPEF))
 
 .PHONY: clock-report crossing-report scan-shift report-cases pin-order forwarded-clocks dg-multicycle
+.PHONY: root-gate-window
 .PHONY: hold-census hold-census-case hold-slack hold-losses hold-losses-case
 
 # ------------------------------------------------------------------------------
@@ -47,6 +48,19 @@ forwarded-clocks:
 	    || { echo "forwarded clocks at $$corner failed, see $(REPORT_DIR)/forwarded_$$corner.log"; exit 1; }; \
 	done
 	@for corner in SS FF; do sed "s/^/$$corner\t/" $(REPORT_DIR)/forwarded_$$corner.txt; done
+
+# The window of the root switch's ck_core gate at the pins for the interface
+# document, section 7.2, at SS, TT and FF, with REPORT_SPEF_DIR as above.
+root-gate-window:
+	@mkdir -p $(REPORT_DIR)
+	for corner in SS TT FF; do \
+	    DEF=$(REPORT_DEF) SDC=scripts/root_gate_window.sdc CORNER=$$corner OUT=$(REPORT_DIR)/root_gate_$$corner.txt \
+	    $(if $(REPORT_SPEF_DIR),SPEF=$(REPORT_SPEF_DIR)/$$corner.spef) \
+	    $(OPENROAD) -exit -no_splash scripts/root_gate_window.tcl > $(REPORT_DIR)/root_gate_$$corner.log 2>&1 \
+	    && grep -q "root_gate_window: done" $(REPORT_DIR)/root_gate_$$corner.log \
+	    || { echo "root gate window at $$corner failed, see $(REPORT_DIR)/root_gate_$$corner.log"; exit 1; }; \
+	done
+	@for corner in SS TT FF; do cat $(REPORT_DIR)/root_gate_$$corner.txt; done
 
 # The dg port lines of the integration notes, section 4.2, on the func model
 # at SS from make views, with one die register on each side of group 0.
