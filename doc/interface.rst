@@ -273,9 +273,10 @@ like any write whose performance the link down leaves open.
 
 ck_tsv_out{g} is the ck_tsv of group g. Its rising edges coincide with
 ck_core rising edges, its high time is one ck_core high phase, and no period is
-shorter than 1.8824 ns, including during and after rst_n. The die side launches
-and samples every dg{g} port on the rising edge of ck_tsv_out{g}. In shift
-mode it carries scan_clk.
+shorter than 1.8824 ns, including during and after rst_n. The same holds at
+scan entry, except that a rise of scan_mode within the window of section 7.2
+can shorten the last pulse. The die side launches and samples every dg{g}
+port on the rising edge of ck_tsv_out{g}. In shift mode it carries scan_clk.
 
 6 Configuration
 ===============
@@ -426,9 +427,20 @@ four beats at most.
 With rst_mgt_n a configuration packet that had reached the configuration unit
 and was not yet answered is answered exactly once, with CFG_OK if it finished
 before the domain reset and with ABORT otherwise. A packet reaches the
-configuration unit at the edge after the one that took it or, behind an
-unanswered packet, at the edge before that packet's answer appears on the
-pins. After the rst_mgt_n pin falls, port 0 hands no packet to the
+configuration unit at the edge after the one that took it, or later when
+something waits ahead of it in port 0:
+
+- behind forwarded requests that wait in port 0's input registers while the
+  steering register is busy (section 6.3), at the edge after the last of
+  them leaves;
+- behind an unanswered packet, at the edge before that packet's answer
+  appears on the pins;
+- behind a request answered ERROR whose answer is not yet on the pins, at an
+  edge from the edge after the one that took it to the edge before that
+  ERROR appears on the pins. The beats that wait ahead of the ERROR for
+  rsp_ready decide the edge.
+
+After the rst_mgt_n pin falls, port 0 hands no packet to the
 configuration unit after edge 2, so only a packet taken by edge 1 whose packet
 ahead was answered by edge 3 can be answered ABORT. Every other configuration
 packet waits in port 0's input registers, is performed after the reset in the
@@ -453,12 +465,38 @@ While scan_mode is high, every register is clocked by scan_clk and shifts from
 scan_in to scan_out while scan_en is high. scan_mode changes only while
 scan_clk is low, the first scan_clk rising edge comes at least 2 ns after
 scan_mode rises, at least two scan_clk rising edges come before scan_mode
-falls, and scan_clk stays low for at least 1 ns after scan_mode falls. scan_mode can change in either ck_core phase, with ck_core running or
-stopped low. The ck_core pulse in progress when scan_mode rises is the last
-one that the slice passes, and it is passed whole. After scan_mode falls, the
-slice's clocks and ck_tsv_out{g} start at edge 3 (edge 1 is the first ck_core
-rising edge after the fall, or after ck_core starts again), the ck_tsv edges
-are every second edge from edge 8, and the ck_mgt edges are edges 10, 14, 18
+falls, and scan_clk stays low for at least 1 ns after scan_mode falls.
+scan_mode can change in either ck_core phase, with ck_core running or stopped
+low.
+
+The ck_core pulse in progress when scan_mode rises is passed whole. Each
+ck_core rising edge at the pins has a window before it, given in the
+following table. When scan_mode rises after the window of an edge and before
+the edge, the slice passes that edge's pulse whole too, and it is the last
+one. When scan_mode rises before the window, the slice passes no pulse from
+that edge on. A rise within the window can pass that edge's pulse whole,
+shorten it or leave it out, and ck_tsv_out{g} with it. The window is the setup and hold time of the enable of the root switch's ck_core
+clock gate, from the cell library at the layout's slews, moved by the delays
+from the scan_mode and ck_core pins to the gate in the layout of run r36,
+with derates of 0.95 and 1.05 (run r38).
+
+======  ========================  =========================  ==================
+Corner  Window before the edge    Gate setup and hold        Pins to gate
+======  ========================  =========================  ==================
+SS      182.7 to 119.1 ps         51.5 ps and -28.7 ps       scan_mode 103.0 to
+                                                             142.2 ps, ck_core
+                                                             10.9 to 12.6 ps
+TT      122.6 to 80.2 ps          34.8 ps and -19.7 ps       scan_mode 70.6 to
+                                                             96.5 ps, ck_core
+                                                             8.8 to 10.1 ps
+FF      86.7 to 57.3 ps           24.0 ps and -13.5 ps       scan_mode 52.6 to
+                                                             70.4 ps, ck_core
+                                                             7.7 to 8.9 ps
+======  ========================  =========================  ==================
+
+After scan_mode falls, the slice's clocks and ck_tsv_out{g} start at edge 3
+(edge 1 is the first ck_core rising edge after the fall, or after ck_core
+starts again), the ck_tsv edges are every second edge from edge 8, and the ck_mgt edges are edges 10, 14, 18
 and so on. The edge counts of section 7.1 hold for an rst_n pin that rises at
 edge 3 or later. host{p}_req_ready, host{p}_rsp_valid, dg{g}_cmd_valid,
 dg{g}_wdata_valid, dg{g}_rdata_credit and dg{g}_link_ready are low while
