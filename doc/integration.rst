@@ -35,9 +35,9 @@ synchronizer that scan_mode clears at once, and scan_clk passes an AND gate
 on scan_mode (specification, section 2.1). Every other reader takes
 scan_mode behind the buffer ``u_scan_mode_buffer``, and the divider's
 scan_mode synchronizer is a reset synchronizer that scan_mode sets at once
-(specification, section 2.3). Host port 0 hands a configuration packet over
-at the edge that loads the answer ahead of it into the response register
-(section 7). Every other port and register behaves as in release 2.1. The
+(specification, section 2.3). Host port 0 holds a configuration packet back
+until the answer of the packet ahead of it is loaded into the response
+register (section 7). Every other port and register behaves as in release 2.1. The
 outline, pin boxes, macro placement and power grid are those of release 1.1,
 whose pin table (``flow/pin_table.txt``) places every pin. Every crossing
 between ck_core and a divided clock is cut into lanes, each with its own
@@ -96,13 +96,18 @@ Outline and abstract   LEF equal to release 2.1's      none
 Pin order              that of releases 1.1 to 2.1     none
                        (section 3)
 Scan entry and exit    first scan_clk rising edge at   keep these spacings in the
-                       least 2 ns after scan_mode      test sequence
-                       rises, at least two scan_clk
-                       rising edges a session,
-                       scan_clk low for at least 1 ns
-                       after scan_mode falls, ck_core
-                       running or stopped low
-                       (section 8)
+                       least 2 ns after scan_mode      test sequence, and raise
+                       rises, at least two scan_clk    scan_mode outside the
+                       rising edges a session,         window where the die side
+                       scan_clk low for at least 1 ns  needs a whole last
+                       after scan_mode falls, ck_core  ck_tsv_out pulse
+                       running or stopped low; a
+                       scan_mode rise within the
+                       root gate's window before a
+                       ck_core edge can shorten that
+                       edge's pulse (section 8;
+                       interface document, section
+                       7.2)
 Clocks after scan      slice clocks from edge 3,       count from these edges
 exit                   first ck_tsv edge 8 and first
                        ck_mgt edge 10 (section 8)
@@ -690,20 +695,18 @@ the first access can be made after each release, and section 7.2 the rule
 after a scan session. The sequences behind them are in the specification,
 section 4.
 
-Release 1.0 aborts a configuration packet that waits in port 0's input
-registers when rst_mgt_n falls, where the interface document performs it
-after the reset. Releases 1.1 to 2.2 perform it. When both input registers of
-port 0 hold waiting packets, they take port 0's first beat at edge F + 3 of
-the release table, one edge later than release 1.0, or later while rsp_ready
-holds back the answer ahead of them.
-
 Port 0 hands a configuration packet to the configuration unit at the edge
-that loads the answer ahead of it into the response register, so while the
-host holds rsp_ready low the packet and the requests behind it wait in port
-0's input registers (interface document, sections 6.1 and 7.1). An rst_mgt_n
-in that time therefore finds the packet waiting, and it is performed after
-the reset and answered CFG_OK. With rsp_ready high the edges are those of
-release 2.1.
+after the one that took it, or later when something waits ahead of it: at
+the edge that loads the answer of an unanswered packet ahead into the
+response register, by the edge that loads an ERROR answer ahead at the
+latest, and after the forwarded requests ahead have left its input registers
+(interface document, section 7.1). While the host holds rsp_ready low, the
+packet and the requests behind it therefore wait in port 0's input registers
+(interface document, section 6.1). A configuration packet that waits there
+when rst_mgt_n falls is performed after the reset and answered CFG_OK. When
+both input registers hold waiting packets, port 0 takes its first beat at
+edge F + 3 of the release table, or later while rsp_ready holds back the
+answer ahead of them.
 
 Each copy synchronizes its reset pins alone, so one rst_n net that releases
 all sixteen copies can end their resets in different ck_core cycles. The
@@ -813,8 +816,10 @@ The following points were not checked, or rest on an estimate.
   scan chains. A change that uses a spare flop on a crossing must choose the
   lane's gate and leaf cells again (specification, section 5.4).
 * Capture with scan_mode high and scan_en low is not timed.
-* A rise of scan_mode within the setup and hold window of the root switch's
-  ck_core gate at a ck_core rising edge can shorten the last ck_core pulse,
-  as at any clock gate with an asynchronous enable (specification, section
-  2.1). No simulation covers it, because the RTL has no delays, and the scan
-  session that follows leaves every register arbitrary until rst_n.
+* A rise of scan_mode within the window of the root switch's ck_core gate
+  before a ck_core rising edge can shorten that edge's pulse or leave it
+  out, and the ck_tsv_out{g} pulse with it, as at any clock gate with an
+  asynchronous enable (specification, section 2.1). The interface document,
+  section 7.2, gives the window at the pins for each corner. No simulation
+  covers it, because the RTL has no delays, and the scan session that
+  follows leaves every register arbitrary until rst_n.
