@@ -81,11 +81,12 @@ an edge, and it completes with ck_core running or stopped low.
 
 scan_mode is asynchronous to ck_core. The switch takes it directly, and every
 other reader takes it behind the buffer ``u_scan_mode_buffer``, at which the
-func constraints hold it (2.4). A rise of scan_mode within the setup and hold
-window of the ck_core gate's latch at a ck_core rising edge can shorten that
-last ck_core pulse, as at any clock gate with an asynchronous enable. The scan
-session that follows leaves every register arbitrary until rst_n in any case
-(4.3).
+func constraints hold it (2.4). A rise of scan_mode whose cleared enable
+reaches the ck_core gate within the setup and hold window of the gate's latch
+at a ck_core rising edge can shorten that edge's pulse or leave it out, as at
+any clock gate with an asynchronous enable. The interface document, section
+7.2, gives that window at the pins. The scan session that follows leaves
+every register arbitrary until rst_n in any case (4.3).
 
 2.2 Divider and local gates
 ---------------------------

@@ -27,8 +27,9 @@ with legal input:
   root and ck_tsv_out pulses at scan entry and added an edge off the ck_core
   grid at scan exit. ck_core now passes a clock gate whose enable is a
   2-stage synchronizer that scan_mode clears at once, and scan_clk passes an
-  AND gate on scan_mode, so no pulse is cut and no edge is added, with
-  ck_core running or stopped low. After scan exit the clocks start at
+  AND gate on scan_mode, so no edge is added, and no pulse is cut unless
+  scan_mode rises within the gate's window before a ck_core edge (interface
+  document, section 7.2), with ck_core running or stopped low. After scan exit the clocks start at
   ck_core edge 3, and the first ck_tsv and ck_mgt edges are edges 8 and 10
   (specification, sections 2.1 and 2.3). The pins keep scan_clk low for 2 ns
   after scan_mode rises and 1 ns after it falls, with two scan_clk edges or
@@ -109,9 +110,10 @@ Open:
 - The bench commits after f5b4b4b have had partial sign-off runs only
   (run r37), not a whole `make signoff`.
 - Known weaknesses, listed in the design review, section 8: a scan_mode rise
-  within the ck_core gate latch's window can shorten the last ck_core pulse;
-  a scan session needs two scan_clk edges; the interface document leaves the
-  hand-over behind an ERROR answer unstated; five survivors of the mutant
+  within the ck_core gate latch's window can shorten the last ck_core pulse
+  (the window at the pins is in the interface document, section 7.2); a scan
+  session needs two scan_clk edges; the bench models the hand-over behind an
+  ERROR answer more narrowly than the RTL does it; five survivors of the mutant
   draw change nothing at the pins under the interface document's rules; the
   contended-packet bound of test=config reads the interface document,
   section 6.3, as holding under contention.
@@ -150,9 +152,8 @@ Other targets: `make bench`, `make mutants`, `make sims`, `make model`,
 `make synth`, `make place`, `make gds`, `make eco` and `make eco-case`,
 `make clock-report`, `make crossing-report`, `make scan-shift`,
 `make pin-order`, `make views`, `make pair-timing`, `make forwarded-clocks`,
-`make dg-multicycle`, `make hold-census`, `make hold-slack hold-losses`, and
-for a later
-functional ECO (`ECO_NAME`) `make eco-source`, `make eco-synth`,
+`make root-gate-window`, `make dg-multicycle`, `make hold-census`,
+`make hold-slack hold-losses`, and for a later functional ECO (`ECO_NAME`) `make eco-source`, `make eco-synth`,
 `make eco-patch`, `make eco-layout`, `make eco-bench`, `make eco-equivalence`.
 
 ## Views
