@@ -472,29 +472,29 @@ hold window of the ck_core gate's latch at a ck_core rising edge can shorten
 that edge's pulse or leave it out, as at any clock gate with an asynchronous
 enable; no simulation can show this, because the RTL has no delays. The
 interface document, section 7.2, gives the window at the pins from static
-timing of run r36's layout (run r38). The divider phase
-simulation loads no scan data, so the shift state that it leaves is the
-functional one. A scan session needs two scan_clk edges, which the interface
-document states as a rule rather than the design tolerating fewer. One port
-that holds rsp_ready low can stop its die group for every port while the
-group owes it LINK_ABORT answers or while its read data heads the group's
-read queue. A reserved opcode, or a configuration packet on port 0, at the
-head of the input registers is answered while the steering register waits,
-so a port can take more than the three further requests of section 7.1 of
-the interface document. No bench run places a configuration packet directly
-behind a throttled request, whose answer at once the interface document,
-section 6.3, now states from the RTL. The RTL hands a configuration packet
-behind a request answered ERROR to the configuration unit at the edge after
-the ERROR answer has left port 0's answer slot, at the ERROR's launch edge
-at the latest (interface document, section 7.1). The bench takes that launch
-edge as the hand-over edge, or the edge after the packet was taken where
-read data waits ahead of the ERROR. A run of all 12 bench entries with the
-RTL's hand-over edges recorded, made once outside the bench, found the RTL
-handing the first packet over between those two edges in 18 steps of
-test=reset_mgt. The bench uses the edge only to judge whether the packet
-was handed over by edge 2 of rst_mgt_n, which was the same for both edges in
-those steps, and no step holds two or more reads ahead of the ERROR. test=scan never stops ck_core
-during a session, which the divider phase simulation covers.
+timing of run r36's layout (run r38). The divider phase simulation loads no
+scan data, so the shift state that it leaves is the functional one. A scan
+session needs two scan_clk edges, which the interface document states as a
+rule rather than the design tolerating fewer. One port that holds rsp_ready
+low can stop its die group for every port while the group owes it LINK_ABORT
+answers or while its read data heads the group's read queue. A reserved
+opcode, or a configuration packet on port 0, at the head of the input
+registers is answered while the steering register waits, so a port can take
+more than the three further requests of section 7.1 of the interface document.
+No bench run places a configuration packet directly behind a throttled
+request, whose answer at once the interface document, section 6.3, now states
+from the RTL. The RTL hands a configuration packet behind a request answered
+ERROR to the configuration unit at the edge after the ERROR answer has left
+port 0's answer slot, at the ERROR's launch edge at the latest (interface
+document, section 7.1). The bench takes that launch edge as the hand-over
+edge, or the edge after the packet was taken where read data waits ahead of
+the ERROR. A run of all 12 bench entries with the RTL's hand-over edges
+recorded, made once outside the bench, found the RTL handing the first packet
+over between those two edges in 18 steps of test=reset_mgt. The bench uses the
+edge only to judge whether the packet was handed over by edge 2 of rst_mgt_n,
+which was the same for both edges in those steps, and no step holds two or
+more reads ahead of the ERROR. test=scan never stops ck_core during a session,
+which the divider phase simulation covers.
 
 The sign-off draw of mutants for release 2.2 is caught at 29 of 30 over all
 modules and 16 of 20 in control logic (run r37). Two control survivors of the

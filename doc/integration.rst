@@ -31,28 +31,28 @@ which the project's own script reads as 56.7 ps (section 4.1).
 Release 2.2 is a new layout of release 2.1 with two changes to the RTL. The
 root switch (``clock_mux``), which passes ck_core or scan_clk to the root, is
 glitch-free. ck_core passes a clock gate whose enable comes from a 2-stage
-synchronizer that scan_mode clears at once, and scan_clk passes an AND gate
-on scan_mode (specification, section 2.1). Every other reader takes
-scan_mode behind the buffer ``u_scan_mode_buffer``, and the divider's
-scan_mode synchronizer is a reset synchronizer that scan_mode sets at once
+synchronizer that scan_mode clears at once, and scan_clk passes an AND gate on
+scan_mode (specification, section 2.1). Every other reader takes scan_mode
+behind the buffer ``u_scan_mode_buffer``, and the divider's scan_mode
+synchronizer is a reset synchronizer that scan_mode sets at once
 (specification, section 2.3). Host port 0 holds a configuration packet back
 until the answer of the packet ahead of it is loaded into the response
-register (section 7). Every other port and register behaves as in release 2.1. The
-outline, pin boxes, macro placement and power grid are those of release 1.1,
-whose pin table (``flow/pin_table.txt``) places every pin. Every crossing
+register (section 7). Every other port and register behaves as in release 2.1.
+The outline, pin boxes, macro placement and power grid are those of release
+1.1, whose pin table (``flow/pin_table.txt``) places every pin. Every crossing
 between ck_core and a divided clock is cut into lanes, each with its own
 divider gate and its own copies of the control and reset registers. Each die
 port has 18 ck_tsv gates: the control lane's gate, which also drives
 ck_tsv_out{g}, the command lane's gate, which clocks the low command bits
-(``cmd_q[27:0]``), and one gate for each of the 8 write lanes and 8 read
-lanes of 32 bits. ck_mgt keeps its 5 gates, so the slice has 77 divider
-gates. The scan chains are stitched again on the built clock tree, and hold
-is repaired with the kit's delay cells to margins derived from measured
-losses (specification, sections 6.6 and 7). The routed netlist of run r36
-holds 5,240 hold cells, against 5,545 in release 2.1 (run r32), as counted
-by ``scripts/hold_buffers.py``. The configuration unit reads the link state
-one ck_core edge later than release 1.1 (interface document, section 6.2),
-and clusters of spare cells are placed over the core.
+(``cmd_q[27:0]``), and one gate for each of the 8 write lanes and 8 read lanes
+of 32 bits. ck_mgt keeps its 5 gates, so the slice has 77 divider gates. The
+scan chains are stitched again on the built clock tree, and hold is repaired
+with the kit's delay cells to margins derived from measured losses
+(specification, sections 6.6 and 7). The routed netlist of run r36 holds 5,240
+hold cells, against 5,545 in release 2.1 (run r32), as counted by
+``scripts/hold_buffers.py``. The configuration unit reads the link state one
+ck_core edge later than release 1.1 (interface document, section 6.2), and
+clusters of spare cells are placed over the core.
 
 Release 2.2 (commit f5b4b4b) is signed off by run r36, release 2.1 (commit
 c009cfa) by run r32, release 2.0 (commit 02d5406) by run r26, release 1.1
