@@ -173,3 +173,6 @@ Each run with a record of its own is listed below.
   gate at the pins at SS, TT and FF, from ``make root-gate-window`` on run
   r36's routed layout and sign-off parasitics, for the interface document,
   section 7.2.
+* ``r39_release.rst``: ``make signoff SIGNOFF_ARGS=--record`` on a clean
+  checkout of 111f3b2, release 2.2 with the bench checks of run r37, with
+  SIGNOFF PASS and FULL RUN PASS on run r36's layout and its figures.

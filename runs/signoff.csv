@@ -1,5 +1,6 @@
 name,figure,value
 xbar_slice,bench_abort_offsets,1
+xbar_slice,bench_contended_answer_cycles,59
 xbar_slice,bench_group_gbps,136
 xbar_slice,bench_held_waiting_packets,60
 xbar_slice,bench_minshare_answer_cycles,134
