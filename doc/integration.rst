@@ -54,7 +54,9 @@ hold cells, against 5,545 in release 2.1 (run r32), as counted by
 ck_core edge later than release 1.1 (interface document, section 6.2), and
 clusters of spare cells are placed over the core.
 
-Release 2.2 (commit f5b4b4b) is signed off by run r36, release 2.1 (commit
+Release 2.2 (commit f5b4b4b) is signed off by run r36, and again with the
+bench checks of run r37 by run r39 on commit 111f3b2, on the same layout
+and with the same figures; release 2.1 (commit
 c009cfa) by run r32, release 2.0 (commit 02d5406) by run r26, release 1.1
 (commit 4a56831) by run r15, and release 1.0 (commit 39fcfa1) by run r13.
 Release 1.1 is release 1.0 with ECO 1, a functional patch of six gates in the

@@ -18,7 +18,11 @@ on a clean checkout of commit f5b4b4b: SIGNOFF PASS with 28 checks passed
 and the rest not applicable, and FULL RUN PASS with 10 of 10 items, in 164
 minutes (run record r36 in `runs/`). It ran without `--release`, because the
 plan's crossing window stays open (below). Its layout is byte for byte that
-of run r35, whose picture is shown above.
+of run r35, whose picture is shown above. Run r39, the same command on a
+clean checkout of commit 111f3b2, which adds the bench checks of run r37 to
+f5b4b4b, ended in SIGNOFF PASS and FULL RUN PASS too, in 181 minutes, on the
+same routed DEF and netlist and with the same figures, and with the control
+draw of the mutants at 16 of 20 and all six goals passed (run record r39).
 
 Release 2.2 mends two faults of release 2.1 that could be shown at the ports
 with legal input:
@@ -42,9 +46,12 @@ with legal input:
   launches the answer ahead of it on the pins, and holds the requests behind.
 
 Commits after f5b4b4b change no RTL, constraint or flow file. They add the
-run records, the integration notes of run r36, and bench checks that catch
-two more mutants (run r37), on which partial sign-off runs of bench,
-coverage, mutants, design, gatesim and power passed. Release 2.1 (run r32)
+run records, the integration notes of run r36, bench checks that catch two
+more mutants (run r37), signed off whole by run r39 on 111f3b2, and, after
+111f3b2, the documents' root gate window at scan entry with the script that
+measures it (run r38) and port 0's hand-over rules behind an ERROR answer;
+no whole sign-off has run on those later commits, which change documents,
+run records and one report script only. Release 2.1 (run r32)
 is rebuilt from commit c009cfa, release 2.0 (run r26) from commit 02d5406,
 and release 1.1 from commit 4a56831. Run r33, the first layout of release
 2.2 on commit eb07c8c, failed sign-off's TT clock slew behind a lane gate
@@ -80,7 +87,7 @@ SRAMs' typical-only timing view or on their abstract.
 | Spare cells | about 1%, within about 30 um | 48 clusters, 720 cells, 0.95%, 23.1 um | 48 clusters, 720 cells, 0.95%, 23.2 um at placement |
 | Scan chains | at most 800 each | 24 chains, 419 to 739 | 24 chains, 419 to 740, 37,604 bits flushed |
 | DRC, router violations | none | 0, 0 | 0, 0 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 99.3%; 28 of 30, 14 of 20 | 100% / 99.3%; 29 of 30, 14 of 20 (r37: 16 of 20) |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 99.3%; 28 of 30, 14 of 20 | 100% / 99.3%; 29 of 30, 14 of 20 (r39: 16 of 20) |
 
 ## Closed and open
 
@@ -91,10 +98,13 @@ release 2.1) and in test=scan at the ports; port 0's configuration
 hand-over, seen in test=reset_mgt, whose held-response sweep fails on
 release 2.1's RTL; the stale comments on the die-port gate and lane counts;
 the interface document's clarifications of sections 4.1, 5.4, 6.1 to 6.3,
-7.1 and 9; the design review of both faults (section 8); and the whole
+7.1 and 9; the root gate's window at scan entry at the pins for each corner
+(interface document, sections 5.5 and 7.2, run r38) and port 0's hand-over
+edges behind an ERROR answer and behind forwarded requests that wait
+(section 7.1); the design review of both faults (section 8); and the whole
 sign-off with every own report of the full run. The two survivors of the
-mutant draw that the new logic brought, and two older control survivors,
-are caught by better tests (run r37).
+mutant draw that the new logic brought, and two older control survivors, are
+caught by better tests (run r37), signed off whole by run r39.
 
 Open:
 
@@ -107,8 +117,6 @@ Open:
   lane leaf buffer that the ECO stage moves away from an SRAM after the lane
   choice. Sign-off's clocks check reads 54.3 ps at the register clock pins
   of the same layout, and the row stays open on the project's own figure.
-- The bench commits after f5b4b4b have had partial sign-off runs only
-  (run r37), not a whole `make signoff`.
 - Known weaknesses, listed in the design review, section 8: a scan_mode rise
   within the ck_core gate latch's window can shorten the last ck_core pulse
   (the window at the pins is in the interface document, section 7.2); a scan
