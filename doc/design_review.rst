@@ -143,7 +143,7 @@ held for the plan, and each fix is in the specification.
      - During rst_n every gate passes every pulse, so the die sees twice its rated clock
      - high
      - the divider runs through rst_n and realigns only by lengthening a period
-     - make sims (divider phase): no divided period below nominal during and after rst_n
+     - make sims (divider phase): no divided period below nominal during and after rst_n, counting the periods that start after the third ck_core edge from power-up; the first edges from power-up are the exception of the interface document, section 5.5
    * - S5
      - A request waiting through rst_mgt_n is steered by the reset mapping
      - high
@@ -460,7 +460,7 @@ They are listed in the following table with the test that covers each.
      - scan_mode changing while ck_core is high cut the root pulse and every ck_tsv_out pulse to 200 ps at scan entry, and added a root edge off the ck_core grid at scan exit, which the divider counted, so ck_tsv_out rose at edges 5, 7 and 9 after the exit. The root mux took the scan_mode pin as its select, and neither the divider phase simulation nor the constraints met the case
      - high
      - a glitch-free root switch: ck_core passes a clock gate enabled by a 2-stage synchronizer that scan_mode clears at once, scan_clk an AND gate on scan_mode, and the divider's scan_mode synchronizer is set at once by scan_mode. The first ck_tsv and ck_mgt edges after scan exit are edges 8 and 10, in either ck_core phase. The func constraints hold scan_mode at a buffer behind the switch and bound the pin's path into the synchronizer like a reset's (specification, sections 2.1, 2.3 and 2.4; interface document, section 7.2)
-     - make sims: the divider phase simulation changes scan_mode at random points of both ck_core phases, with ck_core running and stopped low, checks every root and divided clock pulse and period throughout, and the first edges after each exit; it fails on ``tests/cases/root_plain_mux.patch``, the plain mux. test=scan: six scan sessions change scan_mode at random points of both ck_core phases with ck_core running, and every ck_tsv_out{g} pulse, the first rise at edge 8 after each exit with every second edge after it, and pass_east from edge 5 are checked at the pins; it fails on the plain mux too. The crossings and constrained checks of the sign-off run
+     - make sims: the divider phase simulation changes scan_mode at random points of both ck_core phases, with ck_core running and stopped low, checks every root and divided clock pulse and period from the fourth ck_core edge after power-up on, and the first edges after each exit; it fails on ``tests/cases/root_plain_mux.patch``, the plain mux. test=scan: six scan sessions change scan_mode at random points of both ck_core phases with ck_core running, and every ck_tsv_out{g} pulse, the first rise at edge 8 after each exit with every second edge after it, and pass_east from edge 5 are checked at the pins; it fails on the plain mux too. The crossings and constrained checks of the sign-off run
    * - P2
      - With rsp_ready low, port 0 handed a configuration packet to the configuration unit as soon as the answer ahead left its one-beat response slot, while that answer still waited in the skid behind another beat. An rst_mgt_n in that time reset a register whose write was then answered CFG_OK, and port 0 went on taking the requests behind the packet
      - high
@@ -494,7 +494,14 @@ over between those two edges in 18 steps of test=reset_mgt. The bench uses the
 edge only to judge whether the packet was handed over by edge 2 of rst_mgt_n,
 which was the same for both edges in those steps, and no step holds two or
 more reads ahead of the ERROR. test=scan never stops ck_core during a session,
-which the divider phase simulation covers.
+which the divider phase simulation covers. The divider phase simulation
+leaves out the periods that start at the first three ck_core edges after
+power-up, where the root switch's synchronizer and the divider gate enables
+still hold their power-up values, so no make target checks the power-up
+exception of the interface document, section 5.5; the exception rests on the
+RTL of the divider and of the die port's control lane gate and on RTL
+simulation of power-ups from random start states, made once outside the make
+targets.
 
 The sign-off draw of mutants for release 2.2 is caught at 29 of 30 over all
 modules and 16 of 20 in control logic (run r37). Two control survivors of the

@@ -271,12 +271,18 @@ like any write whose performance the link down leaves open.
 5.5 Forwarded clock
 -------------------
 
-ck_tsv_out{g} is the ck_tsv of group g. Its rising edges coincide with
-ck_core rising edges, its high time is one ck_core high phase, and no period is
-shorter than 1.8824 ns, including during and after rst_n. The same holds at
-scan entry, except that a rise of scan_mode within the window of section 7.2
-can shorten the last pulse. The die side launches and samples every dg{g}
-port on the rising edge of ck_tsv_out{g}. In shift mode it carries scan_clk.
+ck_tsv_out{g} is the ck_tsv of group g. Its rising edges coincide with ck_core
+rising edges, its high time is one ck_core high phase, and no period is
+shorter than 1.8824 ns, including during and after rst_n, except after
+power-up. Counting the first ck_core rising edge after power-up as edge 1, the
+first two rising edges of an output, which come by edge 4, can be one ck_core
+cycle apart, and the four outputs can differ in the first ck_core pulse that
+the slice passes to its clocks, which comes by edge 3; from each output's
+second rising edge on the rules of this section hold. rst_n does not change
+this, because the divider runs through it. The rules hold at scan entry too,
+except that a rise of scan_mode within the window of section 7.2 can shorten
+the last pulse. The die side launches and samples every dg{g} port on the
+rising edge of ck_tsv_out{g}. In shift mode it carries scan_clk.
 
 6 Configuration
 ===============
@@ -365,7 +371,7 @@ effects are listed in the following table.
 Reset       Clears                                                  Keeps
 ==========  ======================================================  ====================================
 rst_n       every queue, credit, meter and register, the mapping     ck_tsv_out running at its nominal
-            tables (to 3.3), STATUS, the divider phase               period, pass-through bus
+            tables (to 3.3), STATUS, the divider phase               period (5.5), pass-through bus
 rst_tsv_n   the die port registers and link state of every           queued commands and write data,
             group; credits restart (5.4); outstanding reads          read data already in the slice,
             answered with LINK_ABORT                                 host ports, configuration

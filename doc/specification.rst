@@ -179,23 +179,27 @@ and are placed in the configuration lane instead of at their ports.
 2.3 Divider phase after reset and scan
 --------------------------------------
 
-The divider runs through rst_n, so the die side never receives a period
-shorter than nominal. The phase is realigned once, on the first root edge after
-the synchronized rst_n is released and after the synchronized scan_mode falls:
-the counter, which runs two edges ahead of the gates, is then loaded so that
-the gates act as if the edge before the new phase had been a coincident ck_tsv
-and ck_mgt edge. The realigning edge is never a divided edge. From any phase
-this load only lengthens the current ck_tsv and ck_mgt periods, by 0 to 3
-ck_core cycles, and never shortens one. Counting the first ck_core edge after
-the pin rises as edge 1, the new phase starts at edge 5, the first ck_tsv edge
-is edge 6 and the first ck_mgt edge is edge 8. After scan_mode falls the root
-starts at edge 3 (2.1), so the new phase starts at edge 7, the first ck_tsv
-edge is edge 8 and the first ck_mgt edge is edge 10, in whichever ck_core
-phase scan_mode falls. The scan_mode synchronizer is a reset synchronizer on
-the root that scan_mode sets at once, so a scan session without a scan_clk
-edge realigns the phase too. The reset controller releases every domain
-on a fixed phase (4.2), so the slice's behaviour after reset is the same from
-any start state.
+The divider runs through rst_n, so after the first edges from power-up
+(interface document, section 5.5) the die side never receives a period shorter
+than nominal. Whether those first edges pass rests on the power-up values of
+each gate's enable register and of the divider's counter, which rst_n does not
+clear, and the root switch passes its first ck_core edge at the first, second
+or third ck_core edge after power-up, as its synchronizer powers up (2.1). The
+phase is realigned once, on the first root edge after the synchronized rst_n
+is released and after the synchronized scan_mode falls: the counter, which
+runs two edges ahead of the gates, is then loaded so that the gates act as if
+the edge before the new phase had been a coincident ck_tsv and ck_mgt edge.
+The realigning edge is never a divided edge. From any phase this load only
+lengthens the current ck_tsv and ck_mgt periods, by 0 to 3 ck_core cycles, and
+never shortens one. Counting the first ck_core edge after the pin rises as
+edge 1, the new phase starts at edge 5, the first ck_tsv edge is edge 6 and
+the first ck_mgt edge is edge 8. After scan_mode falls the root starts at edge
+3 (2.1), so the new phase starts at edge 7, the first ck_tsv edge is edge 8
+and the first ck_mgt edge is edge 10, in whichever ck_core phase scan_mode
+falls. The scan_mode synchronizer is a reset synchronizer on the root that
+scan_mode sets at once, so a scan session without a scan_clk edge realigns the
+phase too. The reset controller releases every domain on a fixed phase (4.2),
+so the slice's behaviour after reset is the same from any start state.
 
 2.4 Modes and constraints
 -------------------------

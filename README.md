@@ -49,13 +49,14 @@ Commits after f5b4b4b change no RTL, constraint or flow file. They add the
 run records, the integration notes of run r36, bench checks that catch two
 more mutants (run r37), signed off whole by run r39 on 111f3b2, and, after
 111f3b2, the documents' root gate window at scan entry with the script that
-measures it (run r38) and port 0's hand-over rules behind an ERROR answer;
-no whole sign-off has run on those later commits, which change documents,
-run records and one report script only. Release 2.1 (run r32)
-is rebuilt from commit c009cfa, release 2.0 (run r26) from commit 02d5406,
-and release 1.1 from commit 4a56831. Run r33, the first layout of release
-2.2 on commit eb07c8c, failed sign-off's TT clock slew behind a lane gate
-that the ECO stage moved, which the ECO stage no longer does.
+measures it (run r38), port 0's hand-over rules behind an ERROR answer and
+the forwarded clocks' first edges after power-up; no whole sign-off has run
+on those later commits, which change documents, run records and one report
+script only. Release 2.1 (run r32) is rebuilt from commit c009cfa, release
+2.0 (run r26) from commit 02d5406, and release 1.1 from commit 4a56831. Run
+r33, the first layout of release 2.2 on commit eb07c8c, failed sign-off's TT
+clock slew behind a lane gate that the ECO stage moved, which the ECO stage
+no longer does.
 
 ## Targets and results
 
@@ -124,7 +125,9 @@ Open:
   ERROR answer more narrowly than the RTL does it; five survivors of the mutant
   draw change nothing at the pins under the interface document's rules; the
   contended-packet bound of test=config reads the interface document,
-  section 6.3, as holding under contention.
+  section 6.3, as holding under contention; no make target checks the
+  forwarded clocks' first edges after power-up, which the interface
+  document, section 5.5, states as an exception.
 - Shift mode times the D pins of every scan flop and the SRAM inputs, whose
   values do not matter while scan_en is high; no timing exception was
   written for them. One RC rule set serves every corner; SRAM timing and
