@@ -55,17 +55,17 @@ ck_core edge later than release 1.1 (interface document, section 6.2), and
 clusters of spare cells are placed over the core.
 
 Release 2.2 (commit f5b4b4b) is signed off by run r36, and again with the
-bench checks of run r37 by run r39 on commit 111f3b2, on the same layout
-and with the same figures; release 2.1 (commit
-c009cfa) by run r32, release 2.0 (commit 02d5406) by run r26, release 1.1
-(commit 4a56831) by run r15, and release 1.0 (commit 39fcfa1) by run r13.
-Release 1.1 is release 1.0 with ECO 1, a functional patch of six gates in the
-configuration hand-over of host port 0, which release 2.0 took into the RTL.
-Each table names the run of its figures: r12 and r13 measured release 1.0,
-r15 release 1.1, r19 to r26 release 2.0, r31 and r32 release 2.1, and r33 to
-r36 release 2.2, whose first layout was that of run r33 on commit eb07c8c.
-Release 2.1's figures (run r32) are given beside release 2.2's where the
-change matters at the top.
+bench checks of run r37 by run r39 on commit 111f3b2, and with the later
+documents by run r40 on commit 40ef2ab, on the same layout and with the same
+figures; release 2.1 (commit c009cfa) by run r32, release 2.0 (commit 02d5406)
+by run r26, release 1.1 (commit 4a56831) by run r15, and release 1.0 (commit
+39fcfa1) by run r13. Release 1.1 is release 1.0 with ECO 1, a functional patch
+of six gates in the configuration hand-over of host port 0, which release 2.0
+took into the RTL. Each table names the run of its figures: r12 and r13
+measured release 1.0, r15 release 1.1, r19 to r26 release 2.0, r31 and r32
+release 2.1, and r33 to r36 release 2.2, whose first layout was that of run
+r33 on commit eb07c8c. Release 2.1's figures (run r32) are given beside
+release 2.2's where the change matters at the top.
 
 The hand-off views are written by ``make views`` from the routed database
 (``build/layout/6_final.odb``), as listed in the following table.

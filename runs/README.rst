@@ -176,3 +176,6 @@ Each run with a record of its own is listed below.
 * ``r39_release.rst``: ``make signoff SIGNOFF_ARGS=--record`` on a clean
   checkout of 111f3b2, release 2.2 with the bench checks of run r37, with
   SIGNOFF PASS and FULL RUN PASS on run r36's layout and its figures.
+* ``r40_release.rst``: the same command on a clean checkout of 40ef2ab,
+  release 2.2 with the later documents and run r38's script, with SIGNOFF
+  PASS and FULL RUN PASS on run r36's layout and its figures.

@@ -23,6 +23,10 @@ clean checkout of commit 111f3b2, which adds the bench checks of run r37 to
 f5b4b4b, ended in SIGNOFF PASS and FULL RUN PASS too, in 181 minutes, on the
 same routed DEF and netlist and with the same figures, and with the control
 draw of the mutants at 16 of 20 and all six goals passed (run record r39).
+Run r40, the same command on a clean checkout of commit 40ef2ab, which adds
+the later documents, run records and the root gate window script to 111f3b2,
+ended in SIGNOFF PASS and FULL RUN PASS in 195 minutes, again on the same
+layout and with the same figures (run record r40).
 
 Release 2.2 mends two faults of release 2.1 that could be shown at the ports
 with legal input:
@@ -50,13 +54,13 @@ run records, the integration notes of run r36, bench checks that catch two
 more mutants (run r37), signed off whole by run r39 on 111f3b2, and, after
 111f3b2, the documents' root gate window at scan entry with the script that
 measures it (run r38), port 0's hand-over rules behind an ERROR answer and
-the forwarded clocks' first edges after power-up; no whole sign-off has run
-on those later commits, which change documents, run records and one report
-script only. Release 2.1 (run r32) is rebuilt from commit c009cfa, release
-2.0 (run r26) from commit 02d5406, and release 1.1 from commit 4a56831. Run
-r33, the first layout of release 2.2 on commit eb07c8c, failed sign-off's TT
-clock slew behind a lane gate that the ECO stage moved, which the ECO stage
-no longer does.
+the forwarded clocks' first edges after power-up, signed off whole by run
+r40 on 40ef2ab; the commits after 40ef2ab change run records, the README and
+the integration notes' list of sign-off runs only. Release 2.1 (run r32) is
+rebuilt from commit c009cfa, release 2.0 (run r26) from commit 02d5406, and
+release 1.1 from commit 4a56831. Run r33, the first layout of release 2.2 on
+commit eb07c8c, failed sign-off's TT clock slew behind a lane gate that the
+ECO stage moved, which the ECO stage no longer does.
 
 ## Targets and results
 
